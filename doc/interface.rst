@@ -1,0 +1,642 @@
+Timewarp engine: interface specification
+=========================================
+
+The engine takes one eye's rendered pixels, moves each one by its tile's pose
+offset and a depth-dependent parallax, and blends it into a 32 x 32 output
+tile that already holds the reprojected history of that tile. When a tile is
+finished it is streamed out twice: as warped pixels for the display pipe, and
+as the new history, which the SoC stores and returns, reprojected, in the next
+frame. Tiles are described by descriptors written over the register ring.
+
+This document defines everything that is seen at the ports and in the
+registers. The testbench and the reference model are written from it alone.
+
+Ports
+-----
+
+All ports are synchronous to ``clk_core`` except the ring ports,
+``clk_ring`` and the two resets.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 8 8 62
+
+   * - port
+     - dir
+     - width
+     - function
+   * - ``clk_core``
+     - in
+     - 1
+     - core clock, 1.0 GHz (100 MHz in scan shift)
+   * - ``rst_core_n``
+     - in
+     - 1
+     - core reset, active low, asynchronous at the pin
+   * - ``clk_ring``
+     - in
+     - 1
+     - ring clock, 100 MHz, asynchronous to ``clk_core``
+   * - ``rst_ring_n``
+     - in
+     - 1
+     - ring reset, active low, asynchronous at the pin
+   * - ``s_pix_tdata``
+     - in
+     - 128
+     - rendered pixels, two per beat (lane 0 in [63:0])
+   * - ``s_pix_tvalid``, ``s_pix_tready``
+     - in, out
+     - 1, 1
+     - AXI4-Stream handshake
+   * - ``s_pix_tuser``, ``s_pix_tlast``
+     - in
+     - 1, 1
+     - first and last beat of a tile's source window
+   * - ``s_hist_tdata``
+     - in
+     - 128
+     - history words, two per beat (left pixel in [63:0])
+   * - ``s_hist_tvalid``, ``s_hist_tready``
+     - in, out
+     - 1, 1
+     - AXI4-Stream handshake
+   * - ``s_hist_tuser``, ``s_hist_tlast``
+     - in
+     - 1, 1
+     - first and last beat of a tile (512 beats)
+   * - ``m_warp_tdata``
+     - out
+     - 64
+     - warped pixels, two per beat (left pixel in [31:0])
+   * - ``m_warp_tvalid``, ``m_warp_tready``
+     - out, in
+     - 1, 1
+     - AXI4-Stream handshake
+   * - ``m_warp_tuser``, ``m_warp_tlast``
+     - out
+     - 1, 1
+     - first and last beat of a tile (512 beats)
+   * - ``m_hist_tdata``
+     - out
+     - 128
+     - new history words, two per beat (left pixel in [63:0])
+   * - ``m_hist_tvalid``, ``m_hist_tready``
+     - out, in
+     - 1, 1
+     - AXI4-Stream handshake
+   * - ``m_hist_tuser``, ``m_hist_tlast``
+     - out
+     - 1, 1
+     - first and last beat of a tile (512 beats)
+   * - ``ring_in_data``, ``ring_in_valid``
+     - in
+     - 8, 1
+     - register ring, from the previous node
+   * - ``ring_out_data``, ``ring_out_valid``
+     - out
+     - 8, 1
+     - register ring, to the next node
+   * - ``scan_en``
+     - in
+     - 1
+     - scan shift enable, 0 in functional mode
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 16, 16
+     - scan chains (chain 15 is on ``clk_ring``)
+
+The streams follow AXI4-Stream: a beat transfers in a cycle in which
+``tvalid`` and ``tready`` are both high, and a source that raises ``tvalid``
+keeps it and its data until the transfer. The engine's own outputs keep to
+this rule. Its ``tready`` outputs may fall without a transfer.
+
+Data formats
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 10 70
+
+   * - item
+     - bits
+     - fields
+   * - rendered pixel
+     - 64
+     - R [29:20], G [19:10], B [9:0], depth [53:30], [63:54] ignored
+   * - history word
+     - 64
+     - R [29:20], G [19:10], B [9:0], confidence [33:30], depth [57:34],
+       age [63:58]
+   * - warped pixel
+     - 32
+     - R [29:20], G [19:10], B [9:0], filled [30], [31] zero
+
+Depth is reversed-Z, unsigned: a larger value is nearer, and 0 is infinitely
+far. Age counts the frames since a pixel was last hit by a splat and saturates
+at 63. Confidence counts the frames a pixel has been blended into its history
+and saturates at 15. Confidence 0 marks a word that holds no valid history.
+
+Tiles and windows
+-----------------
+
+An eye is cut into 32 x 32 output tiles, numbered from 0 in the order in which
+the SoC processes them. Pixel (x, y) of a tile is the pixel x columns right
+and y rows down from its top-left corner.
+
+For each tile the SoC sends a *source window*: a rectangle of rendered
+pixels, ``win_w`` wide and ``win_h`` high, whose top-left pixel lies
+(``win_x``, ``win_y``) pixels from the tile's top-left corner. The window is
+sent in raster order, two horizontally adjacent pixels per beat, so a window
+takes ``win_w / 2 * win_h`` beats. The window width is even.
+
+The window must contain every rendered pixel that lands in the tile. Source
+pixel (u, v) of the eye lands near u + pose_x + parallax_x (and likewise in
+y), so a destination column c needs the source column c - pose_x -
+parallax_x. Over the tile's range of parallax [pmin, pmax] the window
+therefore starts at ``floor(-pose_x - pmax)`` and ends at ``ceil(31 - pose_x
+- pmin)``, rounded out to an even width. It lies on the side opposite to the
+displacement, and it is only as much wider than 32 as the spread of parallax
+within the tile. The same holds for rows. A tile whose depth range is narrow
+therefore costs only 512 cycles of splatting, and the throughput target holds
+for ordinary head motion (see the plan's throughput budget).
+
+Warp arithmetic
+~~~~~~~~~~~~~~~
+
+Every rendered pixel is one splat. For the pixel in window column i and row j
+(lane 0 carries even i, lane 1 odd i):
+
+.. code-block:: text
+
+   d16      = depth[23:8]                                unsigned 16 bits
+   par_x    = (tx * d16) >>> 16                          signed, floor
+   par_y    = (ty * d16) >>> 16
+   X        = ((win_x + i) << 6) + pose_x + par_x        signed, 6 fraction bits
+   Y        = ((win_y + j) << 6) + pose_y + par_y
+   x        = (X + 32) >>> 6                             round half up
+   y        = (Y + 32) >>> 6
+
+``pose_x``, ``pose_y``, ``tx`` and ``ty`` are signed 16-bit descriptor fields
+with 6 fraction bits in the result, so the pose offset reaches 512 pixels and
+a parallax of ``tx`` at the nearest depth reaches ``tx / 64`` pixels. All sums
+are exact (no wrap). A splat with x or y outside 0 to 31 is dropped and
+counted in ``SPLAT_DROPS``.
+
+Rendered pixels whose depth is 0 are splatted like any other.
+
+Buffer update
+~~~~~~~~~~~~~
+
+Each tile is splatted into a buffer that holds the tile's reprojected history
+(see Tile sequence). Splats to one pixel are applied in *arrival order*:
+beats in order, and within a beat lane 0 before lane 1. The outcome never
+depends on timing. For a splat with color ``cs`` and depth ``ds`` on a word
+with color ``cw``, confidence ``kw``, depth ``dw`` and age ``aw``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - condition
+     - new word (color, confidence, depth, age)
+   * - ``aw == 0`` and ``ds > dw`` (hit earlier in this tile, splat nearer)
+     - (``cs``, ``kw``, ``ds``, 0)
+   * - ``aw == 0`` and ``ds <= dw``
+     - unchanged
+   * - ``aw != 0`` and (``kw == 0`` or ``|ds - dw| > TOLERANCE``)
+     - (``cs``, 1, ``ds``, 0)
+   * - ``aw != 0`` and ``kw != 0`` and ``|ds - dw| <= TOLERANCE``
+     - (blend(``cw``, ``cs``, ``WEIGHT[kw]``), min(``kw`` + 1, 15), ``ds``, 0)
+
+A splat outside the tolerance on either side replaces the history, so a near
+object that has left the scene is not held on screen, and a background splat
+that arrives first never keeps a near surface from settling. Within one tile
+the nearest splat wins, and ties keep the earlier one.
+
+Blend arithmetic
+~~~~~~~~~~~~~~~~
+
+Each of R, G and B is blended alone, with ``w`` the 8-bit weight code:
+
+.. code-block:: text
+
+   diff = s - h                                  signed, -1023 to 1023
+   prod = w * diff
+   step = sign(prod) * ((|prod| + 128) >> 8)     one rounding, half away from zero
+   if diff != 0 and step == 0: step = sign(diff) no dead band
+   result = clamp(h + step, 0, 1023)
+
+The product is kept whole and rounded once, as in "Finite Word-Length
+Effects", section "Round-off noise and the accumulator". Without the minimum
+step a history that is close to a static input would stop short of it: with
+``w = 16`` any difference below 8 rounds to a step of 0, which is the dead
+band of section "Limit cycles" of the same document. With the minimum step,
+``|step| <= |diff|`` for every code from 0 to 255, so a static input is
+reached exactly, at every weight, and the clamp never changes a result that
+lies between ``h`` and ``s``.
+
+Resolve
+~~~~~~~
+
+When a tile has been splatted its buffer is read out in raster order, two
+pixels per beat (x even in the low half). Both output streams carry 512 beats
+per tile in the same order.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - output
+     - value for each word
+   * - warped pixel
+     - color of the word; filled = 1 when age != 0 (no splat reached the
+       pixel in this frame, so the color is the reprojected history)
+   * - history word
+     - the word as it stands in the buffer
+
+History in
+~~~~~~~~~~
+
+The history of a tile arrives on ``s_hist`` as 512 beats in raster order.
+Each word is stored with its age raised by one, saturating at 63, so age 0
+in the buffer always means a hit in this frame.
+
+History is reprojected by the SoC's history reader, not by the engine. For
+tile N of frame F the reader sends the history that the engine wrote out in
+frame F-1, displaced by the tile's frame-to-frame motion (mx, my) in whole
+pixels: the word for pixel (x, y) is the word that was written for the eye
+position (x - mx, y - my), which may lie in another tile. A position outside
+the eye gives a word with confidence 0 and age 63. The motion comes from the
+same pose change that gives the descriptor's ``pose_x`` and ``pose_y``. The
+engine does not see it, since the history arrives already displaced.
+
+Tile sequence
+-------------
+
+The engine has two tile buffers. In one *phase* it splats tile N into one
+buffer while it resolves tile N-1 from the other buffer and loads the history
+of tile N+1 into it, each history word being written only after the word
+that it replaces has been read out. A phase ends when the splat, the resolve
+and the load are all complete and no splat of tile N is still in the
+pipeline; the buffers then swap.
+
+A frame is the run of tiles from tile 0 to the tile whose descriptor has the
+``last`` flag. The engine runs a frame as follows:
+
+1. Preload: the history of tile 0 is loaded alone.
+2. Phase for tile 0: splat tile 0, load the history of tile 1.
+3. Phase for tile N (0 < N < last): splat N, resolve N-1, load N+1.
+4. Phase for the last tile L: splat L and resolve L-1, with no load.
+5. Final resolve: resolve L alone.
+
+The next frame then starts at step 1 with expected tile number 0. A frame of
+one tile (tile 0 with ``last`` set) is preload, splat, final resolve.
+
+Each stream takes part only in its own step:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - stream
+     - beats accepted or sent
+   * - ``s_hist``
+     - tile N+1 during the phase for tile N (tile 0 in the preload); 512
+       beats a tile
+   * - ``s_pix``
+     - tile N during the phase for tile N, only once descriptor N has been
+       taken; ``win_w / 2 * win_h`` beats
+   * - ``m_warp``, ``m_hist``
+     - tile N during the phase for tile N+1 or the final resolve; 512 beats
+       each, independent of each other
+
+A source may send on each stream without waiting for another stream, and
+the engine makes progress as long as each source delivers the beats that the
+current phase needs and each sink accepts. A stalled output stream stalls
+resolve, and so the end of the phase.
+
+The engine counts beats itself. On ``s_pix`` and ``s_hist`` it checks that
+``tuser`` is high on exactly the first beat of each tile and ``tlast`` on
+exactly the last. A mismatch sets the stream's framing-error flag in
+``CORE_STATUS`` and changes nothing else: the data is used by count. On the
+outputs ``tuser`` marks beat 0 and ``tlast`` beat 511 of each tile.
+
+Descriptors
+-----------
+
+A descriptor is 16 bytes, written over the ring (byte 0 first) into a queue
+of four entries.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 25 60
+
+   * - bytes
+     - field
+     - meaning
+   * - 0 to 1
+     - tile [12:0], last [15]
+     - tile number; ``last`` marks the frame's last tile; bits [14:13] are 0
+   * - 2
+     - ``win_w`` [5:0]
+     - window width in pixels; bit 0 is ignored; bits [7:6] are 0
+   * - 3
+     - ``win_h`` [5:0]
+     - window height in rows; bits [7:6] are 0
+   * - 4 to 5
+     - ``win_x``
+     - signed, window column offset from the tile's left edge, in pixels
+   * - 6 to 7
+     - ``win_y``
+     - signed, window row offset from the tile's top edge, in pixels
+   * - 8 to 9
+     - ``pose_x``
+     - signed, pose offset in x, 6 fraction bits
+   * - 10 to 11
+     - ``pose_y``
+     - signed, pose offset in y, 6 fraction bits
+   * - 12 to 13
+     - ``tx``
+     - signed, translation in x, per unit of ``d16 / 65536``
+   * - 14 to 15
+     - ``ty``
+     - signed, translation in y
+
+Multi-byte fields are little endian. Window sizes in the intended use are 32
+to 40 in each direction. A window of size 0 in either direction takes no
+beats, and its tile is splatted with nothing.
+
+The engine takes the descriptor at the head of the queue when it needs the
+descriptor of its expected tile. A descriptor whose tile number is not the
+expected one is removed and discarded, and sets ``desc_dropped`` in
+``CORE_STATUS``. A descriptor written while the queue holds four is
+discarded and sets ``overflow`` in ``STATUS``. The ring has no backpressure,
+so software paces descriptors by the free-entry count and reads back the
+expected tile number after any error.
+
+Register ring
+-------------
+
+The ring carries bytes from node to node. A byte is present in each cycle of
+``clk_ring`` in which ``ring_in_valid`` is high. Every packet starts with a
+header byte, and its length follows from the type in the header. Bytes of
+one packet may have idle cycles between them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 12 70
+
+   * - packet
+     - type [7:6]
+     - bytes after the header
+   * - write
+     - 0
+     - address, then 4 data bytes, least significant first
+   * - read
+     - 1
+     - address
+   * - response
+     - 2
+     - 4 data bytes, least significant first
+   * - descriptor
+     - 3
+     - 16 descriptor bytes
+
+Header bits [5:0] are a hop count. A node forwards each byte of a packet
+whose hop count is not 0 to ``ring_out`` one cycle after it arrives, with the
+hop count lowered by one. A write, read or descriptor packet with hop count 0
+is addressed to this node and is consumed, not forwarded. Response packets
+are forwarded unchanged. The engine is one node, so the master reaches it with
+a hop count equal to the number of nodes in front of it.
+
+A read is answered with a response packet (header 0x80) sent on
+``ring_out``. It starts at most 12 ``clk_ring`` cycles after the read's last
+byte and its bytes are contiguous. The master keeps one read outstanding and
+sends nothing on the ring until the response has passed. If a byte arrives
+while the node is sending a response, it is still parsed, and a packet
+addressed to the node still acts, but the bytes that would have been
+forwarded are dropped.
+
+Registers
+---------
+
+Every register is 32 bits wide, at an 8-bit address. Unlisted addresses read
+as 0 and ignore writes. Bits not listed read as 0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 18 10 62
+
+   * - address
+     - name
+     - access
+     - fields
+   * - 0x00
+     - ``ID``
+     - RO
+     - 0x5457_0100
+   * - 0x01
+     - ``CONTROL``
+     - WO
+     - bit 0 ``restart``, bit 1 ``commit``: writing 1 starts the action;
+       reads as 0
+   * - 0x02
+     - ``STATUS``
+     - RO, W1C
+     - [2:0] free queue entries (0 to 4); [8] ``overflow``, sticky, cleared
+       by writing 1; [9] ``commit_pending``
+   * - 0x04
+     - ``CORE_STATUS``
+     - RO
+     - [12:0] expected tile number; [16] ``halted``; [17]
+       ``desc_dropped``; [18] ``pix_framing``; [19] ``hist_framing``
+   * - 0x05
+     - ``SPLAT_DROPS``
+     - RO
+     - [15:0] splats dropped outside their tile, saturating at 0xFFFF
+   * - 0x08
+     - ``TOLERANCE``
+     - RW
+     - [23:0] depth tolerance, staging; reset value 0x01_0000
+   * - 0x10 to 0x1F
+     - ``WEIGHT[0]`` to ``WEIGHT[15]``
+     - RW
+     - [7:0] blend weight code for confidence 0 to 15, staging; reset
+       values in the table below
+
+``CORE_STATUS`` and ``SPLAT_DROPS`` live in the core and are read through a
+request and acknowledge handshake. While the core side of that handshake is
+held in reset, a read of either returns 0xFFFF_FFFF. Their sticky flags and
+the count are cleared by a core reset and by a restart.
+
+The free-entry count in ``STATUS`` may read low for a few cycles after the
+core takes a descriptor, never high.
+
+Reset values of the weight table (a running mean of up to 16 frames):
+
+.. list-table::
+   :header-rows: 1
+
+   * - confidence
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+     - 8
+     - 9
+     - 10
+     - 11
+     - 12
+     - 13
+     - 14
+     - 15
+   * - ``WEIGHT``
+     - 255
+     - 128
+     - 85
+     - 64
+     - 51
+     - 43
+     - 37
+     - 32
+     - 28
+     - 26
+     - 23
+     - 21
+     - 20
+     - 18
+     - 17
+     - 16
+
+``WEIGHT[0]`` is never used, since a word with confidence 0 is replaced.
+
+Frame registers and commit
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``TOLERANCE`` and ``WEIGHT`` are a staging set. Writing ``commit`` copies the
+staging set into a committed set in the ring domain and raises
+``commit_pending``. The core copies the committed set into its working set
+at its next tile start (the start of a splat) and acknowledges, which clears
+``commit_pending``. While a commit is pending the committed set never
+changes. A second commit written while one is pending waits, and when the
+acknowledge arrives it copies the staging set as it is then, with every
+write made in between.
+
+A tile uses the working set that the core held at its own start. A commit
+written while none is pending, whose write ends at least 40 ns before a tile
+start, is used by that tile. One whose write ends after the tile start is
+used by a later tile. Staging
+writes never reach a tile without a commit.
+
+After either reset the committed set counts as pending, so the core copies
+it at its first tile start. After a ring reset alone that set holds the
+reset values, so software commits its settings again.
+
+Resets
+------
+
+Each reset pin goes through a two-flop synchronizer in its own domain, a
+stretcher and a registered distribution tree. Control and valid flops are
+reset synchronously, datapath flops are not reset, and every clock gate is
+held open during its domain's reset so that the synchronous resets see clock
+edges.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - item
+     - value
+   * - minimum assertion
+     - ``rst_core_n`` low for 4 ``clk_core`` cycles; ``rst_ring_n`` low
+       for 4 ``clk_ring`` cycles. A shorter pulse may be missed.
+   * - internal length
+     - at least 16 cycles of the domain's own clock after the pin rises,
+       and until the other domain has flushed its side of every crossing and
+       acknowledged it; at most 40 ``clk_core`` cycles plus 8 ``clk_ring``
+       cycles after the pin rises
+   * - crossings flushed
+     - descriptor queue (both pointers), commit handshake, status read
+       handshake, restart request
+
+The internal length covers the synchronizer, the distribution tree, the
+deepest gated pipeline (the bank pipes and resolve) and the handshake with the
+other domain, so the pin's minimum is only what the synchronizer needs to
+catch it.
+
+Core reset alone
+~~~~~~~~~~~~~~~~
+
+While the core is in reset, ``s_pix_tready``, ``s_hist_tready``,
+``m_warp_tvalid`` and ``m_hist_tvalid`` are low. Every tile in progress is
+abandoned, the descriptor queue is emptied, and the expected tile number
+becomes 0. When the reset ends the engine is *halted*: it accepts and
+discards every beat on ``s_pix`` and ``s_hist``, so that sources stopped in
+mid-tile can drain, and it sends nothing. ``CORE_STATUS.halted`` reads 1.
+
+The engine leaves the halted state when software writes ``restart``, which it
+must do only once the pixel source and the history reader are both ready to
+begin again at tile 0 of a frame. After the restart each input stream
+discards beats until one with ``tuser``, which is taken as the first beat of
+tile 0 (of its history, on ``s_hist``). The engine then runs a frame from the
+preload, with the descriptors written after the reset. A restart while the
+engine is not halted is ignored. The engine is also halted after power-up,
+since both resets are then asserted.
+
+Ring reset alone
+~~~~~~~~~~~~~~~~
+
+While the ring side is in reset, ``ring_out_valid`` is low and the ring is
+ignored. The registers return to their reset values, and the descriptor
+queue is emptied from both ends. The core is not reset: it finishes the tile
+in progress and then waits for a descriptor with its expected tile number,
+which software reads from ``CORE_STATUS`` before it writes descriptors
+again. Packets whose header arrives 24 ``clk_ring`` cycles or more after
+``rst_ring_n`` rises are taken.
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - case
+     - outcome
+   * - two splats on one pixel, at any spacing
+     - applied in arrival order by the buffer update rules; the pipeline
+       forwards the newer result, so spacing has no effect
+   * - splat and resolve on one SRAM macro
+     - they use different buffers and never interact; the order of their
+       accesses is free
+   * - history load and resolve on one address
+     - resolve reads the finished word first, the load writes after it
+   * - ring write to a staging register and the core's copy of the
+     committed set
+     - independent: the copy reads the committed set, which changes only
+       between acknowledges
+   * - commit while a commit is pending
+     - waits for the acknowledge, then copies the staging set as it is then
+   * - descriptor written to a full queue
+     - discarded, ``overflow`` set
+   * - descriptor with an unexpected tile number
+     - discarded, ``desc_dropped`` set
+   * - beats on a stream whose domain is in reset
+     - not accepted (``tready`` low); outputs invalid
+   * - read while a response is being sent
+     - parsed and acted on, but its forwarded bytes are dropped
+   * - restart while not halted
+     - ignored
+
+Scan
+----
+
+``scan_en`` is 0 in functional mode. In shift mode both clocks run at 100 MHz
+and the 16 chains shift from ``scan_in`` to ``scan_out``; 15 chains hold
+``clk_core`` flops and chain 15 holds the ``clk_ring`` flops. The chains are
+inserted after synthesis, so the RTL ties ``scan_out`` low.

@@ -1,0 +1,485 @@
+Timewarp engine: design plan
+============================
+
+The engine is one hardened level, ``timewarp``, laid out flat on ASAP7 at
+1.0 GHz. What it does at its ports is defined in the interface specification
+(doc/interface.rst). This document describes how it is built: the units and
+the signals between them, the pipelines, the memories, clocks and resets, the
+floorplan, and the budgets that the implementation is held to.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 22 60
+
+   * - unit
+     - module (instance)
+     - function
+   * - warp lane
+     - ``warp_lane`` (``u_lane[0..1]``)
+     - unpack, source coordinates, parallax (two 16 x 16 multiplies over two
+       stages each), pose offset, rounding, bounds, bank and address
+   * - crossbar
+     - ``bank_xbar`` (``u_xbar``)
+     - two splats per cycle to 16 banks, credits and lane stall
+   * - bank pipe
+     - ``bank_rmw`` (``gen_pipe[p].u_rmw``), ``PIPES`` of them
+     - read, depth test, blend, write back, forwarding
+   * - bank port
+     - ``bank_port`` (``gen_bank[b].u_port``), 16
+     - arbitration of one macro between its pipe and the resolve side
+   * - bank memory
+     - ``bank_sram`` (``gen_bank[b].u_bank_sram``), 16
+     - wrapper of one ``fakeram7_128x64`` (``u_ram``)
+   * - tile control
+     - ``tile_ctrl`` (``u_tile_ctrl``)
+     - phases, buffer swap, descriptors, working set, restart, status
+   * - resolve
+     - ``resolve`` (``u_resolve``)
+     - buffer read-out, fill flag, ``m_warp`` and ``m_hist`` with output skids
+   * - tile mover
+     - ``tile_mover`` (``u_mover``)
+     - ``s_hist`` into the free buffer, age increment
+   * - ring node
+     - ``ring_slave`` (``u_ring``)
+     - packet parser, registers, descriptor writes, responses
+   * - descriptor queue
+     - ``desc_fifo`` (``u_desc_fifo``)
+     - four-entry asynchronous FIFO, ring to core
+   * - frame crossing
+     - ``frame_sync`` (``u_frame_sync``)
+     - commit handshake, restart request, status read handshake
+   * - resets
+     - ``reset_ctrl`` (``u_rst_core``, ``u_rst_ring``)
+     - synchronizer, stretcher, crossing flush handshake, distribution
+   * - wrappers
+     - ``clock_gate``, ``sync_cell``
+     - the kit's ICG with the domain's reset ORed into the enable; a
+       two-flop synchronizer
+
+``PIPES`` is a parameter of ``timewarp`` (8 to 16). Below 16, pipe p serves
+banks p and p + 8. At a constant offset the two splats of a beat land in
+banks b and b + 1, which then never share a pipe.
+
+Signals between units
+---------------------
+
+Every signal below is driven by a flop at its source, and every control path
+that crosses the floorplan is registered again at its destination. All are in
+``clk_core`` unless the ring is named.
+
+Tile control to the splat path
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 12 58
+
+   * - signal
+     - width
+     - meaning
+   * - ``splat_start``
+     - 1
+     - pulse: begin splatting the tile described below
+   * - ``splat_buffer``
+     - 1
+     - buffer (address bit 6) of the splat, stable until ``splat_done``
+   * - ``win_w``, ``win_h``
+     - 6, 6
+     - window size (``win_w`` bit 0 ignored), stable until ``splat_done``
+   * - ``win_x``, ``win_y``, ``pose_x``, ``pose_y``, ``tx``, ``ty``
+     - 16 each
+     - descriptor fields, stable until ``splat_done``
+   * - ``weight``
+     - 16 x 8
+     - working weight table, stable until ``splat_done``
+   * - ``tolerance``
+     - 24
+     - working depth tolerance, stable until ``splat_done``
+   * - ``pix_halted``
+     - 1
+     - level: lanes accept and discard every ``s_pix`` beat and clear their
+       ``tuser`` sync flag
+   * - ``splat_done``
+     - 1
+     - pulse from the splat path: the window's last beat was accepted and
+       every splat of the tile is written back or dropped
+   * - ``splat_drops``
+     - 2
+     - splats dropped in this cycle, from the lanes
+   * - ``pix_framing``
+     - 1
+     - pulse from the lanes: a ``tuser`` or ``tlast`` mismatch on ``s_pix``
+
+The lanes own ``s_pix_tready``. Outside ``pix_halted`` they keep a sync flag:
+while it is clear they accept and discard beats without ``tuser``, and a beat
+with ``tuser`` sets it without being accepted. With the flag set they accept
+beats only between ``splat_start`` and the window's last beat. A window of
+size 0 gives ``splat_done`` without taking a beat.
+
+Resolve side to the bank ports
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Resolve reads and history loads use one port per macro pair k (banks 2k and
+2k + 1, k = 0 to 7), since both pixels of a beat lie in one pair at the same
+address.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 12 58
+
+   * - signal
+     - width
+     - meaning
+   * - ``rs_valid[k]``
+     - 1
+     - a request; only while the requester holds a credit for pair k
+   * - ``rs_write[k]``
+     - 1
+     - 1 for a history load write, 0 for a resolve read
+   * - ``rs_addr[k]``
+     - 7
+     - word address, bit 6 the buffer
+   * - ``rs_wdata[k]``
+     - 128
+     - bank 2k in [63:0], bank 2k + 1 in [127:64]
+   * - ``rs_credit[k]``
+     - 1
+     - pulse from the port: one request has been served on both macros
+   * - ``rs_rvalid[k]``, ``rs_rdata[k]``
+     - 1, 128
+     - read data of a served read, in request order
+
+The requester starts with ``RS_CREDITS`` = 4 credits per pair. The ports
+serve a pair's requests in order, so a load write issued after the resolve
+read of the same address always follows it. Each macro's port grants, in
+order of priority: the pipe's write-back that is due in this cycle, the oldest
+resolve-side request, then the pipe's next read. A pipe's write-back is never
+delayed.
+
+Crossings to tile control
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 12 58
+
+   * - signal
+     - width
+     - meaning
+   * - ``desc_valid``, ``desc_data``
+     - 1, 128
+     - head of the descriptor queue (byte 0 in [7:0])
+   * - ``desc_pop``
+     - 1
+     - pulse from tile control: remove the head
+   * - ``frame_pending``
+     - 1
+     - level: the committed set waits to be copied
+   * - ``frame_weight``, ``frame_tolerance``
+     - 16 x 8, 24
+     - the committed set (ring domain flops, stable while
+       ``frame_pending``)
+   * - ``frame_ack``
+     - 1
+     - pulse from tile control: the committed set has been copied
+   * - ``restart``
+     - 1
+     - pulse: software wrote ``restart``
+   * - ``status_*``
+     - 13, 1, 1, 1, 1, 16
+     - expected tile, halted, desc_dropped, pix_framing, hist_framing,
+       splat drop count, from tile control to the read handshake
+
+Reset and gating
+~~~~~~~~~~~~~~~~
+
+``reset_ctrl`` gives each domain one synchronous reset, ``core_reset`` or
+``ring_reset``, active high and registered, which every unit registers again
+locally. Each unit gates its own clock through ``clock_gate``, whose enable
+is a registered activity flag of the unit ORed with the domain's reset, and
+whose test enable is ``scan_en``.
+
+Bank pipe
+---------
+
+A splat reaches its bank's pipe from the crossbar and runs through six
+stages, one cycle each:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 90
+
+   * - stage
+     - work
+   * - I
+     - port arbitration and read issue; address match against older splats
+       in D to W and writes of the last five cycles
+   * - D
+     - read data from the macro
+   * - T
+     - depth test against the word or the newest matching result, colour
+       differences
+   * - M
+     - weight multiplies, radix-4 Booth code of the 8-bit weight
+   * - R
+     - one rounding, minimum step, clamp, confidence and age
+   * - W
+     - write issue, always five cycles after the read issue
+   * - forward
+     - in the cycle before W the splat compares its depth with the newest
+       matching result and selects; this compare and select is the one
+       path that must close next to the macro
+
+The match is limited to the last five cycles so that words of an earlier tile
+in the same buffer never match. Because the write-back slot is fixed, the
+port arbiter never delays it, and a younger splat that waits at I for a free
+port still sees every older result for its address, either in the macro or
+on the forward path.
+
+Memories
+--------
+
+Sixteen ``fakeram7_128x64`` macros (16.72 x 21.6 um, pins on the left edge
+on M4) hold two tile buffers. Address bit 6 selects the buffer, so each macro
+holds 64 pixels of each tile. For pixel (x, y) of a tile:
+
+.. code-block:: text
+
+   bank    = (x + 4*y) mod 16
+   address = {buffer, y[4:0], x[4]}
+
+A raster run of 16 pixels visits all 16 banks, so the two splats of a beat
+at a constant offset land in banks b and b + 1, and the two pixels of a
+resolve beat land in banks 2k and 2k + 1 at one address. A macro's port is
+about half busy at the planned rates: per eight cycles, two pipe accesses
+(read and write-back of one splat) and two resolve-side accesses (one read,
+one load write).
+
+The kit ships no model for this macro. Ours (sim/fakeram7_128x64.sv) gives
+read data one cycle after the clock edge and writes without read-through.
+Its Liberty has a typical view only, so timing through the macro carries a
+10% derate and every figure that depends on it is an estimate.
+
+Tile flow and throughput
+------------------------
+
+One phase lasts as long as the longest of its three jobs: the splat takes
+``win_w / 2 * win_h`` cycles, resolve and the load take 512 cycles each.
+Over 64 tiles the workload runs 64 splat phases and the final resolve, 65
+phases from the first accepted ``s_pix`` beat to the last ``m_warp`` beat.
+With no guard band and no bubble that is 65 x 512 = 33,280 cycles, or 1.97
+pixels per clock. The target of 1.8 allows 36,409 cycles, an average phase
+of 560 cycles.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - case
+     - phase (cycles)
+     - pixels per clock
+   * - 32 x 32 windows, no bubble
+     - 512
+     - 1.97
+   * - 34 x 32 windows on every tile
+     - 544
+     - 1.85
+   * - 34 x 33 windows on every tile
+     - 561
+     - 1.80
+   * - 36 x 35 windows on every tile
+     - 630
+     - 1.60
+
+Windows are placed by the pose offset and the tile's smallest parallax and
+widened only by the spread of parallax inside the tile, so most tiles of a
+head-motion sequence have 32 x 32 or 34 x 32 windows. The two splats of a
+beat share a bank only where their parallax differs, at depth edges, so
+crossbar stalls are rare, and the bubble at each swap must stay at a few
+cycles. A full eye of 90 x 90 tiles at the target rate takes about 4.6 ms.
+
+Clocks and resets
+-----------------
+
+``clk_core`` runs at 1.0 GHz and clocks everything but the ring node,
+``clk_ring`` at 100 MHz. They are asynchronous. The crossings are the
+descriptor queue (Gray pointers), the commit request and acknowledge
+toggles with the committed set held stable between them, the restart
+request, and the status read handshake with a held snapshot. Every crossing
+is bounded by ``set_max_delay -ignore_clock_latency`` of 1.0 ns with
+``set_false_path -hold``.
+
+Each reset pin is caught by a two-flop synchronizer in its own domain and
+then held by a stretcher for at least 16 cycles of that domain's clock. The
+stretcher does not release its domain until the other domain has seen the
+reset, flushed its end of every crossing and answered through a second
+synchronizer, so a short reset of one domain always clears both ends of the
+descriptor queue and the toggles. A registered tree of three levels carries
+the reset to the units.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - item
+     - ``rst_core_n``
+     - ``rst_ring_n``
+   * - minimum at the pin
+     - 4 ``clk_core`` cycles (4 ns)
+     - 4 ``clk_ring`` cycles (40 ns)
+   * - what it must clear
+     - 7-stage lanes, 6-stage pipes, resolve skid, mover, tile control, the
+       core ends of the crossings
+     - ring parser, registers, the ring ends of the crossings
+   * - internal length after the pin rises
+     - 16 to 40 ``clk_core`` cycles plus up to 8 ``clk_ring`` cycles
+     - 16 ``clk_ring`` cycles plus the core's answer
+   * - effect on the other domain
+     - ring side of the queue and the toggles flushed
+     - core side of the queue and the toggles flushed; the tile in progress
+       finishes
+
+The deepest gated pipeline is the lane (7 stages) feeding the pipe (6
+stages), 13 cycles, so the stretcher's 16 cycles with every gate held open
+clear every control flop even when a gate was closed when the reset arrived.
+
+Scan uses 16 chains: 15 on ``clk_core`` and one on ``clk_ring``, never mixing
+domains and never ending on a synchronizer's first stage. The flops are the
+kit's ``SDFH`` cells, which have only an inverted output, so each chain
+inverts. Every clock gate has its test enable on ``scan_en``.
+
+Floorplan
+---------
+
+The outline is a rectangle of aspect 1.5, wide side east-west, sized for 52%
+utilization at the floorplan stage: scan-inserted standard cells plus macros
+over the core area. The macros take 16 x 16.72 x 21.6 = 5,778 um2. With the
+planned 8,600 um2 of standard cells the core is 27,650 um2, about 204 x 136
+um. The outline is fixed at RTL freeze from the measured synthesized area.
+
+The banks form a 4 x 4 array in the middle of the core. Row k holds banks 2k,
+2k + 1, 2k + 8 and 2k + 9, so a resolve pair (2k, 2k + 1) and, below 16 pipes,
+a pipe pair (b, b + 8) stay within one row. Each row holds two back-to-back
+pairs: the left macro of a pair is R0 and the right one MY, so every pin edge
+faces outward into a strip of logic that holds its pipe and port. The warp
+lanes and the crossbar sit in a band along the west edge next to the
+``s_pix`` pins, and the splat bus runs east in the channels between bank
+rows. Resolve sits along the east edge next to the ``m_warp`` pins and
+gathers one macro pair per cycle through a registered stage in each row. The
+tile mover and the ring node sit along the north edge, the ring node at the
+west end next to the ring pins and the history output at the east end above
+resolve. Macros have halos, and soft blockages keep the placer out of the
+narrow channels in front of the pin edges.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 44 12 28
+
+   * - edge
+     - ports
+     - pins
+     - spacing on a 204 x 136 um core
+   * - west
+     - ``s_pix_*``
+     - 132
+     - 1.0 um
+   * - east
+     - ``m_warp_*``
+     - 68
+     - 2.0 um
+   * - north
+     - ``s_hist_*`` (middle), ``m_hist_*`` (east part), ``ring_*``,
+       ``clk_ring``, ``rst_ring_n`` (west part)
+     - 284
+     - 0.72 um
+   * - south
+     - ``clk_core``, ``rst_core_n`` (centre), ``scan_*``
+     - 35
+     - 5.8 um
+
+One placement site of padding on each side of every cell with five or more
+signal pins, which includes every scan flop, raises the effective density in
+the pipe strips by several points, so the strips are sized from the padded
+area.
+
+Clock structure
+---------------
+
+The ``clk_core`` root enters at the south centre. A trunk on M7 runs north to
+the core centre, and an H-tree on M6 and M7 reaches one tap per bank pair,
+each lane, two for resolve and two for the mover. Leaf nets, from the last
+buffer level to the sinks, are routed on M2 to M5. Trunk wires on M7 are
+minimum width on the middle free track between reserved tracks. Clock buffers
+and gates are SLVT, and each unit's clock gate drives its tap, so the gate
+adds no level of its own.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - level
+     - budget at SS
+   * - root buffer and trunk to the centre
+     - 70 ps
+   * - H-tree to the taps
+     - 100 ps
+   * - unit clock gate
+     - 35 ps
+   * - leaf clusters
+     - 60 ps
+   * - total, against the 350 ps limit
+     - 265 ps
+
+The macros' clock pins hang on the register tree at a deliberately earlier
+tap, because every macro input needs 50 ps of hold and the read path has
+slack to give. Insertion delay is measured after the tree to every sink,
+macros included. ``clk_ring`` has a small tree from the north-west corner.
+
+Manufacturability rules
+-----------------------
+
+A build script copies the installed platform into the build folder and
+tightens it:
+
+- clock trunk nets, every clock net but the leaf nets, are routed on M6 and
+  M7 only;
+- every cell with five or more signal pins gets one site of padding on each
+  side;
+- every fourth M7 track across the block is kept empty by routing blockages,
+  for power and clock too.
+
+The reserved M7 tracks come every 0.256 um, and a shape wider than 0.033 um
+needs 0.072 um of spacing, so only minimum-width M7 shapes on the three free
+tracks between them are legal. One Python check reads the routed database
+and reports all three rules.
+
+Power grid
+----------
+
+VDD and VSS use M1 and M2 follow-pin rails, M5 straps over the whole core
+(over the macros they also form the macro grid onto the macros' M4 pins), and
+a mesh on M8 and M9 with the block's supply pins on M9. M5 is joined to M8 by
+stacked vias, so M6 and M7 carry no straps and stay free for signals and the
+clock trunks. Each stack is a single column of cuts on the middle free M7
+track, and the M5 strap pitch is a multiple of 0.256 um so that this track
+falls under every strap.
+
+The static IR drop limit is 2% of the supply on each rail, 14 mV at the
+typical corner's 0.7 V, with 2.0 mW added for each macro (32 mW for the 16).
+We share it out as 4 mV for the M8 and M9 mesh, 5 mV for the M5 straps and
+the stacks, and 5 mV for the rails between straps.
+
+Synthesis and size
+------------------
+
+Adders and multipliers are mapped for delay: an empty adder map, Yosys
+without its generic ABC pass, and LVT cells first with SLVT allowed. The M
+stage uses a radix-4 Booth code of the 8-bit weight, and each parallax
+multiply spans two lane stages. SLVT must stay at most 28% of the cells.
+
+``PIPES`` (8 to 16) moves the size most. It is set at the first synthesis to
+bring the placed instance count nearest 50,000, and neither padding nor cut
+function is used to move it.

@@ -1,0 +1,103 @@
+Timewarp engine: verification plan
+==================================
+
+The engine is checked against a Python reference model that is bit-exact at
+the ports. The model is written from the interface specification, and a
+committed generator uses it to write each test case into ``tests/cases/``.
+The self-checking testbench in ``tb/`` drives a case into the RTL (or a
+netlist), compares every output beat with the model's, and ends with
+``BENCH PASS`` or ``BENCH FAIL``.
+
+Case files
+----------
+
+Each case is a folder ``tests/cases/NAME/`` of ``$readmemh`` files, one item a
+line, written by ``model/gen_cases.py``. Every file starts with a comment line
+that says it is generated.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 70
+
+   * - file
+     - bits
+     - contents
+   * - ``counts.hex``
+     - 32
+     - line 0 descriptors, 1 ``s_pix`` beats, 2 ``s_hist`` beats, 3
+       ``m_warp`` beats, 4 ``m_hist`` beats, 5 register writes, 6 tiles, 7
+       expected ``CORE_STATUS``, 8 expected ``SPLAT_DROPS``
+   * - ``regs.hex``
+     - 40
+     - register writes before traffic: address in [39:32], data in [31:0]
+   * - ``desc.hex``
+     - 128
+     - descriptors in order, byte 0 in [7:0]
+   * - ``tiles.hex``
+     - 32
+     - per descriptor: index of its first ``s_pix`` beat in [15:0], its beat
+       count in [31:16]
+   * - ``pix.hex``
+     - 130
+     - ``s_pix`` beats: ``tlast`` [129], ``tuser`` [128], ``tdata``
+       [127:0]
+   * - ``hist.hex``
+     - 130
+     - ``s_hist`` beats, same layout
+   * - ``warp.hex``
+     - 66
+     - expected ``m_warp`` beats: ``tlast`` [65], ``tuser`` [64], ``tdata``
+       [63:0]
+   * - ``mhist.hex``
+     - 130
+     - expected ``m_hist`` beats, same layout as ``pix.hex``
+
+A case holds whole frames, so its history stream already contains the
+history that the model wrote out in the frame before, reprojected as the
+specification says. The bench never needs to feed an output back.
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - run
+     - what it shows
+   * - ``+test=workload``
+     - 64 tiles of head motion with guard bands, no stalls; prints ``FIGURE
+       sustained_pixels_per_clock``; gives the activity for power
+   * - ``+test=overlap``
+     - two splats on one pixel at spacings 1 to 6 beats, nearer and
+       farther, against blended, replaced and occluded older results (DR-1)
+   * - ``+test=occlusion``
+     - both arrival orders, and a static scene whose history starts with a
+       removed near object, settling over frames (DR-2)
+   * - ``+test=edge``
+     - a near object across a tile edge under steady translation, every
+       output pixel hit (DR-3, window side)
+   * - ``+test=frames``
+     - continuous frames with a last tile, a one-tile frame, head turn with
+       reprojected history (second review cases 1 to 3)
+   * - ``+test=queue``
+     - a descriptor on a full queue, unexpected tile numbers, recovery (DR-5)
+   * - ``+test=stalls``
+     - random backpressure and gaps on every stream
+   * - ``+test=commit``
+     - ring writes in every ``clk_ring`` cycle around a commit, with the
+       tile that first uses the new set (DR-8)
+   * - ``+test=reset_core``
+     - core reset alone at beat 200 with two descriptors queued, the first
+       access after the reset, restart (DR-6, DR-7, second review case 5)
+   * - ``+test=reset_ring``
+     - ring reset alone at beat 200 with two descriptors queued, the first
+       packet after the reset (DR-6)
+   * - ``+test=reset_min``
+     - each reset at its minimum length alone and both together, from
+       random traffic, in each cycle of a transfer between the clocks, with
+       every stream stalled (DR-7, second review case 6)
+
+The run at ``PIPES`` = 8 (DR-4) is made outside the bench, since the bench
+keeps the design's parameters: ``make sim-pipes8`` builds the same bench with
+``-GPIPES=8`` and runs the workload.
