@@ -150,16 +150,24 @@ pixels, ``win_w`` wide and ``win_h`` high, whose top-left pixel lies
 sent in raster order, two horizontally adjacent pixels per beat, so a window
 takes ``win_w / 2 * win_h`` beats. The window width is even.
 
-The window must contain every rendered pixel that lands in the tile. Source
-pixel (u, v) of the eye lands near u + pose_x + parallax_x (and likewise in
-y), so a destination column c needs the source column c - pose_x -
-parallax_x. Over the tile's range of parallax [pmin, pmax] the window
-therefore starts at ``floor(-pose_x - pmax)`` and ends at ``ceil(31 - pose_x
-- pmin)``, rounded out to an even width. It lies on the side opposite to the
-displacement, and it is only as much wider than 32 as the spread of parallax
-within the tile. The same holds for rows. A tile whose depth range is narrow
-therefore costs only 512 cycles of splatting, and the throughput target holds
-for ordinary head motion (see the plan's throughput budget).
+The window must contain every rendered pixel that lands in the tile. With
+the rounding of the warp arithmetic below, source column u lands in
+destination column ``(u * 64 + pose_x + par_x + 32) >> 6``. Over the tile's
+range of parallax [pmin, pmax] (in the same 6-fraction-bit units, taken over
+the pixels that land in the tile) the window therefore spans
+
+.. code-block:: text
+
+   first = -((pose_x + pmax + 32) >> 6)
+   last  = -((pose_x + pmin - 2016) >> 6) - 1
+
+and is extended by one column on the right where ``last - first + 1`` is
+odd. Rows follow the same rule without the even rounding. The window lies on
+the side opposite to the displacement, and it is only as much wider than 32
+as the spread of parallax within the tile, so a tile whose depth range is
+narrow costs 512 cycles of splatting (a flat tile gives exactly 32 x 32),
+and the throughput target holds for ordinary head motion (see the plan's
+throughput budget).
 
 Warp arithmetic
 ~~~~~~~~~~~~~~~
@@ -265,9 +273,11 @@ in the buffer always means a hit in this frame.
 History is reprojected by the SoC's history reader, not by the engine. For
 tile N of frame F the reader sends the history that the engine wrote out in
 frame F-1, displaced by the tile's frame-to-frame motion (mx, my) in whole
-pixels: the word for pixel (x, y) is the word that was written for the eye
-position (x - mx, y - my), which may lie in another tile. A position outside
-the eye gives a word with confidence 0 and age 63. The motion comes from the
+pixels: for pixel (x, y) of a tile whose top-left corner lies at (ox, oy) in
+the eye, the word is the one written in frame F-1 for eye position
+(ox + x - mx, oy + y - my), which may lie in another tile. A position outside
+the eye gives a word of all zeros except age 63, so it has confidence 0 and
+is replaced by the first splat that reaches it. The motion comes from the
 same pose change that gives the descriptor's ``pose_x`` and ``pose_y``. The
 engine does not see it, since the history arrives already displaced.
 
@@ -533,9 +543,14 @@ start, is used by that tile. One whose write ends after the tile start is
 used by a later tile. Staging
 writes never reach a tile without a commit.
 
-After either reset the committed set counts as pending, so the core copies
-it at its first tile start. After a ring reset alone that set holds the
-reset values, so software commits its settings again.
+While the engine is halted the core copies a pending committed set at once
+instead of waiting for a tile start, so the settings committed before a
+restart are used from tile 0 on.
+
+After either reset the committed set counts as pending. After a core reset
+the halted core copies it at once. After a ring reset alone the set holds the
+reset values and the running core copies it at its next tile start, so
+software commits its settings again.
 
 Resets
 ------

@@ -26,17 +26,25 @@ that says it is generated.
      - 32
      - line 0 descriptors, 1 ``s_pix`` beats, 2 ``s_hist`` beats, 3
        ``m_warp`` beats, 4 ``m_hist`` beats, 5 register writes, 6 tiles, 7
-       expected ``CORE_STATUS``, 8 expected ``SPLAT_DROPS``
+       expected ``CORE_STATUS``, 8 expected ``SPLAT_DROPS``, 9 index in
+       ``desc.hex`` of the first tile that uses the set committed in
+       ``regs_commit.hex`` (0 when none), 10 writes in ``regs_commit.hex``
    * - ``regs.hex``
      - 40
      - register writes before traffic: address in [39:32], data in [31:0]
+   * - ``regs_commit.hex``
+     - 40
+     - register writes during traffic, the commit included, in order; the
+       bench writes them after the first ``s_pix`` beat of tile K - 1 is
+       accepted and before descriptor K (K from line 9 of ``counts.hex``)
    * - ``desc.hex``
      - 128
      - descriptors in order, byte 0 in [7:0]
    * - ``tiles.hex``
      - 32
      - per descriptor: index of its first ``s_pix`` beat in [15:0], its beat
-       count in [31:16]
+       count in [31:16]; a descriptor that the engine discards has a count
+       of 0
    * - ``pix.hex``
      - 130
      - ``s_pix`` beats: ``tlast`` [129], ``tuser`` [128], ``tdata``
