@@ -1,0 +1,659 @@
+#!/usr/bin/env python3
+"""Write the testbench cases into tests/cases/ from the reference model and the SoC model."""
+
+import os
+
+for _variable in ("OMP_NUM_THREADS", "OPENBLAS_NUM_THREADS", "MKL_NUM_THREADS"):
+    os.environ.setdefault(_variable, "1")
+
+import argparse
+import shutil
+import sys
+import tempfile
+from pathlib import Path
+
+import numpy as np
+
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+
+from soc_model import (Box, Pose, Scene, SocSide, eye_image, history_beats, ideal_image, render,
+                       tile_window, window_beats)
+from timewarp_model import (ADDR_CONTROL, CONTROL_COMMIT, STATUS_DESC_DROPPED, STATUS_HIST_FRAMING,
+                            STATUS_PIX_FRAMING, TILE, TILE_BEATS, TILE_PIXELS, Beat, Descriptor, FrameSet,
+                            RegisterFile, TimewarpModel, frame_set_writes, make_color, pack_history,
+                            pack_pixel, phase_schedule)
+
+REPOSITORY = Path(__file__).resolve().parent.parent
+CASES = REPOSITORY / "tests" / "cases"
+SIZE_LIMIT = 8_000_000
+SWAP_ALLOWANCE = 4
+THROUGHPUT_GOAL = 1.8
+
+
+class Case:
+    """Descriptors, streams and expected outputs of one bench run."""
+
+    def __init__(self, name):
+        self.name = name
+        self.model = TimewarpModel()
+        self.model.restart()
+        self.descriptors = []
+        self.pix = []
+        self.hist = []
+        self.warp = []
+        self.mhist = []
+        self.taken = set()
+        self.frame_sets = {}
+        self.register_writes = []
+        self.commit_writes = []
+        self.commit_index = 0
+
+    def run(self, descriptors, pix, hist, frame_sets=None, trace=False):
+        offset = len(self.descriptors)
+        result = self.model.run(descriptors, pix, hist, frame_sets, trace)
+        if result.pix_left or result.hist_left:
+            raise AssertionError(f"{self.name}: {result.pix_left} pixel and {result.hist_left} history beats unused")
+        self.descriptors += descriptors
+        self.pix += pix
+        self.hist += hist
+        self.warp += result.warp_beats
+        self.mhist += result.hist_beats
+        self.taken.update(offset + tile.descriptor_index for tile in result.tiles)
+        for index, frame_set in (frame_sets or {}).items():
+            self.frame_sets[offset + index] = frame_set
+        return result
+
+    def replay(self):
+        """Run the whole case again on a fresh model, as the bench sees it."""
+        model = TimewarpModel()
+        model.restart()
+        result = model.run(self.descriptors, self.pix, self.hist, self.frame_sets)
+        if result.warp_beats != self.warp or result.hist_beats != self.mhist:
+            raise AssertionError(f"{self.name}: frame-by-frame outputs differ from a whole run")
+        if model.core_status() != self.model.core_status() or model.splat_drops != self.model.splat_drops:
+            raise AssertionError(f"{self.name}: status differs between frame-by-frame and whole runs")
+
+    def tile_lines(self):
+        lines = []
+        position = 0
+        for index, descriptor in enumerate(self.descriptors):
+            count = descriptor.beats if index in self.taken else 0
+            lines.append(position | (count << 16))
+            position += count
+        if position != len(self.pix) or position >= 1 << 16:
+            raise AssertionError(f"{self.name}: pixel beats do not match the descriptors")
+        return lines
+
+    def counts(self):
+        return [len(self.descriptors), len(self.pix), len(self.hist), len(self.warp), len(self.mhist),
+                len(self.register_writes), len(self.taken), self.model.core_status(),
+                self.model.splat_drops, self.commit_index, len(self.commit_writes)]
+
+    def write(self, folder):
+        self.replay()
+        path = folder / self.name
+        path.mkdir(parents=True, exist_ok=True)
+        write_hex(path / "counts.hex", 32, self.counts())
+        write_hex(path / "regs.hex", 40, [(address << 32) | data for address, data in self.register_writes])
+        write_hex(path / "desc.hex", 128, [descriptor.to_int() for descriptor in self.descriptors])
+        write_hex(path / "tiles.hex", 32, self.tile_lines())
+        write_hex(path / "pix.hex", 130, [beat_value(beat, 128) for beat in self.pix])
+        write_hex(path / "hist.hex", 130, [beat_value(beat, 128) for beat in self.hist])
+        write_hex(path / "warp.hex", 66, [beat_value(beat, 64) for beat in self.warp])
+        write_hex(path / "mhist.hex", 130, [beat_value(beat, 128) for beat in self.mhist])
+        if self.commit_writes:
+            write_hex(path / "regs_commit.hex", 40, [(address << 32) | data for address, data in self.commit_writes])
+
+
+def beat_value(beat, data_bits):
+    return (int(beat.last) << (data_bits + 1)) | (int(beat.user) << data_bits) | beat.data
+
+
+def write_hex(path, bits, values):
+    digits = (bits + 3) // 4
+    lines = [f"// {path.parent.name}/{path.name}: generated by model/gen_cases.py"]
+    lines += [f"{value:0{digits}x}" for value in values]
+    path.write_text("\n".join(lines) + "\n")
+
+
+def run_scene_frame(case, soc, render_pose, display_poses, **options):
+    inputs = soc.frame(render_pose, display_poses)
+    result = case.run(inputs.descriptors, inputs.pix_beats, inputs.hist_beats, **options)
+    soc.store_outputs(inputs, result)
+    return inputs, result
+
+
+def warm_up(soc, poses):
+    """Frames run before the case starts, so that its first history is settled."""
+    model = TimewarpModel()
+    model.restart()
+    for render_pose, display_poses in poses:
+        inputs = soc.frame(render_pose, display_poses)
+        soc.store_outputs(inputs, model.run(inputs.descriptors, inputs.pix_beats, inputs.hist_beats))
+
+
+# Head motion
+
+def head_pose(tick, rotation, translation, curve=0):
+    """Pose at a tick (one tile period), moving at a steady rate plus a slow curve."""
+    bend = (tick * tick * curve) // 4096
+    return Pose(rotation[0] * tick + bend, rotation[1] * tick - bend // 2,
+                translation[0] * tick, translation[1] * tick + bend // 8)
+
+
+def frame_poses(scene, frame, rotation, translation, curve=0, latency=40):
+    """Render pose of a frame and the display pose of each of its tiles."""
+    start = 64 * frame
+    render_pose = head_pose(start, rotation, translation, curve)
+    display = [head_pose(start + latency + tile, rotation, translation, curve) for tile in range(scene.tiles)]
+    return render_pose, display
+
+
+# Throughput estimate
+
+def phase_cycles(descriptors):
+    """Cycles of each phase from the first pixel beat on, the preload excluded."""
+    cycles = []
+    for phase in phase_schedule(descriptors):
+        if phase.splat is None and phase.resolve is None:
+            continue
+        splat = descriptors[phase.splat].beats if phase.splat is not None else 0
+        resolve = TILE_BEATS if phase.resolve is not None else 0
+        load = TILE_BEATS if phase.load is not None else 0
+        cycles.append(max(splat, resolve, load) + SWAP_ALLOWANCE)
+    return cycles
+
+
+def throughput(descriptors):
+    cycles = phase_cycles(descriptors)
+    return sum(cycles) / len(cycles), len(descriptors) * TILE_PIXELS / sum(cycles)
+
+
+# Workload
+
+WORKLOAD_SCENE = Scene(
+    tiles_x=8, tiles_y=8, overscan=48, wall_depth=0x10_0000,
+    openings=((168, 18, 236, 74),),
+    boxes=(Box(38, 30, 104, 92, 0xA0_0000, (180, 420, 620), 7),
+           Box(150, 118, 222, 166, 0x70_0000, (640, 300, 160), 9),
+           Box(84, 172, 146, 232, 0xC0_0000, (260, 560, 300), 5)))
+WORKLOAD_MOTION = dict(rotation=(6, -2), translation=(3, 2), curve=3)
+WORKLOAD_FRAME = 3
+
+
+def workload():
+    case = Case("workload")
+    scene = WORKLOAD_SCENE
+    soc = SocSide(scene)
+    warm_up(soc, [frame_poses(scene, frame, **WORKLOAD_MOTION) for frame in range(WORKLOAD_FRAME)])
+    inputs, _ = run_scene_frame(case, soc, *frame_poses(scene, WORKLOAD_FRAME, **WORKLOAD_MOTION))
+    return case, inputs
+
+
+# Overlap
+
+OVERLAP_TX = 2048
+OVERLAP_TY = 64
+OVERLAP_SPACINGS = range(8)
+OLDER_RESULTS = ("blended", "replaced", "occluded")
+
+
+def overlap_depth(pixels, rng):
+    """24-bit depth whose parallax is exactly `pixels` at |tx| = 2048, ty = 64."""
+    return ((2048 * pixels + int(rng.integers(0, 512))) << 8) | int(rng.integers(0, 256))
+
+
+def random_color(rng, low=0, high=1024):
+    return make_color(*(int(value) for value in rng.integers(low, high, 3)))
+
+
+def overlap():
+    """Pairs of splats on one pixel, B arriving 0 to 7 beats after A.
+
+    Tile 0 has tx > 0, so a later splat that lands on the same pixel is
+    farther; tile 1 has tx < 0, so it is nearer. In tile 1 the splat Z that
+    occludes A comes from the row above through ty."""
+    rng = np.random.default_rng(101)
+    case = Case("overlap")
+    descriptors = []
+    pix = []
+    hist = []
+    plans = []
+    for tile, sign in enumerate((1, -1)):
+        colors = rng.integers(0, 1 << 30, (TILE, TILE))
+        depths = (rng.integers(0, 512, (TILE, TILE)) << 8) | rng.integers(0, 256, (TILE, TILE))
+        history = [pack_history(int(rng.integers(0, 1 << 30)), int(rng.integers(0, 16)),
+                                int(rng.integers(0, 0x4_0000)), int(rng.integers(0, 64)))
+                   for _ in range(TILE * TILE)]
+        row = 0 if sign > 0 else 1
+        for older in OLDER_RESULTS:
+            for spacing in OVERLAP_SPACINGS:
+                gap = 2 * spacing if spacing else 1
+                if sign > 0:
+                    target = 17
+                    a_column, a_pixels = target - gap, gap
+                    b_column, b_pixels = target, 0
+                    z_place = (target - gap - 1, row, gap + 1)
+                else:
+                    target = 2
+                    a_column, a_pixels = target, 0
+                    b_column, b_pixels = target + gap, gap
+                    z_place = (target + 16, row - 1, 16)
+                a_depth = overlap_depth(a_pixels, rng)
+                b_depth = overlap_depth(b_pixels, rng)
+                colors[row, a_column] = int(rng.integers(300, 700)) * 0x100401
+                colors[row, b_column] = random_color(rng)
+                depths[row, a_column] = a_depth
+                depths[row, b_column] = b_depth
+                sources = [(a_column, row), (b_column, row)]
+                if older == "occluded":
+                    z_column, z_row, z_pixels = z_place
+                    depths[z_row, z_column] = overlap_depth(z_pixels, rng)
+                    colors[z_row, z_column] = random_color(rng)
+                    sources.insert(0, (z_column, z_row))
+                    word_depth = int(rng.integers(0, 0x100_0000))
+                elif older == "blended":
+                    word_depth = a_depth + int(rng.integers(-30000, 30000))
+                else:
+                    word_depth = (a_depth + 0x30_0000) & 0xFF_FFFF
+                age = int(rng.choice([0, 1, 5, 62, 63]))
+                history[row * TILE + target] = pack_history(int(rng.integers(200, 800)) * 0x100401,
+                                                            4 if older == "blended" else 6, word_depth, age)
+                plans.append((tile, row * TILE + target, sources, older, spacing))
+                row += 1
+        descriptor = Descriptor(tile, tile == 1, TILE, TILE, 0, 0, 0, 0, sign * OVERLAP_TX, OVERLAP_TY)
+        words = [int(value) for value in (colors | (depths << 30)).reshape(-1)]
+        descriptors.append(descriptor)
+        pix += [Beat(words[2 * k] | (words[2 * k + 1] << 64), k == 0, k == TILE_BEATS - 1)
+                for k in range(TILE_BEATS)]
+        hist += history_beats(history)
+    result = case.run(descriptors, pix, hist, trace=True)
+
+    # every planned pixel sees exactly its splats, in the planned order
+    for tile, address, sources, older, spacing in plans:
+        seen = [(column, row) for column, row, _ in result.tiles[tile].trace.get(address, [])]
+        if seen != sources:
+            raise AssertionError(f"overlap tile {tile} pixel {address}: splats {seen}, planned {sources}")
+        if older == "blended" and result.tiles[tile].loaded[address][1] == 0:
+            raise AssertionError("overlap: blended case on an empty history word")
+    return case
+
+
+# Occlusion
+
+def occlusion():
+    """A removed near object in the starting history, three static frames,
+    then one frame of translation each way."""
+    rng = np.random.default_rng(202)
+    case = Case("occlusion")
+    scene = Scene(tiles_x=2, tiles_y=1, overscan=24,
+                  boxes=(Box(22, 8, 44, 26, 0x90_0000, (700, 520, 200), 6),))
+    soc = SocSide(scene)
+
+    # starting history: the settled wall and box, a few LSB off, plus a hand that has gone
+    still = Pose()
+    rendered = ideal_image(scene, still)
+    depth = render(scene, still).depths[scene.overscan:scene.overscan + scene.height,
+                                        scene.overscan:scene.overscan + scene.width]
+    store = np.zeros((scene.height, scene.width), dtype=np.uint64)
+    hand_rows = range(4, 20)
+    hand_columns = range(24, 46)
+    for y in range(scene.height):
+        for x in range(scene.width):
+            channels = [(int(rendered[y, x]) >> shift) & 1023 for shift in (20, 10, 0)]
+            off = [min(max(value + int(rng.integers(-3, 4)), 0), 1023) for value in channels]
+            word = pack_history(make_color(*off), int(rng.integers(8, 15)), int(depth[y, x]), 0)
+            if y in hand_rows and x in hand_columns:
+                word = pack_history(make_color(1000, 860, 740), 15, 0xC0_0000 + x, 0)
+            store[y, x] = word
+    soc.store = store
+
+    gaps = []
+    for frame in range(3):
+        inputs, result = run_scene_frame(case, soc, still, [still] * scene.tiles)
+        colors = eye_image(scene, inputs, result, "color")
+        gaps.append(int(np.abs(channel_split(colors) - channel_split(rendered)).max()))
+        if any(word[2] >= 0xC0_0000 for tile in result.tiles for word in tile.words):
+            raise AssertionError("occlusion: the removed object is still held in history")
+    if gaps != sorted(gaps, reverse=True) or gaps[-1] != 0:
+        raise AssertionError(f"occlusion: history does not settle, largest gaps {gaps}")
+
+    orders = set()
+    for translation in (600, -600):
+        moved = Pose(trans_x=translation, trans_y=translation // 4)
+        inputs, result = run_scene_frame(case, soc, still, [moved] * scene.tiles, trace=True)
+        for tile in result.tiles:
+            for splats in tile.trace.values():
+                for first, second in zip(splats, splats[1:]):
+                    orders.add("near first" if first[2] > second[2] else "far first")
+    if orders != {"near first", "far first"}:
+        raise AssertionError(f"occlusion: arrival orders seen {sorted(orders)}")
+    return case
+
+
+def channel_split(colors):
+    return np.stack([(colors >> shift) & 1023 for shift in (20, 10, 0)])
+
+
+# Edge
+
+def edge():
+    """A near box across the left and top tile edges under steady translation."""
+    case = Case("edge")
+    scene = Scene(tiles_x=2, tiles_y=2, overscan=24,
+                  boxes=(Box(22, -40, 120, 120, 0xA0_0000, (300, 620, 540), 7),))
+    soc = SocSide(scene)
+    render_pose = Pose()
+
+    def poses(translation):
+        return render_pose, [Pose(19, -11, translation[0], translation[1])] * scene.tiles
+
+    warm_up(soc, [poses((350, 250))])
+    rendered = render(scene, render_pose)
+    for translation in ((350, 250), (-350, -250)):
+        inputs, result = run_scene_frame(case, soc, *poses(translation))
+        for tile in (1, 3):
+            descriptor = inputs.descriptors[tile]
+            if result.tiles[tile].filled:
+                raise AssertionError(f"edge: tile {tile} has {result.tiles[tile].filled} filled pixels")
+            if translation[0] > 0:
+                opposite = descriptor.win_x < 0 and descriptor.win_y < 0
+            else:
+                opposite = descriptor.win_x + descriptor.width > TILE and descriptor.win_y + descriptor.height > TILE
+            if not opposite:
+                raise AssertionError(f"edge: window of tile {tile} is not opposite to the displacement")
+
+            # a window placed by the pose alone must leave filled pixels
+            plain = Descriptor(tile, True, TILE, TILE, -((descriptor.pose_x + 32) >> 6),
+                               -((descriptor.pose_y + 32) >> 6), descriptor.pose_x, descriptor.pose_y,
+                               descriptor.tx, descriptor.ty)
+            model = TimewarpModel()
+            loaded = result.tiles[tile].loaded
+            check = model.splat_tile(plain, window_beats(rendered, scene.origin(tile), plain), loaded,
+                                     FrameSet())
+            if not check.filled:
+                raise AssertionError(f"edge: tile {tile} is fully hit even without the guard band")
+    return case
+
+
+# Frames
+
+def frames():
+    """Head turn of 8 pixels per frame across a textured wall, a one-tile
+    frame, and a frame after it."""
+    case = Case("frames")
+    wide = Scene(tiles_x=2, tiles_y=1, overscan=24)
+    single = Scene(tiles_x=1, tiles_y=1, overscan=24)
+    offset = 144
+
+    def poses(scene, frame):
+        render_pose = Pose(rot_x=512 * frame, rot_y=64)
+        return render_pose, [Pose(render_pose.rot_x + offset, 64 + 40)] * scene.tiles
+
+    def run_frames(soc, target, sequence, record):
+        for scene, frame in sequence:
+            soc.scene = scene
+            render_pose, display = poses(scene, frame)
+            inputs = soc.frame(render_pose, display)
+            result = target(inputs)
+            soc.store_outputs(inputs, result)
+            colors = eye_image(scene, inputs, result, "color")
+            record.append(bool((colors == ideal_image(scene, display[0])).all()))
+
+    sequence = [(wide, 1), (wide, 2), (wide, 3), (single, 4), (wide, 5)]
+    soc = SocSide(wide)
+    warm_up(soc, [poses(wide, 0)])
+    matches = []
+    run_frames(soc, lambda inputs: case.run(inputs.descriptors, inputs.pix_beats, inputs.hist_beats),
+               sequence, matches)
+    if not all(matches):
+        raise AssertionError(f"frames: output smeared in frames {[k for k, ok in enumerate(matches) if not ok]}")
+
+    # without reprojection the same head turn must smear
+    stale = SocSide(wide, reproject=False)
+    warm_up(stale, [poses(wide, 0)])
+    model = TimewarpModel()
+    model.restart()
+    stale_matches = []
+    run_frames(stale, lambda inputs: model.run(inputs.descriptors, inputs.pix_beats, inputs.hist_beats),
+               sequence[:2], stale_matches)
+    if all(stale_matches):
+        raise AssertionError("frames: output shows no smear even without reprojection")
+    return case
+
+
+# Queue
+
+def queue():
+    """Descriptors with unexpected tile numbers between the expected ones."""
+    case = Case("queue")
+    scene = Scene(tiles_x=2, tiles_y=1, overscan=24,
+                  boxes=(Box(10, 6, 40, 22, 0x80_0000, (500, 200, 700), 5),))
+    soc = SocSide(scene)
+    motion = dict(rotation=(5, 1), translation=(3, 0))
+    warm_up(soc, [frame_poses(scene, 0, **motion)])
+    wrong = {0: [Descriptor(1, False, 32, 32, 0, 0, 0, 0, 0, 0)],
+             1: [Descriptor(0, False, 34, 32, -1, 0, 64, 0, 0, 0)],
+             2: [Descriptor(1, True, 32, 32, 0, 0, 0, 0, 0, 0)],
+             3: [Descriptor(8191, True, 32, 33, 0, 0, 0, 0, 0, 0), Descriptor(5, False, 0, 0, 0, 0, 0, 0, 0, 0)]}
+    for frame in (1, 2):
+        inputs = soc.frame(*frame_poses(scene, frame, **motion))
+        descriptors = []
+        for tile, descriptor in enumerate(inputs.descriptors):
+            descriptors += wrong[2 * (frame - 1) + tile]
+            descriptors.append(descriptor)
+        result = case.run(descriptors, inputs.pix_beats, inputs.hist_beats)
+        soc.store_outputs(inputs, result)
+    if case.model.core_status() != STATUS_DESC_DROPPED:
+        raise AssertionError("queue: unexpected CORE_STATUS")
+    return case
+
+
+# Commit
+
+COMMIT_SET = FrameSet(0x00_0800, (255, 200, 160, 128, 100, 90, 80, 70, 64, 60, 56, 52, 48, 44, 40, 36))
+AFTER_COMMIT_SET = FrameSet(0xFF_FFFF, (1,) * 16)
+COMMIT_TILE = 2
+
+
+def commit():
+    """Tiles before COMMIT_TILE use the reset set, later ones the committed set."""
+    case = Case("commit")
+    scene = Scene(tiles_x=2, tiles_y=2, overscan=32, openings=((40, 4, 60, 20),),
+                  boxes=(Box(12, 20, 40, 50, 0x88_0000, (420, 640, 120), 6),))
+    soc = SocSide(scene)
+    motion = dict(rotation=(4, 3), translation=(3, -2), curve=2)
+    warm_up(soc, [frame_poses(scene, frame, **motion) for frame in range(2)])
+    inputs = soc.frame(*frame_poses(scene, 2, **motion))
+    result = case.run(inputs.descriptors, inputs.pix_beats, inputs.hist_beats, {COMMIT_TILE: COMMIT_SET})
+    soc.store_outputs(inputs, result)
+
+    case.commit_index = COMMIT_TILE
+    case.commit_writes = (frame_set_writes(COMMIT_SET) + [(ADDR_CONTROL, CONTROL_COMMIT)]
+                          + frame_set_writes(AFTER_COMMIT_SET))
+    registers = RegisterFile()
+    for address, data in case.commit_writes:
+        registers.write(address, data)
+    if registers.committed != COMMIT_SET:
+        raise AssertionError("commit: the writes do not commit the intended set")
+
+    # the committed set must change every tile that uses it
+    model = TimewarpModel()
+    model.restart()
+    plain = model.run(inputs.descriptors, inputs.pix_beats, inputs.hist_beats)
+    for tile in range(scene.tiles):
+        same = plain.tiles[tile].words == result.tiles[tile].words
+        if same != (tile < COMMIT_TILE):
+            raise AssertionError(f"commit: tile {tile} does not show the set it should use")
+    return case
+
+
+# Short scene cases
+
+def scene_case(name, scene, motion, frames_in_case, warm_frames=1):
+    case = Case(name)
+    soc = SocSide(scene)
+    warm_up(soc, [frame_poses(scene, frame, **motion) for frame in range(warm_frames)])
+    for frame in range(warm_frames, warm_frames + frames_in_case):
+        run_scene_frame(case, soc, *frame_poses(scene, frame, **motion))
+    return case, soc
+
+
+def reset():
+    scene = Scene(tiles_x=2, tiles_y=1, overscan=24,
+                  boxes=(Box(40, 10, 58, 28, 0x60_0000, (820, 400, 240), 4),))
+    case, _ = scene_case("reset", scene, dict(rotation=(-3, 2), translation=(2, 2)), 1)
+    return case
+
+
+def stalls():
+    scene = Scene(tiles_x=2, tiles_y=2, overscan=32, openings=((6, 40, 30, 60),),
+                  boxes=(Box(20, 14, 50, 36, 0x78_0000, (300, 300, 800), 6),
+                         Box(36, 30, 58, 58, 0xB0_0000, (760, 620, 140), 8)))
+    case, _ = scene_case("stalls", scene, dict(rotation=(-5, 4), translation=(-3, 2), curve=4), 1)
+    return case
+
+
+def framing():
+    """Misplaced tuser and tlast on both input streams, data used by count."""
+    scene = Scene(tiles_x=2, tiles_y=1, overscan=24,
+                  boxes=(Box(28, 4, 50, 30, 0x70_0000, (640, 240, 520), 5),))
+    motion = dict(rotation=(2, -4), translation=(1, 3))
+    clean, _ = scene_case("framing", scene, motion, 1)
+    case = Case("framing")
+    pix = list(clean.pix)
+    hist = list(clean.hist)
+    second = clean.descriptors[0].beats
+    pix[second] = pix[second]._replace(user=False)
+    pix[second + 3] = pix[second + 3]._replace(last=True)
+    hist[TILE_BEATS + 7] = hist[TILE_BEATS + 7]._replace(user=True)
+    hist[2 * TILE_BEATS - 1] = hist[2 * TILE_BEATS - 1]._replace(last=False)
+    case.run(clean.descriptors, pix, hist)
+    if case.warp != clean.warp or case.mhist != clean.mhist:
+        raise AssertionError("framing: a framing error changed the data")
+    if case.model.core_status() != STATUS_PIX_FRAMING | STATUS_HIST_FRAMING:
+        raise AssertionError("framing: unexpected CORE_STATUS")
+    return case
+
+
+def fields():
+    """Descriptor and pixel fields at their limits: empty windows, an odd
+    width code, ignored pixel bits, extreme offsets and the largest window."""
+    rng = np.random.default_rng(303)
+    case = Case("fields")
+    shapes = [
+        dict(win_w=40, win_h=0, win_x=-4, win_y=-4, pose_x=256, pose_y=256, tx=100, ty=100),
+        dict(win_w=0, win_h=34, win_x=-1, win_y=-1, pose_x=0, pose_y=0, tx=0, ty=0),
+        dict(win_w=35, win_h=33, win_x=-1, win_y=-1, pose_x=45, pose_y=-20, tx=-3000, ty=1234),
+        dict(win_w=32, win_h=32, win_x=512, win_y=-300, pose_x=-32768, pose_y=19200, tx=32767, ty=-32768),
+        dict(win_w=62, win_h=63, win_x=-15, win_y=-15, pose_x=-7, pose_y=13, tx=-32768, ty=32767),
+    ]
+    descriptors = []
+    pix = []
+    hist = []
+    for tile, shape in enumerate(shapes):
+        descriptor = Descriptor(tile, tile == len(shapes) - 1, **shape)
+        count = descriptor.width * descriptor.height
+        depths = rng.integers(0, 1 << 24, count)
+        depths[rng.random(count) < 0.15] = 0
+        depths[rng.random(count) < 0.05] = 0xFF_FFFF
+        small = rng.random(count) < 0.5
+        depths[small] = rng.integers(0, 0x2_0000, int(small.sum()))
+        words = [pack_pixel(int(rng.integers(0, 1 << 30)), int(depth), int(rng.integers(0, 1024)))
+                 for depth in depths]
+        pix += [Beat(words[2 * k] | (words[2 * k + 1] << 64), k == 0, k == count // 2 - 1)
+                for k in range(count // 2)]
+        history = [int(value) for value in rng.integers(0, 1 << 63, TILE * TILE, dtype=np.int64)]
+        history = [word | (int(rng.integers(0, 2)) << 63) for word in history]
+        hist += history_beats(history)
+        descriptors.append(descriptor)
+    result = case.run(descriptors, pix, hist)
+    if result.tiles[0].splats or result.tiles[1].splats or result.tiles[2].splats != 34 * 33:
+        raise AssertionError("fields: window sizes not applied as specified")
+    if not 0 < result.tiles[3].splats - result.tiles[3].drops < 32 * 32:
+        raise AssertionError("fields: the exact-sum tile must keep some splats and drop others")
+    return case
+
+
+# Driver
+
+BUILDERS = {
+    "overlap": overlap,
+    "occlusion": occlusion,
+    "edge": edge,
+    "frames": frames,
+    "queue": queue,
+    "commit": commit,
+    "reset": reset,
+    "stalls": stalls,
+    "framing": framing,
+    "fields": fields,
+}
+
+
+def generate(folder):
+    case, inputs = workload()
+    average, rate = throughput(inputs.descriptors)
+    widened = sum(1 for descriptor in inputs.descriptors if descriptor.beats > TILE_BEATS)
+    print(f"workload: {widened} of {len(inputs.descriptors)} tiles widened, average phase {average:.1f} cycles, "
+          f"estimated {rate:.3f} pixels per clock (goal {THROUGHPUT_GOAL})")
+    if rate < THROUGHPUT_GOAL:
+        raise AssertionError("workload estimate is below the throughput goal")
+    cases = [case] + [builder() for builder in BUILDERS.values()]
+    for item in cases:
+        item.write(folder)
+    return cases
+
+
+def folder_size(path):
+    return sum(item.stat().st_size for item in path.rglob("*") if item.is_file())
+
+
+def compare(expected, actual):
+    """Names of the files that differ between two case folders."""
+    expected_files = {item.relative_to(expected) for item in expected.rglob("*") if item.is_file()}
+    actual_files = {item.relative_to(actual) for item in actual.rglob("*") if item.is_file()}
+    differences = sorted(str(name) + " (missing)" for name in expected_files - actual_files)
+    differences += sorted(str(name) + " (not generated)" for name in actual_files - expected_files)
+    for name in sorted(expected_files & actual_files):
+        if (expected / name).read_bytes() != (actual / name).read_bytes():
+            differences.append(str(name))
+    return differences
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--check", action="store_true", help="regenerate and compare with the committed cases")
+    parser.add_argument("--cases", type=Path, default=CASES, help="case folder (default tests/cases)")
+    arguments = parser.parse_args()
+
+    if arguments.check:
+        if not arguments.cases.is_dir():
+            print(f"CHECK FAIL: {arguments.cases} does not exist")
+            return 1
+        with tempfile.TemporaryDirectory() as scratch:
+            generate(Path(scratch))
+            differences = compare(Path(scratch), arguments.cases)
+        for name in differences:
+            print(f"differs: {name}")
+        print("CHECK FAIL" if differences else "CHECK PASS")
+        return 1 if differences else 0
+
+    staging = arguments.cases.with_name(arguments.cases.name + ".new")
+    shutil.rmtree(staging, ignore_errors=True)
+    cases = generate(staging)
+    total = folder_size(staging)
+    if total > SIZE_LIMIT:
+        shutil.rmtree(staging)
+        raise AssertionError(f"cases take {total} bytes, over {SIZE_LIMIT}")
+    shutil.rmtree(arguments.cases, ignore_errors=True)
+    staging.rename(arguments.cases)
+    for item in cases:
+        size = folder_size(arguments.cases / item.name)
+        print(f"{item.name:10s} {len(item.taken):3d} tiles {len(item.pix):6d} pixel beats {size:9d} bytes")
+    print(f"total {total} bytes")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
