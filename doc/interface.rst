@@ -478,7 +478,7 @@ as 0 and ignore writes. Bits not listed read as 0.
 ``CORE_STATUS`` and ``SPLAT_DROPS`` live in the core and are read through a
 request and acknowledge handshake. While the core side of that handshake is
 held in reset, a read of either returns 0xFFFF_FFFF. Their sticky flags and
-the count are cleared by a core reset and by a restart.
+the count are cleared by a core reset and by a restart that takes effect.
 
 The free-entry count in ``STATUS`` may read low for a few cycles after the
 core takes a descriptor, never high.
@@ -596,7 +596,9 @@ mid-tile can drain, and it sends nothing. ``CORE_STATUS.halted`` reads 1.
 
 The engine leaves the halted state when software writes ``restart``, which it
 must do only once the pixel source and the history reader are both ready to
-begin again at tile 0 of a frame. After the restart each input stream
+begin again at tile 0 of a frame. The restart takes effect a few cycles
+after the write, and until then beats are still discarded, so the sources
+start only once ``CORE_STATUS.halted`` reads 0. After the restart each input stream
 discards beats until one with ``tuser``, which is taken as the first beat of
 tile 0 (of its history, on ``s_hist``). The engine then runs a frame from the
 preload, with the descriptors written after the reset. A restart while the

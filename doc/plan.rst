@@ -18,7 +18,7 @@ Units
      - module (instance)
      - function
    * - warp lane
-     - ``warp_lane`` (``u_lane[0..1]``)
+     - ``warp_lane`` (``gen_lane[l].u_lane``), 2
      - unpack, source coordinates, parallax (two 16 x 16 multiplies over two
        stages each), pose offset, rounding, bounds, bank and address
    * - crossbar
@@ -27,6 +27,10 @@ Units
    * - bank pipe
      - ``bank_rmw`` (``gen_pipe[p].u_rmw``), ``PIPES`` of them
      - read, depth test, blend, write back, forwarding
+   * - bank pair
+     - ``bank_pair`` (``gen_pair[k].u_pair``), 8
+     - the resolve-side port of macros 2k and 2k + 1: request queue, credits
+       and in-order read data
    * - bank port
      - ``bank_port`` (``gen_bank[b].u_port``), 16
      - arbitration of one macro between its pipe and the resolve side
