@@ -300,7 +300,8 @@ A frame is the run of tiles from tile 0 to the tile whose descriptor has the
 4. Phase for the last tile L: splat L and resolve L-1, with no load.
 5. Final resolve: resolve L alone.
 
-The next frame then starts at step 1 with expected tile number 0. A frame of
+The expected tile number becomes 0 when the last tile's descriptor is
+taken, and the next frame then starts at step 1. A frame of
 one tile (tile 0 with ``last`` set) is preload, splat, final resolve.
 
 Each stream takes part only in its own step:
@@ -413,11 +414,12 @@ one packet may have idle cycles between them.
      - 3
      - 16 descriptor bytes
 
-Header bits [5:0] are a hop count. A node forwards each byte of a packet
-whose hop count is not 0 to ``ring_out`` one cycle after it arrives, with the
-hop count lowered by one. A write, read or descriptor packet with hop count 0
-is addressed to this node and is consumed, not forwarded. Response packets
-are forwarded unchanged. The engine is one node, so the master reaches it with
+Header bits [5:0] of a write, read or descriptor packet are a hop count. A
+node forwards each byte of such a packet whose hop count is not 0 to
+``ring_out`` one cycle after it arrives, with the hop count lowered by one.
+One with hop count 0 is addressed to this node and is consumed, not
+forwarded. Response packets are forwarded unchanged, whatever their header
+bits [5:0] hold. The engine is one node, so the master reaches it with
 a hop count equal to the number of nodes in front of it.
 
 A read is answered with a response packet (header 0x80) sent on
@@ -567,6 +569,10 @@ edges.
 
    * - item
      - value
+   * - reaching the ports
+     - within 8 cycles of the domain's clock after the pin falls, the
+       domain's ports are quiet (``tready``, ``tvalid`` and
+       ``ring_out_valid`` low)
    * - minimum assertion
      - ``rst_core_n`` low for 4 ``clk_core`` cycles; ``rst_ring_n`` low
        for 4 ``clk_ring`` cycles. A shorter pulse may be missed.
@@ -577,7 +583,8 @@ edges.
        cycles after the pin rises
    * - crossings flushed
      - descriptor queue (both pointers), commit handshake, status read
-       handshake, restart request
+       handshake, restart request; a descriptor written while either end of
+       the queue is held in reset is discarded
 
 The internal length covers the synchronizer, the distribution tree, the
 deepest gated pipeline (the bank pipes and resolve) and the handshake with the

@@ -253,7 +253,7 @@ def overlap():
                     sources.insert(0, (z_column, z_row))
                     word_depth = int(rng.integers(0, 0x100_0000))
                 elif older == "blended":
-                    word_depth = a_depth + int(rng.integers(-30000, 30000))
+                    word_depth = min(max(a_depth + int(rng.integers(-30000, 30000)), 0), 0xFF_FFFF)
                 else:
                     word_depth = (a_depth + 0x30_0000) & 0xFF_FFFF
                 age = int(rng.choice([0, 1, 5, 62, 63]))

@@ -67,6 +67,7 @@ def unpack_pixel(word):
 
 
 def pack_history(color, confidence, depth, age):
+    assert 0 <= confidence <= CONFIDENCE_MAX and 0 <= depth <= DEPTH_MASK and 0 <= age <= AGE_MAX
     return (color & COLOR_MASK) | (confidence << 30) | (depth << 34) | (age << 58)
 
 
