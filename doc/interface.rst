@@ -381,8 +381,9 @@ beats, and its tile is splatted with nothing.
 The engine takes the descriptor at the head of the queue when it needs the
 descriptor of its expected tile. A descriptor whose tile number is not the
 expected one is removed and discarded, and sets ``desc_dropped`` in
-``CORE_STATUS``. A descriptor written while the queue holds four is
-discarded and sets ``overflow`` in ``STATUS``. The ring has no backpressure,
+``CORE_STATUS``. A descriptor whose header arrives while the queue holds four
+is discarded and sets ``overflow`` in ``STATUS``, even if the core takes an
+entry while its bytes arrive. The ring has no backpressure,
 so software paces descriptors by the free-entry count and reads back the
 expected tile number after any error.
 
@@ -579,12 +580,14 @@ edges.
    * - internal length
      - at least 16 cycles of the domain's own clock after the pin rises,
        and until the other domain has flushed its side of every crossing and
-       acknowledged it; at most 40 ``clk_core`` cycles plus 8 ``clk_ring``
-       cycles after the pin rises
+       acknowledged it; the core's ends at most 120 ns after
+       ``rst_core_n`` rises, the ring's at most 24 ``clk_ring`` cycles after
+       ``rst_ring_n`` rises
    * - crossings flushed
      - descriptor queue (both pointers), commit handshake, status read
-       handshake, restart request; a descriptor written while either end of
-       the queue is held in reset is discarded
+       handshake, restart request; a descriptor or a restart written while
+       the core's end is held in reset is discarded without setting
+       ``overflow``, and a commit written then is kept and applied later
 
 The internal length covers the synchronizer, the distribution tree, the
 deepest gated pipeline (the bank pipes and resolve) and the handshake with the
@@ -620,8 +623,10 @@ ignored. The registers return to their reset values, and the descriptor
 queue is emptied from both ends. The core is not reset: it finishes the tile
 in progress and then waits for a descriptor with its expected tile number,
 which software reads from ``CORE_STATUS`` before it writes descriptors
-again. Packets whose header arrives 24 ``clk_ring`` cycles or more after
-``rst_ring_n`` rises are taken.
+again. The ring must be idle from the fall of ``rst_ring_n`` until 24
+``clk_ring`` cycles after it rises, since a packet cut by the reset cannot
+be parsed. Packets whose header arrives 24 cycles or more after the rise are
+taken.
 
 Where requests meet
 -------------------

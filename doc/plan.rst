@@ -339,8 +339,10 @@ the reset to the units.
        core ends of the crossings
      - ring parser, registers, the ring ends of the crossings
    * - internal length after the pin rises
-     - 16 to 40 ``clk_core`` cycles plus up to 8 ``clk_ring`` cycles
-     - 16 ``clk_ring`` cycles plus the core's answer
+     - 16 ``clk_core`` cycles and the ring's answer, 28 to 94 ns measured,
+       at most 120 ns
+     - 16 ``clk_ring`` cycles and the core's answer, 180 to 200 ns
+       measured, at most 24 ``clk_ring`` cycles
    * - effect on the other domain
      - ring side of the queue and the toggles flushed
      - core side of the queue and the toggles flushed; the tile in progress
