@@ -1,0 +1,38 @@
+# timewarp: top-level targets. `make ci` is the test command.
+
+SHELL := /bin/bash
+PYTHON ?= python3
+SIGNOFF ?= signoff
+CONFIG := signoff/timewarp.toml
+
+.PHONY: ci model-test cases cases-check function sim-pipes early signoff-early
+
+include flow/flow.mk
+-include flow/dft.mk
+
+# Reference model
+model-test:
+	$(PYTHON) -m pytest -q model
+
+cases:
+	$(PYTHON) model/gen_cases.py
+
+cases-check:
+	$(PYTHON) model/gen_cases.py --check
+
+# Sign-off groups that need only the sources
+FUNCTION_CHECKS ?= lock,design,bench
+function:
+	$(SIGNOFF) run $(CONFIG) --only $(FUNCTION_CHECKS) --out build/signoff/function
+
+# The bench at the other legal PIPES value, outside sign-off (DR-4)
+OTHER_PIPES ?= 16
+sim-pipes:
+	tests/sim_pipes.sh $(OTHER_PIPES)
+
+# Constraints and taps on the placed database
+signoff-early: $(FLOW_BUILD)/7_place.odb
+	$(SIGNOFF) run $(CONFIG) --early $(FLOW_BUILD)/7_place.odb --out build/signoff/early
+
+ci:
+	@tests/run_ci.sh

@@ -1,0 +1,99 @@
+# Sign-off of timewarp as implemented: sources, views, modes and crossings
+include = "signoff/timewarp.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/flow/1_synth.v"
+odb = "build/flow/final.odb"
+gds = "build/flow/final.gds"
+
+# Modes
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+# Corners
+# Cells are LVT and SLVT, and the port drivers RVT. The flavours are taken
+# from the netlist, and the bank macro has its typical view at every corner.
+[[corner]]
+name = "SS"
+role = "slow"
+
+[[corner]]
+name = "TT"
+role = "typical"
+
+[[corner]]
+name = "FF"
+role = "fast"
+
+# Bank memory
+[[macro]]
+name = "fakeram7_128x64"
+model = ["sim/fakeram7_128x64.sv"]
+
+# Scan
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and the 16 chains are added after synthesis, and scan_en is low in functional mode"
+
+# Activity for power
+[power]
+workload = "test=workload"
+
+# Reset pins
+# Shift has no entry of its own. Every flop of the final netlist is a scan
+# flop, so sign-off does not search the shift mode, and an entry for it would
+# match nothing. A mode with a reset bypass or muxed scan would need one.
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_ring_n"]
+modes = ["func"]
+reason = "each reset pin is sampled only by the two-flop pin synchronizer of its own domain in reset_ctrl"
+
+# Synchronized control, ring to core
+[[crossing]]
+scheme = "synchroniser"
+from = [
+  "*u_desc_fifo*write_*",
+  "*u_frame_sync*commit_request",
+  "*u_frame_sync*restart_toggle",
+  "*u_frame_sync*status_toggle",
+  "*u_rst_ring*flush_request",
+  "*u_rst_ring*flush_acknowledge",
+]
+reason = "Gray write pointer (its top bit merged with the binary count by synthesis), commit, restart and status request toggles, and the reset flush handshake, each from a flop into a sync_cell"
+
+# Synchronized control, core to ring
+[[crossing]]
+scheme = "synchroniser"
+from = [
+  "*u_desc_fifo*read_*",
+  "*u_frame_sync*commit_acknowledge",
+  "*u_frame_sync*status_acknowledge",
+  "*u_rst_core*flush_request",
+  "*u_rst_core*flush_acknowledge",
+]
+reason = "Gray read pointer (its top bit merged with the binary count by synthesis), commit and status acknowledge toggles, and the reset flush handshake, each from a flop into a sync_cell"
+
+# Held data words
+[[crossing]]
+scheme = "qualified"
+from = ["*u_desc_fifo*entry*"]
+reason = "a queue entry is written before the write pointer that publishes it, and the head register loads only entries that the synchronized pointer shows"
+
+[[crossing]]
+scheme = "qualified"
+from = ["*u_frame_sync*frame_weight*", "*u_frame_sync*frame_tolerance*"]
+reason = "the committed set changes only while request and acknowledge agree, and tile control copies it only while the synchronized request shows it pending"
+
+[[crossing]]
+scheme = "qualified"
+from = ["*u_frame_sync*snapshot_*"]
+reason = "the status snapshot is taken before the acknowledge toggles, and the ring loads it into the response only after the synchronized acknowledge"
