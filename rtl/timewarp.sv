@@ -1,7 +1,7 @@
 // Per-eye timewarp engine with history fill
 
 module timewarp #(
-  parameter int PIPES = 16
+  parameter int PIPES = 8
 ) (
   input  logic         clk_core,
   input  logic         rst_core_n,

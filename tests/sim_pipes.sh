@@ -19,7 +19,9 @@ verilator --binary --timing -Wno-fatal --timescale 1ns/1ps -j 4 --top-module tim
   || { tail -20 "$work/build.log"; exit 1; }
 
 "$work/obj/timewarp_tb" +test=workload +period_ns=1 | tee "$work/workload.log" | tail -5
-tail -1 "$work/workload.log" | grep -qx "BENCH PASS" || { echo "sim_pipes: workload failed at PIPES=$pipes"; exit 1; }
+verdict=$(grep -E '^BENCH (PASS|FAIL)$' "$work/workload.log" | tail -1)
+[ "$verdict" = "BENCH PASS" ] && ! grep -q '^BENCH FAIL' "$work/workload.log" \
+  || { echo "sim_pipes: workload failed at PIPES=$pipes"; exit 1; }
 figure=$(awk '/^FIGURE sustained_pixels_per_clock/ {print $3}' "$work/workload.log")
 [ -n "$figure" ] || { echo "sim_pipes: no throughput figure"; exit 1; }
 python3 -c "import sys; sys.exit(0 if float('$figure') >= 1.8 else 1)" \
