@@ -90,7 +90,7 @@ module bank_pair #(
   // Checks
   // A flop holds no known value before its first reset, so the checks start
   // only once a reset has been seen.
-  logic checked;
+  logic checked = 1'b0;
 
   always_ff @(posedge clk) begin
     if (core_reset)

@@ -131,7 +131,7 @@ module bank_rmw #(
   // Checks
   // A flop holds no known value before its first reset, so the checks start
   // only once a reset has been seen.
-  logic checked;
+  logic checked = 1'b0;
 
   always_ff @(posedge clk) begin
     if (core_reset)

@@ -33,7 +33,7 @@ module desc_fifo (
     return {gray[2], gray[2] ^ gray[1], gray[2] ^ gray[1] ^ gray[0]};
   endfunction
 
-  logic [127:0] entry [DEPTH];
+  logic [DEPTH-1:0][15:0][7:0] entry;
 
   logic [2:0] write_binary;
   logic [2:0] write_gray;
@@ -83,9 +83,15 @@ module desc_fifo (
   end
 
   // Entry storage
+  // Each byte is a flop with its own enable. A part-select write into an
+  // unpacked array was read by the synthesis front end as no write at all.
   always_ff @(posedge clk_ring) begin
-    if (desc_write_valid && writing)
-      entry[write_binary[1:0]][desc_write_index*8 +: 8] <= desc_write_byte;
+    for (int slot = 0; slot < DEPTH; slot++) begin
+      for (int index = 0; index < 16; index++) begin
+        if (desc_write_valid && writing && write_binary[1:0] == 2'(slot) && desc_write_index == 4'(index))
+          entry[slot][index] <= desc_write_byte;
+      end
+    end
   end
 
   // Core side
