@@ -362,9 +362,12 @@ Floorplan
 
 The outline is a rectangle of aspect 1.5, wide side east-west, sized for 52%
 utilization at the floorplan stage: scan-inserted standard cells plus macros
-over the core area. The macros take 16 x 16.72 x 21.6 = 5,778 um2. With the
-planned 8,600 um2 of standard cells the core is 27,650 um2, about 204 x 136
-um. The outline is fixed at RTL freeze from the measured synthesized area.
+over the core area. The macros take 16 x 16.72 x 21.6 = 5,778 um2. The
+first estimate of 8,600 um2 of standard cells gave a core of about 204 x 136
+um. The first synthesis at ``PIPES`` = 8 measured 13,084 um2 of cells and
+14,269 um2 after the scan swap, 1.7 times the estimate, so the core is
+241.5 x 159.6 um at 52.0% and the die 245.9 x 163.9 um (commit cfb320c). The
+outline is fixed at RTL freeze from the measured synthesized area.
 
 The banks form a 4 x 4 array in the middle of the core. Row k holds banks 2k,
 2k + 1, 2k + 8 and 2k + 9, so a resolve pair (2k, 2k + 1) and, below 16 pipes,
@@ -387,24 +390,24 @@ narrow channels in front of the pin edges.
    * - edge
      - ports
      - pins
-     - spacing on a 204 x 136 um core
+     - mean spacing on the 245.9 x 163.9 um die
    * - west
      - ``s_pix_*``
      - 132
-     - 1.0 um
+     - 1.2 um
    * - east
      - ``m_warp_*``
      - 68
-     - 2.0 um
+     - 2.4 um
    * - north
      - ``s_hist_*`` (middle), ``m_hist_*`` (east part), ``ring_*``,
        ``clk_ring``, ``rst_ring_n`` (west part)
      - 284
-     - 0.72 um
+     - 0.87 um
    * - south
      - ``clk_core``, ``rst_core_n`` (centre), ``scan_*``
      - 35
-     - 5.8 um
+     - 7.0 um
 
 One placement site of padding on each side of every cell with five or more
 signal pins, which includes every scan flop, raises the effective density in
@@ -488,4 +491,32 @@ multiply spans two lane stages. SLVT must stay at most 28% of the cells.
 
 ``PIPES`` (8 to 16) moves the size most. It is set at the first synthesis to
 bring the placed instance count nearest 50,000, and neither padding nor cut
-function is used to move it.
+function is used to move it. The first synthesis counted:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``PIPES`` = 16
+     - ``PIPES`` = 8
+   * - synthesized instances
+     - 142,086
+     - 104,880
+   * - flops
+     - 20,775
+     - 16,248
+   * - cell area, after the scan swap
+     - 19,275 um2
+     - 14,269 um2
+   * - placed instances
+     - 142,817
+     - 105,755
+   * - workload, pixels per clock
+     - 1.8347
+     - 1.8346
+
+``PIPES`` is therefore 8, the count nearest the plan. Both are far above the
+planned 50,000, and 8 pipes still lie above the ceiling of 100,000 instances.
+The flops dominate: each bank pipe holds its six stages and the last five
+results for forwarding, and each pair port queues four 128-bit requests. The
+figures come from the runs recorded in ``runs/place_first_netlists.rst``.
