@@ -21,9 +21,9 @@ cases-check:
 	$(PYTHON) model/gen_cases.py --check
 
 # Sign-off groups that need only the sources
-FUNCTION_CHECKS ?= lock,design,bench
+FUNCTION_CHECKS ?= lock,design,bench,mutants
 function:
-	$(SIGNOFF) run $(CONFIG) --only $(FUNCTION_CHECKS) --out build/signoff/function
+	$(SIGNOFF) run $(CONFIG) --only $(FUNCTION_CHECKS) -j 8 --out build/signoff/function
 
 # The bench at the other legal PIPES value, outside sign-off (DR-4)
 OTHER_PIPES ?= 16
