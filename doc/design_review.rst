@@ -48,7 +48,8 @@ fixed in the specification before the RTL was written.
        splats of every beat on one pipe and halved throughput.
      - high
      - Below 16 pipes, one pipe serves banks b and b + 8.
-     - ``make sim-pipes8``: the workload at ``PIPES`` = 8
+     - bench ``workload`` at the chosen ``PIPES`` = 8 (1.8346 pixels per
+       clock); ``make sim-pipes`` runs it at 16
    * - DR-5
      - Descriptors sent back to back filled the four-entry queue by the
        seventh, and the eighth had no defined outcome.

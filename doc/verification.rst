@@ -106,6 +106,8 @@ Runs
        random traffic, in each cycle of a transfer between the clocks, with
        every stream stalled (DR-7, second review case 6)
 
-The run at ``PIPES`` = 8 (DR-4) is made outside the bench, since the bench
-keeps the design's parameters: ``make sim-pipes8`` builds the same bench with
-``-GPIPES=8`` and runs the workload.
+The bench runs the design at its own ``PIPES`` = 8, which covers DR-4. The
+other end of the legal range is run outside the bench, since the bench keeps
+the design's parameters: ``make sim-pipes`` builds the same bench around a
+copy of the top whose default is 16 and requires the workload to pass at 1.8
+pixels per clock or more.
