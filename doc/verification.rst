@@ -87,7 +87,10 @@ Runs
        output pixel hit (DR-3, window side)
    * - ``+test=frames``
      - continuous frames with a last tile, a one-tile frame, head turn with
-       reprojected history (second review cases 1 to 3)
+       reprojected history (SR-1 to SR-3); then, each after a core reset and
+       restart, the ``framing`` case (misplaced ``tuser`` and ``tlast`` on
+       both inputs) and the ``fields`` case (empty and odd windows, ignored
+       bits, exact sums at the ends of the field ranges)
    * - ``+test=queue``
      - a descriptor on a full queue, unexpected tile numbers, recovery (DR-5)
    * - ``+test=stalls``
@@ -97,14 +100,14 @@ Runs
        tile that first uses the new set (DR-8)
    * - ``+test=reset_core``
      - core reset alone at beat 200 with two descriptors queued, the first
-       access after the reset, restart (DR-6, DR-7, second review case 5)
+       access after the reset, restart (DR-6, DR-7, SR-5)
    * - ``+test=reset_ring``
      - ring reset alone at beat 200 with two descriptors queued, the first
        packet after the reset (DR-6)
    * - ``+test=reset_min``
      - each reset at its minimum length alone and both together, from
        random traffic, in each cycle of a transfer between the clocks, with
-       every stream stalled (DR-7, second review case 6)
+       every stream stalled (DR-7, SR-6)
 
 The bench runs the design at its own ``PIPES`` = 8, which covers DR-4. The
 other end of the legal range is run outside the bench, since the bench keeps
