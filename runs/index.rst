@@ -20,7 +20,7 @@ that figure.
      - DRC
      - cell area (placed instances)
    * - first netlist, ``PIPES`` = 16
-     - 1e95009
+     - working tree before 1e95009
      - detailed placement
      - +27
      - 0
