@@ -6,7 +6,10 @@
 // crossing ends in reset and acknowledging once they are flushed.
 
 module reset_ctrl #(
-  parameter int STRETCH_CYCLES = 16
+  parameter int STRETCH_CYCLES = 16,
+  // worst-case time from our request to the acknowledge at the output of
+  // our synchronizer, in cycles of our clock
+  parameter int ANSWER_CYCLES = 4
 ) (
   input  logic clk,
   input  logic rst_n,
@@ -21,7 +24,8 @@ module reset_ctrl #(
   output logic flush_acknowledge
 );
 
-  localparam int COUNT_WIDTH = $clog2(STRETCH_CYCLES + 1);
+  localparam int HOLD_CYCLES = (STRETCH_CYCLES > ANSWER_CYCLES) ? STRETCH_CYCLES : ANSWER_CYCLES;
+  localparam int COUNT_WIDTH = $clog2(HOLD_CYCLES + 1);
 
   // Pin synchronizer
   logic pin_high;
@@ -36,22 +40,24 @@ module reset_ctrl #(
   assign pin_reset = !pin_high;
 
   // Stretcher
-  logic [COUNT_WIDTH-1:0] stretch_count;
+  // One count serves both the stretch and the acknowledge guard below.
+  logic [COUNT_WIDTH-1:0] hold_count;
   logic                   stretch_done;
+  logic                   answer_due;
 
   always_ff @(posedge clk) begin
     if (pin_reset)
-      stretch_count <= COUNT_WIDTH'(STRETCH_CYCLES);
-    else if (stretch_count != 0)
-      stretch_count <= stretch_count - 1'b1;
+      hold_count <= COUNT_WIDTH'(HOLD_CYCLES);
+    else if (hold_count != 0)
+      hold_count <= hold_count - 1'b1;
   end
 
-  assign stretch_done = !pin_reset && stretch_count == 0;
+  assign stretch_done = !pin_reset && hold_count == 0;
+  assign answer_due   = !pin_reset && hold_count <= COUNT_WIDTH'(HOLD_CYCLES - ANSWER_CYCLES);
 
   // Flush request to the other domain
   logic acknowledge_seen;
   logic flush_releasing;
-  logic flush_needed;
   logic own_hold;
   logic reset_active;
 
@@ -61,37 +67,41 @@ module reset_ctrl #(
     .q   (acknowledge_seen)
   );
 
-  assign reset_active = pin_reset || !stretch_done || flush_request
-                        || flush_releasing || flush_needed;
+  assign reset_active = pin_reset || !stretch_done || flush_request || flush_releasing;
 
-  // A new request starts only from idle, where the previous acknowledge has
-  // fallen. A pin reset that arrives while the request is being released is
-  // remembered in flush_needed and served after it. Our own crossing ends are
-  // reset only once the other side holds its ends (own_hold), and the request
-  // falls only after that reset has reached them through crossing_reset, so
-  // neither side ever sees the other's pointers jump while it is live. The
-  // request also stays up while the pin is low, so that a long pin reset keeps
-  // the other side's ends held throughout.
+  // A pin reset restarts the handshake from any state, including an unknown
+  // one after power-up. It raises the request and clears the rest, which also
+  // serves a pin reset that arrives during a release. The request stays up
+  // while the pin is low, to hold the other side's ends for the whole reset.
+  //
+  // We take no acknowledge until ANSWER_CYCLES after the pin rises. By then
+  // our request has been up longer than the other side needs to answer it,
+  // so an acknowledge left over from the previous flush has been replaced,
+  // and after power-up the acknowledge is known.
+  //
+  // Our own crossing ends are reset only once the other side holds its ends
+  // (own_hold), and the request falls only after that reset has reached them
+  // through crossing_reset, to avoid either side seeing the other's pointers
+  // jump while it is live. The domain stays in reset until the acknowledge
+  // has fallen again, when the other side has let go of its ends.
   always_ff @(posedge clk) begin
-    if (flush_request) begin
-      if (acknowledge_seen)
+    if (pin_reset) begin
+      flush_request   <= 1'b1;
+      flush_releasing <= 1'b0;
+      own_hold        <= 1'b0;
+    end else begin
+      if (flush_request && answer_due && acknowledge_seen)
         own_hold <= 1'b1;
-      if (acknowledge_seen && own_hold && crossing_reset && !pin_reset) begin
+      else if (!reset_active)
+        own_hold <= 1'b0;
+
+      if (flush_request && answer_due && acknowledge_seen && own_hold && crossing_reset) begin
         flush_request   <= 1'b0;
         flush_releasing <= 1'b1;
-      end
-    end else if (flush_releasing) begin
-      if (pin_reset)
-        flush_needed <= 1'b1;
-      if (!acknowledge_seen)
+      end else if (flush_releasing && !acknowledge_seen) begin
         flush_releasing <= 1'b0;
-    end else if (pin_reset || flush_needed) begin
-      flush_request <= 1'b1;
-      flush_needed  <= 1'b0;
+      end
     end
-
-    if (!reset_active)
-      own_hold <= 1'b0;
   end
 
   // Answer to the other domain's request
@@ -105,6 +115,9 @@ module reset_ctrl #(
 
   // Distribution registers. The acknowledge rises on the same edge at which
   // the crossing ends take their reset values, one cycle after crossing_reset.
+  // We leave the answer out of the pin reset. It follows the other side's
+  // request, which that side's own pin reset makes known, and clearing it
+  // would stall the other side's flush for as long as our pin is low.
   always_ff @(posedge clk) begin
     domain_reset      <= reset_active;
     crossing_reset    <= (own_hold && reset_active) || peer_request_seen;

@@ -64,7 +64,12 @@ module timewarp #(
   logic ring_flush_request;
   logic ring_flush_acknowledge;
 
-  reset_ctrl u_rst_core (
+  // The ring answers a flush request within five clk_ring cycles, and the
+  // core within five clk_core cycles, each plus three cycles of the
+  // requester's acknowledge synchronizer.
+  reset_ctrl #(
+    .ANSWER_CYCLES (56)
+  ) u_rst_core (
     .clk                    (clk_core),
     .rst_n                  (rst_core_n),
     .domain_reset           (core_reset),
@@ -75,7 +80,9 @@ module timewarp #(
     .flush_acknowledge      (core_flush_acknowledge)
   );
 
-  reset_ctrl u_rst_ring (
+  reset_ctrl #(
+    .ANSWER_CYCLES (4)
+  ) u_rst_ring (
     .clk                    (clk_ring),
     .rst_n                  (rst_ring_n),
     .domain_reset           (ring_reset),
