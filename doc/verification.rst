@@ -78,7 +78,10 @@ Runs
        sustained_pixels_per_clock``; gives the activity for power
    * - ``+test=overlap``
      - two splats on one pixel at spacings 1 to 6 beats, nearer and
-       farther, against blended, replaced and occluded older results (DR-1)
+       farther, against blended, replaced and occluded older results (DR-1);
+       then the ``blend`` case: committed weight codes that give every
+       radix-4 Booth digit each of its values, and both splats of every
+       beat on one pixel while resolve and the load share the bank ports
    * - ``+test=occlusion``
      - both arrival orders, and a static scene whose history starts with a
        removed near object, settling over frames (DR-2)

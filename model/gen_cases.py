@@ -10,6 +10,7 @@ import argparse
 import shutil
 import sys
 import tempfile
+from dataclasses import replace
 from pathlib import Path
 
 import numpy as np
@@ -488,6 +489,147 @@ def commit():
     return case
 
 
+# Blend codes
+
+# Weight codes for confidence 1 to 15. Between them every radix-4 Booth digit
+# of an 8-bit code takes each of its values: all eight for digits 1 to 3, the
+# four with a low bit of 0 for digit 0 and 0 or 1 for digit 4.
+BLEND_WEIGHTS = (0xA5, 0x00, 0xFF, 0x01, 0x80, 0x0E, 0x38, 0xE0, 0x55, 0xAA, 0x33, 0xCC, 0x66, 0x99, 0x0F, 0xF0)
+BLEND_SET = FrameSet(0x00_3A5C, BLEND_WEIGHTS)
+BLEND_FLAT_TILES = 4
+BLEND_MEET_SIGNS = (1, 1, -1, -1)
+BLEND_BANKS = 16
+
+
+def booth_digits(weight):
+    code = weight << 1
+    return {(digit, (code >> (2 * digit)) & 7) for digit in range(5)}
+
+
+def blend_channels(rng):
+    """History and splat values of one channel: wide, small or at the rails."""
+    mode = rng.random()
+    if mode < 0.7:
+        history, source = (int(value) for value in rng.integers(0, 1024, 2))
+    elif mode < 0.85:
+        history = int(rng.integers(0, 1024))
+        source = min(max(history + int(rng.integers(-12, 13)), 0), 1023)
+    else:
+        history = int(rng.choice([0, 1, 2, 1021, 1022, 1023]))
+        source = int(rng.integers(0, 1024)) if rng.random() < 0.5 else 1023 - history
+    return history, source
+
+
+def flat_tile(rng, tile, blends):
+    """Every pixel hit once, at its own place, mostly within the tolerance."""
+    tolerance = BLEND_SET.tolerance
+    words = []
+    history = []
+    for address in range(TILE_PIXELS):
+        x, y = address % TILE, address // TILE
+        pairs = [blend_channels(rng) for _ in range(3)]
+        depth = int(rng.integers(0x10_0000, 0xF0_0000))
+        kind = rng.random()
+        confidence = 0 if kind < 0.04 else int(rng.integers(1, 16))
+        if kind < 0.08:
+            offset = tolerance + 1 + int(rng.integers(0, 4))
+        elif kind < 0.16:
+            offset = tolerance
+        else:
+            offset = int(rng.integers(0, tolerance + 1))
+        word_depth = depth + (offset if rng.random() < 0.5 else -offset)
+        history.append(pack_history(make_color(*(pair[0] for pair in pairs)), confidence, word_depth,
+                                    int(rng.integers(0, 64))))
+        words.append(pack_pixel(make_color(*(pair[1] for pair in pairs)), depth, int(rng.integers(0, 1024))))
+        if confidence and offset <= tolerance:
+            bank = (x + 4 * y) % BLEND_BANKS
+            for channel, (old, new) in enumerate(pairs):
+                if abs(new - old) >= 64:
+                    key = (bank, channel, confidence)
+                    blends[key] = blends.get(key, 0) + 1
+    return Descriptor(tile, False, TILE, TILE, 0, 0, 0, 0, 0, 0), words, history
+
+
+def meet_tile(rng, tile, sign):
+    """Both splats of every beat land on one pixel, one after the other.
+
+    With tx > 0 the second splat of a beat is farther and must leave the
+    first one's result; with tx < 0 it is nearer and replaces it. The history
+    of each target lies within the tolerance of its first splat, so that
+    splat blends."""
+    words = []
+    firsts = {}
+    for row in range(TILE):
+        for pair in range(TILE // 2):
+            column = 2 * pair
+            if sign > 0:
+                gap = int(rng.integers(max(1, 16 - column), min(32, 48 - column)))
+            else:
+                gap = -int(rng.integers(max(0, column - 15), min(31, column + 17)))
+            first = overlap_depth(abs(gap), rng)
+            second = overlap_depth(abs(gap - 1), rng)
+            target = (column + gap - 16 * sign, row)
+            if not 0 <= target[0] < TILE:
+                raise AssertionError(f"blend: meeting tile {tile} aims outside the tile")
+            firsts.setdefault(target, first)
+            words += [pack_pixel(random_color(rng), first), pack_pixel(random_color(rng), second)]
+    history = []
+    for address in range(TILE_PIXELS):
+        target = (address % TILE, address // TILE)
+        depth = firsts.get(target, int(rng.integers(0, 1 << 24)))
+        depth = min(max(depth + int(rng.integers(-BLEND_SET.tolerance, BLEND_SET.tolerance + 1)), 0), 0xFF_FFFF)
+        history.append(pack_history(random_color(rng), int(rng.integers(1, 16)), depth, int(rng.integers(0, 64))))
+    descriptor = Descriptor(tile, False, TILE, TILE, -16 if sign > 0 else 16, 0, 0, 0, sign * OVERLAP_TX, 0)
+    return descriptor, words, history
+
+
+def blend_codes():
+    """Flat tiles that blend every pixel once with the staged codes, then
+    tiles in which the two splats of each beat meet on one pixel.
+
+    The set is written and committed while the engine is halted, so tile 0
+    uses it. In the later tiles resolve and the history load share the bank
+    ports with the splats, so a splat may wait at its pipe's queue while the
+    next one arrives."""
+    rng = np.random.default_rng(404)
+    case = Case("blend")
+    wanted = set().union(*(booth_digits(weight) for weight in BLEND_WEIGHTS[1:]))
+    if len(wanted) != 8 * 3 + 4 + 2:
+        raise AssertionError("blend: the codes miss a Booth digit value")
+
+    descriptors = []
+    pix = []
+    hist = []
+    blends = {}
+    for tile in range(BLEND_FLAT_TILES + len(BLEND_MEET_SIGNS)):
+        if tile < BLEND_FLAT_TILES:
+            descriptor, words, history = flat_tile(rng, tile, blends)
+        else:
+            descriptor, words, history = meet_tile(rng, tile, BLEND_MEET_SIGNS[tile - BLEND_FLAT_TILES])
+        descriptors.append(descriptor)
+        pix += [Beat(words[2 * k] | (words[2 * k + 1] << 64), k == 0, k == TILE_BEATS - 1)
+                for k in range(TILE_BEATS)]
+        hist += history_beats(history)
+    descriptors[-1] = replace(descriptors[-1], last=True)
+
+    # each code on a wide difference in every bank and channel
+    for bank in range(BLEND_BANKS):
+        for channel in range(3):
+            for confidence in range(1, 16):
+                if blends.get((bank, channel, confidence), 0) < 2:
+                    raise AssertionError(f"blend: bank {bank} channel {channel} has too few blends "
+                                         f"at confidence {confidence}")
+
+    case.register_writes = frame_set_writes(BLEND_SET) + [(ADDR_CONTROL, CONTROL_COMMIT)]
+    result = case.run(descriptors, pix, hist, {0: BLEND_SET}, trace=True)
+
+    # in the meeting tiles every splat lands, and on a pixel that its partner also hits
+    for tile in result.tiles[BLEND_FLAT_TILES:]:
+        if tile.drops or any(len(splats) < 2 for splats in tile.trace.values()):
+            raise AssertionError("blend: a meeting tile has a dropped or lone splat")
+    return case
+
+
 # Short scene cases
 
 def scene_case(name, scene, motion, frames_in_case, warm_frames=1):
@@ -588,6 +730,7 @@ BUILDERS = {
     "stalls": stalls,
     "framing": framing,
     "fields": fields,
+    "blend": blend_codes,
 }
 
 

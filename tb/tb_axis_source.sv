@@ -20,7 +20,9 @@ module tb_axis_source #(
   int          repeats = 1;
   int          next_beat = 0;
   int          stop_at = 0;
+  int          filler_left = 0;
   bit          running = 0;
+  bit          filler = 0;
   int          gap_percent = 0;
   int unsigned accepted = 0;
   realtime     first_accept_time = 0;
@@ -48,6 +50,7 @@ module tb_axis_source #(
       $readmemh(path, beats, 0, beat_count - 1);
     count = beat_count;
     repeats = 1;
+    filler_left = 0;
     next_beat = 0;
     stop_at = beat_count;
     accepted = 0;
@@ -57,9 +60,11 @@ module tb_axis_source #(
     return count * repeats;
   endfunction
 
-  // Send beats from index first up to, not including, stop_at.
-  task automatic start(int first = 0);
+  // Send beats from index first up to, not including, stop_at, after
+  // filler_beats beats of random data with tuser and tlast low.
+  task automatic start(int first = 0, int filler_beats = 0);
     wait (!tvalid);
+    filler_left = filler_beats;
     next_beat = first;
     stop_at = total();
     accepted = 0;
@@ -78,16 +83,27 @@ module tb_axis_source #(
     bit busy;
     busy = tvalid;
     if (tvalid && tready) begin
-      if (accepted == 0)
-        first_accept_time = $realtime;
-      accepted++;
-      next_beat++;
+      if (filler) begin
+        filler_left--;
+      end else begin
+        if (accepted == 0)
+          first_accept_time = $realtime;
+        accepted++;
+        next_beat++;
+      end
       busy = 0;
     end
     if (!busy) begin
       random_state = xorshift(random_state);
-      if (running && next_beat < total() && next_beat < stop_at
-          && !(gap_percent != 0 && int'(random_state % 100) < gap_percent)) begin
+      filler <= 1'b0;
+      if (running && filler_left > 0 && !(gap_percent != 0 && int'(random_state % 100) < gap_percent)) begin
+        tvalid <= 1'b1;
+        filler <= 1'b1;
+        tuser <= 1'b0;
+        tlast <= 1'b0;
+        tdata <= WIDTH'({(WIDTH + 31) / 32{xorshift(random_state)}});
+      end else if (running && filler_left == 0 && next_beat < total() && next_beat < stop_at
+                   && !(gap_percent != 0 && int'(random_state % 100) < gap_percent)) begin
         tvalid <= 1'b1;
         {tlast, tuser, tdata} <= beats[next_beat % count];
       end else begin

@@ -30,6 +30,9 @@ module timewarp_tb;
   localparam logic [7:0] WEIGHT_RESET[16] = '{8'd255, 8'd128, 8'd85, 8'd64, 8'd51, 8'd43, 8'd37, 8'd32,
                                               8'd28, 8'd26, 8'd23, 8'd21, 8'd20, 8'd18, 8'd17, 8'd16};
 
+  // Sustained pixels per clock that the workload must reach
+  localparam real SUSTAINED_TARGET = 1.8;
+
   // Core-side reset window in which every stream port must be quiet
   localparam int RESET_QUIET_FROM = 8;
   localparam int RESET_QUIET_TO = 16;
@@ -42,9 +45,10 @@ module timewarp_tb;
   logic rst_ring_n = 0;
 
   real core_period_ns = 1.0;
-  real ring_period_ns = 10.0;
+  real ring_period_ns = 9.97;
   real ring_phase_ns = 3.3;
   int  seed = 1;
+  int  filler_beats = 2;
 
   // Ports
 
@@ -417,9 +421,11 @@ module timewarp_tb;
       fail($sformatf("CORE_STATUS after restart is 0x%08h, expected 0 (running, tile 0, flags clear)", value));
   endtask
 
-  task automatic start_streams();
-    u_pix.start(0);
-    u_hist.start(0);
+  // Right after a restart both sources lead with a few beats without tuser,
+  // which the engine must discard while it looks for the first beat of tile 0.
+  task automatic start_streams(bit restarted = 1);
+    u_pix.start(0, restarted ? filler_beats : 0);
+    u_hist.start(0, restarted ? filler_beats : 0);
     u_warp.rearm(1);
     u_mhist.rearm(1);
   endtask
@@ -603,20 +609,27 @@ module timewarp_tb;
   task automatic run_workload();
     realtime span;
     real cycles;
+    real rate;
     run_plain("workload");
     span = u_warp.last_time - u_pix.first_accept_time;
     cycles = span / core_period_ns + 1.0;
+    rate = real'(counts[6]) * 1024.0 / cycles;
     note($sformatf("%0d tiles in %0.0f cycles from the first s_pix beat to the last m_warp beat",
                    counts[6], cycles));
-    $display("FIGURE sustained_pixels_per_clock %0.4f", real'(counts[6]) * 1024.0 / cycles);
+    $display("FIGURE sustained_pixels_per_clock %0.4f", rate);
+    if (rate < SUSTAINED_TARGET)
+      fail($sformatf("sustained rate %0.4f pixels per clock is below the target of %0.1f", rate, SUSTAINED_TARGET));
   endtask
 
   // Cases one after another, with a core reset and a restart between them
-  // so that each starts from the state its model started from.
-  task automatic run_chain(string first, string second, string third);
+  // so that each starts from the state its model started from. A core reset
+  // keeps the committed set, so only the last case may commit its own.
+  task automatic run_chain(string first, string second, string third = "");
     string names[3];
     names = '{first, second, third};
     foreach (names[i]) begin
+      if (names[i] == "")
+        continue;
       if (i > 0) begin
         stage = {"core reset before case ", names[i]};
         #0.05;
@@ -798,6 +811,51 @@ module timewarp_tb;
     repeat (200) @(posedge clk_core);
 
     run_plain("reset");
+    double_reset_sweep();
+  endtask
+
+  // A second core reset while the first one may still flush the crossings, with
+  // a descriptor whose last byte arrives around the second. The descriptor
+  // must be gone after both resets whenever that byte comes before the second
+  // reset has run for 16 cycles, since the core's end of the queue is held in
+  // reset for at least that long.
+  task automatic double_reset_sweep();
+    realtime last_byte_time;
+    realtime rise_time;
+    int checked;
+    checked = 0;
+    for (int lead = 6; lead <= 8; lead++) begin
+      for (int spacing = 40; spacing <= 100; spacing += 2) begin
+        stage = $sformatf("reset_core: second reset %0d cycles after the first, which fell %0d ring cycles after a header",
+                          spacing, lead);
+        extend_watchdog(50_000);
+        fork
+          u_ring.write_descriptor(descriptors[0]);
+          begin
+            @(posedge clk_ring iff ring_in_valid);
+            repeat (lead) @(posedge clk_ring);
+            pulse_resets(1, 0, 4, 0);
+            repeat (spacing) @(posedge clk_core);
+            pulse_resets(1, 0, 4, 0);
+            rise_time = $realtime;
+          end
+          begin
+            @(u_ring.packet_end_event);
+            last_byte_time = $realtime;
+          end
+        join
+        u_ring.wait_edges(30);
+        expect_reg(CORE_STATUS, HALTED);
+        if (last_byte_time <= rise_time + 16.0 * core_period_ns) begin
+          expect_reg(STATUS, 32'd4);
+          checked++;
+        end else begin
+          pulse_resets(1, 0, 20, 0);
+          u_ring.wait_edges(30);
+        end
+      end
+    end
+    note($sformatf("%0d double resets with the descriptor due before the end of the second", checked));
   endtask
 
   task automatic run_reset_ring();
@@ -904,9 +962,11 @@ module timewarp_tb;
       if (halted) begin
         restart_engine();
         frames = 0;
+        start_streams(1);
         halted = 0;
+      end else begin
+        start_streams(0);
       end
-      start_streams();
       u_pix.stop_at = first_beat(1);
       while (u_pix.next_beat < first_beat(1) || u_hist.next_beat < 2 * TILE_BEATS || s_pix_tvalid || s_hist_tvalid)
         @(posedge clk_core);
@@ -986,7 +1046,9 @@ module timewarp_tb;
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
     void'($value$plusargs("seed=%d", seed));
+    filler_beats = 1 + seed % 3;
     void'($value$plusargs("period_ns=%f", core_period_ns));
+    void'($value$plusargs("ring_period_ns=%f", ring_period_ns));
     void'($value$plusargs("cases=%s", case_root));
     ring_phase_ns = 0.13 + ((seed * 2.671) - 9.0 * $floor(seed * 2.671 / 9.0));
     u_ring.seed(32'(seed));
@@ -994,7 +1056,7 @@ module timewarp_tb;
     u_hist.seed(32'(seed) * 5);
     u_warp.seed(32'(seed) * 7);
     u_mhist.seed(32'(seed) * 11);
-    $display("timewarp_tb: test %s, seed %0d, clk_core %0.3f ns, clk_ring %0.1f ns at phase %0.3f ns",
+    $display("timewarp_tb: test %s, seed %0d, clk_core %0.3f ns, clk_ring %0.3f ns at phase %0.3f ns",
              test_name, seed, core_period_ns, ring_period_ns, ring_phase_ns);
 
     fork
@@ -1008,7 +1070,7 @@ module timewarp_tb;
     power_up();
     case (test_name)
       "workload":   run_workload();
-      "overlap":    run_plain("overlap");
+      "overlap":    run_chain("overlap", "blend");
       "occlusion":  run_plain("occlusion");
       "edge":       run_plain("edge");
       "frames":     run_chain("frames", "framing", "fields");
