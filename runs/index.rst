@@ -37,6 +37,15 @@ that figure.
      - \-
      - \-
      - 14,135 um2 (105,755)
+   * - clean ``make ci`` run, reset controller revised, scan stitched
+     - bd116c2
+     - detailed placement
+     - +22
+     - 0
+     - \-
+     - \-
+     - \-
+     - 14,175 um2 (105,719)
 
 Records
 -------
