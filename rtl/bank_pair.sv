@@ -11,6 +11,7 @@ module bank_pair #(
 ) (
   input  logic                 clk,
   input  logic                 core_reset,
+  input  logic                 scan_en,
 
   // Resolve side
   input  logic                 rs_valid,
@@ -49,12 +50,32 @@ module bank_pair #(
   logic [SLOT_BITS-1:0]           queue_get;
   logic [COUNT_BITS-1:0]          queue_count;
 
-  always_ff @(posedge clk) begin
-    if (rs_valid) begin
-      queue_write[queue_put] <= rs_write;
-      queue_addr[queue_put]  <= rs_addr;
-      queue_data[queue_put]  <= rs_wdata;
+  // Each entry has its own clock gate, opened only by the request that
+  // fills it, so the entries need no hold path.
+  for (genvar slot = 0; slot < RS_CREDITS; slot++) begin : gen_slot
+    logic slot_clk;
+
+    clock_gate u_clock_gate (
+      .clk       (clk),
+      .enable    (rs_valid & (queue_put == SLOT_BITS'(slot))),
+      .reset     (reset),
+      .scan_en   (scan_en),
+      .gated_clk (slot_clk)
+    );
+
+    logic         slot_write;
+    logic [6:0]   slot_addr;
+    logic [127:0] slot_data;
+
+    always_ff @(posedge slot_clk) begin
+      slot_write <= rs_write;
+      slot_addr  <= rs_addr;
+      slot_data  <= rs_wdata;
     end
+
+    assign queue_write[slot] = slot_write;
+    assign queue_addr[slot]  = slot_addr;
+    assign queue_data[slot]  = slot_data;
   end
 
   // Serve decision

@@ -2,11 +2,12 @@
 // has fewer pipes than banks. A splat waits in its bank's two-entry queue
 // until the port grants its read (I), then runs D, T, M and R, and W issues
 // its write exactly five cycles after the read. Stages D to R watch the
-// write in W: on a hit of the same pixel a stage takes the written confidence
-// and depth in place of the word it read and counts the pixel as hit in this
-// tile, so by R every splat holds the newest value of its pixel. R applies
-// the depth rule to that value, or to W itself when the older splat is one
-// cycle ahead, which is the one-cycle forward path next to the macro.
+// write in W: on a hit of the same pixel a stage takes the written
+// confidence, compares its own depth with the written one and counts the
+// pixel as hit in this tile, so by R every splat holds the newest value of
+// its pixel. R makes the same compare against W itself when the older splat
+// is one cycle ahead and selects, which is the one-cycle forward path next
+// to the macro.
 
 module bank_rmw #(
   parameter int BANKS = 1
@@ -22,9 +23,10 @@ module bank_rmw #(
 
   // Splats from the crossbar
   input  logic [BANKS-1:0]       splat_valid,
-  input  logic [BANKS-1:0][5:0]  splat_addr,
-  input  logic [BANKS-1:0][29:0] splat_color,
-  input  logic [BANKS-1:0][23:0] splat_depth,
+  input  logic [BANKS-1:0]       splat_lane,
+  input  logic [1:0][5:0]        bus_addr,
+  input  logic [1:0][29:0]       bus_color,
+  input  logic [1:0][23:0]       bus_depth,
   output logic [BANKS-1:0]       splat_credit,
 
   // Bank ports
@@ -118,13 +120,33 @@ module bank_rmw #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int bank = 0; bank < BANKS; bank++) begin
-      if (splat_valid[bank]) begin
-        queue_addr[bank][queue_put[bank]]  <= splat_addr[bank];
-        queue_color[bank][queue_put[bank]] <= splat_color[bank];
-        queue_depth[bank][queue_put[bank]] <= splat_depth[bank];
+  // Each entry has its own clock gate, opened only by the splat that fills
+  // it, so the entries need no hold path.
+  for (genvar bank = 0; bank < BANKS; bank++) begin : gen_queue
+    for (genvar slot = 0; slot < 2; slot++) begin : gen_slot
+      logic slot_clk;
+
+      clock_gate u_clock_gate (
+        .clk       (clk),
+        .enable    (splat_valid[bank] & (queue_put[bank] == slot[0])),
+        .reset     (reset),
+        .scan_en   (scan_en),
+        .gated_clk (slot_clk)
+      );
+
+      logic [5:0]  slot_addr;
+      logic [29:0] slot_color;
+      logic [23:0] slot_depth;
+
+      always_ff @(posedge slot_clk) begin
+        slot_addr  <= bus_addr[splat_lane[bank]];
+        slot_color <= bus_color[splat_lane[bank]];
+        slot_depth <= bus_depth[splat_lane[bank]];
       end
+
+      assign queue_addr[bank][slot]  = slot_addr;
+      assign queue_color[bank][slot] = slot_color;
+      assign queue_depth[bank][slot] = slot_depth;
     end
   end
 
@@ -179,7 +201,7 @@ module bank_rmw #(
   logic [23:0]      m_depth;
   logic [2:0][9:0]  m_word_color;
   logic [3:0]       m_word_conf;
-  logic [23:0]      m_word_depth;
+  logic             m_nearer;
   logic             m_fresh;
   logic             m_replace;
   logic [7:0]       m_weight;
@@ -192,7 +214,7 @@ module bank_rmw #(
   logic [23:0]      r_depth;
   logic [2:0][9:0]  r_word_color;
   logic [3:0]       r_word_conf;
-  logic [23:0]      r_word_depth;
+  logic             r_nearer;
   logic             r_fresh;
   logic             r_replace;
   logic [2:0][10:0] r_step;
@@ -242,7 +264,8 @@ module bank_rmw #(
 
   // T: depth test and differences
   logic [2:0][10:0] t_diff;
-  logic             t_farther;
+  logic             t_too_far;
+  logic             t_too_near;
   logic             t_nearer;
 
   always_comb begin
@@ -251,8 +274,16 @@ module bank_rmw #(
     end
   end
 
-  assign t_farther = {1'b0, t_word_depth} > {1'b0, t_depth} + {1'b0, tolerance};
-  assign t_nearer  = {1'b0, t_depth} > {1'b0, t_word_depth} + {1'b0, tolerance};
+  // A gap beyond the tolerance shows as a sign bit of 0 in
+  // word - splat - tolerance - 1, or in splat - word - tolerance - 1.
+  logic [25:0] t_gap_far;
+  logic [25:0] t_gap_near;
+
+  assign t_gap_far  = {2'b00, t_word_depth} - {2'b00, t_depth} - {2'b00, tolerance} - 26'd1;
+  assign t_gap_near = {2'b00, t_depth} - {2'b00, t_word_depth} - {2'b00, tolerance} - 26'd1;
+  assign t_too_far  = ~t_gap_far[25];
+  assign t_too_near = ~t_gap_near[25];
+  assign t_nearer   = t_depth > (t_hit ? w_depth : t_word_depth);
 
   // M: weight multiplies
   logic [2:0][10:0] m_step;
@@ -267,7 +298,7 @@ module bank_rmw #(
 
   // R: minimum step, confidence, depth rule and forward select
   logic             r_same_frame;
-  logic             r_nearer;
+  logic             r_nearer_now;
   logic [3:0]       r_seen_conf;
   logic [3:0]       r_next_conf;
   logic             r_write;
@@ -276,10 +307,10 @@ module bank_rmw #(
   logic [2:0][9:0]  r_blend;
 
   assign r_same_frame = r_fresh | r_hit;
-  assign r_nearer     = r_hit ? (r_depth > w_depth) : (r_depth > r_word_depth);
+  assign r_nearer_now = r_hit ? (r_depth > w_depth) : r_nearer;
   assign r_seen_conf  = r_hit ? w_conf : r_word_conf;
   assign r_next_conf  = (r_word_conf == 4'd15) ? 4'd15 : r_word_conf + 4'd1;
-  assign r_write      = r_valid & (~r_same_frame | r_nearer);
+  assign r_write      = r_valid & (~r_same_frame | r_nearer_now);
 
   // A rounded step of 0 on a nonzero difference moves one code toward the
   // splat, so history never stops short of a static input. Because the step
@@ -344,9 +375,9 @@ module bank_rmw #(
     m_depth      <= t_depth;
     m_word_color <= t_word_color;
     m_word_conf  <= t_hit ? w_conf : t_word_conf;
-    m_word_depth <= t_hit ? w_depth : t_word_depth;
+    m_nearer     <= t_nearer;
     m_fresh      <= t_hit | t_fresh;
-    m_replace    <= (t_word_conf == 4'd0) | t_farther | t_nearer;
+    m_replace    <= (t_word_conf == 4'd0) | t_too_far | t_too_near;
     m_weight     <= weight[t_word_conf];
     m_diff       <= t_diff;
 
@@ -356,7 +387,7 @@ module bank_rmw #(
     r_depth      <= m_depth;
     r_word_color <= m_word_color;
     r_word_conf  <= m_hit ? w_conf : m_word_conf;
-    r_word_depth <= m_hit ? w_depth : m_word_depth;
+    r_nearer     <= m_hit ? (m_depth > w_depth) : m_nearer;
     r_fresh      <= m_hit | m_fresh;
     r_replace    <= m_replace;
     r_step       <= m_step;

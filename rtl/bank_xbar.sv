@@ -1,10 +1,12 @@
-// Crossbar from the two warp lanes to the 16 bank pipes. Each bank link
-// carries one splat per cycle and holds two credits, one for each entry of
-// the pipe's input queue, which come back as registered pulses. A lane's
-// splat goes out when its bank has a credit, lane 0 first when both lanes
-// want one bank, and the lanes advance once both splats of their beat are
-// out. The advance flag for the next cycle is computed one cycle ahead from
-// the lanes' next splats and the credits, so the lane stall is a flop.
+// Crossbar from the two warp lanes to the 16 bank pipes. Each lane's splat
+// is registered onto its own bus, which runs past every pipe, and a bank
+// takes it when its valid flag is set, from the bus its lane flag names.
+// Each bank holds two credits, one for each entry of the pipe's input
+// queue, which come back as registered pulses. A lane's splat goes out when
+// its bank has a credit, lane 0 first when both lanes want one bank, and the
+// lanes advance once both splats of their beat are out. The advance flag is
+// computed one cycle ahead from the lanes' next splats and the credits, so
+// the lane stall is a flop.
 
 module bank_xbar (
   input  logic                  clk,
@@ -24,9 +26,10 @@ module bank_xbar (
 
   // Bank pipes
   output logic [15:0]           splat_valid,
-  output logic [15:0][5:0]      splat_addr,
-  output logic [15:0][29:0]     splat_color,
-  output logic [15:0][23:0]     splat_depth,
+  output logic [15:0]           splat_lane,
+  output logic [1:0][5:0]       bus_addr,
+  output logic [1:0][29:0]      bus_color,
+  output logic [1:0][23:0]      bus_depth,
   input  logic [15:0]           splat_credit
 );
 
@@ -108,6 +111,7 @@ module bank_xbar (
       advance     <= 1'b1;
       idle        <= 1'b1;
       splat_valid <= '0;
+      splat_lane  <= '0;
     end else begin
       credits     <= credits_next;
       returned    <= splat_credit;
@@ -115,6 +119,7 @@ module bank_xbar (
       advance     <= (~pending_next[0] | send_next[0]) & (~pending_next[1] | send_next[1]);
       idle        <= ~(|pending_next) & (credits_next == {16{2'd2}});
       splat_valid <= take;
+      splat_lane  <= take_second;
     end
   end
 
@@ -137,23 +142,21 @@ module bank_xbar (
     end
   end
 
-  // Link data
-  logic link_clk;
+  // Splat buses
+  logic bus_clk;
 
   clock_gate u_clock_gate (
     .clk       (clk),
     .enable    (|lane_valid),
     .reset     (reset),
     .scan_en   (scan_en),
-    .gated_clk (link_clk)
+    .gated_clk (bus_clk)
   );
 
-  always_ff @(posedge link_clk) begin
-    for (int bank = 0; bank < 16; bank++) begin
-      splat_addr[bank]  <= take_second[bank] ? lane_addr[1] : lane_addr[0];
-      splat_color[bank] <= take_second[bank] ? lane_color[1] : lane_color[0];
-      splat_depth[bank] <= take_second[bank] ? lane_depth[1] : lane_depth[0];
-    end
+  always_ff @(posedge bus_clk) begin
+    bus_addr  <= lane_addr;
+    bus_color <= lane_color;
+    bus_depth <= lane_depth;
   end
 
 endmodule

@@ -356,9 +356,10 @@ module timewarp #(
 
   // Crossbar
   logic [15:0]       splat_valid;
-  logic [15:0][5:0]  splat_addr;
-  logic [15:0][29:0] splat_color;
-  logic [15:0][23:0] splat_depth;
+  logic [15:0]       splat_lane;
+  logic [1:0][5:0]   bus_addr;
+  logic [1:0][29:0]  bus_color;
+  logic [1:0][23:0]  bus_depth;
   logic [15:0]       splat_credit;
 
   bank_xbar u_xbar (
@@ -375,9 +376,10 @@ module timewarp #(
     .advance      (advance),
     .idle         (xbar_idle),
     .splat_valid  (splat_valid),
-    .splat_addr   (splat_addr),
-    .splat_color  (splat_color),
-    .splat_depth  (splat_depth),
+    .splat_lane   (splat_lane),
+    .bus_addr     (bus_addr),
+    .bus_color    (bus_color),
+    .bus_depth    (bus_depth),
     .splat_credit (splat_credit)
   );
 
@@ -404,9 +406,7 @@ module timewarp #(
     logic [63:0]            pipe_write_data;
     logic [BANKS-1:0]       pipe_write_soon;
     logic [BANKS-1:0]       pipe_splat_valid;
-    logic [BANKS-1:0][5:0]  pipe_splat_addr;
-    logic [BANKS-1:0][29:0] pipe_splat_color;
-    logic [BANKS-1:0][23:0] pipe_splat_depth;
+    logic [BANKS-1:0]       pipe_splat_lane;
     logic [BANKS-1:0]       pipe_splat_credit;
 
     bank_rmw #(
@@ -419,9 +419,10 @@ module timewarp #(
       .weight       (weight),
       .tolerance    (tolerance),
       .splat_valid  (pipe_splat_valid),
-      .splat_addr   (pipe_splat_addr),
-      .splat_color  (pipe_splat_color),
-      .splat_depth  (pipe_splat_depth),
+      .splat_lane   (pipe_splat_lane),
+      .bus_addr     (bus_addr),
+      .bus_color    (bus_color),
+      .bus_depth    (bus_depth),
       .splat_credit (pipe_splat_credit),
       .read_valid   (pipe_read_valid),
       .read_addr    (pipe_read_addr),
@@ -439,9 +440,7 @@ module timewarp #(
       localparam int BANK = FIRST + 8 * slot;
 
       assign pipe_splat_valid[slot] = splat_valid[BANK];
-      assign pipe_splat_addr[slot]  = splat_addr[BANK];
-      assign pipe_splat_color[slot] = splat_color[BANK];
-      assign pipe_splat_depth[slot] = splat_depth[BANK];
+      assign pipe_splat_lane[slot]  = splat_lane[BANK];
       assign splat_credit[BANK]     = pipe_splat_credit[slot];
 
       assign bank_read_valid[BANK]  = pipe_read_valid[slot];
@@ -472,6 +471,7 @@ module timewarp #(
   for (genvar pair = 0; pair < 8; pair++) begin : gen_pair
     bank_pair u_pair (
       .clk         (clk_core),
+      .scan_en     (scan_en),
       .core_reset  (core_reset),
       .rs_valid    (rs_valid[pair]),
       .rs_write    (rs_write[pair]),

@@ -263,20 +263,48 @@ module warp_lane #(
 
   // P: parallax products
   // Each 16 x 16 product is split by depth byte here and summed in S, so the
-  // multiply spans two stages.
+  // multiply spans two stages. The factors are held here, since tile control
+  // keeps them stable for the whole tile and the first beat arrives cycles
+  // after splat_start.
+  logic [15:0] tx_held;
+  logic [15:0] ty_held;
+
+  always_ff @(posedge clk) begin
+    tx_held <= tx;
+    ty_held <= ty;
+  end
+
   logic [15:0] u_depth_top;
+  logic [23:0] x_low;
+  logic [23:0] x_high;
+  logic [23:0] y_low;
+  logic [23:0] y_high;
 
   assign u_depth_top = u_pixel[53:38];
 
-  logic signed [23:0] x_low;
-  logic signed [23:0] x_high;
-  logic signed [23:0] y_low;
-  logic signed [23:0] y_high;
+  parallax_product u_x_low (
+    .factor     (tx_held),
+    .depth_byte (u_depth_top[7:0]),
+    .product    (x_low)
+  );
 
-  assign x_low  = $signed(tx) * $signed({1'b0, u_depth_top[7:0]});
-  assign x_high = $signed(tx) * $signed({1'b0, u_depth_top[15:8]});
-  assign y_low  = $signed(ty) * $signed({1'b0, u_depth_top[7:0]});
-  assign y_high = $signed(ty) * $signed({1'b0, u_depth_top[15:8]});
+  parallax_product u_x_high (
+    .factor     (tx_held),
+    .depth_byte (u_depth_top[15:8]),
+    .product    (x_high)
+  );
+
+  parallax_product u_y_low (
+    .factor     (ty_held),
+    .depth_byte (u_depth_top[7:0]),
+    .product    (y_low)
+  );
+
+  parallax_product u_y_high (
+    .factor     (ty_held),
+    .depth_byte (u_depth_top[15:8]),
+    .product    (y_high)
+  );
 
   // S: pose, window and rounding
   // x = win_x + i + floor((pose_x + 32 + par_x) / 64), and with
