@@ -21,9 +21,10 @@ fixed in the specification before the RTL was written.
        word, blended against history and won the final compare, so the
        result depended on port timing.
      - high
-     - An address match with an older splat in flight puts the younger one
-       on the same-frame rule against the newest matching result. Matches
-       are limited to splats in D to W and writes of the last five cycles.
+     - The younger splat takes every result that an older splat to its
+       address writes while the younger is in flight, so it applies the
+       same-frame rule to the newest word. Only splats still in the pipe
+       are watched, so an earlier tile's words never match.
      - bench ``overlap`` (spacings 1 to 6, nearer and farther, against
        blended, replaced and occluded results)
    * - DR-2

@@ -19,8 +19,9 @@ Units
      - function
    * - warp lane
      - ``warp_lane`` (``gen_lane[l].u_lane``), 2
-     - unpack, source coordinates, parallax (two 16 x 16 multiplies over two
-       stages each), pose offset, rounding, bounds, bank and address
+     - four stages: unpack and source coordinates, parallax (each 16 x 16
+       multiply split into two 16 x 8 products in ``parallax_product``),
+       pose offset and rounding, bounds, bank and address
    * - crossbar
      - ``bank_xbar`` (``u_xbar``)
      - two splats per cycle to 16 banks, credits and lane stall
@@ -63,8 +64,9 @@ Units
      - the kit's ICG with the domain's reset ORed into the enable; a
        two-flop synchronizer
 
-``PIPES`` is a parameter of ``timewarp`` (8 to 16). Below 16, pipe p serves
-banks p and p + 8. At a constant offset the two splats of a beat land in
+``PIPES`` is a parameter of ``timewarp`` (8 to 16). Below 16, the first
+16 - ``PIPES`` pipes each serve banks p and p + 8, and the others one bank
+each, so at 8 every pipe serves a pair of banks b and b + 8. At a constant offset the two splats of a beat land in
 banks b and b + 1, which then never share a pipe.
 
 Signals between units
@@ -112,7 +114,8 @@ Tile control to the splat path
        every splat of the tile is written back or dropped
    * - ``splat_drops``
      - 2
-     - splats dropped in this cycle, from the lanes
+     - count of splats dropped in this cycle (0 to 2), from lane 0 for both
+       lanes
    * - ``pix_framing``
      - 1
      - pulse from the lanes: a ``tuser`` or ``tlast`` mismatch on ``s_pix``
@@ -219,29 +222,32 @@ stages, one cycle each:
    * - stage
      - work
    * - I
-     - port arbitration and read issue; address match against older splats
-       in D to W and writes of the last five cycles
+     - port arbitration and read issue
    * - D
      - read data from the macro
    * - T
-     - depth test against the word or the newest matching result, colour
-       differences
+     - depth test against the word, colour differences
    * - M
      - weight multiplies, radix-4 Booth code of the 8-bit weight
    * - R
-     - one rounding, minimum step, clamp, confidence and age
+     - one rounding, minimum step, confidence and age
    * - W
-     - write issue, always five cycles after the read issue
+     - write issue, always five cycles after the read issue; a splat that
+       leaves its word unchanged writes nothing
    * - forward
-     - in the cycle before W the splat compares its depth with the newest
-       matching result and selects; this compare and select is the one
-       path that must close next to the macro
+     - in every cycle each splat in D to R compares its address with the
+       write in W and, on a match, takes that result as its word; this
+       compare and select is the path that must close next to the macro
 
-The match is limited to the last five cycles so that words of an earlier tile
-in the same buffer never match. Because the write-back slot is fixed, the
-port arbiter never delays it, and a younger splat that waits at I for a free
-port still sees every older result for its address, either in the macro or
-on the forward path.
+An older splat to the same address writes while the younger one is between
+D and R, or before the younger one's read, so the younger always ends with
+the newest word, and the same-frame rule then applies because that word has
+age 0. Only writes of splats still in the pipe are watched, so words of an
+earlier tile in the same buffer never match. Because the write-back slot is
+fixed, the port arbiter never delays it, and a younger splat that waits at I
+for a free port reads the macro after every older write. The blend's clamp
+can never act (the step never passes the input), so the RTL holds it as an
+assertion instead of logic.
 
 Memories
 --------
@@ -335,7 +341,7 @@ the reset to the units.
      - 4 ``clk_core`` cycles (4 ns)
      - 4 ``clk_ring`` cycles (40 ns)
    * - what it must clear
-     - 7-stage lanes, 6-stage pipes, resolve skid, mover, tile control, the
+     - 4-stage lanes, 6-stage pipes, resolve skid, mover, tile control, the
        core ends of the crossings
      - ring parser, registers, the ring ends of the crossings
    * - internal length after the pin rises
@@ -348,8 +354,8 @@ the reset to the units.
      - core side of the queue and the toggles flushed; the tile in progress
        finishes
 
-The deepest gated pipeline is the lane (7 stages) feeding the pipe (6
-stages), 13 cycles, so the stretcher's 16 cycles with every gate held open
+The deepest gated pipeline is the lane (4 stages) feeding the crossbar and
+the pipe (6 stages), 11 cycles, so the stretcher's 16 cycles with every gate held open
 clear every control flop even when a gate was closed when the reset arrived.
 
 Scan uses 16 chains: 15 on ``clk_core`` and one on ``clk_ring``, never mixing
