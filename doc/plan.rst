@@ -370,10 +370,10 @@ The outline is a rectangle of aspect 1.5, wide side east-west, sized for 52%
 utilization at the floorplan stage: scan-inserted standard cells plus macros
 over the core area. The macros take 16 x 16.72 x 21.6 = 5,778 um2. The
 first estimate of 8,600 um2 of standard cells gave a core of about 204 x 136
-um. The first synthesis at ``PIPES`` = 8 measured 13,084 um2 of cells and
-14,269 um2 after the scan swap, 1.7 times the estimate, so the core is
-241.5 x 159.6 um at 52.0% and the die 245.9 x 163.9 um (commit cfb320c). The
-outline is fixed at RTL freeze from the measured synthesized area.
+um. The synthesis at ``PIPES`` = 8 of commit e8b0087 measured 11,384 um2 of
+cells and 12,486 um2 after the scan swap, 1.5 times the estimate, so the die
+is 234.9 x 156.6 um at 52.0% starting utilization. The outline is fixed at
+RTL freeze from the measured synthesized area.
 
 The banks form a 4 x 4 array in the middle of the core. Row k holds banks 2k,
 2k + 1, 2k + 8 and 2k + 9, so a resolve pair (2k, 2k + 1) and, below 16 pipes,
@@ -396,7 +396,7 @@ narrow channels in front of the pin edges.
    * - edge
      - ports
      - pins
-     - mean spacing on the 245.9 x 163.9 um die
+     - mean spacing on the 234.9 x 156.6 um die
    * - west
      - ``s_pix_*``
      - 132
@@ -404,16 +404,16 @@ narrow channels in front of the pin edges.
    * - east
      - ``m_warp_*``
      - 68
-     - 2.4 um
+     - 2.3 um
    * - north
      - ``s_hist_*`` (middle), ``m_hist_*`` (east part), ``ring_*``,
        ``clk_ring``, ``rst_ring_n`` (west part)
      - 284
-     - 0.87 um
+     - 0.83 um
    * - south
      - ``clk_core``, ``rst_core_n`` (centre), ``scan_*``
      - 35
-     - 7.0 um
+     - 6.7 um
 
 One placement site of padding on each side of every cell with five or more
 signal pins, which includes every scan flop, raises the effective density in
@@ -521,8 +521,13 @@ function is used to move it. The first synthesis counted:
      - 1.8347
      - 1.8346
 
-``PIPES`` is therefore 8, the count nearest the plan. Both are far above the
-planned 50,000, and 8 pipes still lie above the ceiling of 100,000 instances.
-The flops dominate: each bank pipe holds its six stages and the last five
-results for forwarding, and each pair port queues four 128-bit requests. The
-figures come from the runs recorded in ``runs/place_first_netlists.rst``.
+``PIPES`` is therefore 8, the count nearest the plan. Both were far above the
+planned 50,000, and 8 pipes still lay above the ceiling of 100,000 instances
+(``runs/place_first_netlists.rst``). The splat path was then made leaner
+without losing function: one splat bus per lane through the crossbar, clock
+gates on the queue entries of the pipes and pair ports in place of hold
+multiplexers, and four-stage lanes. At commit e8b0087 the block has 87,864
+synthesized and 88,033 placed instances (15,118 flops, 12,486 um2 of cells
+after the scan swap), so the core is 230.6 x 152.3 um at 52.0% and the die
+234.9 x 156.6 um. The flops dominate: each bank pipe holds its six stages,
+and each pair port queues four 128-bit requests.

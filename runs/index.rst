@@ -46,6 +46,15 @@ that figure.
      - \-
      - \-
      - 14,175 um2 (105,719)
+   * - leaner splat path, clean ``make ci`` run
+     - e8b0087
+     - detailed placement
+     - +23
+     - 0
+     - \-
+     - \-
+     - \-
+     - 12,345 um2 (88,033)
 
 Records
 -------

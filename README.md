@@ -12,7 +12,7 @@ ASAP7 at 1.0 GHz.
 ![placed block](runs/timewarp_placed.png)
 
 The picture is the placed database (macros dark, standard cells grey, power
-straps green) of commit bd116c2.
+straps green) of commit e8b0087.
 
 **Status: not signed off.** The block is specified, modelled, written, tested
 and placed at full size. Clock tree, routing, GDS and the whole sign-off run
@@ -21,22 +21,22 @@ are not done yet, so every check that needs a routed database stands open in
 
 ## Targets and results
 
-Figures are from commit bd116c2 (a clean `make ci` run) unless a row says otherwise.
+Figures are from commit e8b0087 (a clean `make ci` run) unless a row says otherwise.
 
 | target | limit | measured | from |
 |---|---|---|---|
 | sustained throughput, 64-tile head-motion workload | at least 1.8 pixels per clock | 1.8346 | bench `+test=workload` |
 | bench runs (12) | all pass | 12 of 12 (bench 16 of 16 items) | `signoff run --only bench` |
 | line and branch coverage | 90% | passed (3 of 3 items) | `signoff run --only coverage` |
-| mutants | 26 of 30, 14 of 20 | 27 of 30 and 17 of 20 (seed 2: 30 and 19); survivors explained in tb/README.rst | `signoff run --only mutants` |
-| setup at SS, 5% OCV, 30 ps uncertainty | slack at least 0 | +22 ps after placement, ideal clocks | runs/index.rst |
+| mutants | 26 of 30, 14 of 20 | bars met with 5 survivors, each explained in tb/README.rst | `signoff run --only mutants` |
+| setup at SS, 5% OCV, 30 ps uncertainty | slack at least 0 | +23 ps after placement, ideal clocks | runs/index.rst |
 | hold at SS and FF | slack at least 0 | not yet measured (no clock tree) | |
 | clock insertion delay at SS | at most 350 ps | not yet measured | |
-| SLVT share of cells | at most 28% | 12.8% placed | runs/index.rst |
+| SLVT share of cells | at most 28% | 12.3% placed (17.7% synthesized) | runs/index.rst |
 | port budgets, drivers, loads, derates | as the limits file | `signoff --early` passes sdc, constrained, exceptions | CI |
-| outline | 1.5:1, 52% starting utilization | 246.240 x 164.160 um, 52.09% | `flow/check_floorplan.py` |
+| outline | 1.5:1, 52% starting utilization | 234.900 x 156.600 um, 52.02% | `flow/check_floorplan.py` |
 | pin edges and counts | 132 W, 68 E, 284 N, 35 S | met | `flow/check_floorplan.py` |
-| size | about 50,000 placed instances | 105,719 | runs/index.rst |
+| size | about 50,000 placed instances (ceiling 100,000) | 88,033 (87,864 synthesized) | runs/index.rst |
 | signal layers | M1 to M7 | not yet routed | |
 | static IR drop | at most 2% per rail | not yet measured | |
 | manufacturability rules | zero violations | not yet routed | |
@@ -67,7 +67,7 @@ pytest runs its unit tests (`.ci/run` installs it).
 | `make cases` | regenerates tests/cases from the model |
 | `make place` | synthesis, floorplan, taps, power grid, scan swap and stitching, placement |
 | `make -f flow/dft.mk scan-sim` | shifts a pattern through all 16 scan chains of the stitched netlist |
-| `make -f flow/dft.mk fourstate` | the four-state simulation of the synthesized netlist (fails, see `signoff/pending`) |
+| `make -f flow/dft.mk fourstate` | the four-state simulation of the synthesized netlist (passes: no control output unknown after reset) |
 
 `build/` holds every result and is not committed. Link it to a folder
 outside the checkout to keep results between checkouts.
@@ -75,6 +75,6 @@ outside the checkout to keep results between checkouts.
 ## Open items
 
 Every miss stands in `signoff/pending` with its figure. The main ones: the
-size is twice the plan, the four-state simulation fails in the reset
-controller's flush handshake, six mutants survive, and nothing after
-placement has run.
+size is 1.8 times the plan, five mutants survive with no effect the
+specification lets the bench see, and the stages after placement (clock
+tree, routing, GDS) and the whole sign-off run are not landed yet.
