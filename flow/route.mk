@@ -1,0 +1,40 @@
+# Physical flow of timewarp from the placed database to GDS, included by the
+# top Makefile after flow/flow.mk, whose stage rule and stamps it shares.
+
+route_default_goal := $(.DEFAULT_GOAL)
+
+.PHONY: cts global_route detail_route finish gds route-image
+
+cts: $(FLOW_BUILD)/8_cts.odb
+global_route: $(FLOW_BUILD)/9_global_route.odb
+detail_route: $(FLOW_BUILD)/10_detail_route.odb
+finish: $(FLOW_BUILD)/final.odb
+gds: $(FLOW_BUILD)/final.gds
+route-image: $(FLOW_BUILD)/final.png
+
+$(eval $(call stage,cts,$(FLOW_BUILD)/7_place.odb,8_cts.odb))
+$(eval $(call stage,global_route,$(FLOW_BUILD)/8_cts.odb,9_global_route.odb))
+$(eval $(call stage,detail_route,$(FLOW_BUILD)/9_global_route.odb,10_detail_route.odb))
+$(eval $(call stage,finish,$(FLOW_BUILD)/10_detail_route.odb,final.odb))
+
+# The finish stage writes the DEF, netlist and SPEF with the database.
+$(FLOW_BUILD)/final.def $(FLOW_BUILD)/final.v $(FLOW_BUILD)/final.spef: $(FLOW_BUILD)/final.odb
+	test -s $@
+
+# GDS
+GDS_LEFS = $(PLATFORM_COPY)/lef/asap7_tech_1x_201209.lef \
+	$(foreach vt,L SL R,$(PLATFORM_COPY)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	$(PLATFORM_COPY)/lef/fakeram7_128x64.lef
+GDS_CELLS = $(foreach vt,L SL R,$(PLATFORM_COPY)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+# The kit has no layout for the bank macro, so its cell stays empty.
+GDS_EMPTY := fakeram7_128x64
+
+$(STAMPS)/gds.sha: FORCE $(FLOW_BUILD)/final.def
+	@$(call stamp,$@,flow/gds.py $(FLOW_BUILD)/final.def $(PLATFORM_COPY)/KLayout/asap7.lyt $(GDS_LEFS) $(GDS_CELLS))
+$(FLOW_BUILD)/final.gds: $(STAMPS)/gds.sha
+	mkdir -p $(LOGS)
+	$(PYTHON_EXE) flow/gds.py $(FLOW_BUILD)/final.def $@ timewarp $(PLATFORM_COPY)/KLayout/asap7.lyt \
+		--lef $(GDS_LEFS) --gds $(GDS_CELLS) --empty '$(GDS_EMPTY)' >$(LOGS)/gds.log 2>&1 || { cat $(LOGS)/gds.log; exit 1; }
+	tail -1 $(LOGS)/gds.log
+
+.DEFAULT_GOAL := $(route_default_goal)

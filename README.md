@@ -77,4 +77,8 @@ outside the checkout to keep results between checkouts.
 Every miss stands in `signoff/pending` with its figure. The main ones: the
 size is 1.8 times the plan, five mutants survive with no effect the
 specification lets the bench see, and the stages after placement (clock
-tree, routing, GDS) and the whole sign-off run are not landed yet.
+tree, routing, GDS) are scripted in flow/route.mk but not yet part of
+`make`, and the whole sign-off run has not been made. A first pass of those
+stages on the placed database of commit cfb320c reached a routed database
+with no router DRC markers or antenna violations and a GDS, in the build
+folder only; its figures are not recorded yet.
