@@ -8,6 +8,7 @@ CONFIG := signoff/timewarp.toml
 .PHONY: ci model-test cases cases-check function sim-pipes early signoff-early
 
 include flow/flow.mk
+include flow/route.mk
 -include flow/dft.mk
 
 # Reference model

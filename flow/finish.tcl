@@ -8,6 +8,7 @@ read_constraints finish
 set_parasitics
 
 set block [ord::get_db_block]
+lassign [count_cells] cells slvt area
 
 # Fill
 # Plain fillers only, since decap cells placed after routing can break
@@ -91,9 +92,11 @@ if { $counted == 0 } {
 }
 
 # Reports
+# Cells are counted ahead of the fill.
 set report [open $reports/finish_summary.rpt w]
-lassign [count_cells] cells slvt area
-puts $report "instances [llength [$block getInsts]]"
+lassign [count_cells] with_fill
+puts $report "instances [expr { [llength [$block getInsts]] - ($with_fill - $cells) }]"
+puts $report "filler_cells [expr { $with_fill - $cells }]"
 puts $report "standard_cells $cells"
 puts $report [format "cell_area_um2 %.1f" $area]
 puts $report [format "slvt_cells %d (%.1f%%)" $slvt [expr { 100.0 * $slvt / $cells }]]

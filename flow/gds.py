@@ -12,6 +12,29 @@ from pathlib import Path
 import klayout.db as kdb
 
 
+KEYWORDS = {"NEW", "MASK", "RECT", "VIRTUAL", "SHAPE", "STYLE", "ROUTED", "FIXED", "COVER", "NOSHIELD"}
+
+
+def undefined_vias(def_file, lefs):
+    """Names of vias that the DEF's wiring uses but neither a LEF nor the DEF defines.
+
+    The reader drops such a via with a warning only, so it is checked here.
+    """
+    defined = set()
+    for lef in lefs:
+        defined.update(re.findall(r"^\s*VIA\s+(\S+)", lef.read_text(), re.M))
+    text = def_file.read_text()
+    section = re.search(r"^VIAS\s+\d+\s*;(.*?)^END VIAS", text, re.M | re.S)
+    if section:
+        defined.update(re.findall(r"^\s*-\s+(\S+)", section.group(1), re.M))
+    used = set()
+    for name in ("SPECIALNETS", "NETS"):
+        block = re.search(rf"^{name}\s+\d+\s*;(.*?)^END {name}", text, re.M | re.S)
+        if block:
+            used.update(re.findall(r"\)\s+([A-Za-z_][\w\[\]]*)", block.group(1)))
+    return used - defined - KEYWORDS
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("def_file", type=Path)
@@ -33,6 +56,10 @@ def main():
         if not lef.is_file():
             sys.exit(f"error: missing LEF {lef}")
     options.lefdef_config.lef_files = [str(lef.resolve()) for lef in args.lef]
+
+    missing = undefined_vias(args.def_file, args.lef)
+    if missing:
+        sys.exit(f"error: the DEF uses vias that no LEF or DEF defines: {' '.join(sorted(missing)[:10])}")
 
     layout = kdb.Layout()
     layout.read(str(args.def_file), options)
@@ -66,15 +93,11 @@ def main():
         elif cell.name != args.top and cell.parent_cells() == 0:
             print(f"error: orphan cell {cell.name}")
             errors += 1
-    vias = sum(1 for cell in final.each_cell() if cell.name.startswith("VIA_"))
-    if vias == 0:
-        print("error: no via cells, so the LEFs were not read")
-        errors += 1
     if errors:
         sys.exit(f"error: {errors} faults, no GDS written")
 
     final.write(str(args.gds_file))
-    print(f"gds: {args.gds_file}, {final.cells()} cells, {vias} via cells")
+    print(f"gds: {args.gds_file}, {final.cells()} cells")
 
 
 if __name__ == "__main__":

@@ -37,4 +37,19 @@ $(FLOW_BUILD)/final.gds: $(STAMPS)/gds.sha
 		--lef $(GDS_LEFS) --gds $(GDS_CELLS) --empty '$(GDS_EMPTY)' >$(LOGS)/gds.log 2>&1 || { cat $(LOGS)/gds.log; exit 1; }
 	tail -1 $(LOGS)/gds.log
 
+# Picture of the routed block
+# The supply nets and the M8 and M9 mesh are hidden, since they cover the
+# signal and clock wiring. The viewer needs absolute paths.
+ROUTE_VIEW = gui::set_display_controls "Nets/Power" visible false; \
+	gui::set_display_controls "Nets/Ground" visible false; \
+	$(foreach layer,M8 V8 M9,gui::set_display_controls "Layers/$(layer)" visible false;) \
+	save_image -resolution 0.35 $(abspath $(FLOW_BUILD)/final.png); gui::hide
+$(FLOW_BUILD)/final.png: $(FLOW_BUILD)/final.odb
+	echo '$(ROUTE_VIEW)' >$(FLOW_BUILD)/route_view.tcl
+	echo 'read_db $(FLOW_BUILD)/final.odb; gui::show "source $(abspath $(FLOW_BUILD)/route_view.tcl)" false' \
+		>$(FLOW_BUILD)/route_image.tcl
+	QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_init -no_splash $(FLOW_BUILD)/route_image.tcl \
+		>$(LOGS)/route_image.log 2>&1
+	test -s $@
+
 .DEFAULT_GOAL := $(route_default_goal)
