@@ -9,6 +9,9 @@ CONFIG := signoff/timewarp.toml
 
 include flow/flow.mk
 include flow/route.mk
+include flow/rules.mk
+include flow/clock.mk
+include flow/views.mk
 -include flow/dft.mk
 
 # Reference model
@@ -22,7 +25,7 @@ cases-check:
 	$(PYTHON) model/gen_cases.py --check
 
 # Sign-off groups that need only the sources
-FUNCTION_CHECKS ?= lock,design,bench,mutants
+FUNCTION_CHECKS ?= lock,design,bench,mutants,coverage
 function:
 	$(SIGNOFF) run $(CONFIG) --only $(FUNCTION_CHECKS) -j 8 --out build/signoff/function
 
@@ -37,3 +40,16 @@ signoff-early: $(FLOW_BUILD)/7_place.odb
 
 ci:
 	@tests/run_ci.sh
+
+# Whole sign-off run on the routed block
+# The verdict is the command's last line. SIGNOFF OPEN, with every miss in
+# signoff/pending, still exits 0, so the step fails unless the run passes.
+SIGNOFF_OUT ?= build/signoff/full
+.PHONY: signoff signoff-run
+signoff-run: $(FLOW_BUILD)/final.gds
+	mkdir -p $(dir $(SIGNOFF_OUT))
+	$(SIGNOFF) run $(CONFIG) -j 8 --out $(SIGNOFF_OUT) | tee $(SIGNOFF_OUT).log
+	tail -1 $(SIGNOFF_OUT).log | grep -q '^SIGNOFF PASS'
+
+signoff:
+	@flow/run_signoff.sh

@@ -1,0 +1,53 @@
+#!/usr/bin/env bash
+# Runs every sign-off step, even after a failure, and ends with a count.
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+steps=(
+  "signoff-run"
+  "check-rules"
+  "check-rules-bad"
+  "check-clock"
+  "check-clock-bad"
+  "check-floorplan"
+  "scan-sim"
+  "scan-sim-cut"
+  "fourstate"
+  "fourstate-cut"
+  "views"
+  "check-views"
+  "check-views-bad"
+  "route-image"
+)
+
+logs=build/signoff/steps
+mkdir -p "$logs"
+
+# Every later step reads the layout, so a failed flow ends the run here.
+start=$(date +%s)
+if ! make --no-print-directory gds >"$logs/gds.log" 2>&1; then
+  tail -n 40 "$logs/gds.log"
+  echo "FAIL gds ($(( $(date +%s) - start )) s)"
+  exit 1
+fi
+echo "PASS gds ($(( $(date +%s) - start )) s)"
+
+passed=1
+failed=0
+for step in "${steps[@]}"; do
+  start=$(date +%s)
+  if make --no-print-directory "$step" >"$logs/$step.log" 2>&1; then
+    passed=$((passed + 1))
+    verdict=PASS
+  else
+    failed=$((failed + 1))
+    verdict=FAIL
+  fi
+  echo "$verdict $step ($(( $(date +%s) - start )) s)"
+  if [ "$verdict" = FAIL ]; then
+    tail -n 40 "$logs/$step.log"
+  fi
+done
+
+echo "signoff steps: $passed passed, $failed failed"
+[ "$failed" -eq 0 ]
