@@ -60,7 +60,9 @@ detailed_placement
 # the centre of the sinks and an H-tree from there, separately for the
 # registers, for the clock gates and for each gated net, and then balances
 # them. Leaf clusters of up to 30 flops on a BUFx12f took one H-tree level
-# and 20 ps off the stock clusters of 9 on a BUFx8. clk_ring starts at its
+# and 20 ps off the stock clusters of 9 on a BUFx8. Clusters 60 um across
+# left the farthest flops of a leaf at 80 ps of clock slew at TT after
+# routing, over the 60 ps limit, so they are held to 40 um. clk_ring starts at its
 # port in the north-west corner. Non-default rules are left off because
 # repair after the tree stops on them (ODB-0445).
 clock_tree_synthesis \
@@ -68,10 +70,213 @@ clock_tree_synthesis \
   -buf_list {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL} \
   -sink_clustering_enable \
   -sink_clustering_size 30 \
-  -sink_clustering_max_diameter 60 \
+  -sink_clustering_max_diameter 40 \
   -sink_clustering_buffer BUFx12f_ASAP7_75t_SL \
   -apply_ndr none \
   -repair_clock_nets
+
+# Latency balancing
+# The builder balances every gated branch against the slowest one, u_resolve's
+# gate with 1,705 flops below it, by delay buffers higher up. That branch
+# reaches its flops at about 310 ps, while every other flop could be reached
+# by 293 ps without the padding, so the whole clock waited for one gate. The
+# resolve gate is moved to an early tap of its own, and the padding is then
+# taken back from the top down, for as long as the mean arrival below each
+# delay buffer stays at or above the latency that the unpadded tree needs.
+proc clock_sinks_below { net } {
+  set sinks {}
+  set queue [list $net]
+  while { [llength $queue] > 0 } {
+    set queue [lassign $queue net]
+    foreach iterm [$net getITerms] {
+      if { ![$iterm isInputSignal] } {
+        continue
+      }
+      set inst [$iterm getInst]
+      set name [[$inst getMaster] getName]
+      if { [string match BUF* $name] || [string match *INV* $name] } {
+        set output [[$inst findITerm Y] getNet]
+      } elseif { [string match ICG* $name] && [[$iterm getMTerm] getName] == "CLK" } {
+        set output [[$inst findITerm GCLK] getNet]
+      } else {
+        if { ![[$inst getMaster] isBlock] } {
+          lappend sinks $iterm
+        }
+        continue
+      }
+      if { $output != "NULL" } {
+        lappend queue $output
+      }
+    }
+  }
+  return $sinks
+}
+
+proc pin_arrival { iterm } {
+  return [get_property [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] arrival_max_rise]
+}
+
+proc driver_of { net } {
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] } {
+      return [$iterm getInst]
+    }
+  }
+  return NULL
+}
+
+proc mean_arrival { sinks } {
+  set total 0.0
+  foreach iterm $sinks {
+    set total [expr { $total + [pin_arrival $iterm] }]
+  }
+  return [expr { $total / max(1, [llength $sinks]) }]
+}
+
+proc delay_of { inst } {
+  return [expr { [pin_arrival [$inst findITerm Y]] - [pin_arrival [$inst findITerm A]] }]
+}
+
+# Clock input of a buffer, inverter or gate
+proc clock_input { inst } {
+  set iterm [$inst findITerm A]
+  if { $iterm == "NULL" } {
+    set iterm [$inst findITerm CLK]
+  }
+  return $iterm
+}
+
+# Delay buffers on the path from the root to a clock cell
+proc delay_buffers_above { inst } {
+  set found {}
+  for { set up [driver_of [[clock_input $inst] getNet]] } { $up != "NULL" } \
+      { set up [driver_of [[clock_input $up] getNet]] } {
+    if { [string match *delaybuf_* [$up getName]] } {
+      lappend found $up
+    }
+  }
+  return $found
+}
+
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set delay_buffers {}
+foreach inst [$block getInsts] {
+  if { [string match *delaybuf_* [$inst getName]] } {
+    lappend delay_buffers $inst
+  }
+}
+set delay_of_buffer [dict create]
+foreach inst $delay_buffers {
+  dict set delay_of_buffer [$inst getName] [delay_of $inst]
+}
+
+# Latency that the tree needs
+# The 99th percentile of each flop's arrival less the delay buffers above it,
+# over the flops that stay where the builder put them.
+set resolve_gate [$block findInst u_resolve/u_clock_gate.u_icg]
+set resolve_sinks [clock_sinks_below [[$resolve_gate findITerm GCLK] getNet]]
+set moved [dict create]
+foreach iterm $resolve_sinks {
+  dict set moved [$iterm getName] 1
+}
+set needed {}
+foreach iterm [clock_sinks_below $trunk] {
+  if { [dict exists $moved [$iterm getName]] } {
+    continue
+  }
+  set padding 0.0
+  set cell [$iterm getInst]
+  if { ![string match ICG* [[$cell getMaster] getName]] } {
+    set cell [driver_of [$iterm getNet]]
+    if { [string match *delaybuf_* [$cell getName]] } {
+      set padding [dict get $delay_of_buffer [$cell getName]]
+    }
+  }
+  foreach up [delay_buffers_above $cell] {
+    set padding [expr { $padding + [dict get $delay_of_buffer [$up getName]] }]
+  }
+  lappend needed [expr { [pin_arrival $iterm] - $padding }]
+}
+set needed [lsort -real $needed]
+set target [lindex $needed [expr { int(0.99 * ([llength $needed] - 1)) }]]
+puts [format "unpadded latency: 99th percentile %.1f ps, latest %.1f ps over %d sinks" \
+  $target [lindex $needed end] [llength $needed]]
+
+# Resolve gate on an early tap
+# The tap is the gate's own ancestor whose arrival, with a new buffer at the
+# gate, puts the mean of the resolve flops closest to the target.
+set gate_clock [$resolve_gate findITerm CLK]
+set subtree [expr { [mean_arrival $resolve_sinks] - [pin_arrival $gate_clock] }]
+set tap_buffer_delay 30.0
+set wanted [expr { $target - $subtree - $tap_buffer_delay }]
+set tap_net [$gate_clock getNet]
+set tap_error 1e9
+for { set net [$gate_clock getNet] } { $net != "NULL" } { } {
+  set driver [driver_of $net]
+  if { $driver == "NULL" } {
+    break
+  }
+  set arrival [pin_arrival [$driver findITerm Y]]
+  if { abs($arrival - $wanted) < $tap_error } {
+    set tap_net $net
+    set tap_error [expr { abs($arrival - $wanted) }]
+  }
+  set net [[clock_input $driver] getNet]
+}
+set gate_buffer [odb::dbInst_create $block [$db findMaster BUFx16f_ASAP7_75t_SL] clkbuf_resolve_gate]
+set gate_net [odb::dbNet_create $block clknet_resolve_gate]
+$gate_net setSigType CLOCK
+$gate_clock disconnect
+[$gate_buffer findITerm A] connect $tap_net
+[$gate_buffer findITerm Y] connect $gate_net
+$gate_clock connect $gate_net
+lassign [[$resolve_gate findITerm CLK] getAvgXY] found gate_x gate_y
+$gate_buffer setLocation [expr { $gate_x - [[$gate_buffer getMaster] getWidth] - round(2.0 * $dbu) }] $gate_y
+$gate_buffer setPlacementStatus PLACED
+global_connect
+detailed_placement
+estimate_parasitics -placement
+puts [format "resolve gate: subtree %.1f ps, tap %s for %.1f ps, flops now at %.1f ps mean" \
+  $subtree [$tap_net getName] $wanted [mean_arrival $resolve_sinks]]
+
+# Padding taken back
+set ordered {}
+foreach inst $delay_buffers {
+  lappend ordered [list [llength [delay_buffers_above $inst]] $inst]
+}
+set removed [dict create]
+foreach entry [lsort -integer -index 0 $ordered] {
+  set inst [lindex $entry 1]
+  set taken 0.0
+  foreach up [delay_buffers_above $inst] {
+    if { [dict exists $removed [$up getName]] } {
+      set taken [expr { $taken + [dict get $removed [$up getName]] }]
+    }
+  }
+  set delay [dict get $delay_of_buffer [$inst getName]]
+  set below [clock_sinks_below [[$inst findITerm Y] getNet]]
+  if { [llength $below] > 0 && [mean_arrival $below] - $taken - $delay >= $target } {
+    dict set removed [$inst getName] $delay
+  }
+}
+set taken_total 0.0
+foreach name [dict keys $removed] {
+  set inst [$block findInst $name]
+  set input [[$inst findITerm A] getNet]
+  set output [[$inst findITerm Y] getNet]
+  foreach iterm [$output getITerms] {
+    if { [$iterm getInst] != $inst } {
+      $iterm disconnect
+      $iterm connect $input
+    }
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output
+  set taken_total [expr { $taken_total + [dict get $removed $name] }]
+}
+estimate_parasitics -placement
+puts [format "delay buffers: %d of %d removed, %.0f ps in all" [dict size $removed] [llength $delay_buffers] $taken_total]
 
 # Clock tree walk
 # From a root net down through buffers, each buffer with its depth and its
