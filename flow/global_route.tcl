@@ -20,9 +20,10 @@ set_routing_layers -signal M2-M7 -clock [join $clock_trunk_layers -]
 set_global_routing_layer_adjustment M2-M7 0.25
 
 # Trunk and leaf nets
-# The walk starts at the clock ports and passes through buffers and clock
-# gates. A clock net that reaches a register or macro clock pin is a leaf,
-# and every other one is a trunk.
+# The walk starts at the clock ports and passes through buffers, inverters and
+# clock gates. A clock net that reaches a register or macro clock pin is a
+# leaf, and every other one is a trunk. The tree builder hangs inverters with
+# no output load on some nets to balance them, and those count as neither.
 proc clock_nets { } {
   set block [ord::get_db_block]
   set queue {}
@@ -40,7 +41,7 @@ proc clock_nets { } {
       }
       set inst [$iterm getInst]
       set name [[$inst getMaster] getName]
-      if { [string match BUF* $name] } {
+      if { [string match BUF* $name] || [string match *INV* $name] } {
         set output [$inst findITerm Y]
       } elseif { [string match ICG* $name] && [[$iterm getMTerm] getName] == "CLK" } {
         set output [$inst findITerm GCLK]
@@ -61,6 +62,13 @@ proc clock_nets { } {
   return [list $trunks $leaves]
 }
 
+# Clock nets at double width and spacing
+# Leaf nets routed at minimum width on M2 and M3 gave the farthest flops of a
+# 30-flop leaf 80 ps of slew at TT, and the wider wire halves their
+# resistance.
+create_ndr -name clock_double -spacing {*2} -width {*2}
+assign_ndr -ndr clock_double -all_clocks
+
 pin_access
 global_route -congestion_report_file $reports/global_route_congestion.rpt -verbose
 
@@ -68,7 +76,9 @@ global_route -congestion_report_file $reports/global_route_congestion.rpt -verbo
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
-repair_design
+# Extraction after routing put 22 pins at SS and 45 at FF up to 5% over the
+# 320 ps slew limit, so the repair keeps a margin.
+repair_design -slew_margin 10
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/global_route_congestion_repair_design.rpt
@@ -124,6 +134,7 @@ proc lift_trunk_guides { nets } {
     set layer($name) [$tech findLayer $name]
   }
   set pitch [expr { [lindex [[[ord::get_db_block] getGCellGrid] getGridX] 1] }]
+  set die [[ord::get_db_block] getDieArea]
   set lifted 0.0
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   foreach net $nets {
@@ -144,10 +155,17 @@ proc lift_trunk_guides { nets } {
       } else {
         set target [[$guide getLayer] getName]
       }
-      lappend guides [list $target $target $x0 $y0 $x1 $y1 0]
-      foreach {x y} [list $x0 $y0 [expr { $x1 - 1 }] [expr { $y1 - 1 }]] {
-        lappend guides [list M6 M7 {*}[gcell_at $x $y] 0]
+      # Both trunk layers, one gcell wider on every side. With the guide on
+      # one layer and one gcell wide, a power stack's M6 landing across it
+      # sent the router down to M5 to pass it.
+      set x0 [expr { max([$die xMin], $x0 - $pitch) }]
+      set y0 [expr { max([$die yMin], $y0 - $pitch) }]
+      set x1 [expr { min([$die xMax], $x1 + $pitch) }]
+      set y1 [expr { min([$die yMax], $y1 + $pitch) }]
+      foreach layer_name {M6 M7} {
+        lappend guides [list $layer_name $layer_name $x0 $y0 $x1 $y1 0]
       }
+      lappend guides [list M6 M7 $x0 $y0 $x1 $y1 0]
     }
     set pins {}
     foreach iterm [$net getITerms] {
