@@ -50,8 +50,11 @@ add_pdn_connect -grid core -layers {M5 M8} -max_columns 1 -max_rows 8 -cut_pitch
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # Macro grid
-# The core's M5 straps cross the macros' M4 supply rails.
-define_pdn_grid -name bank -macro -cells fakeram7_128x64 -voltage_domains CORE -halo {1.08 1.08 1.08 1.08}
+# The core's M5 straps cross the macros' M4 supply rails. The halo is a
+# little narrower than the 1.08 um that the rows are cut by. At 1.08 the first
+# rail beyond a macro lay on the halo's edge and got no M2-to-M5 vias, so it
+# was fed only from beyond the macro row, 40 um away, and dropped 15.9 mV.
+define_pdn_grid -name bank -macro -cells fakeram7_128x64 -voltage_domains CORE -halo {1.0 1.0 1.0 1.0}
 add_pdn_connect -grid bank -layers {M4 M5}
 
 pdngen
