@@ -43,6 +43,20 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and the 16 chains are added after synthesis, and scan_en is low in functional mode"
 
+# Fixed and unused pixel bits
+[[allow]]
+what = "constant_output"
+names = ["m_warp_tdata[31]", "m_warp_tdata[63]"]
+reason = "bit 31 of each warped pixel word is zero by the interface specification (warped pixel format)"
+
+[[allow]]
+what = "unread_input"
+names = ["s_pix_tdata[54]", "s_pix_tdata[55]", "s_pix_tdata[56]", "s_pix_tdata[57]", "s_pix_tdata[58]",
+  "s_pix_tdata[59]", "s_pix_tdata[60]", "s_pix_tdata[61]", "s_pix_tdata[62]", "s_pix_tdata[63]",
+  "s_pix_tdata[118]", "s_pix_tdata[119]", "s_pix_tdata[120]", "s_pix_tdata[121]", "s_pix_tdata[122]",
+  "s_pix_tdata[123]", "s_pix_tdata[124]", "s_pix_tdata[125]", "s_pix_tdata[126]", "s_pix_tdata[127]"]
+reason = "bits 63 to 54 of each rendered pixel word are ignored by the interface specification (rendered pixel format)"
+
 # Activity for power
 [power]
 workload = "test=workload"
