@@ -62,13 +62,6 @@ proc clock_nets { } {
   return [list $trunks $leaves]
 }
 
-# Clock nets at double width and spacing
-# Leaf nets routed at minimum width on M2 and M3 gave the farthest flops of a
-# 30-flop leaf 80 ps of slew at TT, and the wider wire halves their
-# resistance.
-create_ndr -name clock_double -spacing {*2} -width {*2}
-assign_ndr -ndr clock_double -all_clocks
-
 pin_access
 global_route -congestion_report_file $reports/global_route_congestion.rpt -verbose
 
