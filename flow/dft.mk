@@ -14,8 +14,11 @@ DFT_SDC := $(shell $(PYTHON) -c 'import json; print(json.load(open("design.json"
 STDCELL_MODELS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 RAM_MODEL := sim/fakeram7_128x64.sv
 
-# Stitching is the flow's scan_stitch stage (flow/flow.mk).
+# Stitching is the flow's scan_stitch stage (flow/flow.mk), which also
+# writes the chain list. The shift simulation runs on the final netlist, with
+# its clock tree, hold buffers and repairs.
 STITCHED := $(FLOW_BUILD)/6_1_scan_stitch.odb
+SCAN_DB ?= $(FLOW_BUILD)/final.odb
 CHAIN_LIST := $(FLOW_BUILD)/scan_chains.txt
 
 .DELETE_ON_ERROR:
@@ -30,9 +33,9 @@ $(CHAIN_LIST): $(STITCHED)
 SCAN_BUILD := $(DFT_BUILD)/scan
 SCAN_NETLIST := $(SCAN_BUILD)/timewarp.v
 
-$(SCAN_NETLIST): $(STITCHED) tests/scan/write_netlist.tcl
+$(SCAN_NETLIST): $(SCAN_DB) tests/scan/write_netlist.tcl
 	mkdir -p $(@D)
-	SCAN_DB=$(STITCHED) SCAN_NETLIST=$@ $(OPENROAD) -exit -no_init -no_splash -threads 1 tests/scan/write_netlist.tcl
+	SCAN_DB=$(SCAN_DB) SCAN_NETLIST=$@ $(OPENROAD) -exit -no_init -no_splash -threads 1 tests/scan/write_netlist.tcl
 
 $(SCAN_BUILD)/cells.v: tests/scan/cell_models.py
 	$(PYTHON) tests/scan/cell_models.py $(STDCELL_MODELS) $@ --simulator verilator
