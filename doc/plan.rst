@@ -375,6 +375,28 @@ cells and 12,486 um2 after the scan swap, 1.5 times the estimate, so the die
 is 234.9 x 156.6 um at 52.0% starting utilization. The outline is fixed at
 RTL freeze from the measured synthesized area.
 
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen at commit e8b0087. The routed runs since then called for no
+RTL change: every miss they found was in the clock tree, the power grid or
+the routing. The frozen outline is the die that 52% gives for that netlist.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - starting utilization (scan-inserted cells and macros over the core)
+     - 52.02% (12,486.1 um2 of cells, 5,778.4 um2 of macros)
+   * - die width x height
+     - 234.900 x 156.600 um (aspect 1.500, wide side east-west)
+   * - die area
+     - 36,785 um2 (core 35,113 um2)
+
+From here an RTL change needs a reason from a report, a review finding or a
+failing test, and the outline stays as it is.
+
 The banks form a 4 x 4 array in the middle of the core. Row k holds banks 2k,
 2k + 1, 2k + 8 and 2k + 9, so a resolve pair (2k, 2k + 1) and, below 16 pipes,
 a pipe pair (b, b + 8) stay within one row. Each row holds two back-to-back
@@ -453,6 +475,16 @@ tap, because every macro input needs 50 ps of hold and the read path has
 slack to give. Insertion delay is measured after the tree to every sink,
 macros included. ``clk_ring`` has a small tree from the north-west corner.
 
+As built, the tree differs from this plan in one respect that matters. The
+per-entry clock gates of the pipe and pair queues give ``clk_core`` 77 gated
+branches, and the tree builder balances them by padding the shallower ones
+with delay buffers. The deepest is the resolve gate, whose 1,705 flops take
+176 ps below it, so the flow hangs that gate on an early tap of its own and
+then removes the padding that the builder's estimate of it left in excess
+(runs/clock_tree_balance.rst). The latest sink then arrived at 328.4 ps at SS
+in flow run 3, and the plan's 265 ps was not reached because a gated branch
+adds a whole subtree below its gate, not one level.
+
 Manufacturability rules
 -----------------------
 
@@ -481,6 +513,10 @@ stacked vias, so M6 and M7 carry no straps and stay free for signals and the
 clock trunks. Each stack is a single column of cuts on the middle free M7
 track, and the M5 strap pitch is a multiple of 0.256 um so that this track
 falls under every strap.
+
+The core grid is cleared within 1.0 um of each macro, inside the 1.08 um by
+which rows are cut, so that the first rail past a macro row still gets its
+M2-to-M5 vias.
 
 The static IR drop limit is 2% of the supply on each rail, 14 mV at the
 typical corner's 0.7 V, with 2.0 mW added for each macro (32 mW for the 16).
