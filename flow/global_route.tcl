@@ -70,7 +70,11 @@ estimate_parasitics -global_routing
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 # Extraction after routing put 22 pins at SS and 45 at FF up to 5% over the
-# 320 ps slew limit, so the repair keeps a margin.
+# 320 ps slew limit, so the repair keeps a margin. A scan enable branch of 108
+# loads on one BUFx24 was within the limit here and 434 ps after routing, so
+# the flow also holds every net to 32 loads. That limit is the flow's own and
+# not the constraints'.
+set_max_fanout 32 [current_design]
 repair_design -slew_margin 10
 global_route -start_incremental
 detailed_placement
@@ -84,7 +88,9 @@ repair_timing -setup -setup_margin 5 -repair_tns 100
 unset_case_analysis [get_ports scan_en]
 set hold_cells [get_lib_cells {HB*xp67_ASAP7_75t_L}]
 unset_dont_use $hold_cells
-repair_timing -hold -hold_margin 10 -max_buffer_percent 30
+# Sign-off read hold on two scan inputs 9 ps worse than this stage did, so
+# the margin is 20 ps.
+repair_timing -hold -hold_margin 20 -max_buffer_percent 30
 set_dont_use $hold_cells
 global_route -start_incremental
 detailed_placement

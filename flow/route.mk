@@ -43,7 +43,7 @@ $(FLOW_BUILD)/final.gds: $(STAMPS)/gds.sha
 ROUTE_VIEW = gui::set_display_controls "Nets/Power" visible false; \
 	gui::set_display_controls "Nets/Ground" visible false; \
 	$(foreach layer,M8 V8 M9,gui::set_display_controls "Layers/$(layer)" visible false;) \
-	save_image -resolution 0.35 $(abspath $(FLOW_BUILD)/final.png); gui::hide
+	save_image -resolution 0.6 $(abspath $(FLOW_BUILD)/final.png); gui::hide
 $(FLOW_BUILD)/final.png: $(FLOW_BUILD)/final.odb
 	echo '$(ROUTE_VIEW)' >$(FLOW_BUILD)/route_view.tcl
 	echo 'read_db $(FLOW_BUILD)/final.odb; gui::show "source $(abspath $(FLOW_BUILD)/route_view.tcl)" false' \

@@ -56,6 +56,29 @@ that figure.
      - \-
      - 12,345 um2 (88,033)
 
+   * - flow run 2: first routed block, builder's clock tree
+     - e8b0087 RTL, flow of b1d6fb7
+     - GDS, whole sign-off
+     - +1.8
+     - 0
+     - +9.6
+     - 0
+     - 0
+     - 13,703 um2 (98,241)
+   * - flow run 3: resolve gate on an early tap, padding trimmed
+     - e8b0087 RTL, flow of b1c0aa6
+     - GDS, timing groups of sign-off
+     - +5
+     - 0
+     - -5.9
+     - 0
+     - 0
+     - 13,688 um2 (98,117)
+
+Setup and hold of flow runs 2 and 3 are sign-off's, in both modes at every
+corner; run 3's hold miss is two scan inputs. The overflow is the global
+router's, and DRC counts the detailed router's markers.
+
 Records
 -------
 
@@ -71,3 +94,9 @@ Records
    * - power_stack_drc.rst
      - power stacks limited to 8 cuts so that the M6 landing stays under
        0.64 um
+   * - clock_tree_first.rst
+     - root buffer at the port and leaf clusters of 30 flops
+   * - routed_first.rst
+     - the misses of the first whole sign-off run and their fixes
+   * - clock_tree_balance.rst
+     - the resolve gate's early tap and the trimmed delay padding
