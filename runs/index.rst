@@ -74,9 +74,18 @@ that figure.
      - 0
      - 0
      - 13,688 um2 (98,117)
+   * - flow run 4: grid halo, balanced tree, wider trunk guides
+     - e8b0087 RTL, flow of f7af70a
+     - GDS, whole sign-off
+     - +15.5
+     - 0
+     - -1.2
+     - 0
+     - 0
+     - 13,740 um2 (98,569)
 
-Setup and hold of flow runs 2 and 3 are sign-off's, in both modes at every
-corner; run 3's hold miss is two scan inputs. The overflow is the global
+Setup and hold of flow runs 2 to 4 are sign-off's, in both modes at every
+corner; the hold misses of runs 3 and 4 are scan inputs. The overflow is the global
 router's, and DRC counts the detailed router's markers.
 
 Records
@@ -100,3 +109,6 @@ Records
      - the misses of the first whole sign-off run and their fixes
    * - clock_tree_balance.rst
      - the resolve gate's early tap and the trimmed delay padding
+   * - routed_run4.rst
+     - grid halo and tree balancing met IR drop and insertion delay; the
+       remaining slew and hold misses, and the ECO stage that crashed
