@@ -83,9 +83,18 @@ that figure.
      - 0
      - 0
      - 13,740 um2 (98,569)
+   * - flow run 5: fanout limit and hold margin at global route
+     - e8b0087 RTL, flow of 24ae929
+     - GDS, whole sign-off
+     - -13.0
+     - -37.7
+     - -0.8
+     - 0
+     - 0
+     - 14,294 um2 (104,338)
 
-Setup and hold of flow runs 2 to 4 are sign-off's, in both modes at every
-corner; the hold misses of runs 3 and 4 are scan inputs. The overflow is the global
+Setup and hold of flow runs 2 to 5 are sign-off's, in both modes at every
+corner; the hold misses of runs 3 to 5 are scan inputs. The overflow is the global
 router's, and DRC counts the detailed router's markers.
 
 Records
@@ -112,3 +121,6 @@ Records
    * - routed_run4.rst
      - grid halo and tree balancing met IR drop and insertion delay; the
        remaining slew and hold misses, and the ECO stage that crashed
+   * - routed_run5.rst
+     - the fanout limit cleared the slew misses and cost 13 ps of setup
+       into one macro; the block of the README

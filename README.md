@@ -9,47 +9,69 @@ bank read-modify-write pipes (`PIPES` = 8, each serving banks b and b + 8),
 resolve, a tile mover and a register-ring node, hardened as one flat block on
 ASAP7 at 1.0 GHz.
 
-![placed block](runs/timewarp_placed.png)
+![routed block](runs/timewarp_routed.png)
 
-The picture is the placed database (macros dark, standard cells grey, power
-straps green) of commit e8b0087.
+The picture is the routed block of flow run 5 (signal and clock wiring, supply
+nets and the M8 and M9 mesh hidden).
 
-**Status: not signed off.** The block is specified, modelled, written, tested
-and placed at full size. Clock tree, routing, GDS and the whole sign-off run
-are not done yet, so every check that needs a routed database stands open in
-`signoff/pending`.
+**Status: not signed off.** The RTL is frozen at commit e8b0087 (doc/plan.rst,
+section "RTL freeze"), with a die of 234.900 x 156.600 um (36,785 um2) at
+52.02% starting utilization. `make signoff` builds the block to GDS and runs
+the whole `signoff run` and the project's own scripts. On flow run 5 the command
+gave SIGNOFF FAIL, since the slack misses had no pending row yet: 23 checks pass, and slack (13 ps of setup into one macro, 0.8 ps of hold on one scan input), clocks (one pin's clock slew) and electrical (one pin 1.8 ps over its slew limit) miss. Every miss now stands in `signoff/pending` with its figure. Of the
+project's own steps on the same block, 11 of 12 pass, and the rule check
+fails on clock trunk shapes below M6.
 
 ## Targets and results
 
-Figures are from commit e8b0087 (a clean `make ci` run) unless a row says otherwise.
+Figures are from flow run 5 (RTL of e8b0087, flow scripts of 24ae929) unless a
+row says otherwise.
 
 | target | limit | measured | from |
 |---|---|---|---|
-| sustained throughput, 64-tile head-motion workload | at least 1.8 pixels per clock | 1.8346 | bench `+test=workload` |
-| bench runs (12) | all pass | 12 of 12 (bench 16 of 16 items) | `signoff run --only bench` |
-| line and branch coverage | 90% | passed (3 of 3 items) | `signoff run --only coverage` |
-| mutants | 26 of 30, 14 of 20 | bars met with 5 survivors, each explained in tb/README.rst | `signoff run --only mutants` |
-| setup at SS, 5% OCV, 30 ps uncertainty | slack at least 0 | +23 ps after placement, ideal clocks | runs/index.rst |
-| hold at SS and FF | slack at least 0 | not yet measured (no clock tree) | |
-| clock insertion delay at SS | at most 350 ps | not yet measured | |
-| SLVT share of cells | at most 28% | 12.3% placed (17.7% synthesized) | runs/index.rst |
-| port budgets, drivers, loads, derates | as the limits file | `signoff --early` passes sdc, constrained, exceptions | CI |
-| outline | 1.5:1, 52% starting utilization | 234.900 x 156.600 um, 52.02% | `flow/check_floorplan.py` |
-| pin edges and counts | 132 W, 68 E, 284 N, 35 S | met | `flow/check_floorplan.py` |
-| size | about 50,000 placed instances (ceiling 100,000) | 88,033 (87,864 synthesized) | runs/index.rst |
-| signal layers | M1 to M7 | not yet routed | |
-| static IR drop | at most 2% per rail | not yet measured | |
-| manufacturability rules | zero violations | not yet routed | |
+| sustained throughput, 64-tile head-motion workload | at least 1.8 pixels per clock | 1.8346 | sign-off goals, bench `+test=workload` |
+| bench runs (12), RTL | all pass | 16 of 16 items | sign-off bench |
+| bench on the synthesized and final netlists | all pass | 24 of 24 items | sign-off gatesim |
+| line and branch coverage | 90% | 99.8% of lines, 99.4% of branches | sign-off coverage (in CI) |
+| mutants | 26 of 30, 14 of 20 | met, 5 survivors explained in tb/README.rst | sign-off mutants |
+| equivalence, RTL match, crossings, structure | pass | pass | sign-off |
+| setup at SS, 5% OCV, 30 ps uncertainty | slack at least 0 | -13.0 ps, 4 endpoints into bank 9 (func); shift +563.6 ps | sign-off slack |
+| hold at SS, TT and FF | slack at least 0 | -0.8 ps at SS on scan_in[7]; TT +2.6 ps, FF +2.9 ps | sign-off slack |
+| clock insertion delay at SS | at most 350 ps | 341.1 ps (clk_core), 112.9 ps (clk_ring) | `make check-clock` |
+| clock-pin slew at TT | at most 60 ps | 74.2 ps on 1 of 15,118 pins | sign-off clocks |
+| signal slew, capacitance | Liberty limits | 1 pin at 321.8 ps against 320 ps | sign-off electrical |
+| SLVT share of cells | at most 28% | 12.9% | `make check-clock` |
+| port budgets, drivers, loads, derates, exceptions | as the limits file | pass | sign-off sdc, constrained, exceptions |
+| outline | 1.5:1, wide side east-west, 52% starting utilization | 234.900 x 156.600 um, 52.02% | `make check-floorplan` |
+| pin edges and counts | 132 W, 68 E, 284 N, 35 S | met | `make check-floorplan` |
+| size | about 50,000 placed instances, synthesized ceiling 100,000 | 87,848 synthesized; 104,338 routed instances | sign-off size |
+| signal layers | M1 to M7, M8 and M9 for power | met | sign-off routing, `make check-floorplan` |
+| static IR drop, 2.0 mW per macro | at most 2% per rail | 1.23% (8.6 mV) | sign-off ir |
+| DRC, LVS | no class beyond a stock block's | pass (LVS traces metal to pins; the kit has no LVS deck) | sign-off drc, lvs |
+| manufacturability rules | zero violations | padding 0, reserved M7 tracks 0, clock trunks below M6 3,827 shapes | `make check-rules` |
+| scan shift, 16 chains in both domains | every bit | pass on the final netlist | `make scan-sim` |
+| four-state simulation after reset | no unknown control output | pass | `make fourstate` |
+
+## Hand-over views
+
+`make signoff` leaves these in `build/flow/`: `final.gds`, `final.v` (the
+netlist without fillers and taps), `final.def`, `final.spef`, the constraints
+in `constraints/` (`func.sdc` and `shift.sdc`, both sourcing `timewarp.tcl`),
+the abstract `views/timewarp.lef` and the timing views
+`views/timewarp_{slow,typical,fast}.lib`, one OpenROAD session per corner, and
+the rule check report `reports/check_rules.rpt`. The timing views carry no
+OCV derate or clock uncertainty, so the SoC applies its own, and paths through
+the bank macros rest on its typical-only model at every corner.
 
 ## Documents
 
 | document | contents |
 |---|---|
 | doc/interface.rst | ports, formats, arithmetic, tile sequence, ring, registers, resets |
-| doc/plan.rst | units, signals between them, pipelines, memories, clocks, floorplan, budgets |
+| doc/plan.rst | units, signals between them, pipelines, memories, clocks, floorplan, budgets, RTL freeze |
 | doc/design_review.rst | review findings, fixes and the test or run that covers each |
 | doc/verification.rst | reference model, case files and the bench's runs |
-| runs/ | records of the runs that decided something |
+| runs/ | the run table and records of the runs that decided something |
 
 ## Tools
 
@@ -63,22 +85,39 @@ pytest runs its unit tests (`.ci/run` installs it).
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: model tests and case check, `signoff run --only lock,design,bench,mutants`, the workload at `PIPES` = 16, the flow through global placement, the floorplan check on the placed design, and `signoff run --early` on it |
+| `make ci` | the test command: model tests and case check, `signoff run --only lock,design,bench,mutants,coverage`, the workload at `PIPES` = 16, the flow through global placement, the floorplan check on the placed design, and `signoff run --early` on it |
+| `make signoff` | the flow to GDS, then the whole `signoff run` and every own script below, with a count of passed and failed steps (about two and a half hours on 8 threads) |
+| `make gds` | synthesis, floorplan, taps, power grid, scan, placement, clock tree, global and detailed routing, fill, final views and GDS |
+| `make check-rules` | the manufacturability rule check on the routed database (`check-rules-bad` plants one violation of each rule and must see all three) |
+| `make check-clock` | clock insertion delay at SS to every sink and the SLVT share (`check-clock-bad` must fail on a weakened root and extra SLVT) |
+| `make views check-views` | abstract LEF and per-corner Liberty views, and their check (`check-views-bad` must fail on a missing port) |
+| `make scan-sim` | shifts patterns through all 16 scan chains of the final netlist, both clock domains (`scan-sim-cut` must fail on a cut chain) |
+| `make fourstate` | the four-state Icarus simulation of the synthesized netlist: no control output unknown after reset (`fourstate-cut` must fail on a cut reset) |
+| `make check-floorplan` | outline, utilization, macros, pins, layers, reserved tracks and scan flops of the placed design |
 | `make cases` | regenerates tests/cases from the model |
-| `make place` | synthesis, floorplan, taps, power grid, scan swap and stitching, placement |
-| `make -f flow/dft.mk scan-sim` | shifts a pattern through all 16 scan chains of the stitched netlist |
-| `make -f flow/dft.mk fourstate` | the four-state simulation of the synthesized netlist (passes: no control output unknown after reset) |
 
 `build/` holds every result and is not committed. Link it to a folder
-outside the checkout to keep results between checkouts.
+outside the checkout to keep results between checkouts. The SDC limits no
+clock-path slew with `set_max_transition -clock_path`, so there is no own
+clock-slew script; sign-off's clocks check measures clock-pin slew at TT.
 
 ## Open items
 
-Every miss stands in `signoff/pending` with its figure. The main ones: the
-size is 1.8 times the plan, five mutants survive with no effect the
-specification lets the bench see, and the stages after placement (clock
-tree, routing, GDS) are scripted in flow/route.mk but not yet part of
-`make`, and the whole sign-off run has not been made. A first pass of those
-stages on the placed database of commit cfb320c reached a routed database
-with no router DRC markers or antenna violations and a GDS, in the build
-folder only; its figures are not recorded yet.
+Every miss stands in `signoff/pending` with its figure.
+
+- Setup into bank 9 (-13.0 ps) and hold on one scan input (-0.8 ps). The
+  fanout limit of flow run 5 cleared 39 slew misses of run 4, whose setup was
+  +15.5 ps, at the cost of these (runs/routed_run5.rst).
+- One flop on an H-tree net sees 74.2 ps of clock slew. A clock tree pass
+  that moves such flops to the nearest leaf net was written and ran in the
+  clock tree stage once, but is not in the flow yet.
+- The rule check finds clock trunk shapes below M6: 3,344 of the 3,827 are
+  the router's escapes from a buffer pin, within 0.5 um of it, which the check
+  counts because it allows only 0.2 um; 483 are short trunk stretches. An ECO
+  stage on the routed database was tried and the router crashed on it
+  (runs/routed_run4.rst), so the last misses have no scripted ECO yet.
+- The size is 1.8 times the plan (synthesized), and the routed block holds
+  104,338 instances after the clock tree and repairs.
+- Five mutants survive with no effect that the specification lets the bench
+  see (tb/README.rst).
+- `runs/signoff.csv` is written with `--record` once a run passes.
