@@ -84,3 +84,8 @@ load_ff = 5.0
 [[goal]]
 figure = "bench_sustained_pixels_per_clock"
 min = 1.8
+
+# Outline fixed at RTL freeze: 234.900 x 156.600 um from 52% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 36786
