@@ -29,6 +29,13 @@ FUNCTION_CHECKS ?= lock,design,bench,mutants,coverage
 function:
 	$(SIGNOFF) run $(CONFIG) --only $(FUNCTION_CHECKS) -j 8 --out build/signoff/function
 
+# Buffer hand-over check on every bench run
+# It binds a checker inside the design, which sign-off's bench does not
+# allow, so it runs from its own script.
+.PHONY: bench-order
+bench-order:
+	tb/run_buffer_order.sh build/bench_order
+
 # The bench at the other legal PIPES value, outside sign-off (DR-4)
 OTHER_PIPES ?= 16
 sim-pipes:

@@ -71,7 +71,7 @@
       "+test=stalls +seed=1",
       "+test=stalls +seed=2",
       "+test=commit",
-      "+test=reset_core",
+      "+test=reset_core +ring_period_ns=10.19",
       "+test=reset_ring",
       "+test=reset_min +seed=3"
     ]

@@ -628,6 +628,116 @@ again. The ring must be idle from the fall of ``rst_ring_n`` until 24
 be parsed. Packets whose header arrives 24 cycles or more after the rise are
 taken.
 
+Clock ratio
+-----------
+
+The two clocks are asynchronous, and the engine works at any phase between
+them, but not at any ratio of their frequencies. Every crossing goes through
+a two-flop synchronizer whose source is held until the other side answers,
+so the crossings themselves need no particular ratio. The waits and limits
+that are counted in one clock and must cover a round trip through the other
+do need one. This section gives the range of ``clk_ring`` over
+which they all hold in functional mode, with ``clk_core`` at 1.0 GHz.
+
+We write Tc for the ``clk_core`` period, Tr for the ``clk_ring`` period and
+d for the delay of a crossing path from the launching edge to the capturing
+flop's input. The constraints hold every crossing path to 1.0 ns, and we
+take d = 1.0 ns. Where the launching clock's insertion delay exceeds the
+capturing clock's, the excess adds to d.
+
+A two-flop synchronizer shows a new level at its output within d plus 3
+cycles of its own clock: one cycle to reach an edge, one more when the first
+stage goes metastable and settles on the old level, and one for the second
+stage.
+
+Reset handshake
+~~~~~~~~~~~~~~~
+
+A reset controller raises its flush request as soon as it sees its pin low.
+The other controller answers within d plus 5 of its own cycles: 3 for its
+request synchronizer, one for ``crossing_reset`` and one for
+``flush_acknowledge``. The requester ignores the acknowledge until
+``ANSWER_CYCLES`` of its own cycles after it sees the pin rise, because an
+acknowledge left from the previous flush may still be high before then. The
+wait is long enough when the answer and the return through the requester's
+acknowledge synchronizer fit into it:
+
+.. code-block:: text
+
+   core, ANSWER_CYCLES = 56:   5 Tr + 3 Tc + 2 d <= 56 Tc
+   ring, ANSWER_CYCLES = 4:    5 Tc + 3 Tr + 2 d <= 4 Tr
+
+At Tc = 1 ns the first gives Tr <= 10.2 ns and the second Tr >= 7.0 ns. At
+the nominal Tr = 10 ns the core side has 1 ns to spare and the ring side
+3 ns.
+
+Other limits
+~~~~~~~~~~~~
+
+The lengths and latencies that this specification gives in a fixed unit
+also hold only over a range of Tr. Each follows from the same synchronizer
+rule and the registers named below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 42 30 28
+
+   * - figure
+     - condition
+     - at Tc = 1 ns
+   * - core reset ends at most 120 ns after ``rst_core_n`` rises
+     - 67 Tc + 4 Tr + 2 d <= 120 ns
+     - Tr <= 12.7 ns
+   * - ring reset ends at most 24 ``clk_ring`` cycles after ``rst_ring_n``
+       rises
+     - 4 Tc + 2 d <= 9 Tr
+     - Tr >= 0.7 ns
+   * - a read response starts at most 12 ``clk_ring`` cycles after the
+       read's last byte
+     - 4 Tc + 2 d <= 4 Tr
+     - Tr >= 1.5 ns
+   * - a commit whose write ends 40 ns before a tile start is used by that
+       tile
+     - 2 Tr + 6 Tc + d <= 40 ns
+     - Tr <= 16.5 ns
+
+The core sees its pin rise within 3 cycles, then waits 56 cycles and drops
+its request 3 cycles later (``own_hold``, ``crossing_reset``, request). The
+ring drops its acknowledge within d + 4 Tr, and the core leaves reset d + 5
+Tc after that, two registers behind its synchronizer (``flush_releasing``,
+``domain_reset``). This gives 67 Tc + 4 Tr + 2 d.
+
+The ring leaves reset 20 cycles after its pin rises through the stretch
+alone (3 + 16 + 1). Its handshake drops the request after 3 + 4 + 3 cycles,
+the core drops its acknowledge within d + 4 Tc, and the ring leaves reset
+d + 5 Tr after that, so 15 Tr + 4 Tc + 2 d must fit into 24 Tr.
+
+A read of ``CORE_STATUS`` or ``SPLAT_DROPS`` toggles the status request 2
+ring cycles after its last byte. The core acknowledges within d + 4 Tc, the
+ring sees that within d + 3 Tr and sends the header 3 cycles later
+(``status_done``, the response load, ``ring_out_valid``), for 8 Tr + 4 Tc +
+2 d in all.
+
+A commit toggles its request 2 ring cycles after the start of its last
+byte. The core sees the toggle within d + 3 Tc and needs 3 more cycles
+(``frame_pending``, tile control's copy of it, the tile start), for 2 Tr +
+6 Tc + d in all.
+
+The descriptor queue and the restart request hold at any ratio in this
+range. The Gray pointers change one bit per write or read and d is shorter
+than either period, and two writes of ``restart`` are at least 6 ring cycles
+apart, far longer than the core needs to see one toggle.
+
+Range
+~~~~~
+
+With ``clk_core`` at 1.0 GHz the two answer waits are the binding limits.
+``clk_ring`` must lie between 98 MHz (Tr = 10.2 ns) and 143 MHz (Tr =
+7.0 ns), which is a ratio ``clk_core`` / ``clk_ring`` from 7.0 to 10.2. The
+nominal 100 MHz lies 2% inside the slow end. For another ``clk_core`` the
+same inequalities apply with d fixed in nanoseconds, so the range narrows
+as the core clock gets faster.
+
 Where requests meet
 -------------------
 
@@ -646,7 +756,7 @@ Where requests meet
    * - history load and resolve on one address
      - resolve reads the finished word first, the load writes after it
    * - ring write to a staging register and the core's copy of the
-     committed set
+       committed set
      - independent: the copy reads the committed set, which changes only
        between acknowledges
    * - commit while a commit is pending

@@ -101,9 +101,11 @@ Runs
    * - ``+test=commit``
      - ring writes in every ``clk_ring`` cycle around a commit, with the
        tile that first uses the new set (DR-8)
-   * - ``+test=reset_core``
+   * - ``+test=reset_core +ring_period_ns=10.19``
      - core reset alone at beat 200 with two descriptors queued, the first
-       access after the reset, restart (DR-6, DR-7, SR-5)
+       access after the reset, restart (DR-6, DR-7, SR-5), with ``clk_ring``
+       at the slow end of the range in the interface specification
+       (section "Clock ratio")
    * - ``+test=reset_ring``
      - ring reset alone at beat 200 with two descriptors queued, the first
        packet after the reset (DR-6)

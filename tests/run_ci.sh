@@ -7,6 +7,7 @@ steps=(
   "model-test"
   "cases-check"
   "function"
+  "bench-order"
   "sim-pipes"
   "global_place"
   "check-floorplan"
