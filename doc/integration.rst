@@ -1,0 +1,490 @@
+Timewarp engine: integration notes
+==================================
+
+The engine is one hard block, ``timewarp``, laid out flat on ASAP7 as a
+234.900 x 156.600 um rectangle with its wide side east-west. The SoC places
+two of them beside the display pipe, one per eye. Rendered pixels enter on
+the west edge, warped pixels leave on the east edge, the history streams and
+the register ring use the north edge, and the core clock, core reset and scan
+ports use the south edge. Power comes in on M9 straps over the whole block,
+and every fourth M7 track is left open for the SoC's own routes.
+
+Every figure below comes from flow run 5 (RTL of commit e8b0087), the routed
+block of the README, unless its row says otherwise. That block is not signed
+off. The README lists its misses, and those that matter at the boundary are
+repeated under "What was not checked". Figures that rest on the typical-only
+model of the bank macro are marked as estimates.
+
+Hand-off views
+--------------
+
+``make handoff`` collects the views in ``build/flow/handoff``: the GDS, two
+netlists (with and without the physical-only cells), the SPEF, the abstract
+LEF (``timewarp.lef``), the slow, typical and fast Liberty views, the
+constraints written out for each mode and corner, the rule check report and
+a manifest. The DEF of the routed block is ``build/flow/final.def``. The
+Liberty views carry no OCV derate or clock uncertainty, so the SoC applies
+its own.
+
+Pins
+----
+
+Signal pins lie on the die edge at a pitch of 0.096 um (every second
+track), in one group for each interface. The abstract LEF and the DEF
+(section ``PINS``) give the exact coordinates. The table gives the span of
+each group along its edge, measured from the south-west corner of the die.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 10 9 9 38
+
+   * - ports
+     - edge
+     - layer
+     - pins
+     - span along the edge (um)
+   * - ``s_pix_tvalid``, ``tuser``, ``tlast``, ``tready``, ``tdata[127:0]``
+     - west
+     - M4
+     - 132
+     - y 66.49 to 79.07
+   * - ``m_warp_tdata[63:0]``, ``tready``, ``tvalid``, ``tuser``, ``tlast``
+     - east
+     - M4
+     - 68
+     - y 77.53 to 83.96
+   * - ``clk_ring``, ``rst_ring_n``, ``ring_in_*``, ``ring_out_*``
+     - north
+     - M5
+     - 20
+     - x 38.08 to 39.90
+   * - ``s_hist_*``
+     - north
+     - M5
+     - 132
+     - x 117.28 to 131.48
+   * - ``m_hist_*``
+     - north
+     - M5
+     - 132
+     - x 143.29 to 165.47
+   * - ``scan_in[15:0]``
+     - south
+     - M5
+     - 16
+     - x 70.52 to 71.96
+   * - ``scan_en``
+     - south
+     - M5
+     - 1
+     - x 110.36
+   * - ``clk_core``, ``rst_core_n``
+     - south
+     - M5
+     - 2
+     - x 117.46 and 118.46
+   * - ``scan_out[15:0]``
+     - south
+     - M5
+     - 16
+     - x 124.57 to 126.01
+   * - ``VDD`` (22 straps), ``VSS`` (23 straps)
+     - over the block
+     - M9
+     - 2
+     - x 3.36 to 230.24, each strap from y 2.151 to 154.449
+
+The signal pins are 0.084 um deep and 0.024 um wide, except ``clk_core`` and
+``rst_core_n``, which are 0.048 um wide and 0.48 um deep. Bit 0 of each bus
+is at the low end of its span.
+
+Clocks
+------
+
+The ``clk_core`` tree starts at a root buffer next to its pin at the south
+centre, and ``clk_ring`` has a small tree from the north-west corner. The SoC
+balances its own trees against the insertion delay below, which we measured
+on the routed database with its extracted parasitics, the functional
+constraints and propagated clocks, one corner per OpenSTA session. The
+figures are late arrivals at every register clock pin, including the 5% late
+derate of the constraints. The port budgets count from the mean arrival that
+sign-off computes in its own session, given here as the port reference.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - corner
+     - registers
+     - earliest (ps)
+     - mean (ps)
+     - latest (ps)
+     - port reference (ps)
+   * - ``clk_core``
+     - SS
+     - 14,142
+     - 248.8
+     - 281.6
+     - 341.1
+     - 261.1
+   * - ``clk_core``
+     - TT
+     - 14,142
+     - 194.9
+     - 219.2
+     - 272.9
+     - 203.7
+   * - ``clk_core``
+     - FF
+     - 14,142
+     - 166.6
+     - 187.4
+     - 239.1
+     - 174.4
+   * - ``clk_ring``
+     - SS
+     - 976
+     - 101.4
+     - 107.7
+     - 112.9
+     - 98.8
+   * - ``clk_ring``
+     - TT
+     - 976
+     - 76.1
+     - 81.6
+     - 86.6
+     - 75.1
+   * - ``clk_ring``
+     - FF
+     - 976
+     - 63.4
+     - 68.7
+     - 73.9
+     - 63.3
+
+The bank macros are clocked earlier than the registers on purpose. Their
+inputs need 50 ps of hold, and the read path has slack to give, so their
+clock pins hang on earlier taps of the tree. The offset is the macro mean
+minus the register mean.
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - earliest macro (ps)
+     - mean (ps)
+     - latest macro (ps)
+     - offset from the registers (ps)
+   * - SS
+     - 137.9
+     - 227.4
+     - 260.0
+     - -54.2
+   * - TT
+     - 108.7
+     - 179.3
+     - 207.4
+     - -39.9
+   * - FF
+     - 93.6
+     - 154.6
+     - 180.3
+     - -32.8
+
+The two clocks are asynchronous. ``clk_core`` runs at 1.0 GHz and
+``clk_ring`` at 100 MHz, and both run at 100 MHz in scan shift. The nominal
+ratio is therefore 10:1, and the range of ratios that the reset controller
+tolerates is derived in section "Clock ratio" of the interface
+specification. Both clocks must keep running while either reset is
+asserted, because each domain leaves reset only after the other domain has
+acknowledged (see Resets).
+
+Port budgets
+------------
+
+Each budget is the external part of the path, counted from the clock's
+mean arrival at the block's registers (the port reference above). An input
+budget of 400 ps therefore means that the SoC must deliver the data at the
+pin within 400 ps of that edge, and the block takes the rest of the period.
+An output budget of 450 ps is the time that the SoC needs from the pin to
+its own capture, setup included. Every minimum delay is 0, so the SoC's
+input data must hold until the reference edge, and the block's outputs
+never change before it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 38 14 13 13
+
+   * - interface
+     - ports
+     - clock
+     - functional (ps)
+     - scan shift (ps)
+   * - rendered pixels in
+     - ``s_pix_tdata``, ``tvalid``, ``tuser``, ``tlast`` in, ``s_pix_tready``
+       out
+     - ``clk_core``
+     - 400
+     - 5,000
+   * - warped pixels out
+     - ``m_warp_tdata``, ``tvalid``, ``tuser``, ``tlast`` out,
+       ``m_warp_tready`` in
+     - ``clk_core``
+     - 450
+     - 5,000
+   * - history in
+     - ``s_hist_*``
+     - ``clk_core``
+     - 550
+     - 5,000
+   * - history out
+     - ``m_hist_*``
+     - ``clk_core``
+     - 550
+     - 5,000
+   * - register ring
+     - ``ring_in_*``, ``ring_out_*``
+     - ``clk_ring``
+     - 5,000
+     - 5,000
+   * - scan, chains 0 to 14
+     - ``scan_en``, ``scan_in[14:0]``, ``scan_out[14:0]``
+     - ``clk_core``
+     - 500
+     - 5,000
+   * - scan, chain 15
+     - ``scan_in[15]``, ``scan_out[15]``
+     - ``clk_ring``
+     - 5,000
+     - 5,000
+   * - resets
+     - ``rst_core_n``, ``rst_ring_n``
+     - none
+     - 1,000 to the first synchronizer stage, no hold check
+     - same
+
+The budget applies in both directions of an interface, to inputs as input
+delay and to outputs as output delay. Every input, clocks and resets
+included, is timed as driven by a ``BUFx4_ASAP7_75t_R``, and every output
+drives 5 fF. The registers on port paths sit within 43.5 ps of the mean
+clock arrival at SS (sign-off's port skew), and sign-off times each of them
+at its own arrival.
+
+Resets
+------
+
+Each reset pin is active low and asynchronous at the pin. It is caught by a
+two-flop synchronizer in its own domain, stretched, and released only after
+the other domain has flushed its end of every crossing between the clocks.
+While a domain is in reset, no port of that domain accepts or offers a
+transfer.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - item
+     - ``rst_core_n``
+     - ``rst_ring_n``
+   * - minimum assertion at the pin
+     - 4 ``clk_core`` cycles (4 ns)
+     - 4 ``clk_ring`` cycles (40 ns)
+   * - ports quiet after the pin falls
+     - within 8 ``clk_core`` cycles
+     - within 8 ``clk_ring`` cycles
+   * - internal reset ends after the pin rises
+     - at most 120 ns
+     - at most 24 ``clk_ring`` cycles
+   * - low in reset
+     - ``s_pix_tready``, ``s_hist_tready``, and ``tvalid``, ``tuser`` and
+       ``tlast`` of ``m_warp`` and ``m_hist``
+     - ``ring_out_valid``
+   * - undefined in reset
+     - ``m_warp_tdata`` and ``m_hist_tdata``, since datapath flops are not
+       reset
+     - ``ring_out_data``
+   * - state after the reset
+     - halted, so every ``s_pix`` and ``s_hist`` beat is taken and
+       discarded and nothing is sent; descriptor queue empty
+     - registers at their reset values, descriptor queue empty, the core
+       finishes its tile
+
+``scan_out`` carries the last flop of each chain in every mode, so it holds
+no defined value during or after a reset.
+
+With both resets asserted together, as at power-up, each domain leaves reset
+on its own schedule and the engine comes up halted. A reset of one domain
+alone also flushes the other domain's end of the descriptor queue, the commit
+and status handshakes and the restart request, so the other domain's clock
+must run, though its own reset pin may be high or low.
+
+After a core reset the engine stays halted until software restarts it.
+Software first commits its settings (the committed set is copied at once
+while the core is halted), makes sure that the pixel source and the history
+reader will start again at tile 0 of a frame, and then writes ``restart``:
+a ring write packet to ``CONTROL`` (address 0x01) with data 0x0000_0001. It
+then reads ``CORE_STATUS`` (address 0x04) until ``halted`` (bit 16) reads 0,
+and only then lets the sources start. Each input stream discards beats until
+one with ``tuser``, which is taken as the first beat of tile 0. Descriptors
+written before the reset are lost and must be written again.
+
+After a ring reset alone, the ring must stay idle from the fall of
+``rst_ring_n`` until 24 ``clk_ring`` cycles after it rises. Software then
+reads the expected tile number from ``CORE_STATUS``, writes descriptors from
+that tile on, and commits its settings again.
+
+Scan
+----
+
+Scan uses 16 chains of scan flops (``SDFH``), stitched by placement after
+global placement. Chains 0 to 14 hold the ``clk_core`` flops and chain 15
+the ``clk_ring`` flops, so no chain mixes domains. In shift mode
+``scan_en`` is high and both clocks run at 100 MHz. In functional mode
+``scan_en`` must be held low. Every clock gate takes ``scan_en`` as its test
+enable, so the gates are open during shift.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chains
+     - clock
+     - flops per chain
+     - ``scan_out`` in shift cycle n
+   * - 0, 2, 3, 5 to 10, 12 to 14
+     - ``clk_core``
+     - 943
+     - ``scan_in`` of cycle n - 943, inverted
+   * - 1, 4, 11
+     - ``clk_core``
+     - 942
+     - ``scan_in`` of cycle n - 942
+   * - 15
+     - ``clk_ring``
+     - 976
+     - ``scan_in`` of cycle n - 976
+
+Each scan flop feeds the next one's ``SI`` from its inverted output, so a
+chain of odd length inverts as a whole. The flow writes the chain order to
+``scan_chains.txt`` in its build folder. ATPG patterns were not generated.
+
+Power
+-----
+
+The grid has M1 and M2 follow-pin rails, M5 straps over the whole core and
+a mesh on M8 (horizontal) and M9 (vertical). The mesh straps are 1.6 um wide
+at a pitch of 10.24 um for each net, and VDD and VSS alternate 5.12 um
+apart. The M9 straps are the supply pins of the block, and the SoC joins its
+grid to them by running its own M9 straps over them at the same x positions.
+M6 and M7 carry no power inside the block.
+
+The specification limits the static drop to 2% of the supply on each rail,
+which is 14 mV at the typical corner's 0.7 V. Sign-off measures the block
+alone, with ideal supplies on its M9 straps, the workload's power at TT and
+2.0 mW for each macro. Drops at the two levels add, so if the SoC holds the
+same 2% from its own supply to the block's cells, its grid may drop only the
+remainder up to the M9 straps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - rail
+     - limit (mV)
+     - taken inside the block (mV)
+     - left to the SoC (mV)
+   * - VDD
+     - 14.0
+     - 8.28 (at bank 15)
+     - 5.72
+   * - VSS
+     - 14.0
+     - 8.61 (at bank 3)
+     - 5.39
+
+Power comes from the 64-tile workload of the testbench at 1.0 GHz. The TT
+row is sign-off's. The SS row comes from our own OpenSTA session on the same
+database and the same activity, with the SS libraries. The bank macro has no
+SS view, so its row repeats the TT figure. Both macro figures are
+estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - sequential (mW)
+     - combinational (mW)
+     - clock tree (mW)
+     - macros (mW)
+     - total (mW)
+   * - TT, 0.7 V, 25 C
+     - 12.0
+     - 10.9
+     - 8.4
+     - 77.5
+     - 108.7
+   * - SS, 0.63 V, 100 C
+     - 10.2
+     - 10.2
+     - 8.0
+     - 77.5
+     - 105.8
+
+The macro figure depends on how the macro's view is read. Sign-off reads
+its own copy of it, while a plain read of the kit's view in our session
+gives 45.3 mW for the 16 macros with the same activity, and the logic rows
+agree to within 0.1 mW. The activity comes from a simulation without cell
+delays, so glitch power is left out.
+
+Reserved M7 tracks and keep-outs
+--------------------------------
+
+Every fourth M7 track across the whole die is kept empty for the SoC: 918
+vertical tracks at x = 0.016 + n x 0.256 um, from the south to the north
+edge. The block places no signal, clock or power shape on them, and the
+abstract LEF leaves them open while it obstructs the three tracks between
+them. A shape wider than the 0.032 um minimum needs 0.072 um of spacing, so
+the SoC may use these tracks only with minimum-width wires.
+
+The abstract obstructs M1 to M6 over the whole die and shows the M8 and M9
+mesh as drawn. The SoC's signals may therefore cross the block only on the
+reserved M7 tracks, and its own M8 and M9 power must stay clear of the
+block's mesh except where it joins the M9 straps. The pins are reached from
+outside the outline only, on M4 at the west and east edges and on M5 at the
+north and south edges.
+
+What was not checked
+--------------------
+
+The block is not signed off. The misses that matter at the boundary are:
+
+- setup of -13.0 ps at SS into the address pins of bank 9, a path that rests
+  on the macro's typical-only model;
+- hold of -0.8 ps at SS on ``scan_in[7]``, in both modes, which holds once
+  the SoC's earliest change at that pin comes more than 0.8 ps after the
+  reference edge;
+- clock-pin slew of 74.2 ps at TT on one register, over the 60 ps limit, and
+  one signal pin 1.8 ps over its Liberty slew limit at SS;
+- clock trunk shapes below M6, which the manufacturability rule check
+  counts.
+
+These figures rest on the typical-only model of the bank macro, and are
+estimates:
+
+- every setup and hold path into and out of a macro, at every corner, and
+  the macro arcs of the three Liberty views;
+- the macro power in the power table, and through it the IR drop;
+- the 50 ps macro hold that the clock offset is built for.
+
+These were not checked:
+
+- the clock insertion figures come from our own OpenSTA sessions on the
+  flow's parasitics, with the block's derates, not from the SoC's timer;
+- the SS power row was not produced by sign-off;
+- the IR drop is static, with ideal supplies at the M9 straps, and neither
+  the SoC's grid, dynamic drop nor electromigration was analysed;
+- the kit has no LVS deck, so LVS traces metal to the pins only;
+- the resets were simulated with ``clk_ring`` at 9.97 ns and, in the core
+  reset run, at 10.19 ns, but not at the fast end of the range in section
+  "Clock ratio";
+- no ATPG patterns were generated, and the chains were only shifted in
+  simulation.
