@@ -12,6 +12,10 @@ source $platform/liberty_suppressions.tcl
 # driver in the constraints is BUFx4_ASAP7_75t_R, and they stay dont_use.
 # The macro has one typical view. A second corner reading the same library
 # name is ignored (STA-1140), so the fast corner gets a renamed copy.
+# The clock gates' CLK to GCLK arc holds only when ENA or SE is high, and
+# OpenSTA then passes no clock edge through a gate whose SE is held at 1, as
+# in shift mode. The sequential libraries are read from copies without that
+# condition, as sign-off reads them.
 set lib_dir $platform/lib/NLDM
 set stream [open $lib_dir/fakeram7_128x64.lib]
 set typical [read $stream]
@@ -21,14 +25,33 @@ set macro_lib(fast) $build/fakeram7_128x64_fast.lib
 set stream [open $macro_lib(fast) w]
 puts -nonewline $stream [regsub {library\s*\(\s*fakeram7_128x64\s*\)} $typical {library(fakeram7_128x64_fast)}]
 close $stream
-define_corners slow fast
-foreach {corner process} {slow SS fast FF} {
+# A session may load one corner (FLOW_CORNERS), as sign-off does. With both
+# loaded, the port budgets count from one register chosen for both corners.
+set corner_process {slow SS fast FF}
+if { [info exists ::env(FLOW_CORNERS)] } {
+  set corner_process [dict filter $corner_process key {*}$::env(FLOW_CORNERS)]
+}
+define_corners {*}[dict keys $corner_process]
+foreach {corner process} $corner_process {
   foreach vt {LVT SLVT} {
     set libs [glob $lib_dir/asap7sc7p5t_{AO,INVBUF,OA,SIMPLE,SEQ}_${vt}_${process}_nldm_*.lib*]
     if { [llength $libs] != 5 } {
       utl::error FLW 1 "expected five $vt $process libraries, found [llength $libs]"
     }
     foreach lib $libs {
+      if { [string match *_SEQ_* $lib] } {
+        set stream [open $lib]
+        set text [read $stream]
+        close $stream
+        set ungated [regsub -all {(timing_type : combinational_fall;\n)\s*when : "\(ENA\) \+ \(!ENA \* SE\)";\n} $text {\1} text]
+        if { $ungated != 10 } {
+          utl::error FLW 6 "expected ten clock gate conditions in $lib, found $ungated"
+        }
+        set lib $build/[file tail $lib]
+        set stream [open $lib w]
+        puts -nonewline $stream $text
+        close $stream
+      }
       read_liberty -corner $corner $lib
     }
   }
@@ -66,11 +89,53 @@ proc set_parasitics { } {
 
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_* *_ASAP7_75t_R}
 
+# Wires under the port budgets
+# Once the tree is built, the SDC counts each port budget from the register
+# nearest the mean clock arrival, and that choice follows the wires that the
+# timer holds when the SDC is read. So a routed block is extracted first, as
+# sign-off does, and a placed one is estimated unless the stage already has.
+proc load_parasitics { stage } {
+  global platform build corner_process
+  set block [ord::get_db_block]
+  set routed 0
+  foreach net [$block getNets] {
+    if { [$net getSigType] == "SIGNAL" && [$net getWire] != "NULL" } {
+      set routed 1
+      break
+    }
+  }
+  if { $routed } {
+    set_parasitics
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+    set spef $build/${stage}_sdc.spef
+    write_spef $spef
+    foreach corner [dict keys $corner_process] {
+      read_spef -corner $corner $spef
+    }
+    file delete $spef
+    return
+  }
+  sta::redirect_string_begin
+  report_parasitic_annotation
+  set annotation [sta::redirect_string_end]
+  if { ![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated] } {
+    utl::error FLW 5 "cannot read report_parasitic_annotation:\n$annotation"
+  }
+  if { $unannotated > [llength [$block getNets]] / 2 } {
+    set_parasitics
+    estimate_parasitics -placement
+  }
+}
+
 # Constraints
 # Every warning from read_sdc stops the stage, so that a constraint which
 # matches nothing never passes silently. The report keeps the tool's lines.
 proc read_constraints { stage } {
   global reports
+  if { [info exists ::clock_tree_built] && $::clock_tree_built } {
+    load_parasitics $stage
+  }
   set report $reports/${stage}_sdc.rpt
   utl::teeFileBegin $report
   read_sdc $::env(FLOW_SDC)
