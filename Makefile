@@ -12,6 +12,7 @@ include flow/route.mk
 include flow/rules.mk
 include flow/clock.mk
 include flow/views.mk
+include flow/handoff.mk
 include flow/timing.mk
 -include flow/dft.mk
 

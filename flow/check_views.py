@@ -13,6 +13,7 @@ import odb
 # Load of the functional constraints on every output (fF)
 OUTPUT_LOAD_FF = 5.0
 M7_HALF_WIDTH_UM = 0.016
+LOWER_LAYERS = ("M1", "M2", "M3", "M4", "M5", "M6")
 
 LEF_USES = {"SIGNAL": {"SIGNAL", "CLOCK"}, "CLOCK": {"SIGNAL", "CLOCK"}, "POWER": {"POWER"}, "GROUND": {"GROUND"}}
 LIBERTY_DIRECTIONS = {"input": "INPUT", "output": "OUTPUT", "inout": "INOUT"}
@@ -51,15 +52,28 @@ def load_ports(path):
         net = bterm.getNet()
         iterms = list(net.getITerms()) if net else []
         tied = any(iterm.getInst().getMaster().getName().startswith("TIE") for iterm in iterms)
+        shapes = {(box.getTechLayer().getName(), box.xMin(), box.yMin(), box.xMax(), box.yMax())
+                  for bpin in bterm.getBPins() for box in bpin.getBoxes()}
         ports[bterm.getName()] = {
             "direction": bterm.getIoType(),
             "type": bterm.getSigType(),
             "unloaded": bterm.getIoType() == "INPUT" and not iterms,
             "tied": bterm.getIoType() == "OUTPUT" and tied,
+            "shapes": shapes,
         }
     die = block.getDieArea()
     dbu = block.getDbUnitsPerMicron()
-    return ports, die.dx(), die.dy(), dbu
+    # Instances, and those of physical-only masters (no signal pin)
+    masters = {}
+    counts = {}
+    for inst in block.getInsts():
+        master = inst.getMaster()
+        masters[master.getName()] = master
+        counts[master.getName()] = counts.get(master.getName(), 0) + 1
+    physical = {name for name, master in masters.items()
+                if not any(mterm.getSigType() in ("SIGNAL", "CLOCK") for mterm in master.getMTerms())}
+    instances = {"all": sum(counts.values()), "logical": sum(count for name, count in counts.items() if name not in physical)}
+    return ports, die.dx(), die.dy(), dbu, instances
 
 
 # LEF abstract
@@ -154,12 +168,21 @@ def parse_lef(path):
 def read_reserved_tracks(rules):
     text = rules.read_text()
     values = {}
-    for key in ("m7_reserved_offset", "m7_reserved_pitch"):
+    for key in ("m7_reserved_offset", "m7_reserved_pitch", "m7_track_pitch"):
         match = re.search(rf"^set {key} ([0-9.]+)$", text, re.M)
         if not match:
             sys.exit(f"error: no {key} in {rules}")
         values[key] = float(match.group(1))
-    return values["m7_reserved_offset"], values["m7_reserved_pitch"]
+    return values["m7_reserved_offset"], values["m7_reserved_pitch"], values["m7_track_pitch"]
+
+
+def covered(intervals, low, high):
+    reach = low
+    for start, end in sorted(intervals):
+        if start > reach + 1e-6:
+            break
+        reach = max(reach, end)
+    return reach >= high - 1e-6
 
 
 def check_lef(path, ports, width, height, dbu, rules):
@@ -184,19 +207,68 @@ def check_lef(path, ports, width, height, dbu, rules):
     empty = [name for name in pins if not pins[name]["rects"]]
     check(f"{path.name} every pin has a shape", not empty, listed(empty))
 
-    # A free M7 track must stay open for the SoC's own routes.
-    offset, pitch = read_reserved_tracks(rules)
+    # Pins as placed
+    signals = [name for name, port in ports.items() if port["type"] not in PG_TYPES and name in pins]
+    moved = [name for name in signals
+             if {(layer, *(round(value * dbu) for value in box)) for layer, *box in pins[name]["rects"]} != ports[name]["shapes"]]
+    check(f"{path.name} signal pins as in the database", signals and not moved,
+          f"{len(signals)} pins" + (f", other shapes at {listed(moved)}" if moved else ""))
+    inside = [name for name in signals if not any(
+        x1 <= 0 or y1 <= 0 or x2 >= width / dbu or y2 >= height / dbu for _, x1, y1, x2, y2 in pins[name]["rects"])]
+    check(f"{path.name} signal pins on the die edge", not inside, listed(inside))
+    supplies = [name for name, port in ports.items() if port["type"] in PG_TYPES]
+    off_m9 = [name for name in supplies if name not in pins or not pins[name]["rects"]
+              or any(layer != "M9" for layer, *_ in pins[name]["rects"])]
+    check(f"{path.name} supply pins on M9", supplies and not off_m9, listed(supplies) + (f", not M9 only: {listed(off_m9)}" if off_m9 else ""))
+
+    # Lower layers closed
+    die = (0.0, 0.0, width / dbu, height / dbu)
+    open_layers = [layer for layer in LOWER_LAYERS if not any(
+        shape[0] == layer and all(abs(a - b) < 1e-6 for a, b in zip(shape[1:], die)) for shape in macro["obstructions"])]
+    check(f"{path.name} M1 to M6 obstructed over the die", not open_layers, f"open: {listed(open_layers)}" if open_layers else "")
+
+    # A reserved M7 track must stay open for the SoC's own routes, and every
+    # other track is the block's own.
+    offset, pitch, track_pitch = read_reserved_tracks(rules)
+    every = round(pitch / track_pitch)
     m7 = [shape for shape in macro["obstructions"] if shape[0] == "M7"]
     blocked = []
-    track = offset
+    uncovered = []
     count = 0
+    others = 0
+    index = 0
+    track = offset
     while track + M7_HALF_WIDTH_UM <= width / dbu:
-        count += 1
-        if any(x1 < track + M7_HALF_WIDTH_UM and x2 > track - M7_HALF_WIDTH_UM for _, x1, _, x2, _ in m7):
-            blocked.append(f"{track:.3f}")
-        track += pitch
+        low, high = track - M7_HALF_WIDTH_UM, track + M7_HALF_WIDTH_UM
+        if index % every == 0:
+            count += 1
+            if any(x1 < high and x2 > low for _, x1, _, x2, _ in m7):
+                blocked.append(f"{track:.3f}")
+        elif low >= 0:
+            others += 1
+            spans = [(y1, y2) for _, x1, y1, x2, y2 in m7 if x1 <= low + 1e-6 and x2 >= high - 1e-6]
+            if not covered(spans, 0.0, height / dbu):
+                uncovered.append(f"{track:.3f}")
+        index += 1
+        track = offset + index * track_pitch
     check(f"{path.name} reserved M7 tracks open", count > 0 and not blocked,
           f"{count} tracks" + (f", blocked at x = {listed(blocked)}" if blocked else ""))
+    check(f"{path.name} other M7 tracks obstructed", others > 0 and not uncovered,
+          f"{others} tracks" + (f", open at x = {listed(uncovered)}" if uncovered else ""))
+
+
+# Netlists
+INSTANCE = re.compile(r"^\s*([A-Za-z_][\w$]*)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\(", re.M)
+
+
+def check_netlist(path, expected, what):
+    if not check(f"{path.name} exists", path.is_file() and path.stat().st_size > 0):
+        return
+    text = path.read_text()
+    modules = re.findall(r"^module\s+(\S+)", text, re.M)
+    count = sum(1 for cell, _ in INSTANCE.findall(text) if cell != "module")
+    check(f"{path.name} module timewarp", modules == ["timewarp"], f"modules {listed(modules)}")
+    check(f"{path.name} {what}", count == expected, f"{count} instances, {expected} in the database")
 
 
 # Liberty timing model
@@ -370,12 +442,19 @@ def main():
     parser.add_argument("lef", type=Path)
     parser.add_argument("libs", type=Path, nargs="+")
     parser.add_argument("--held", nargs="*", default=[])
+    parser.add_argument("--netlist", type=Path)
+    parser.add_argument("--physical-netlist", type=Path)
     args = parser.parse_args()
 
-    ports, width, height, dbu = load_ports(args.odb)
+    ports, width, height, dbu, instances = load_ports(args.odb)
     clocks = [clock["port"] for clock in json.loads(args.design.read_text())["clocks"]]
     if check(f"{args.lef.name} exists", args.lef.is_file() and args.lef.stat().st_size > 0):
         check_lef(args.lef, ports, width, height, dbu, args.rules)
+
+    if args.netlist:
+        check_netlist(args.netlist, instances["logical"], "every instance but fillers and taps")
+    if args.physical_netlist:
+        check_netlist(args.physical_netlist, instances["all"], "every instance")
 
     views = {}
     for path in args.libs:

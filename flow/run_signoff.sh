@@ -5,6 +5,8 @@ cd "$(dirname "$0")/.."
 
 steps=(
   "signoff-run"
+  "compare-timing"
+  "compare-timing-bad"
   "check-rules"
   "check-rules-bad"
   "check-clock"
@@ -14,7 +16,7 @@ steps=(
   "scan-sim-cut"
   "fourstate"
   "fourstate-cut"
-  "views"
+  "handoff"
   "check-views"
   "check-views-bad"
   "route-image"

@@ -40,23 +40,55 @@ $(VIEW_LEF): flow/views.tcl $(VIEWS_DB)
 $(VIEWS_DIR)/timewarp_%.lib: flow/views.tcl $(VIEWS_DB) $(VIEWS_SPEF) $(VIEW_SDC_FILES)
 	$(call run_view,$*)
 
-# The check reads the views in place and builds none of them.
-check_views = $(OPENROAD) -exit -no_init -no_splash -python flow/check_views.py \
-	$(VIEWS_DB) $(PLATFORM_COPY)/rules.tcl $(DESIGN_JSON) $(1) $(2) --held $(VIEWS_HELD)
+# Read-back of the hand-off folder
+# The check builds nothing. It holds the abstract, timing views and
+# netlists to the database, the GDS to the abstract and netlist, and reads
+# each SDC in OpenSTA with the hand-off netlist and SPEF alone. Every part
+# runs, and the check fails at the end if one of them failed.
+CHECK_VIEWS_DIR ?= $(HANDOFF_DIR)
+CHECK_VIEWS_LOGS ?= $(CHECK_VIEWS_DIR)_check
+check_views_py = $(OPENROAD) -exit -no_init -no_splash -python flow/check_views.py \
+	$(VIEWS_DB) $(PLATFORM_COPY)/rules.tcl $(DESIGN_JSON) $(1)/timewarp.lef \
+	$(foreach corner,$(VIEW_CORNERS),$(1)/timewarp_$(corner).lib) --held $(VIEWS_HELD) \
+	--netlist $(1)/timewarp.v --physical-netlist $(1)/timewarp_physical.v
+check_views_gds = $(PYTHON_EXE) flow/handoff_check_gds.py $(1)/timewarp.gds $(1)/timewarp.lef \
+	$(1)/timewarp_physical.v --empty $(GDS_EMPTY)
+check_views_sdc = corner=$${sdc\#\#*_}; corner=$${corner%.sdc}; \
+	CHECK_CORNER=$$corner CHECK_SDC=$(1)/$$sdc CHECK_NETLIST=$(1)/timewarp.v CHECK_SPEF=$(1)/timewarp.spef \
+	CHECK_LOGS=$(2) FLOW_PLATFORM=$(PLATFORM_COPY) $(OPENROAD) -exit -no_init -no_splash -threads $(VIEWS_THREADS) \
+	-log $(2)/$${sdc%.sdc}.log flow/handoff_check_sdc.tcl >/dev/null; status=$$?; \
+	grep -E '^(PASS|FAIL) |passed, .* failed|at [A-Z]+: setup' $(2)/$${sdc%.sdc}.log || tail -n 5 $(2)/$${sdc%.sdc}.log; \
+	test $$status -eq 0
+check_views = mkdir -p $(2); failed=0; \
+	$(call check_views_py,$(1)) || failed=1; \
+	$(call check_views_gds,$(1)) || failed=1; \
+	for sdc in $(3); do { $(call check_views_sdc,$(1),$(2)); } || failed=1; done; \
+	test $$failed -eq 0
 
 check-views:
-	$(call check_views,$(VIEW_LEF),$(VIEW_LIBS))
+	@$(call check_views,$(CHECK_VIEWS_DIR),$(CHECK_VIEWS_LOGS),$(notdir $(HANDOFF_SDCS)))
 
-# The check must fail on a fast view that lacks one output port.
+# The check must fail on a copy of the folder with a fast view that lacks
+# one output port, an abstract with M7 over a reserved track and one strip
+# of the block's own tracks open, a physical netlist without one filler
+# that the GDS holds, and constraints that source the sign-off tool's SDC
+# script and name a port that does not exist.
+VIEWS_BAD_LIB = timewarp_fast.lib
+VIEWS_BAD_SDC = $(notdir $(firstword $(HANDOFF_SDCS)))
+VIEWS_BAD_EXPECTED = '^FAIL $(VIEWS_BAD_LIB) every signal port is a pin: .*missing m_warp_tvalid' \
+	'^FAIL timewarp.lef reserved M7 tracks open: .*blocked at x = 0.016' \
+	'^FAIL timewarp.lef other M7 tracks obstructed: .*open at x' \
+	'^FAIL timewarp_physical.v every instance: ' \
+	'^FAIL timewarp.gds cell instances as in timewarp_physical.v: .*counts differ for FILLER' \
+	'^FAIL $(VIEWS_BAD_SDC) stands alone: source /opt/signoff/sdc.tcl' \
+	'^FAIL $(VIEWS_BAD_SDC) reads without a warning: .*s_pix_tdata_spare'
+
 check-views-bad:
-	rm -rf $(VIEWS_BAD_DIR)
-	mkdir -p $(VIEWS_BAD_DIR)
-	cp $(VIEW_LEF) $(VIEW_LIBS) $(VIEWS_BAD_DIR)
-	$(PYTHON) -c 'import re, sys; path = sys.argv[1]; text = open(path).read(); \
-		cut = re.subn(r"\n\s*pin\(\"m_warp_tvalid\"\) \{.*?\n    \}\n", "\n", text, count=1, flags=re.S); \
-		assert cut[1] == 1, "no m_warp_tvalid in " + path; open(path, "w").write(cut[0])' \
-		$(VIEWS_BAD_DIR)/timewarp_fast.lib
-	$(call check_views,$(VIEWS_BAD_DIR)/timewarp.lef,$(addprefix $(VIEWS_BAD_DIR)/,$(notdir $(VIEW_LIBS)))) \
-		>$(VIEWS_BAD_DIR)/check.log 2>&1; status=$$?; cat $(VIEWS_BAD_DIR)/check.log; \
-		if [ $$status -eq 0 ]; then echo "check-views passed a fast view without m_warp_tvalid"; exit 1; fi; \
-		grep -q '^FAIL timewarp_fast.lib every signal port is a pin: .*missing m_warp_tvalid' $(VIEWS_BAD_DIR)/check.log
+	$(PYTHON) flow/handoff_bad.py $(CHECK_VIEWS_DIR) $(VIEWS_BAD_DIR) --lib $(VIEWS_BAD_LIB) --sdc $(VIEWS_BAD_SDC)
+	@{ $(call check_views,$(VIEWS_BAD_DIR),$(VIEWS_BAD_DIR)_check,$(VIEWS_BAD_SDC)); } >$(VIEWS_BAD_DIR)_check.log 2>&1; \
+		status=$$?; cat $(VIEWS_BAD_DIR)_check.log; \
+		if [ $$status -eq 0 ]; then echo "check-views-bad: the check passed the planted faults"; exit 1; fi; \
+		for expected in $(VIEWS_BAD_EXPECTED); do \
+			grep -q -E "$$expected" $(VIEWS_BAD_DIR)_check.log || { echo "check-views-bad: no line $$expected"; exit 1; }; \
+		done; \
+		echo "check-views-bad: the check fails on every planted fault"

@@ -1,4 +1,4 @@
-# Abstract and timing views of the routed block for chip integration
+# Abstract, timing views and hand-off constraints of the routed block
 
 set view $::env(VIEW)
 set platform $::env(FLOW_PLATFORM)
@@ -8,13 +8,16 @@ source $platform/liberty_suppressions.tcl
 
 # Abstract
 if { $view == "abstract" } {
+  source $platform/rules.tcl
   read_db $::env(VIEW_DB)
   set block [ord::get_db_block]
   set tech [[ord::get_db] getTech]
   set die [$block getDieArea]
+  set dbu [$block getDbUnitsPerMicron]
 
-  # The reserved M7 tracks are routing blockages in the database. They are
-  # deleted here so that the abstract leaves them open for the SoC's routes.
+  # Reserved M7 tracks
+  # They are routing blockages in the database, deleted here so that the
+  # abstract leaves them open for the SoC's routes.
   set reserved 0
   foreach obstruction [$block getObstructions] {
     if { [[[$obstruction getBBox] getTechLayer] getName] == "M7" } {
@@ -32,10 +35,27 @@ if { $view == "abstract" } {
       [$die xMin] [$die yMin] [$die xMax] [$die yMax]
   }
 
-  # Obstructions are the exact shapes (bloat factor 0) because a free M7
-  # track is only one track wide between the block's own wires, so any bloat
-  # closes it, and -bloat_occupied_layers would cover the whole of M7. M1 to
-  # M6 are covered whole, since the SoC routes nothing there, and the M8/M9
+  # M7 between the reserved tracks
+  # One strip covers the three free tracks between two reserved ones, from
+  # wire edge to wire edge. A strip edge then stands one minimum spacing
+  # from the reserved wire, so an SoC wire on that track is legal.
+  set m7 [$tech findLayer M7]
+  set half_width [expr { [$m7 getWidth] / 2 }]
+  set track_pitch [expr { round($m7_track_pitch * $dbu) }]
+  set pitch [expr { round($m7_reserved_pitch * $dbu) }]
+  set x [expr { round($m7_reserved_offset * $dbu) }]
+  set strips 0
+  while { $x + $track_pitch - $half_width < [$die xMax] } {
+    set x_max [expr { min($x + $pitch - $track_pitch + $half_width, [$die xMax]) }]
+    odb::dbObstruction_create $block $m7 [expr { $x + $track_pitch - $half_width }] [$die yMin] \
+      $x_max [$die yMax]
+    incr strips
+    incr x $pitch
+  }
+  puts "M7 strips: $strips"
+
+  # Obstructions are the exact shapes (bloat factor 0), since any bloat of
+  # the block's own M7 wires would close a reserved track. The M8 and M9
   # mesh stays as drawn, with the M9 straps as the VDD and VSS pins.
   write_abstract_lef -bloat_factor 0 $out/timewarp.lef
   exit
@@ -89,8 +109,17 @@ read_spef $::env(VIEW_SPEF)
 # Constraints
 # Any warning from read_sdc stops the view, as in the flow's stages.
 set ::clock_tree_built 1
-file mkdir $out/logs
-set report $out/logs/${view}_sdc.rpt
+set logs $out/logs
+if { [info exists ::env(VIEW_LOGS)] } {
+  set logs $::env(VIEW_LOGS)
+}
+file mkdir $logs
+set mode ""
+set report $logs/${view}_sdc.rpt
+if { [info exists ::env(VIEW_MODE)] } {
+  set mode $::env(VIEW_MODE)
+  set report $logs/${mode}_${view}_sdc.rpt
+}
 utl::teeFileBegin $report
 read_sdc $::env(VIEW_SDC)
 utl::teeFileEnd
@@ -99,6 +128,96 @@ set messages [regexp -all -inline -line {^.*\[(?:WARNING|ERROR) STA-\d+\].*$} [r
 close $stream
 if { [llength $messages] > 0 } {
   utl::error FLW 83 "constraints: [llength $messages] warnings\n[join $messages \n]"
+}
+
+# Hand-off constraints
+# The mode's constraints are written back in a form that does not need the
+# sign-off tool's SDC script, which resolves the reference edges. Each port
+# delay that counts from a reference pin becomes a plain number at its
+# clock, with the pin's clock arrival at this corner, late for -max and
+# early for -min, as OpenSTA takes it for inputs and outputs alike. The SoC
+# applies its own OCV and uncertainty, so those lines are dropped, but the
+# bank macro keeps its extra derate.
+if { $mode != "" } {
+  set written $logs/${mode}_${view}_written.sdc
+  write_sdc -digits 3 $written
+  set stream [open $written]
+  set lines [split [string trimright [read $stream]] \n]
+  close $stream
+
+  set delay_pattern {^(set_input_delay|set_output_delay) ([-0-9.]+) (-clock \[get_clocks \{[^\}]+\}\])(?: -(max|min))? -add_delay -reference_pin \[get_pins \{([^\}]+)\}\] (\[get_ports \{[^\}]+\}\])$}
+  set body {}
+  set resolved 0
+  set dropped {}
+  foreach line $lines {
+    if { [string match "#*" $line] } {
+      continue
+    }
+    if { [regexp {^set_clock_uncertainty } $line]
+         || ([regexp {^set_timing_derate } $line] && ![string match "*get_lib_cells*" $line]) } {
+      lappend dropped "#   $line"
+      continue
+    }
+    if { [string match "*-reference_pin*" $line] } {
+      if { ![regexp $delay_pattern $line -> command delay clock side pin ports] } {
+        utl::error FLW 88 "unexpected reference pin in: $line"
+      }
+      regexp {\{([^\}]+)\}} $clock -> clock_name
+      set reference($clock_name) $pin
+      # A delay given without -max or -min stands for both.
+      set sides $side
+      if { $side == "" } {
+        set sides {max min}
+      }
+      foreach side $sides {
+        set arrival [get_property [sta::find_pin $pin] arrival_${side}_rise]
+        set reference($clock_name,$side) $arrival
+        if { $command == "set_input_delay" } {
+          set resolved_delay [expr { $delay + $arrival }]
+        } else {
+          set resolved_delay [expr { $delay - $arrival }]
+        }
+        lappend body [format "%s %.3f %s -%s -add_delay %s" $command $resolved_delay $clock $side $ports]
+        incr resolved
+      }
+      continue
+    }
+    lappend body $line
+  }
+  if { $resolved == 0 } {
+    utl::error FLW 89 "no port delay with a reference pin in $::env(VIEW_SDC)"
+  }
+  puts "port delays resolved: $resolved, uncertainty and derate lines dropped: [llength $dropped]"
+
+  set corner_name [dict get {slow SS fast FF typical TT} $view]
+  set header [list \
+    "# timewarp hand-off constraints, mode $mode, corner $corner_name (ps, fF)" \
+    "#" \
+    "# Generated by flow/views.tcl (make handoff) from the routed database and" \
+    "# $::env(VIEW_SDC), with the clock tree built and propagated. It holds" \
+    "# the clocks, case analysis, the port driver and load, every port budget," \
+    "# the timing exceptions and the bank macro's derate." \
+    "#" \
+    "# The port budgets count from the clock arrival at one register near the" \
+    "# mean of the tree. Here they are plain numbers at the clock, right at $corner_name" \
+    "# only. Each input delay is the budget plus that arrival, and each output" \
+    "# delay the budget minus it." \
+    "#" \
+    "# Reference arrivals at $corner_name (ps):" ]
+  foreach clock_name [lsort [array names reference -regexp {^[^,]+$}]] {
+    lappend header [format "#   %s late %.1f early %.1f at %s" $clock_name \
+      $reference($clock_name,max) $reference($clock_name,min) $reference($clock_name)]
+  }
+  lappend header \
+    "#" \
+    "# The SoC adds its own OCV derates and clock uncertainty, so these lines of" \
+    "# the block's constraints are left out:" \
+    {*}$dropped \
+    ""
+  set stream [open $out/timewarp_${mode}_${view}.sdc w]
+  puts $stream [join [concat $header $body] \n]
+  close $stream
+  exit
 }
 
 # Port drivers
@@ -157,6 +276,10 @@ regsub {\n(\s*nom_voltage[^\n]*\n)} $text "\n\\1$voltage_maps" text
 if { [regsub {(\n\s*area : [0-9.]+) *\n} $text "\\1;\n" text] != 1 } {
   utl::error FLW 87 "no cell area in $lib"
 }
+
+# Macro note
+set macro_note "/* Paths through the bank macros (fakeram7_128x64) rest on their typical-only\n   Liberty view at every corner, so the figures of those arcs are estimates. */\n"
+set text "$macro_note$text"
 set stream [open $lib w]
 puts -nonewline $stream $text
 close $stream
