@@ -470,10 +470,8 @@ adds no level of its own.
    * - total, against the 350 ps limit
      - 265 ps
 
-The macros' clock pins hang on the register tree at a deliberately earlier
-tap, because every macro input needs 50 ps of hold and the read path has
-slack to give. Insertion delay is measured after the tree to every sink,
-macros included. ``clk_ring`` has a small tree from the north-west corner.
+Insertion delay is measured after the tree to every sink, macros included.
+``clk_ring`` has a small tree from the north-west corner.
 
 As built, the tree differs from this plan in one respect that matters. The
 per-entry clock gates of the pipe and pair queues give ``clk_core`` 77 gated
@@ -484,6 +482,118 @@ then removes the padding that the builder's estimate of it left in excess
 (runs/clock_tree_balance.rst). The latest sink then arrived at 328.4 ps at SS
 in flow run 3, and the plan's 265 ps was not reached because a gated branch
 adds a whole subtree below its gate, not one level.
+
+With the macro taps described below, the placed database of run 5 gives
+this budget at SS on placement parasitics after repair, along the path to
+the latest sink (a pair queue flop behind its slot's clock gate) and to
+bank 0:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - level
+     - latest sink
+     - bank 0
+   * - port and root buffer
+     - 28.1 ps
+     - 28.1 ps
+   * - trunk to the centre, first H-tree buffer
+     - 49.3 ps
+     - 49.3 ps
+   * - H-tree levels and delay buffers to the tap
+     - 147.7 ps
+     - 107.4 ps
+   * - unit clock gate
+     - 30.0 ps
+     -
+   * - gated subtree, three levels and the pin
+     - 78.3 ps
+     -
+   * - macro tap buffer and its input wire
+     -
+     - 61.1 ps
+   * - arrival, against the 350 ps limit
+     - 333.4 ps
+     - 245.9 ps
+
+In run 5 extraction gave the latest sink about 8 ps less than this estimate
+(349.0 ps at the tree stage, 341.1 ps routed).
+
+Every register and macro clock pin hangs on a leaf net, a net that drives no
+buffer or inverter. The router takes any clock net that reaches a register
+for a leaf and routes it on M2 to M5, so a flop left on an H-tree net pulls
+that trunk net off M6 and M7 and sees the slow edge of a long wire. In flow
+run 5 one flop sat on such a net (``gen_lane[0].u_lane/ty_held[12]`` on
+``clknet_2_0__leaf_clk_core_root_regs``), and it reached 74.2 ps of clock
+slew at TT against the 60 ps limit. The clock tree stage moves every
+such pin to the nearest leaf net of the same branch (the same port or clock
+gate, with the same polarity) that has fewer than 32 loads, and it stops with
+an error if one is left after repair. Clock gates are tree cells and may hang
+on a trunk net.
+
+Bank macro clock
+~~~~~~~~~~~~~~~~
+
+The macro has only a typical Liberty view, so the constraints derate its
+delays and checks by 10%. Its 50 ps setup and hold become 55 ps, and its
+218 ps clock-to-output becomes 240 ps late and 196 ps early. Every macro is
+clocked a lead L ahead of the mean register arrival of ``clk_core`` at SS.
+The lead takes L from each path into the macro and gives it to each path out
+of it, and the reverse for hold. Flow run 5 clocked its macros between 21.6
+and 143.7 ps ahead of the register mean, so its sign-off gives the slack of
+each kind of path at a known lead:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 50 28
+
+   * - path
+     - worst in flow run 5 (lead of that macro)
+     - bound on L
+   * - into the macro, setup at SS
+     - -13.0 ps, ``gen_pipe[0].u_rmw/r_bank`` to ``addr_in[1]`` of bank 9
+       (73.4 ps), so +60.4 ps with no lead
+     - at most 60 ps
+   * - into the macro, hold at FF
+     - +9.5 ps into ``wd_in[3]`` of bank 0 (25.7 ps), with 63 ps needed
+       (55 ps and the 8 ps uncertainty)
+     - at least 40 ps
+   * - out of the macro, setup at SS
+     - +475.4 ps from ``rd_out`` of bank 5 (43.3 ps)
+     - none
+   * - out of the macro, hold at SS
+     - +58.7 ps from ``rd_out`` of bank 12 (143.7 ps)
+     - about 200 ps
+
+The hold bound needs one more step. At FF the tree runs at about two thirds
+of its SS delay (the sign-off reference register of run 5 is clocked at
+174 ps at FF and 261 ps at SS), so a lead of L at SS is about 0.67 L at FF.
+A path into a macro from a register at the mean arrival must then bring
+63 - 0.67 L ps of its own. At L = 40 ps that is 36 ps, which a scan flop's
+clock-to-output of 28 ps at FF and one gate already give.
+
+We take L = 50 ps, with a tolerance of 10 ps on every macro, so each macro
+must be clocked 40 to 60 ps ahead of the register mean. The tolerance also
+covers the change from the tree stage's placement estimate to extraction,
+which in run 5 moved the macros by 12 to 21 ps and the register mean by about
+15 ps. ``make check-clock`` holds every macro to this window on the final
+layout.
+
+Each macro has one buffer of its own beside its clock pin, outside the pin
+edge, driven from a trunk net of the ungated register tree. That buffer is
+the whole macro tap level. The levels of the register tree lie 20 to 40 ps
+apart, so a tap on a whole level misses the target by up to half of that
+and by whatever the wire to the macro adds (run 5 hung each macro on the
+closest such level with a fixed 70 ps allowed for the buffer and its wire).
+The stage therefore picks each macro's trunk net and buffer size from
+measured arrivals. It tries a BUFx12f on each of the eight nearest trunk nets
+whose driver arrives 15 to 110 ps before the target and keeps the closest,
+then tries the sizes BUFx3 to BUFx16f on that net, and corrects the sizes for
+up to three rounds, since macros that share a tap load each other. On the
+placed database of run 5 this put the 16 macros at 243.8 to 253.6 ps against
+a register mean of 295.9 ps (leads of 42.3 to 52.0 ps) on placement
+parasitics.
 
 Manufacturability rules
 -----------------------

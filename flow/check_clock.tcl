@@ -242,7 +242,10 @@ if { ![info exists unannotated] || ![info exists partial] } {
 }
 
 # Report
+# The macro lead and its tolerance are those that the clock tree stage builds.
 set insertion_limit 350.0
+set macro_lead 50.0
+set macro_lead_tolerance 10.0
 set slvt_limit 28.0
 set failures {}
 set report [open $report_file w]
@@ -315,18 +318,86 @@ foreach clock $clocks {
 }
 
 # Bank macros
-puts $report "Bank macro clock pins"
+# Every macro must be clocked ahead of the mean register arrival of its clock
+# by the lead that the clock tree stage builds, within its tolerance.
+puts $report [format "Bank macro clock pins, lead over the mean register arrival %.0f ps +- %.0f ps" \
+  $macro_lead $macro_lead_tolerance]
+puts $report [format "  %-10s %-44s %8s %8s" clock pin arrival lead]
 foreach clock $clocks {
-  if { [info exists sinks($clock,macros)] } {
-    foreach item [lsort -index 1 -dictionary $sinks($clock,macros)] {
-      puts $report [format "  %-10s %-44s %8.1f" $clock [lindex $item 1] [lindex $item 0]]
+  if { ![info exists sinks($clock,macros)] } {
+    continue
+  }
+  if { ![info exists sinks($clock,registers)] } {
+    lappend failures "$clock clocks macros but no registers"
+    continue
+  }
+  set register_mean [mean $sinks($clock,registers)]
+  foreach item [lsort -index 1 -dictionary $sinks($clock,macros)] {
+    lassign $item arrival name
+    set lead [expr { $register_mean - $arrival }]
+    if { abs($lead - $macro_lead) <= $macro_lead_tolerance } {
+      set verdict PASS
+    } else {
+      set verdict FAIL
+      lappend failures [format "%s lead %.1f ps" $name $lead]
     }
+    puts $report [format "  %-10s %-44s %8.1f %8.1f %s" $clock $name $arrival $lead $verdict]
   }
 }
 puts $report "macro_instances $macro_insts"
 puts $report "macro_sinks $macro_sinks"
 if { $macro_insts != 16 || $macro_sinks != 16 } {
   lappend failures "$macro_insts macros and $macro_sinks macro clock sinks, expected 16"
+}
+puts $report ""
+
+# Sinks on trunk nets
+# The walk runs from both clock ports through buffers, inverters and clock
+# gates. A register or macro clock pin on a net that also drives a buffer or
+# inverter makes the router take that net for a leaf. Dummy loads of the
+# tree builder have no output and do not count.
+set on_trunks {}
+set queue {}
+foreach port {clk_core clk_ring} {
+  lappend queue [[$block findBTerm $port] getNet]
+}
+while { [llength $queue] > 0 } {
+  set queue [lassign $queue net]
+  set net_sinks {}
+  set buffers 0
+  foreach iterm [$net getITerms] {
+    if { ![$iterm isInputSignal] } {
+      continue
+    }
+    set inst [$iterm getInst]
+    set name [[$inst getMaster] getName]
+    if { [string match BUF* $name] || [string match *INV* $name] } {
+      set output [[$inst findITerm Y] getNet]
+      if { $output != "NULL" } {
+        incr buffers
+        lappend queue $output
+      }
+    } elseif { [string match ICG* $name] && [[$iterm getMTerm] getName] == "CLK" } {
+      set output [[$inst findITerm GCLK] getNet]
+      if { $output != "NULL" } {
+        lappend queue $output
+      }
+    } else {
+      lappend net_sinks $iterm
+    }
+  }
+  if { $buffers > 0 } {
+    lappend on_trunks {*}$net_sinks
+  }
+}
+if { [llength $on_trunks] == 0 } {
+  puts $report "sinks_on_trunk_nets 0 PASS"
+} else {
+  puts $report "sinks_on_trunk_nets [llength $on_trunks] FAIL"
+  lappend failures "[llength $on_trunks] sinks on trunk nets"
+}
+foreach iterm [lrange $on_trunks 0 19] {
+  puts $report "  [[$iterm getInst] getName]/[[$iterm getMTerm] getName] on [[$iterm getNet] getName]"
 }
 puts $report ""
 

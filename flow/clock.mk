@@ -22,9 +22,11 @@ check-clock: $(CLOCK_ODB) $(CLOCK_SPEF)
 
 # Bad input
 # A copy of the final database in which the clk_core root buffer and the
-# buffers that it drives are the weakest RVT buffer, and enough logic cells
-# take SLVT masters to make 35% of the cells SLVT. The check must fail on both
-# rules, and end with its own verdict rather than an error.
+# buffers that it drives are the weakest RVT buffer, one bank macro's buffer
+# hangs on the root buffer's net, one flop hangs on the net above its leaf
+# buffer, and enough logic cells take SLVT masters to make 35% of the cells
+# SLVT. The check must fail on all four rules, and end with its own verdict
+# rather than an error.
 CLOCK_BAD := build/clockcheck
 
 define clock_damage
@@ -45,6 +47,50 @@ foreach iterm [[[$root findITerm Y] getNet] getITerms] {
 foreach inst $swapped {
   puts "[$inst getName] [[$inst getMaster] getName] -> BUFx2_ASAP7_75t_R"
   $inst swapMaster $weak
+}
+
+proc driver_of { net } {
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] } {
+      return [$iterm getInst]
+    }
+  }
+  return NULL
+}
+
+# Macro on another tap
+set root_net [[$root findITerm Y] getNet]
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] isBlock] } {
+    set macro_buffer [driver_of [[$inst findITerm clk] getNet]]
+    set input [$macro_buffer findITerm A]
+    puts "[$inst getName]: [$macro_buffer getName] from [[$input getNet] getName] to [$root_net getName]"
+    $input disconnect
+    $input connect $root_net
+    break
+  }
+}
+
+# Flop on a trunk net
+set moved 0
+foreach inst [$block getInsts] {
+  set clock_pin [$inst findITerm CLK]
+  if { $clock_pin == "NULL" || [$clock_pin getNet] == "NULL" || [string match ICG* [[$inst getMaster] getName]] } {
+    continue
+  }
+  set leaf_buffer [driver_of [$clock_pin getNet]]
+  if { $leaf_buffer == "NULL" || ![string match BUF* [[$leaf_buffer getMaster] getName]] } {
+    continue
+  }
+  set trunk_net [[$leaf_buffer findITerm A] getNet]
+  puts "[$inst getName]: [[$clock_pin getNet] getName] to [$trunk_net getName]"
+  $clock_pin disconnect
+  $clock_pin connect $trunk_net
+  set moved 1
+  break
+}
+if { !$moved } {
+  utl::error FLW 104 "no flop found below a leaf buffer"
 }
 
 # SLVT logic
@@ -99,6 +145,8 @@ check-clock-bad: $(CLOCK_BAD)/bad.odb $(CLOCK_SPEF)
 		echo "check-clock-bad: the check passed a bad input"; exit 1; fi
 	cat $(CLOCK_BAD)/check_clock.rpt
 	grep -q '^clk_core insertion FAIL' $(CLOCK_BAD)/check_clock.rpt
+	grep -q '^  clk_core .* FAIL$$' $(CLOCK_BAD)/check_clock.rpt
+	grep -q '^sinks_on_trunk_nets [1-9][0-9]* FAIL$$' $(CLOCK_BAD)/check_clock.rpt
 	grep -q '^slvt_share_pct .* FAIL$$' $(CLOCK_BAD)/check_clock.rpt
 	test "$$(tail -n 1 $(CLOCK_BAD)/check_clock.rpt)" = "CLOCK FAIL"
-	@echo "check-clock-bad: both rules fail on the bad input"
+	@echo "check-clock-bad: all four rules fail on the bad input"

@@ -278,45 +278,16 @@ foreach name [dict keys $removed] {
 estimate_parasitics -placement
 puts [format "delay buffers: %d of %d removed, %.0f ps in all" [dict size $removed] [llength $delay_buffers] $taken_total]
 
-# Clock tree walk
-# From a root net down through buffers, each buffer with its depth and its
-# parent. A clock gate ends the walk, since its output tree is a separate net
-# in the builder.
-proc clock_buffers_below { net } {
-  set found {}
-  set queue [list [list $net NULL 0]]
-  while { [llength $queue] > 0 } {
-    set queue [lassign $queue entry]
-    lassign $entry net parent depth
-    foreach iterm [$net getITerms] {
-      if { ![$iterm isInputSignal] } {
-        continue
-      }
-      set inst [$iterm getInst]
-      set master [$inst getMaster]
-      if { [string match BUF* [$master getName]] } {
-        set output [$inst findITerm Y]
-        lappend found [list $inst $parent $depth]
-        if { [$output getNet] != "NULL" } {
-          lappend queue [list [$output getNet] $inst [expr { $depth + 1 }]]
-        }
-      }
-    }
-  }
-  return $found
-}
-
-proc pin_center { iterm } {
-  set box [$iterm getBBox]
-  return [list [expr { ([$box xMin] + [$box xMax]) / 2 }] [expr { ([$box yMin] + [$box yMax]) / 2 }]]
-}
-
-# Bank macros on an earlier tap
-# Every macro input needs 55 ps of hold at the derated check, while the
-# address and write paths into the macro have slack, so each macro is clocked
-# about 50 ps ahead of the mean register arrival. It gets a buffer of its own
-# at its clock pin, driven from the ancestor of its nearest leaf buffer whose
-# arrival lands closest to that target.
+# Bank macro taps
+# Every macro input needs 55 ps of hold at the derated check, while the paths
+# into and out of the macro have slack, so each macro is clocked 50 ps ahead
+# of the mean register arrival, within 10 ps. Each macro gets one buffer
+# beside its clock pin, hung on a trunk net of the ungated clk_core tree.
+# Buffer levels lie 20 to 40 ps apart, so no single level lands every macro
+# near the target. Each macro tries the nearest trunk nets that can reach it
+# and the buffer sizes, every trial measured on all 16 macros at once.
+set macro_lead 50.0
+set macro_lead_tolerance 10.0
 estimate_parasitics -placement
 set_propagated_clock [all_clocks]
 set registers [all_registers -clock clk_core -edge_triggered -clock_pins]
@@ -325,66 +296,319 @@ foreach pin $registers {
   set total [expr { $total + [get_property $pin arrival_max_rise] }]
 }
 set register_mean [expr { $total / [llength $registers] }]
-set macro_lead 50.0
-set macro_buffer_delay 70.0
-set target [expr { $register_mean - $macro_lead - $macro_buffer_delay }]
-puts [format "register clock arrival: mean %.1f ps over %d pins, macro tap target %.1f ps" \
-  $register_mean [llength $registers] $target]
+set macro_target [expr { $register_mean - $macro_lead }]
+puts [format "register clock arrival: mean %.1f ps over %d pins, macro target %.1f ps" \
+  $register_mean [llength $registers] $macro_target]
 
-set tree [clock_buffers_below $trunk]
-foreach entry $tree {
-  lassign $entry inst parent depth
-  set parent_of($inst) $parent
-  set is_leaf($inst) 1
-}
-foreach entry $tree {
-  lassign $entry inst parent depth
-  if { $parent != "NULL" } {
-    set is_leaf($parent) 0
+# Trunk nets of the ungated tree
+# Nets below the root that drive a buffer, with the arrival at their driver.
+set taps {}
+set queue [list $trunk]
+while { [llength $queue] > 0 } {
+  set queue [lassign $queue net]
+  set buffers 0
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if { [$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]] } {
+      set output [[$inst findITerm Y] getNet]
+      if { $output != "NULL" } {
+        incr buffers
+        lappend queue $output
+      }
+    }
+  }
+  if { $buffers > 0 } {
+    lappend taps [list $net [pin_arrival [[driver_of $net] findITerm Y]]]
   }
 }
-set macro_master [$db findMaster BUFx8_ASAP7_75t_SL]
+
+proc pin_center { iterm } {
+  set box [$iterm getBBox]
+  return [list [expr { ([$box xMin] + [$box xMax]) / 2 }] [expr { ([$box yMin] + [$box yMax]) / 2 }]]
+}
+
+proc distance_to_net { net x y } {
+  set best 1e12
+  foreach iterm [$net getITerms] {
+    lassign [pin_center $iterm] px py
+    set best [expr { min($best, abs($px - $x) + abs($py - $y)) }]
+  }
+  return $best
+}
+
+# Candidates
+# A buffer and its input wire add 15 to 110 ps, which bounds the taps worth
+# trying. The nearest eight of those are tried.
+set macro_candidates 8
+set macro_buffer [$db findMaster BUFx12f_ASAP7_75t_SL]
+set macro_taps [dict create]
 foreach macro $macros {
   set pin [$macro findITerm clk]
   lassign [pin_center $pin] x y
-  set nearest NULL
+  set near {}
+  foreach entry $taps {
+    lassign $entry net arrival
+    if { $arrival >= $macro_target - 110.0 && $arrival <= $macro_target - 15.0 } {
+      lappend near [list [distance_to_net $net $x $y] $net]
+    }
+  }
+  set near [lrange [lsort -real -index 0 $near] 0 [expr { $macro_candidates - 1 }]]
+  if { [llength $near] == 0 } {
+    utl::error FLW 101 "no trunk net can clock [$macro getName] near [format %.1f $macro_target] ps"
+  }
+
+  # Buffer outside the pin edge
+  set name [$macro getName]
+  regsub -all {[^A-Za-z0-9_]+} $name _ base
+  set buffer [odb::dbInst_create $block $macro_buffer clkbuf_macro_$base]
+  set net [odb::dbNet_create $block clknet_macro_$base]
+  $net setSigType CLOCK
+  [$buffer findITerm Y] connect $net
+  $pin connect $net
+  set box [$macro getBBox]
+  set gap [expr { round(2.0 * $dbu) }]
+  if { $x < ([$box xMin] + [$box xMax]) / 2 } {
+    set buffer_x [expr { [$box xMin] - [$macro_buffer getWidth] - $gap }]
+  } else {
+    set buffer_x [expr { [$box xMax] + $gap }]
+  }
+  $buffer setLocation $buffer_x [expr { $y - [$macro_buffer getHeight] / 2 }]
+  $buffer setPlacementStatus PLACED
+  dict set macro_taps $name [dict create pin $pin buffer $buffer candidates $near]
+}
+
+proc macro_arrival { record } {
+  return [pin_arrival [dict get $record pin]]
+}
+
+proc connect_tap { record net } {
+  set input [[dict get $record buffer] findITerm A]
+  if { [$input getNet] != "NULL" } {
+    $input disconnect
+  }
+  $input connect $net
+}
+
+# Tap trials
+# Every tap is tried with a BUFx12f, and each macro keeps the tap that lands
+# closest to the target. The buffer sizes are then tried on the kept taps.
+set arrival_at [dict create]
+for { set trial 0 } { $trial < $macro_candidates } { incr trial } {
+  set tried {}
+  dict for {name record} $macro_taps {
+    set candidates [dict get $record candidates]
+    if { $trial < [llength $candidates] } {
+      connect_tap $record [lindex $candidates $trial 1]
+      lappend tried $name
+    }
+  }
+  if { [llength $tried] == 0 } {
+    break
+  }
+  estimate_parasitics -placement
+  foreach name $tried {
+    dict set arrival_at $name $trial [macro_arrival [dict get $macro_taps $name]]
+  }
+}
+set tap_of [dict create]
+dict for {name record} $macro_taps {
   set best 0
-  foreach inst [array names is_leaf] {
-    if { !$is_leaf($inst) } {
+  dict for {trial arrival} [dict get $arrival_at $name] {
+    if { abs($arrival - $macro_target) < abs([dict get $arrival_at $name $best] - $macro_target) } {
+      set best $trial
+    }
+  }
+  dict set tap_of $name [lindex [dict get $record candidates] $best 1]
+  connect_tap $record [dict get $tap_of $name]
+}
+
+# Size trials
+set sizes {}
+foreach size {3 4 5 6f 8 10 12f 16f} {
+  lappend sizes BUFx${size}_ASAP7_75t_SL
+}
+set size_arrival [dict create]
+foreach size $sizes {
+  dict for {name record} $macro_taps {
+    [dict get $record buffer] swapMaster [$db findMaster $size]
+  }
+  estimate_parasitics -placement
+  dict for {name record} $macro_taps {
+    dict set size_arrival $name $size [macro_arrival $record]
+  }
+}
+
+# Settling
+# Macros that share a tap load each other, and the register mean moves with
+# them, so each round corrects the sizes by what the last one measured.
+set residual [dict create]
+set size_of [dict create]
+dict for {name record} $macro_taps {
+  dict set residual $name 0.0
+}
+for { set round 1 } { $round <= 3 } { incr round } {
+  set predicted [dict create]
+  dict for {name record} $macro_taps {
+    set best_error 1e9
+    dict for {size arrival} [dict get $size_arrival $name] {
+      set estimate [expr { $arrival + [dict get $residual $name] }]
+      if { abs($estimate - $macro_target) < $best_error } {
+        set best_error [expr { abs($estimate - $macro_target) }]
+        dict set predicted $name $estimate
+        dict set size_of $name $size
+      }
+    }
+    [dict get $record buffer] swapMaster [$db findMaster [dict get $size_of $name]]
+  }
+  global_connect
+  detailed_placement
+  estimate_parasitics -placement
+  set total 0.0
+  foreach pin $registers {
+    set total [expr { $total + [get_property $pin arrival_max_rise] }]
+  }
+  set register_mean [expr { $total / [llength $registers] }]
+  set macro_target [expr { $register_mean - $macro_lead }]
+  set worst 0.0
+  dict for {name record} $macro_taps {
+    set arrival [macro_arrival $record]
+    dict set residual $name [expr { [dict get $residual $name] + $arrival - [dict get $predicted $name] }]
+    set worst [expr { max($worst, abs($arrival - $macro_target)) }]
+  }
+  puts [format "macro taps, round %d: register mean %.1f ps, worst macro %.1f ps off the target" \
+    $round $register_mean $worst]
+  if { $worst <= $macro_lead_tolerance / 2 } {
+    break
+  }
+}
+dict for {name record} $macro_taps {
+  set arrival [macro_arrival $record]
+  puts [format "macro %s: tap %s, %s, %.1f ps, lead %.1f ps" $name [[dict get $tap_of $name] getName] \
+    [dict get $size_of $name] $arrival [expr { $register_mean - $arrival }]]
+}
+
+# Clock nets by branch
+# The walk runs from both clock ports through buffers, inverters and clock
+# gates, as the router's does. A branch is the port or gate a net hangs
+# below, with its polarity. Buffers that the builder hangs as dummy loads
+# have no output and count as neither tree cells nor sinks.
+proc clock_net_classes { } {
+  set block [ord::get_db_block]
+  set classes [dict create]
+  set queue {}
+  foreach port {clk_core clk_ring} {
+    lappend queue [list [[$block findBTerm $port] getNet] $port 0]
+  }
+  while { [llength $queue] > 0 } {
+    set queue [lassign $queue entry]
+    lassign $entry net branch parity
+    set sinks {}
+    set tree 0
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if { ![$iterm isInputSignal] } {
+        continue
+      }
+      incr loads
+      set inst [$iterm getInst]
+      set name [[$inst getMaster] getName]
+      if { [string match BUF* $name] || [string match *INV* $name] } {
+        set output [[$inst findITerm Y] getNet]
+        if { $output != "NULL" } {
+          incr tree
+          lappend queue [list $output $branch [expr { [string match *INV* $name] ? 1 - $parity : $parity }]]
+        }
+      } elseif { [string match ICG* $name] && [[$iterm getMTerm] getName] == "CLK" } {
+        incr tree
+        set output [[$inst findITerm GCLK] getNet]
+        if { $output != "NULL" } {
+          lappend queue [list $output [$inst getName] $parity]
+        }
+      } else {
+        lappend sinks $iterm
+      }
+    }
+    dict set classes $net [dict create branch "$branch $parity" sinks $sinks tree $tree loads $loads]
+  }
+  return $classes
+}
+
+# Sinks on trunk nets
+# Register and macro clock pins on a net that also drives buffers or
+# inverters. Clock gates are tree cells and may hang on a trunk.
+proc trunk_sinks { classes } {
+  set found {}
+  dict for {net class} $classes {
+    if { [llength [dict get $class sinks]] == 0 } {
       continue
     }
-    lassign [[$inst findITerm A] getAvgXY] found bx by
-    set distance [expr { abs($bx - $x) + abs($by - $y) }]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      set name [[$inst getMaster] getName]
+      if { [$iterm isInputSignal] && ([string match BUF* $name] || [string match *INV* $name]) \
+             && [[$inst findITerm Y] getNet] != "NULL" } {
+        lappend found {*}[dict get $class sinks]
+        break
+      }
+    }
+  }
+  return $found
+}
+
+# Sinks off trunk nets
+# A register on a net that also drives buffers makes the router take that
+# net for a leaf, so the trunk below it leaves M6 and M7, and the register
+# sees the slew of a whole level. Each such pin moves to the nearest leaf net
+# of its own branch that has room for it. Macro tap nets are left out, since
+# their clock runs early.
+set leaf_limit 32
+set classes [clock_net_classes]
+set leaves {}
+dict for {net class} $classes {
+  set sinks [dict get $class sinks]
+  if { [llength $sinks] == 0 || [dict get $class tree] > 0 } {
+    continue
+  }
+  set macro_net 0
+  foreach iterm $sinks {
+    if { [[[$iterm getInst] getMaster] isBlock] } {
+      set macro_net 1
+    }
+  }
+  if { !$macro_net } {
+    lassign [[[driver_of $net] findITerm Y] getAvgXY] found x y
+    lappend leaves [list $net [dict get $class branch] $x $y]
+    set leaf_loads($net) [dict get $class loads]
+  }
+}
+set moved_sinks 0
+foreach iterm [trunk_sinks $classes] {
+  set branch [dict get [dict get $classes [$iterm getNet]] branch]
+  lassign [$iterm getAvgXY] found x y
+  set nearest NULL
+  set best 0
+  foreach leaf $leaves {
+    lassign $leaf net leaf_branch leaf_x leaf_y
+    if { $leaf_branch ne $branch || $leaf_loads($net) >= $leaf_limit } {
+      continue
+    }
+    set distance [expr { abs($leaf_x - $x) + abs($leaf_y - $y) }]
     if { $nearest == "NULL" || $distance < $best } {
-      set nearest $inst
+      set nearest $net
       set best $distance
     }
   }
-  set tap $nearest
-  set tap_error 1e9
-  for { set ancestor $nearest } { $ancestor != "NULL" } { set ancestor $parent_of($ancestor) } {
-    set arrival [get_property [get_pins [$ancestor getName]/Y] arrival_max_rise]
-    if { abs($arrival - $target) < $tap_error } {
-      set tap $ancestor
-      set tap_error [expr { abs($arrival - $target) }]
-    }
+  if { $nearest == "NULL" } {
+    utl::error FLW 102 "no leaf net of branch $branch for [[$iterm getInst] getName]"
   }
-  set name [$macro getName]
-  regsub -all {[^A-Za-z0-9_]+} $name _ base
-  set buffer [odb::dbInst_create $block $macro_master clkbuf_macro_$base]
-  set net [odb::dbNet_create $block clknet_macro_$base]
-  $net setSigType CLOCK
-  [$buffer findITerm A] connect [[$tap findITerm Y] getNet]
-  [$buffer findITerm Y] connect $net
-  $pin connect $net
-  $buffer setLocation [expr { $x - [[$buffer getMaster] getWidth] - round(2.0 * $dbu) }] \
-    [expr { $y - [[$buffer getMaster] getHeight] / 2 }]
-  $buffer setPlacementStatus PLACED
-  puts [format "macro %s: tap %s" $name [$tap getName]]
+  puts [format "sink %s/%s: %s to %s, %.1f um" [[$iterm getInst] getName] [[$iterm getMTerm] getName] \
+    [[$iterm getNet] getName] [$nearest getName] [expr { double($best) / $dbu }]]
+  $iterm disconnect
+  $iterm connect $nearest
+  incr leaf_loads($nearest)
+  incr moved_sinks
 }
-global_connect
-detailed_placement
-estimate_parasitics -placement
+puts "sinks moved off trunk nets: $moved_sinks"
 
 # Constraints on the built tree
 # A second read puts the port budgets on the mean register arrival.
@@ -461,6 +685,7 @@ puts $report "instances [llength [$block getInsts]]"
 puts $report "standard_cells $cells"
 puts $report [format "cell_area_um2 %.1f" $area]
 puts $report [format "slvt_cells %d (%.1f%%)" $slvt [expr { 100.0 * $slvt / $cells }]]
+puts $report "sinks_moved_off_trunk_nets $moved_sinks"
 foreach corner {slow fast} {
   foreach {check type} {setup max hold min} {
     puts $report [format "%s_wns_%s_ns %.3f" $check $corner [expr { [sta::worst_slack -corner $corner -$type] / 1000.0 }]]
@@ -479,5 +704,12 @@ report_checks -corner slow -path_delay max -group_path_count 10 -format full_clo
   -fields {slew cap fanout} -digits 1 > $reports/cts_setup_paths.rpt
 report_checks -corner fast -path_delay min -group_path_count 10 -format full_clock_expanded \
   -fields {slew cap fanout} -digits 1 > $reports/cts_hold_paths.rpt
+
+# No sink on a trunk net
+# Repair after the tree must not have put a register back on a trunk.
+set on_trunks [trunk_sinks [clock_net_classes]]
+if { [llength $on_trunks] > 0 } {
+  utl::error FLW 103 "[llength $on_trunks] sinks on trunk nets, first [[[lindex $on_trunks 0] getInst] getName]"
+}
 
 write_db $build/8_cts.odb
