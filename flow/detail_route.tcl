@@ -2,12 +2,18 @@
 
 source flow/load.tcl
 source $platform/rules.tcl
-read_design $build/9_global_route.odb
+read_design $build/9_1_clock_trunks.odb
 set ::clock_tree_built 1
 read_constraints detail_route
 set_parasitics
 
 set block [ord::get_db_block]
+
+# Clock trunks
+# The trunk stage has routed them on M6 and M7, and the router keeps them.
+source flow/clock_trunks.tcl
+set held [hold_clock_trunks]
+puts "clock trunk nets held: $held"
 
 set_routing_layers -signal M2-M7 -clock [join $clock_trunk_layers -]
 detailed_route \
@@ -34,6 +40,9 @@ if { $antenna_violations > 0 } {
   set antenna_violations [check_antennas -report_file $reports/detail_route_antenna.rpt]
 }
 
+set released [release_clock_trunks]
+puts "clock trunk nets released: $released"
+
 if { ![design_is_routed] } {
   utl::error FLW 60 "the design has unrouted nets"
 }
@@ -42,6 +51,8 @@ if { ![design_is_routed] } {
 set report [open $reports/detail_route_summary.rpt w]
 set markers [regexp -all -line {^\s*violation type} [read_report $reports/detail_route_drc.rpt]]
 puts $report "router_drc_markers $markers"
+puts $report "clock_trunk_nets_held $held"
+puts $report "clock_trunk_nets_released $released"
 puts $report "antenna_rule_layers $antenna_layers"
 puts $report "antenna_violations $antenna_violations"
 close $report

@@ -3,10 +3,11 @@
 
 route_default_goal := $(.DEFAULT_GOAL)
 
-.PHONY: cts global_route detail_route finish gds route-image
+.PHONY: cts global_route clock_trunks detail_route finish gds route-image
 
 cts: $(FLOW_BUILD)/8_cts.odb
 global_route: $(FLOW_BUILD)/9_global_route.odb
+clock_trunks: $(FLOW_BUILD)/9_1_clock_trunks.odb
 detail_route: $(FLOW_BUILD)/10_detail_route.odb
 finish: $(FLOW_BUILD)/final.odb
 gds: $(FLOW_BUILD)/final.gds
@@ -14,7 +15,16 @@ route-image: $(FLOW_BUILD)/final.png
 
 $(eval $(call stage,cts,$(FLOW_BUILD)/7_place.odb,8_cts.odb))
 $(eval $(call stage,global_route,$(FLOW_BUILD)/8_cts.odb,9_global_route.odb))
-$(eval $(call stage,detail_route,$(FLOW_BUILD)/9_global_route.odb,10_detail_route.odb))
+# Clock trunks, routed on M6 and M7 ahead of the signals
+$(STAMPS)/clock_trunks.sha: FORCE $(FLOW_BUILD)/9_global_route.odb
+	@$(call stamp,$@,flow/clock_trunks.py $(FLOW_BUILD)/9_global_route.odb)
+$(FLOW_BUILD)/9_1_clock_trunks.odb: $(STAMPS)/clock_trunks.sha
+	mkdir -p $(LOGS) $(FLOW_BUILD)/reports
+	$(OPENROAD) -exit -no_init -no_splash -python flow/clock_trunks.py $(FLOW_BUILD)/9_global_route.odb $@ \
+		$(FLOW_BUILD)/reports/clock_trunks.rpt >$(LOGS)/clock_trunks.log 2>&1 || { tail -n 20 $(LOGS)/clock_trunks.log; exit 1; }
+	cat $(FLOW_BUILD)/reports/clock_trunks.rpt
+
+$(eval $(call stage,detail_route,$(FLOW_BUILD)/9_1_clock_trunks.odb flow/clock_trunks.tcl,10_detail_route.odb))
 $(eval $(call stage,finish,$(FLOW_BUILD)/10_detail_route.odb,final.odb))
 
 # The finish stage writes the DEF, netlist and SPEF with the database.

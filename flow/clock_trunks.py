@@ -1,0 +1,724 @@
+#!/usr/bin/env python3
+"""Clock trunk routing on M6 and M7, ahead of the detailed router.
+
+    openroad -exit -no_init -no_splash -python clock_trunks.py IN_ODB OUT_ODB REPORT
+
+Every trunk net gets a via stack from each of its pins straight up to M6,
+and M6 and M7 wiring between the stacks, written as the net's regular
+routing. The nets carry the property clock_trunk, by which the routing
+stages hold them as fixed shapes (flow/clock_trunks.tcl).
+"""
+
+import heapq
+import sys
+import time
+from collections import defaultdict
+
+import odb
+
+CLOCK_PORTS = ("clk_core", "clk_ring")
+
+# Track grids in database units (1 nm): offset and pitch of each layer's
+# tracks across its preferred direction. M2 has six tracks in every 270 nm
+# row, the seventh being the supply rail.
+M2_ROW = 270
+M2_TRACKS = (45, 81, 117, 153, 189, 225)
+M3_X = (9, 36)
+M4_Y = (12, 48)
+M5_X = (12, 48)
+M6_Y = (16, 64)
+M7_X = (16, 64)
+M7_RESERVED_EVERY = 4
+WIDTH = {"M2": 18, "M3": 18, "M4": 24, "M5": 24, "M6": 32, "M7": 32}
+
+# Clearance kept from shapes of other nets, by layer. It covers the spacing,
+# end-of-line and corner rules of the technology LEF with some room.
+CLEARANCE = {"M1": 20, "M2": 25, "M3": 25, "M4": 45, "M5": 45, "M6": 55, "M7": 55}
+
+# Shapes below M6 stay within this distance of the pin that they serve.
+STACK_REACH = 180
+
+# Cost of a via between M6 and M7, in track steps, and the most nodes that
+# one connection may search. The longest trunks need about a million.
+VIA_COST = 4
+SEARCH_LIMIT = 4000000
+
+lines = []
+
+
+def say(text=""):
+    lines.append(text)
+    print(text, flush=True)
+
+
+class TrunkError(Exception):
+    pass
+
+
+def tracks_near(value, grid, count):
+    offset, pitch = grid
+    base = (value - offset) // pitch
+    found = [offset + (base + k) * pitch for k in range(-count, count + 2)]
+    return sorted(found, key=lambda track: (abs(track - value), track))
+
+
+def m2_tracks_in(low, high):
+    found = []
+    row = (low // M2_ROW) * M2_ROW
+    while row <= high:
+        for offset in M2_TRACKS:
+            if low <= row + offset <= high:
+                found.append(row + offset)
+        row += M2_ROW
+    return found
+
+
+def segment_rect(layer, a, b):
+    half = WIDTH[layer] // 2
+    return (min(a[0], b[0]) - half, min(a[1], b[1]) - half, max(a[0], b[0]) + half, max(a[1], b[1]) + half)
+
+
+def grow(rect, margin):
+    return (rect[0] - margin, rect[1] - margin, rect[2] + margin, rect[3] + margin)
+
+
+def overlaps(a, b):
+    return a[0] < b[2] and b[0] < a[2] and a[1] < b[3] and b[1] < a[3]
+
+
+# Shapes of other nets, in buckets of 2 um
+class ShapeIndex:
+    BUCKET = 2000
+
+    def __init__(self):
+        self.buckets = defaultdict(list)
+
+    def keys(self, rect):
+        for bx in range(rect[0] // self.BUCKET, rect[2] // self.BUCKET + 1):
+            for by in range(rect[1] // self.BUCKET, rect[3] // self.BUCKET + 1):
+                yield bx, by
+
+    def add(self, layer, rect, owner):
+        for key in self.keys(rect):
+            self.buckets[(layer,) + key].append((rect, owner))
+
+    def clashes(self, layer, rect, owner):
+        probe = grow(rect, CLEARANCE[layer])
+        for key in self.keys(probe):
+            for other, other_owner in self.buckets.get((layer,) + key, ()):
+                if other_owner != owner and overlaps(probe, other):
+                    return True
+        return False
+
+
+# Vias
+class Vias:
+    def __init__(self, tech):
+        self.by_name = {}
+        self.boxes = {}
+        for name in ("VIA12", "VIA23", "VIA34", "VIA45", "VIA56", "VIA67"):
+            via = tech.findVia(name)
+            if via is None:
+                raise TrunkError(f"the technology has no via {name}")
+            self.by_name[name] = via
+            self.boxes[name] = [(box.getTechLayer().getName(), box.xMin(), box.yMin(), box.xMax(), box.yMax())
+                                for box in via.getBoxes()]
+
+    def shapes(self, name, x, y):
+        return [(layer, (x + x0, y + y0, x + x1, y + y1)) for layer, x0, y0, x1, y1 in self.boxes[name]
+                if layer in WIDTH or layer == "M1"]
+
+
+# Clock nets from the ports through buffers, inverters and clock gates
+def is_tree_cell(inst, iterm):
+    master = inst.getMaster()
+    if master.isBlock():
+        return False
+    name = master.getName()
+    if name.startswith("ICG"):
+        return iterm.getMTerm().getName() == "CLK"
+    terms = [t for t in master.getMTerms() if t.getSigType() not in ("POWER", "GROUND")]
+    inputs = [t for t in terms if t.getIoType() == "INPUT"]
+    return len(terms) == 2 and len(inputs) == 1 and inputs[0].getSigType() != "CLOCK"
+
+
+def trunk_nets(block):
+    trunks = []
+    seen = set()
+    for port in CLOCK_PORTS:
+        bterm = block.findBTerm(port)
+        if bterm is None or bterm.getNet() is None:
+            raise TrunkError(f"no net on clock port {port}")
+        queue = [bterm.getNet()]
+        while queue:
+            net = queue.pop()
+            if net.getName() in seen:
+                continue
+            seen.add(net.getName())
+            sinks = 0
+            for iterm in net.getITerms():
+                if not iterm.isInputSignal():
+                    continue
+                inst = iterm.getInst()
+                if is_tree_cell(inst, iterm):
+                    for output in inst.getITerms():
+                        if output.isOutputSignal() and output.getNet() is not None:
+                            queue.append(output.getNet())
+                else:
+                    sinks += 1
+            if sinks == 0:
+                trunks.append(net)
+    return trunks
+
+
+# Pin shapes
+def pin_rects(iterm):
+    found = []
+    for layer, rect in iterm.getGeometries():
+        if layer is not None and layer.getType() == "ROUTING":
+            found.append((layer.getName(), (rect.xMin(), rect.yMin(), rect.xMax(), rect.yMax())))
+    return found
+
+
+def placed_rect(transform, box):
+    low = odb.Point(box.xMin(), box.yMin())
+    high = odb.Point(box.xMax(), box.yMax())
+    transform.apply(low)
+    transform.apply(high)
+    return (min(low.x(), high.x()), min(low.y(), high.y()), max(low.x(), high.x()), max(low.y(), high.y()))
+
+
+def bterm_rects(bterm):
+    found = []
+    for bpin in bterm.getBPins():
+        for box in bpin.getBoxes():
+            found.append((box.getTechLayer().getName(), (box.xMin(), box.yMin(), box.xMax(), box.yMax())))
+    return found
+
+
+# Via stack from a pin to M6
+# Each candidate is a list of (kind, layer or via, geometry) and ends on M6 at
+# the returned point. Jogs stay on the grid of each layer, as the router's
+# own stacks do.
+def stack_candidates(pin_layer, rect, die):
+    """Yield stacks (shapes, top point) from one pin rectangle up to M6."""
+    x0, y0, x1, y1 = rect
+    if pin_layer == "M1":
+        points = []
+        for y in m2_tracks_in(y0 + 11, y1 - 11):
+            if x1 - x0 <= 40:
+                points.append(((x0 + x1) // 2, y))
+            else:
+                for x in range(x0 + 9, x1 - 8, 18):
+                    points.append((x, y))
+        for x, y in points:
+            for x3 in tracks_near(x, M3_X, 2):
+                if abs(x3 - x) < 18 or abs(x3 - x) > 60:
+                    continue
+                yield from upper_stack([("via", "VIA12", (x, y)), ("wire", "M2", (x, y), (x3, y)),
+                                        ("via", "VIA23", (x3, y))], x3, y, "M3")
+    elif pin_layer == "M2":
+        y = (y0 + y1) // 2
+        for x3 in tracks_near((x0 + x1) // 2, M3_X, 12):
+            if x0 + 14 <= x3 <= x1 - 14:
+                yield from upper_stack([("via", "VIA23", (x3, y))], x3, y, "M3")
+    elif pin_layer == "M5":
+        x = (x0 + x1) // 2
+        for y6 in tracks_near((y0 + y1) // 2, M6_Y, 4):
+            if y0 <= y6 <= y1 and die[1] + 16 <= y6 <= die[3] - 16:
+                yield [("via", "VIA56", (x, y6))], (x, y6)
+    else:
+        raise TrunkError(f"no stack from a pin on {pin_layer}")
+
+
+def upper_stack(shapes, x3, y, layer):
+    for y4 in tracks_near(y, M4_Y, 1)[:2]:
+        below = shapes + [("wire", "M3", (x3, y), (x3, y4)), ("via", "VIA34", (x3, y4))]
+        for x5 in tracks_near(x3, M5_X, 3)[:6]:
+            middle = below + [("wire", "M4", (x3, y4), (x5, y4)), ("via", "VIA45", (x5, y4))]
+            for y6 in tracks_near(y4, M6_Y, 1)[:2]:
+                yield middle + [("wire", "M5", (x5, y4), (x5, y6)), ("via", "VIA56", (x5, y6))], (x5, y6)
+
+
+def stack_geometry(stack, vias):
+    found = []
+    for item in stack:
+        if item[0] == "via":
+            found.extend(vias.shapes(item[1], *item[2]))
+        elif item[1] != item[3] or item[2] != item[3]:
+            if item[2] != item[3]:
+                found.append((item[1], segment_rect(item[1], item[2], item[3])))
+    return found
+
+
+def within_reach(geometry, pin_box):
+    limit = grow(pin_box, STACK_REACH)
+    for layer, rect in geometry:
+        if layer in ("M6", "M7"):
+            continue
+        if rect[0] < limit[0] or rect[1] < limit[1] or rect[2] > limit[2] or rect[3] > limit[3]:
+            return False
+    return True
+
+
+# M6 and M7 grid
+class Grid:
+    def __init__(self, die, reserved_offset):
+        self.columns = (die[2] - M7_X[0]) // M7_X[1] + 1
+        self.rows = (die[3] - M6_Y[0]) // M6_Y[1] + 1
+        self.reserved_phase = ((reserved_offset - M7_X[0]) // M7_X[1]) % M7_RESERVED_EVERY
+        size = self.columns * self.rows
+        # Per layer: 0 free, -1 blocked, net number n > 0 taken by net n.
+        self.owner = {"M6": [0] * size, "M7": [0] * size}
+        # Per layer: 0 nobody near, n only net n near, -1 several nets near
+        self.near = {"M6": [0] * size, "M7": [0] * size}
+        for column in range(self.columns):
+            if self.reserved(column):
+                for row in range(self.rows):
+                    self.owner["M7"][row * self.columns + column] = -1
+
+    def reserved(self, column):
+        return column % M7_RESERVED_EVERY == self.reserved_phase
+
+    def x(self, column):
+        return M7_X[0] + column * M7_X[1]
+
+    def y(self, row):
+        return M6_Y[0] + row * M6_Y[1]
+
+    def column_of(self, x):
+        return max(0, min(self.columns - 1, round((x - M7_X[0]) / M7_X[1])))
+
+    def row_of(self, y):
+        return max(0, min(self.rows - 1, round((y - M6_Y[0]) / M6_Y[1])))
+
+    def node_rect(self, layer, column, row):
+        x, y = self.x(column), self.y(row)
+        if layer == "M6":
+            return (x - 32, y - 16, x + 32, y + 16)
+        return (x - 16, y - 32, x + 16, y + 32)
+
+    def block_rect(self, layer, rect):
+        probe = grow(rect, CLEARANCE[layer])
+        first_column = max(0, (probe[0] - M7_X[0] - 32) // M7_X[1])
+        last_column = min(self.columns - 1, (probe[2] - M7_X[0] + 32) // M7_X[1] + 1)
+        first_row = max(0, (probe[1] - M6_Y[0] - 32) // M6_Y[1])
+        last_row = min(self.rows - 1, (probe[3] - M6_Y[0] + 32) // M6_Y[1] + 1)
+        for row in range(first_row, last_row + 1):
+            for column in range(first_column, last_column + 1):
+                if overlaps(self.node_rect(layer, column, row), probe):
+                    self.owner[layer][row * self.columns + column] = -1
+
+    def free(self, layer, index, net):
+        owner = self.owner[layer][index]
+        if owner == net:
+            return True
+        near = self.near[layer][index]
+        return owner == 0 and (near == 0 or near == net)
+
+    def take(self, layer, column, row, net):
+        index = row * self.columns + column
+        if self.owner[layer][index] not in (0, net):
+            raise TrunkError(f"node {layer} ({column}, {row}) is taken")
+        self.owner[layer][index] = net
+        for dr in (-1, 0, 1):
+            for dc in (-1, 0, 1):
+                r, c = row + dr, column + dc
+                if 0 <= r < self.rows and 0 <= c < self.columns:
+                    i = r * self.columns + c
+                    if self.near[layer][i] == 0:
+                        self.near[layer][i] = net
+                    elif self.near[layer][i] != net:
+                        self.near[layer][i] = -1
+
+    def span_free(self, layer, row, first, last, net):
+        for column in range(min(first, last), max(first, last) + 1):
+            if not self.free(layer, row * self.columns + column, net):
+                return False
+        return True
+
+
+# Maze search on M6 (horizontal) and M7 (vertical) toward the tree so far
+def search(grid, net, start, tree, box):
+    columns = grid.columns
+    own6, own7 = grid.owner["M6"], grid.owner["M7"]
+    near6, near7 = grid.near["M6"], grid.near["M7"]
+
+    def usable(layer, index):
+        owner = own6[index] if layer == 0 else own7[index]
+        if owner == net:
+            return True
+        near = near6[index] if layer == 0 else near7[index]
+        return owner == 0 and (near == 0 or near == net)
+
+    # A turn needs a via, which the distance alone would not count. Ties go to
+    # the deeper node, so that open ground is crossed in a straight line.
+    def estimate(layer, column, row):
+        dx = box[0] - column if column < box[0] else (column - box[2] if column > box[2] else 0)
+        dy = box[1] - row if row < box[1] else (row - box[3] if row > box[3] else 0)
+        turn = (layer == 0 and dy > 0) or (layer == 1 and dx > 0)
+        return dx + dy + (VIA_COST if turn else 0)
+
+    start_key = (0, start[0], start[1])
+    cost = {start_key: 0}
+    parent = {start_key: None}
+    heap = [(estimate(*start_key), 0, start_key)]
+    expanded = 0
+    while heap:
+        _, depth, key = heapq.heappop(heap)
+        spent = -depth
+        if spent > cost.get(key, 1 << 60):
+            continue
+        layer, column, row = key
+        if key in tree:
+            path = []
+            while key is not None:
+                path.append(key)
+                key = parent[key]
+            return path[::-1], expanded
+        expanded += 1
+        if expanded > SEARCH_LIMIT:
+            break
+        moves = []
+        if layer == 0:
+            for dc in (-1, 1):
+                c = column + dc
+                if 0 <= c < columns:
+                    moves.append(((0, c, row), 1))
+        else:
+            for dr in (-1, 1):
+                r = row + dr
+                if 0 <= r < grid.rows:
+                    moves.append(((1, column, r), 1))
+        moves.append(((1 - layer, column, row), VIA_COST))
+        for next_key, step in moves:
+            next_layer, c, r = next_key
+            index = r * columns + c
+            if not usable(next_layer, index):
+                continue
+            if next_layer != layer and not usable(layer, index):
+                continue
+            total = spent + step
+            if total < cost.get(next_key, 1 << 60):
+                cost[next_key] = total
+                parent[next_key] = key
+                heapq.heappush(heap, (total + estimate(next_layer, c, r), -total, next_key))
+    return None, expanded
+
+
+def main(argv):
+    if len(argv) != 4:
+        raise TrunkError("usage: clock_trunks.py IN_ODB OUT_ODB REPORT")
+    source, target, report = argv[1:]
+    started = time.time()
+    db = odb.dbDatabase.create()
+    if odb.read_db(db, source) is None or db.getChip() is None:
+        raise TrunkError(f"cannot read {source}")
+    block = db.getChip().getBlock()
+    tech = db.getTech()
+    if block.getDbUnitsPerMicron() != 1000:
+        raise TrunkError("the grids here assume 1000 database units per micron")
+    die_box = block.getDieArea()
+    die = (die_box.xMin(), die_box.yMin(), die_box.xMax(), die_box.yMax())
+    vias = Vias(tech)
+    layers = {name: tech.findLayer(name) for name in ("M1", "M2", "M3", "M4", "M5", "M6", "M7")}
+
+    # Obstacles: supplies, macros, block pins
+    index = ShapeIndex()
+    grid = Grid(die, 16)
+    supply_shapes = 0
+    for net in block.getNets():
+        if net.getSigType() not in ("POWER", "GROUND"):
+            continue
+        for swire in net.getSWires():
+            for sbox in swire.getWires():
+                if sbox.isVia():
+                    via = sbox.getTechVia() or sbox.getBlockVia()
+                    x, y = sbox.getViaXY()
+                    boxes = [(box.getTechLayer().getName(),
+                              (x + box.xMin(), y + box.yMin(), x + box.xMax(), y + box.yMax()))
+                             for box in via.getBoxes() if box.getTechLayer() is not None]
+                else:
+                    boxes = [(sbox.getTechLayer().getName(), (sbox.xMin(), sbox.yMin(), sbox.xMax(), sbox.yMax()))]
+                for layer, rect in boxes:
+                    if layer in CLEARANCE:
+                        index.add(layer, rect, -1)
+                        supply_shapes += 1
+                        if layer in ("M6", "M7"):
+                            grid.block_rect(layer, rect)
+    for inst in block.getInsts():
+        master = inst.getMaster()
+        if not master.isBlock():
+            continue
+        transform = inst.getTransform()
+        boxes = list(master.getObstructions())
+        for mterm in master.getMTerms():
+            for mpin in mterm.getMPins():
+                boxes.extend(mpin.getGeometry())
+        for box in boxes:
+            layer = box.getTechLayer()
+            if layer is None or layer.getName() not in CLEARANCE:
+                continue
+            shape = placed_rect(transform, box)
+            index.add(layer.getName(), shape, -1)
+            if layer.getName() in ("M6", "M7"):
+                grid.block_rect(layer.getName(), shape)
+    # Pins of every trunk net, and every cell pin on M1 as an obstacle below
+    trunks = trunk_nets(block)
+    number = {net.getName(): k + 1 for k, net in enumerate(trunks)}
+    for bterm in block.getBTerms():
+        net = bterm.getNet()
+        owner = number.get(net.getName(), -2 - bterm.getId()) if net is not None else -2 - bterm.getId()
+        for layer, rect in bterm_rects(bterm):
+            if layer in CLEARANCE:
+                index.add(layer, rect, owner)
+    for inst in block.getInsts():
+        if inst.getMaster().isBlock():
+            continue
+        for iterm in inst.getITerms():
+            net = iterm.getNet()
+            owner = number.get(net.getName(), -3) if net is not None else -3
+            for layer, rect in pin_rects(iterm):
+                if layer in ("M1", "M2"):
+                    index.add(layer, rect, owner if owner > 0 else -10 - iterm.getId())
+    say(f"trunk nets: {len(trunks)}; supply shapes read: {supply_shapes}")
+
+    # Stacks
+    stacks = {}
+    failed = []
+    pins = 0
+    for net in trunks:
+        owner = number[net.getName()]
+        terms = [(iterm.getInst().getName() + "/" + iterm.getMTerm().getName(), pin_rects(iterm), iterm.getBBox())
+                 for iterm in net.getITerms()]
+        terms += [(bterm.getName(), bterm_rects(bterm), bterm.getBBox()) for bterm in net.getBTerms()]
+        driver_first = sorted(terms, key=lambda term: 0 if any(
+            it.isOutputSignal() for it in net.getITerms()
+            if it.getInst().getName() + "/" + it.getMTerm().getName() == term[0]) else 1)
+        placed = []
+        for name, rects, bbox in driver_first:
+            pins += 1
+            pin_box = (bbox.xMin(), bbox.yMin(), bbox.xMax(), bbox.yMax())
+            chosen = None
+            for layer, rect in sorted(rects, key=lambda item: ["M1", "M2", "M3", "M4", "M5"].index(item[0])
+                                      if item[0] in ("M1", "M2", "M3", "M4", "M5") else 9):
+                if layer not in ("M1", "M2", "M5"):
+                    continue
+                for stack, top in stack_candidates(layer, rect, die):
+                    geometry = stack_geometry(stack, vias)
+                    if not within_reach(geometry, pin_box):
+                        continue
+                    if any(index.clashes(shape_layer, shape, owner) for shape_layer, shape in geometry
+                           if shape_layer in CLEARANCE and shape_layer != "M1"):
+                        continue
+                    row = grid.row_of(top[1])
+                    if grid.y(row) != top[1]:
+                        continue
+                    # The stub on M6 ends under a free M7 track, and that M7
+                    # node is kept for the net, so that every stack has a way
+                    # up that later nets cannot close.
+                    column = None
+                    nearest = grid.column_of(top[0])
+                    for c in sorted(range(nearest - 2, nearest + 3), key=lambda c: abs(grid.x(c) - top[0])):
+                        if not 0 <= c < grid.columns or grid.reserved(c):
+                            continue
+                        first = min(c, grid.column_of(top[0] - 32))
+                        last = max(c, grid.column_of(top[0] + 32))
+                        if grid.span_free("M6", row, first, last, owner) and \
+                                grid.free("M7", row * grid.columns + c, owner):
+                            column = c
+                            break
+                    if column is None:
+                        continue
+                    chosen = (stack, top, column, row, geometry)
+                    break
+                if chosen:
+                    break
+            if chosen is None:
+                failed.append(f"{net.getName()} at {name}")
+                continue
+            stack, top, column, row, geometry = chosen
+            for shape_layer, shape in geometry:
+                if shape_layer in CLEARANCE:
+                    index.add(shape_layer, shape, owner)
+            for c in range(min(column, grid.column_of(top[0] - 32)), max(column, grid.column_of(top[0] + 32)) + 1):
+                if abs(grid.x(c) - top[0]) <= 40 or min(column, grid.column_of(top[0])) <= c <= max(column, grid.column_of(top[0])):
+                    grid.take("M6", c, row, owner)
+            grid.take("M7", column, row, owner)
+            placed.append((name, stack, top, column, row))
+        stacks[net.getName()] = placed
+    say(f"via stacks: {pins - len(failed)} of {pins} pins")
+    if failed:
+        say(f"  no stack found for {len(failed)} pins: " + "; ".join(failed[:10]))
+
+    # Wiring on M6 and M7
+    routed = {}
+    unrouted = []
+    expanded_total = 0
+    # Long nets first: they are the upper levels of the tree and want the
+    # straightest wiring.
+    def span(net):
+        tops = [item[2] for item in stacks[net.getName()]]
+        if not tops:
+            return 0
+        return max(x for x, _ in tops) - min(x for x, _ in tops) + max(y for _, y in tops) - min(y for _, y in tops)
+
+    order = sorted(trunks, key=lambda net: (-span(net), net.getName()))
+    for net in order:
+        owner = number[net.getName()]
+        placed = stacks[net.getName()]
+        if len(placed) < 2 or len(placed) < net.getITermCount() + net.getBTermCount():
+            unrouted.append(net.getName())
+            continue
+        tree = {(0, placed[0][3], placed[0][4])}
+        box = [placed[0][3], placed[0][4], placed[0][3], placed[0][4]]
+        paths = []
+        remaining = sorted(placed[1:], key=lambda item: abs(item[3] - placed[0][3]) + abs(item[4] - placed[0][4]))
+        ok = True
+        for name, stack, top, column, row in remaining:
+            if (0, column, row) in tree:
+                continue
+            path, expanded = search(grid, owner, (column, row), tree, box)
+            expanded_total += expanded
+            if path is None:
+                say(f"  {net.getName()}: no path from {name} after {expanded} nodes")
+                if "TRUNK_DEBUG" in __import__("os").environ:
+                    for layer_name in ("M6", "M7"):
+                        for r in range(row + 4, row - 5, -1):
+                            say(layer_name + " " + " ".join(
+                                f"{grid.owner[layer_name][r * grid.columns + c]:4d}/{grid.near[layer_name][r * grid.columns + c]:4d}"
+                                for c in range(column - 4, column + 5)))
+                    say(f"  own {owner} tree box {box} start {(column, row)}")
+                    for origin in [(0, column, row), (0, placed[0][3], placed[0][4])]:
+                        seen = {origin}
+                        queue = [origin]
+                        while queue and len(seen) < 200000:
+                            l, c, r = queue.pop()
+                            for nl, nc, nr in ((l, c + 1, r), (l, c - 1, r), (l, c, r + 1), (l, c, r - 1), (1 - l, c, r)):
+                                if (nl == 0 and nr != r) or (nl == 1 and nc != c and nl == l):
+                                    continue
+                                if not (0 <= nc < grid.columns and 0 <= nr < grid.rows):
+                                    continue
+                                k = (nl, nc, nr)
+                                if k in seen:
+                                    continue
+                                idx = nr * grid.columns + nc
+                                o = grid.owner["M6" if nl == 0 else "M7"][idx]
+                                n = grid.near["M6" if nl == 0 else "M7"][idx]
+                                if o == owner or (o == 0 and n in (0, owner)):
+                                    seen.add(k)
+                                    queue.append(k)
+                        say(f"  reachable from {origin}: {len(seen)}")
+                ok = False
+                break
+            for key in path:
+                layer, c, r = key
+                grid.take("M6" if layer == 0 else "M7", c, r, owner)
+                tree.add(key)
+                box = [min(box[0], c), min(box[1], r), max(box[2], c), max(box[3], r)]
+            paths.append(path)
+        if not ok:
+            unrouted.append(net.getName())
+            continue
+        routed[net.getName()] = paths
+    say(f"M6 and M7 wiring: {len(routed)} of {len(trunks)} nets, {expanded_total} nodes searched")
+    if unrouted:
+        say(f"  left to the router: {len(unrouted)} nets: " + ", ".join(unrouted[:10]))
+
+    # Write the routing and hold the nets
+    wire_length = defaultdict(int)
+    for net in trunks:
+        name = net.getName()
+        if name not in routed:
+            continue
+        if net.getWire() is not None:
+            odb.dbWire_destroy(net.getWire())
+        wire = odb.dbWire_create(net)
+        encoder = odb.dbWireEncoder()
+        encoder.begin(wire)
+        for pin_name, stack, top, column, row in stacks[name]:
+            for item in stack:
+                if item[0] == "via":
+                    via = vias.by_name[item[1]]
+                    encoder.newPath(via.getBottomLayer(), "ROUTED")
+                    encoder.addPoint(*item[2])
+                    encoder.addTechVia(via)
+                elif item[2] != item[3]:
+                    encoder.newPath(layers[item[1]], "ROUTED")
+                    encoder.addPoint(*item[2])
+                    encoder.addPoint(*item[3])
+                    wire_length[item[1]] += abs(item[2][0] - item[3][0]) + abs(item[2][1] - item[3][1])
+            node_x = grid.x(column)
+            if node_x != top[0]:
+                encoder.newPath(layers["M6"], "ROUTED")
+                encoder.addPoint(top[0], top[1])
+                encoder.addPoint(node_x, top[1])
+                wire_length["M6"] += abs(node_x - top[0])
+        segments = set()
+        via_points = set()
+        for path in routed[name]:
+            for a, b in zip(path, path[1:]):
+                if a[0] != b[0]:
+                    via_points.add((a[1], a[2]))
+                else:
+                    segments.add((a[0],) + tuple(sorted([(a[1], a[2]), (b[1], b[2])])))
+        for layer_index in (0, 1):
+            layer_name = "M6" if layer_index == 0 else "M7"
+            steps = sorted(step for step in segments if step[0] == layer_index)
+            runs = merge_runs(steps, layer_index)
+            for first, last in runs:
+                encoder.newPath(layers[layer_name], "ROUTED")
+                encoder.addPoint(grid.x(first[0]), grid.y(first[1]))
+                encoder.addPoint(grid.x(last[0]), grid.y(last[1]))
+                wire_length[layer_name] += abs(grid.x(last[0]) - grid.x(first[0])) + abs(grid.y(last[1]) - grid.y(first[1]))
+        for column, row in sorted(via_points):
+            encoder.newPath(layers["M6"], "ROUTED")
+            encoder.addPoint(grid.x(column), grid.y(row))
+            encoder.addTechVia(vias.by_name["VIA67"])
+        encoder.end()
+        net.clearGuides()
+        odb.dbBoolProperty_create(net, "clock_trunk", True)
+
+    say("trunk wire by layer: " + ", ".join(f"{layer} {length / 1000:.1f} um"
+                                           for layer, length in sorted(wire_length.items())))
+    say(f"nets marked as clock trunks: {len(routed)}")
+    say(f"time {time.time() - started:.0f} s")
+    odb.write_db(db, target)
+    with open(report, "w") as stream:
+        stream.write("\n".join(lines) + "\n")
+    return 0 if not failed and not unrouted else 1
+
+
+def merge_runs(steps, layer_index):
+    """Join unit steps ((layer, a, b)) along one track into maximal runs."""
+    by_track = defaultdict(list)
+    for _, a, b in steps:
+        track = a[1] if layer_index == 0 else a[0]
+        position = (a[0], b[0]) if layer_index == 0 else (a[1], b[1])
+        by_track[track].append(position)
+    runs = []
+    for track, spans in by_track.items():
+        spans.sort()
+        start, end = spans[0]
+        for low, high in spans[1:]:
+            if low <= end:
+                end = max(end, high)
+            else:
+                runs.append((start, end, track))
+                start, end = low, high
+        runs.append((start, end, track))
+    result = []
+    for start, end, track in runs:
+        if layer_index == 0:
+            result.append(((start, track), (end, track)))
+        else:
+            result.append(((track, start), (track, end)))
+    return result
+
+
+if __name__ == "__main__":
+    try:
+        sys.exit(main(sys.argv))
+    except TrunkError as error:
+        print(f"clock_trunks: {error}", file=sys.stderr)
+        sys.exit(2)
