@@ -8,6 +8,10 @@ set_parasitics
 set_dont_use $dont_use_cells
 pad_cells
 
+# High-fanout nets are rebuilt by location first, so that repair sees the
+# trees that will be routed.
+source flow/fanout.tcl
+
 estimate_parasitics -placement
 repair_design
 detailed_placement
