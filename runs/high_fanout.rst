@@ -214,6 +214,46 @@ are repeaters on long wires. Hold repair at global route added 1,191 more
 hold buffers than in run 5. Setup with ``scan_en`` low was already 17 ps
 below run 4 after the clock tree.
 
+Roots with little slack left to repair
+--------------------------------------
+
+The setup loss came from treeing selects on the critical paths. The script
+now leaves a root as timing-driven placement buffered it when its worst
+setup slack on placement wires, with ``scan_en`` held low, is under 150 ps
+(a tree puts two levels of about 40 ps each on every path through the net),
+unless every sink is a scan enable pin. On run 5's stitched database this
+rebuilt 488 roots with 51,400 sinks (1,633 buffers removed, 2,422 added)
+and left 72 roots to repair (``reports/detail_place_fanout.rpt``):
+
+::
+
+    roots 488, sinks 51400, buffers removed 1633, buffers added 2422, resized 4
+    worst load slew 155.8 ps, buffers over 160 ps: 0
+    left to timing repair, under 150 ps of setup slack: 72 nets
+
+.. list-table::
+   :header-rows: 1
+
+   * - detailed placement
+     - run 4 / run 5
+     - every root treed
+     - roots with 150 ps or more treed
+   * - instances
+     - 88,033
+     - 89,235
+     - 89,154
+   * - cell area
+     - 12,345.3 um2
+     - 12,531.7 um2
+     - 12,521.8 um2
+   * - setup WNS at SS, ideal clocks
+     - +23 ps
+     - +21 ps
+     - +26 ps
+
+That placement is the start of flow run 6, where the later stages and the
+slew after routing are measured.
+
 What failed or went unchecked
 -----------------------------
 
@@ -222,8 +262,8 @@ What failed or went unchecked
   from ``gen_pipe[0].u_rmw/r_bank`` to the address pins of banks 0, 8 and
   9, which are clocked early, as in run 5's miss into bank 9. Each passes a
   leaf buffer of a select tree (``fanout_buffer_2014``, 30 loads, 78.8 ps)
-  and two hold cells of 70 to 91 ps. Leaving the sinks of little slack on the root, and
-  treeing only the rest, is the next step and was not run.
+  and two hold cells of 70 to 91 ps. The section above leaves such roots to
+  repair; the trial of every root treed is kept as it ran.
 - Upper levels span up to 150 um, and their nets drew 283 repeaters from
   the repair. A span of about 60 um for every level, or repeaters placed
   with the tree, was not tried.
