@@ -677,3 +677,170 @@ synthesized and 88,033 placed instances (15,118 flops, 12,486 um2 of cells
 after the scan swap), so the core is 230.6 x 152.3 um at 52.0% and the die
 234.9 x 156.6 um. The flops dominate: each bank pipe holds its six stages,
 and each pair port queues four 128-bit requests.
+
+Size by unit
+~~~~~~~~~~~~
+
+The requirements estimated about 50,000 placed instances. At ``PIPES`` = 8,
+the smallest count that the specification allows, the frozen RTL synthesizes
+to 87,864 cells, so the plan now takes that netlist as its size: about 88,000
+cells through synthesis and placement, and about 104,000 instances in the
+routed block once the clock tree, timing repair and tap cells are in. The
+ceiling of 100,000 synthesized cells still holds, with 12% to spare.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure
+     - value
+     - from
+   * - estimate
+     - about 50,000 placed instances
+     - the requirements
+   * - corrected plan
+     - about 88,000 cells synthesized and placed, about 104,000 routed
+       instances, at most 100,000 synthesized cells
+     - this section
+   * - synthesized cells
+     - 87,864 (87,848 standard cells and 16 macros), 15,118 flops,
+       11,384 um2 of standard cells before the scan swap
+     - ``build/flow/1_synth.v``, commit e8b0087
+   * - placed instances
+     - 88,033
+     - placement of commit e8b0087 (runs table)
+   * - routed instances
+     - 104,338 (100,083 standard cells, 4,239 tap cells, 16 macros)
+     - flow run 5
+
+The estimate was low because the flops set the size, not the arithmetic.
+The bank pipes and the pair queues hold 10,680 of the 15,118 flops and 64%
+of the cells. Each pipe keeps its input slots and six stages of splat and
+history word (780 flops), and each pair queue holds four 128-bit requests
+with their addresses (555 flops). The warp lanes and resolve, where the
+multiplies and the output skids sit, take another 22%. The crossing and
+control units are small.
+
+The breakdown below is written by ``flow/size_by_unit.py`` from the
+synthesized netlist. Synthesis keeps the lanes, pipes, pair queues, resolve,
+ring slave and descriptor queue as modules, and the script counts their
+cells directly. The other units are flattened into the top level, where the
+script takes a flop or clock gate by its instance path and any other cell by
+the unit whose flops or modules its output cone feeds. Cells that feed more
+than one unit are left in the top-level row. Areas are the cells' LEF
+footprints, and the 16 macros (5,778 um2) are not in the table.
+
+::
+
+   python3 flow/size_by_unit.py build/flow/1_synth.v \
+       build/flow/platform/lef/asap7sc7p5t_28_{L,SL,R}_1x_220121a.lef \
+       build/flow/platform/lef/fakeram7_128x64.lef --expect-cells 87864
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - modules
+     - cells
+     - share
+     - flops
+     - clock gates
+     - cell area (um2)
+   * - warp lanes
+     - ``warp_lane``
+     - 9,808
+     - 11.2%
+     - 749
+     - 2
+     - 1,182
+   * - crossbar
+     - ``bank_xbar``
+     - 759
+     - 0.9%
+     - 205
+     - 1
+     - 114
+   * - bank pipes
+     - ``bank_rmw``
+     - 42,176
+     - 48.0%
+     - 6,240
+     - 40
+     - 5,418
+   * - pair queues
+     - ``bank_pair``
+     - 14,216
+     - 16.2%
+     - 4,440
+     - 32
+     - 2,114
+   * - bank ports and memories
+     - ``bank_port``, ``bank_sram``
+     - 2,784
+     - 3.2%
+     - 0
+     - 0
+     - 240
+   * - tile control
+     - ``tile_ctrl``
+     - 1,248
+     - 1.4%
+     - 317
+     - 0
+     - 170
+   * - resolve
+     - ``resolve``
+     - 9,486
+     - 10.8%
+     - 1,710
+     - 1
+     - 1,196
+   * - tile mover
+     - ``tile_mover``
+     - 926
+     - 1.1%
+     - 279
+     - 1
+     - 138
+   * - ring slave
+     - ``ring_slave``
+     - 1,588
+     - 1.8%
+     - 271
+     - 0
+     - 195
+   * - descriptor queue
+     - ``desc_fifo``
+     - 3,924
+     - 4.5%
+     - 665
+     - 0
+     - 491
+   * - frame crossing
+     - ``frame_sync``
+     - 659
+     - 0.8%
+     - 207
+     - 0
+     - 100
+   * - resets
+     - ``reset_ctrl``
+     - 105
+     - 0.1%
+     - 35
+     - 0
+     - 16
+   * - top-level logic
+     - 
+     - 169
+     - 0.2%
+     - 0
+     - 0
+     - 9
+   * - total
+     - 
+     - 87,848
+     - 100%
+     - 15,118
+     - 77
+     - 11,384
