@@ -9,6 +9,7 @@ CONFIG := signoff/timewarp.toml
 
 include flow/flow.mk
 include flow/route.mk
+include flow/eco.mk
 include flow/rules.mk
 include flow/clock.mk
 include flow/views.mk
