@@ -30,10 +30,15 @@ M6_Y = (16, 64)
 M7_X = (16, 64)
 M7_RESERVED_EVERY = 4
 WIDTH = {"M2": 18, "M3": 18, "M4": 24, "M5": 24, "M6": 32, "M7": 32}
+HORIZONTAL = {"M2": True, "M3": False, "M4": True, "M5": False, "M6": True, "M7": False}
+
+# Shortest wire on each layer that meets the LEF's minimum area at its
+# width, ends included
+MIN_LENGTH = {"M2": 37, "M3": 37, "M4": 84, "M5": 84, "M6": 69, "M7": 69}
 
 # Clearance kept from shapes of other nets, by layer. It covers the spacing,
 # end-of-line and corner rules of the technology LEF with some room.
-CLEARANCE = {"M1": 20, "M2": 25, "M3": 25, "M4": 45, "M5": 45, "M6": 55, "M7": 55}
+CLEARANCE = {"M1": 20, "M2": 40, "M3": 40, "M4": 45, "M5": 45, "M6": 55, "M7": 55}
 
 # Shapes below M6 stay within this distance of the pin that they serve.
 STACK_REACH = 180
@@ -102,11 +107,18 @@ class ShapeIndex:
         for key in self.keys(rect):
             self.buckets[(layer,) + key].append((rect, owner))
 
-    def clashes(self, layer, rect, owner):
+    # A stack's shapes are owned by (net, stack). A strict check keeps them
+    # clear of the net's other stacks as well, since shapes of one net meet
+    # the same spacing, end-of-line and cut rules as those of two.
+    def clashes(self, layer, rect, owner, strict):
         probe = grow(rect, CLEARANCE[layer])
         for key in self.keys(probe):
             for other, other_owner in self.buckets.get((layer,) + key, ()):
-                if other_owner != owner and overlaps(probe, other):
+                if other_owner == owner or other_owner == owner[0]:
+                    continue
+                if not strict and isinstance(other_owner, tuple) and other_owner[0] == owner[0]:
+                    continue
+                if overlaps(probe, other):
                     return True
         return False
 
@@ -215,7 +227,7 @@ def stack_candidates(pin_layer, rect, die):
             for x3 in tracks_near(x, M3_X, 2):
                 if abs(x3 - x) < 18 or abs(x3 - x) > 60:
                     continue
-                yield from upper_stack([("via", "VIA12", (x, y)), ("wire", "M2", (x, y), (x3, y)),
+                yield from upper_stack([("via", "VIA12", (x, y)), landing("M2", (x, y), (x3, y)),
                                         ("via", "VIA23", (x3, y))], x3, y, "M3")
     elif pin_layer == "M2":
         y = (y0 + y1) // 2
@@ -223,21 +235,38 @@ def stack_candidates(pin_layer, rect, die):
             if x0 + 14 <= x3 <= x1 - 14:
                 yield from upper_stack([("via", "VIA23", (x3, y))], x3, y, "M3")
     elif pin_layer == "M5":
+        # A port on the die edge: the first and last M6 tracks are not used,
+        # since a via there would reach past the die.
         x = (x0 + x1) // 2
-        for y6 in tracks_near((y0 + y1) // 2, M6_Y, 4):
-            if y0 <= y6 <= y1 and die[1] + 16 <= y6 <= die[3] - 16:
-                yield [("via", "VIA56", (x, y6))], (x, y6)
+        y = (y0 + y1) // 2
+        for y6 in tracks_near(y, M6_Y, 4):
+            if die[1] + M6_Y[0] + M6_Y[1] <= y6 <= die[3] - M6_Y[0] - M6_Y[1]:
+                yield [landing("M5", (x, y), (x, y6)), ("via", "VIA56", (x, y6))], (x, y6)
     else:
         raise TrunkError(f"no stack from a pin on {pin_layer}")
 
 
+def landing(layer, a, b):
+    """A wire on its layer's preferred direction from a to b, lengthened
+    evenly at both ends to the layer's minimum area."""
+    axis = 0 if HORIZONTAL[layer] else 1
+    low, high = sorted((a[axis], b[axis]))
+    short = MIN_LENGTH[layer] - WIDTH[layer] - (high - low)
+    if short > 0:
+        low -= (short + 1) // 2
+        high += (short + 1) // 2
+    if axis == 0:
+        return ("wire", layer, (low, a[1]), (high, a[1]))
+    return ("wire", layer, (a[0], low), (a[0], high))
+
+
 def upper_stack(shapes, x3, y, layer):
-    for y4 in tracks_near(y, M4_Y, 1)[:2]:
-        below = shapes + [("wire", "M3", (x3, y), (x3, y4)), ("via", "VIA34", (x3, y4))]
-        for x5 in tracks_near(x3, M5_X, 3)[:6]:
-            middle = below + [("wire", "M4", (x3, y4), (x5, y4)), ("via", "VIA45", (x5, y4))]
-            for y6 in tracks_near(y4, M6_Y, 1)[:2]:
-                yield middle + [("wire", "M5", (x5, y4), (x5, y6)), ("via", "VIA56", (x5, y6))], (x5, y6)
+    for y4 in tracks_near(y, M4_Y, 2)[:3]:
+        below = shapes + [landing("M3", (x3, y), (x3, y4)), ("via", "VIA34", (x3, y4))]
+        for x5 in tracks_near(x3, M5_X, 4)[:8]:
+            middle = below + [landing("M4", (x3, y4), (x5, y4)), ("via", "VIA45", (x5, y4))]
+            for y6 in tracks_near(y4, M6_Y, 2)[:3]:
+                yield middle + [landing("M5", (x5, y4), (x5, y6)), ("via", "VIA56", (x5, y6))], (x5, y6)
 
 
 def stack_geometry(stack, vias):
@@ -245,9 +274,8 @@ def stack_geometry(stack, vias):
     for item in stack:
         if item[0] == "via":
             found.extend(vias.shapes(item[1], *item[2]))
-        elif item[1] != item[3] or item[2] != item[3]:
-            if item[2] != item[3]:
-                found.append((item[1], segment_rect(item[1], item[2], item[3])))
+        else:
+            found.append((item[1], segment_rect(item[1], item[2], item[3])))
     return found
 
 
@@ -276,6 +304,15 @@ class Grid:
             if self.reserved(column):
                 for row in range(self.rows):
                     self.owner["M7"][row * self.columns + column] = -1
+        # The outermost tracks stay empty, since a via on them reaches past
+        # the die.
+        for layer in ("M6", "M7"):
+            for row in range(self.rows):
+                for column in (0, self.columns - 1):
+                    self.owner[layer][row * self.columns + column] = -1
+            for column in range(self.columns):
+                for row in (0, self.rows - 1):
+                    self.owner[layer][row * self.columns + column] = -1
 
     def reserved(self, column):
         return column % M7_RESERVED_EVERY == self.reserved_phase
@@ -359,44 +396,47 @@ def search(grid, net, start, tree, box):
         turn = (layer == 0 and dy > 0) or (layer == 1 and dx > 0)
         return dx + dy + (VIA_COST if turn else 0)
 
-    start_key = (0, start[0], start[1])
+    # A state carries the steps taken on its layer since the last via,
+    # up to two. Two vias of one net one track apart would break the V6
+    # spacing, so a via needs two steps since the one before.
+    start_key = (0, start[0], start[1], 2)
     cost = {start_key: 0}
     parent = {start_key: None}
-    heap = [(estimate(*start_key), 0, start_key)]
+    heap = [(estimate(0, start[0], start[1]), 0, start_key)]
     expanded = 0
     while heap:
         _, depth, key = heapq.heappop(heap)
         spent = -depth
         if spent > cost.get(key, 1 << 60):
             continue
-        layer, column, row = key
-        if key in tree:
+        layer, column, row, run = key
+        if (layer, column, row) in tree:
             path = []
             while key is not None:
-                path.append(key)
+                path.append(key[:3])
                 key = parent[key]
             return path[::-1], expanded
         expanded += 1
         if expanded > SEARCH_LIMIT:
             break
         moves = []
+        after = min(2, run + 1)
         if layer == 0:
             for dc in (-1, 1):
                 c = column + dc
                 if 0 <= c < columns:
-                    moves.append(((0, c, row), 1))
+                    moves.append(((0, c, row, after), 1))
         else:
             for dr in (-1, 1):
                 r = row + dr
                 if 0 <= r < grid.rows:
-                    moves.append(((1, column, r), 1))
-        moves.append(((1 - layer, column, row), VIA_COST))
+                    moves.append(((1, column, r, after), 1))
+        if run >= 2:
+            moves.append(((1 - layer, column, row, 0), VIA_COST))
         for next_key, step in moves:
-            next_layer, c, r = next_key
+            next_layer, c, r, _ = next_key
             index = r * columns + c
             if not usable(next_layer, index):
-                continue
-            if next_layer != layer and not usable(layer, index):
                 continue
             total = spent + step
             if total < cost.get(next_key, 1 << 60):
@@ -500,38 +540,43 @@ def main(argv):
             pins += 1
             pin_box = (bbox.xMin(), bbox.yMin(), bbox.xMax(), bbox.yMax())
             chosen = None
-            for layer, rect in sorted(rects, key=lambda item: ["M1", "M2", "M3", "M4", "M5"].index(item[0])
-                                      if item[0] in ("M1", "M2", "M3", "M4", "M5") else 9):
-                if layer not in ("M1", "M2", "M5"):
-                    continue
-                for stack, top in stack_candidates(layer, rect, die):
-                    geometry = stack_geometry(stack, vias)
-                    if not within_reach(geometry, pin_box):
+            stack_owner = (owner, len(placed))
+            for strict in (True, False):
+                for layer, rect in sorted(rects, key=lambda item: ["M1", "M2", "M5"].index(item[0])
+                                          if item[0] in ("M1", "M2", "M5") else 9):
+                    if layer not in ("M1", "M2", "M5"):
                         continue
-                    if any(index.clashes(shape_layer, shape, owner) for shape_layer, shape in geometry
-                           if shape_layer in CLEARANCE and shape_layer != "M1"):
-                        continue
-                    row = grid.row_of(top[1])
-                    if grid.y(row) != top[1]:
-                        continue
-                    # The stub on M6 ends under a free M7 track, and that M7
-                    # node is kept for the net, so that every stack has a way
-                    # up that later nets cannot close.
-                    column = None
-                    nearest = grid.column_of(top[0])
-                    for c in sorted(range(nearest - 2, nearest + 3), key=lambda c: abs(grid.x(c) - top[0])):
-                        if not 0 <= c < grid.columns or grid.reserved(c):
+                    for stack, top in stack_candidates(layer, rect, die):
+                        geometry = stack_geometry(stack, vias)
+                        if not within_reach(geometry, pin_box):
                             continue
-                        first = min(c, grid.column_of(top[0] - 32))
-                        last = max(c, grid.column_of(top[0] + 32))
-                        if grid.span_free("M6", row, first, last, owner) and \
-                                grid.free("M7", row * grid.columns + c, owner):
-                            column = c
-                            break
-                    if column is None:
-                        continue
-                    chosen = (stack, top, column, row, geometry)
-                    break
+                        if any(index.clashes(shape_layer, shape, stack_owner, strict)
+                               for shape_layer, shape in geometry
+                               if shape_layer in CLEARANCE and shape_layer != "M1"):
+                            continue
+                        row = grid.row_of(top[1])
+                        if grid.y(row) != top[1]:
+                            continue
+                        # The stub on M6 ends under a free M7 track, and that
+                        # M7 node is kept for the net, so that every stack has
+                        # a way up that later nets cannot close.
+                        column = None
+                        nearest = grid.column_of(top[0])
+                        for c in sorted(range(nearest - 2, nearest + 3), key=lambda c: abs(grid.x(c) - top[0])):
+                            if not 0 <= c < grid.columns or grid.reserved(c):
+                                continue
+                            first = min(c, grid.column_of(top[0] - 32))
+                            last = max(c, grid.column_of(top[0] + 32))
+                            if grid.span_free("M6", row, first, last, owner) and \
+                                    grid.free("M7", row * grid.columns + c, owner):
+                                column = c
+                                break
+                        if column is None:
+                            continue
+                        chosen = (stack, top, column, row, geometry)
+                        break
+                    if chosen:
+                        break
                 if chosen:
                     break
             if chosen is None:
@@ -540,7 +585,7 @@ def main(argv):
             stack, top, column, row, geometry = chosen
             for shape_layer, shape in geometry:
                 if shape_layer in CLEARANCE:
-                    index.add(shape_layer, shape, owner)
+                    index.add(shape_layer, shape, stack_owner)
             for c in range(min(column, grid.column_of(top[0] - 32)), max(column, grid.column_of(top[0] + 32)) + 1):
                 if abs(grid.x(c) - top[0]) <= 40 or min(column, grid.column_of(top[0])) <= c <= max(column, grid.column_of(top[0])):
                     grid.take("M6", c, row, owner)
@@ -648,12 +693,11 @@ def main(argv):
                     encoder.addPoint(*item[2])
                     encoder.addPoint(*item[3])
                     wire_length[item[1]] += abs(item[2][0] - item[3][0]) + abs(item[2][1] - item[3][1])
-            node_x = grid.x(column)
-            if node_x != top[0]:
-                encoder.newPath(layers["M6"], "ROUTED")
-                encoder.addPoint(top[0], top[1])
-                encoder.addPoint(node_x, top[1])
-                wire_length["M6"] += abs(node_x - top[0])
+            _, _, first, last = landing("M6", top, (grid.x(column), top[1]))
+            encoder.newPath(layers["M6"], "ROUTED")
+            encoder.addPoint(*first)
+            encoder.addPoint(*last)
+            wire_length["M6"] += last[0] - first[0]
         segments = set()
         via_points = set()
         for path in routed[name]:

@@ -84,6 +84,40 @@ repair_timing -setup -setup_margin 5 -repair_tns 100
 unset_case_analysis [get_ports scan_en]
 set hold_cells [get_lib_cells {HB*xp67_ASAP7_75t_L}]
 unset_dont_use $hold_cells
+
+# Scan chain heads
+# Each scan input reaches the first flop of its chain through a hold cell.
+# The inputs' minimum budget is 0 at the reference register, and this
+# stage's estimated wires put a port's data about 25 ps later than
+# extraction does, so the repair below cannot see how little hold margin
+# those paths have. Sign-off read -0.8 ps on scan_in[7] in flow run 5.
+set chain_heads 0
+foreach bterm [$block getBTerms] {
+  if { ![string match {scan_in*} [$bterm getName]] } {
+    continue
+  }
+  set net [$bterm getNet]
+  set head [lindex [$net getITerms] 0]
+  if { [string match BUF* [[[$head getInst] getMaster] getName]] } {
+    set net [[[$head getInst] findITerm Y] getNet]
+    set head [lindex [$net getITerms] 0]
+  }
+  if { [llength [$net getITerms]] != 2 && [llength [$net getBTerms]] == 0 } {
+    utl::error FLW 40 "[$bterm getName] does not reach one chain head"
+  }
+  foreach iterm [$net getITerms] {
+    if { [$iterm isInputSignal] } {
+      set head $iterm
+    }
+  }
+  lassign [$head getAvgXY] found x y
+  insert_buffer -buffer_cell HB2xp67_ASAP7_75t_L -net [get_nets [$net getName]] \
+    -location [list [expr { double($x) / [$block getDbUnitsPerMicron] }] [expr { double($y) / [$block getDbUnitsPerMicron] }]] \
+    -buffer_name scan_head_hold_$chain_heads
+  incr chain_heads
+}
+puts "scan chain heads given a hold cell: $chain_heads"
+
 # Sign-off read hold on two scan inputs 9 ps worse than this stage did, so
 # the margin is 20 ps.
 repair_timing -hold -hold_margin 20 -max_buffer_percent 30
