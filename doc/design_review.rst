@@ -166,3 +166,166 @@ fixed in the specification before the RTL was written.
        so the pin's minimum only needs to be caught.
      - bench ``reset_min`` (each reset at 4 cycles, swept over a
        crossing)
+
+Clock structure and trunk routing
+---------------------------------
+
+The macro tap level and the sink move of the clock tree stage, and the clock
+trunk stage with its hold and release around the detailed router, were read
+against the requirements and the plan. The trunk shapes of the stage's trial
+on run 5's global route were measured against the technology LEF, because
+the detailed router takes held shapes as fixed and reports nothing on them
+(the clock-only trial with every trunk held ended with an empty violation
+report). Each fault below was shown on that trial, on the tree stage's
+reports of the same placement, or from the scripts themselves.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 36 8 27 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - CR-1
+     - After the release the trunks are ordinary routed nets, and the ECO
+       stage widens their guides to every gcell that their wiring uses (M1
+       to M6 at each pin) and runs the detailed router without holding
+       them. The router then owns them, and a marker on a trunk (nearly
+       every stack has one, see CR-3 and CR-4) lets it rip up and reroute
+       that stretch inside those guides, which can leave wire below M6
+       farther than 0.2 um from the pin. The ECO's own stop looks only for
+       changed pins.
+     - high
+     - The ECO stage holds the nets with the ``clock_trunk`` property
+       around its detailed router and releases them before its routed
+       check. The hold must come after the changed-net comparison, since
+       it takes the pins off.
+     - Nothing yet. The rule check reads the database of the detailed
+       routing stage, and the ECO's routing half has not run.
+   * - CR-2
+     - The tree stage ends with bank 2 at a lead of 42.3 ps and bank 6 at
+       42.7 ps, 2.3 ps inside the 40 to 60 ps window. All three settling
+       rounds stopped at the same worst error of 6.1 ps, and the sink move
+       and repairs after them took up to 4.8 ps more off a lead. The plan
+       gives 12 to 21 ps of change on the macros and about 15 ps on the
+       register mean from placement estimate to extraction, which can cost
+       a lead 6 ps or more, and the trunks are now maze routed, unlike run
+       5. Bank 2 would then sit near 36 ps, found only by ``make
+       check-clock`` at the end of the run. The stage neither stops nor warns, and the ECO holds every
+       clock cell, so no later step can correct a lead.
+     - medium
+     - Settle the taps after the sink move and the repairs, try the next
+       tap when no size lands within 5 ps, and stop the stage when a macro
+       is farther off. Measure the leads again after detailed routing, on
+       extracted parasitics, before the finish stage.
+     - ``make check-clock`` on the final layout
+   * - CR-3
+     - Each stack jogs to the nearest track of the next layer, so the metal
+       between two vias is under the LEF minimum area. On the trial, 2,001
+       of 2,164 M4 pieces and 2,149 of 2,167 M5 pieces are under 0.002 um2,
+       511 M3 pieces under 0.000666 um2, and 183 M6 pieces under
+       0.0021875 um2. The stack of ``gen_pair[1].u_pair/gen_slot[0].slot_clk``
+       at (73.36, 69.97) um has M4 of 58 x 24 nm, M5 of 78 x 24 nm, and M6
+       of 54 x 32 nm because its route turns up to M7 4 nm from the stack's
+       top. The router adds patches for its own stacks but not for held
+       shapes, so its marker count stays 0.
+     - medium
+     - Extend every piece under the area along its track to the minimum
+       length (84 nm on M4 and M5), checked like the other stack shapes,
+       and let a route leave a stack's top on M6 before it turns up. The
+       trunk stage counts the pieces under the LEF area and fails on any.
+     - Nothing in the flow, for the reason in the section's introduction
+   * - CR-4
+     - Spacing between trunk shapes is kept with margins under the LEF's.
+       On the trial, 26 pairs of M2 stack ends of different nets face each
+       other on one track at 26 to 30 nm, against the end-to-end rule of
+       31 nm (``gen_pair[0].u_pair/gen_slot[2].slot_clk`` and
+       ``clknet_0_gen_pair[0].u_pair/gen_slot[3].slot_clk`` at (60.26,
+       31.37) um). Shapes of one net are never checked against each other,
+       and the maze search changes M6 track by one step on M7, which leaves
+       two V6 cuts 64 nm apart, with 32 nm of spacing against 34 nm in the
+       LEF and 45 nm in the kit's deck. The trial has 30 such pairs.
+     - medium
+     - A clearance of 31 nm at M2 and M3 line ends. No via next to a via of
+       the same net on an adjacent node, and one net's stacks checked
+       against each other. A check of the trunk shapes against the LEF's
+       spacing, cut spacing and area rules in the trunk stage.
+     - Nothing in the flow, for the reason in the section's introduction
+   * - CR-5
+     - The maze grid allows vias on the first M6 track (y = 0.016 um) and
+       on the outermost columns, where a VIA67 landing (27 nm from its
+       centre) leaves the die. The root trunk of the trial has one at
+       (116.816, 0.016) um, with M7 down to y = -0.011 um. The stack at a
+       port keeps only 16 nm from the die edge, less than the VIA56 landing
+       on M5.
+     - medium
+     - Block grid nodes and stack tops whose via landings would cross the
+       die edge. At the south edge the first usable M6 track is then
+       y = 0.080 um.
+     - Nothing yet. Neither the rule check nor the floorplan check reads
+       shapes against the die edge.
+   * - CR-6
+     - The ``clk_core`` and ``rst_core_n`` pins are placed with their
+       centre on the south die edge, so each M5 pin spans y = -0.240 to
+       0.240 um and half of it lies outside the block, where an abstract
+       or boundary check at the SoC can reject it.
+     - medium
+     - Place both pins inside the die with one end on the edge (centre at
+       y = 0.240 um for the 0.48 um pin).
+     - Nothing yet. The floorplan check tells a pin's edge, not whether it
+       lies inside the die.
+   * - CR-7
+     - A register pin on a trunk net moves to the nearest leaf net of its
+       branch with fewer than 32 loads, at any distance. Leaves are built
+       with up to 30 sinks, so where the nearest leaves are full the pin
+       goes farther, and the tree stage found that leaves 60 um across gave
+       80 ps of clock slew at TT against the 60 ps limit. The trial moved
+       one flop 12.7 um.
+     - low
+     - Accept a leaf only within the 40 um cluster diameter. Otherwise add
+       a leaf buffer for the pin or stop the stage.
+     - The sign-off clock pin slew at TT
+   * - CR-8
+     - The trunk stage routes longest nets first with no rip-up. A pin with
+       no legal stack among its few candidates, a connection past
+       4,000,000 searched nodes, or a one-pin trunk net (a clock gate with
+       no loads) stops the stage, although its report says the nets are
+       left to the router. The track grids, the die origin and the
+       reserved-track offset (0.016 um) are constants in the script, and
+       the reserved-track blockages are not read, so a change of the
+       platform rules puts trunks on reserved tracks.
+     - low
+     - Read the grids, the reserved offset and the blockages from the
+       database and the platform rules, and stop on a mismatch. Rip up and
+       retry a failed connection, skip one-pin nets, and correct the report
+       line.
+     - The trunk stage's exit status (routing failures) and rule 3 of the
+       rule check (a grid mismatch)
+   * - CR-9
+     - A trunk net without regular wiring is only a note in rule 1 of the
+       rule check, and the router drops the regular wiring of held nets, so
+       a database saved before the release passes rule 1. After the
+       release ``design_is_routed`` sees that each trunk has wiring, not
+       that it reaches every pin, and the rebuilt wiring has no junctions,
+       so extraction has to join it by geometry.
+     - low
+     - Count an unwired trunk net as a rule 1 violation. After the release,
+       check in the detailed routing stage that each trunk's pins are
+       touched by its own vias and that its shapes form one connected set.
+     - ``make check-clock`` (unannotated clock pins on the final SPEF) and
+       LVS at sign-off
+   * - CR-10
+     - The plan puts trunk wires on M7 on the middle free track. That track
+       carries the power stacks, and the trunk stage uses all three free
+       tracks, which is legal at minimum width and matches the abstract.
+     - low
+     - Correct the plan's clock structure text.
+     - The plan text
+
+Not yet run: the detailed route of the whole block with the trunks held
+(pin access of a clock gate's enable pins beside a stack on its clock pin is
+untested), the extraction of the released nets, and the macro leads on
+extracted parasitics. They come with flow run 6, the first full run with the
+trunk stage.
