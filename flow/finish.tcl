@@ -3,8 +3,6 @@
 source flow/load.tcl
 source $platform/rules.tcl
 read_design $build/10_detail_route.odb
-set ::clock_tree_built 1
-read_constraints finish
 set_parasitics
 
 set block [ord::get_db_block]
@@ -37,8 +35,12 @@ foreach lib [[ord::get_db] getLibs] {
 }
 write_verilog -remove_cells $physical $build/final.v
 
-# Extraction
-# ASAP7 has one set of extraction rules, so both corners read the same SPEF.
+# Constraints and extraction
+# The constraints are read only now, since reading them on a routed block
+# extracts it first, as sign-off does. ASAP7 has one set of extraction
+# rules, so both corners read the same SPEF.
+set ::clock_tree_built 1
+read_constraints finish
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $build/final.spef
