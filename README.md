@@ -54,19 +54,24 @@ row says otherwise.
 
 ## Hand-over views
 
-`make signoff` leaves these in `build/flow/`: `final.gds`, `final.v` (the
-netlist without fillers and taps), `final.def`, `final.spef`, the constraints
-in `constraints/` (`func.sdc` and `shift.sdc`, both sourcing `timewarp.tcl`),
-the abstract `views/timewarp.lef` and the timing views
-`views/timewarp_{slow,typical,fast}.lib`, one OpenROAD session per corner, and
-the rule check report `reports/check_rules.rpt`. The timing views carry no
-OCV derate or clock uncertainty, so the SoC applies its own, and paths through
-the bank macros rest on its typical-only model at every corner.
+`make handoff` collects the views of the final database in
+`build/flow/handoff/` with a manifest (`MANIFEST.txt`) that names each file,
+the target and script that wrote it, and the commit: the GDS (the bank macro
+cell is empty, since the kit has no layout for it), the netlist with and
+without physical cells, a stand-alone SDC for each mode and corner with the
+reference edges resolved to plain numbers, the SPEF (ASAP7 has one extraction
+rule set), the abstract LEF with every fourth M7 track open, the slow, typical
+and fast Liberty views, and the rule check report. The timing views and the
+hand-off SDC carry no OCV derate or clock uncertainty, so the SoC applies its
+own, and paths through the bank macros rest on its typical-only model at every
+corner. `make check-views` reads every view back and `check-views-bad` must
+fail on planted faults. doc/integration.rst is written for the chip team.
 
 ## Documents
 
 | document | contents |
 |---|---|
+| doc/integration.rst | pins, clocks by corner, port budgets, resets, clock ratio, scan, power, keep-outs, what was not checked |
 | doc/interface.rst | ports, formats, arithmetic, tile sequence, ring, registers, resets |
 | doc/plan.rst | units, signals between them, pipelines, memories, clocks, floorplan, budgets, RTL freeze |
 | doc/design_review.rst | review findings, fixes and the test or run that covers each |
@@ -85,12 +90,16 @@ pytest runs its unit tests (`.ci/run` installs it).
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: model tests and case check, `signoff run --only lock,design,bench,mutants,coverage`, the workload at `PIPES` = 16, the flow through global placement, the floorplan check on the placed design, and `signoff run --early` on it |
+| `make ci` | the test command: model tests and case check, `signoff run --only lock,design,bench,mutants,coverage`, the buffer hand-over check on every bench run, the workload at `PIPES` = 16, the flow through global placement, the floorplan check on the placed design, and `signoff run --early` on it |
 | `make signoff` | the flow to GDS, then the whole `signoff run` and every own script below, with a count of passed and failed steps (about two and a half hours on 8 threads) |
-| `make gds` | synthesis, floorplan, taps, power grid, scan, placement, clock tree, global and detailed routing, fill, final views and GDS |
+| `make gds` | synthesis, floorplan, taps, power grid, scan, placement with high-fanout trees, clock tree, global routing, clock trunk routing, detailed routing, fill, final views and GDS |
 | `make check-rules` | the manufacturability rule check on the routed database (`check-rules-bad` plants one violation of each rule and must see all three) |
 | `make check-clock` | clock insertion delay at SS to every sink and the SLVT share (`check-clock-bad` must fail on a weakened root and extra SLVT) |
-| `make views check-views` | abstract LEF and per-corner Liberty views, and their check (`check-views-bad` must fail on a missing port) |
+| `make handoff check-views` | every hand-off view in `build/flow/handoff` and their check (`check-views-bad` must fail on planted faults) |
+| `make compare-timing` | the worst paths of each mode timed as the flow does and as sign-off does, against a sign-off run's figures, failing beyond 2 ps (`compare-timing-bad` must fail on a changed budget) |
+| `make bench-order` | every bench run with the buffer hand-over check bound in (no pipe access to a buffer with resolve reads or history loads unserved); in CI |
+| `make clock_trunks` | the clock trunk nets routed on M6 and M7 ahead of the signals |
+| `make eco` | the ECO stage on the routed database; not yet in the chain to GDS (runs/eco_stage.rst) |
 | `make scan-sim` | shifts patterns through all 16 scan chains of the final netlist, both clock domains (`scan-sim-cut` must fail on a cut chain) |
 | `make fourstate` | the four-state Icarus simulation of the synthesized netlist: no control output unknown after reset (`fourstate-cut` must fail on a cut reset) |
 | `make check-floorplan` | outline, utilization, macros, pins, layers, reserved tracks and scan flops of the placed design |
