@@ -124,3 +124,15 @@ Records
    * - routed_run5.rst
      - the fanout limit cleared the slew misses and cost 13 ps of setup
        into one macro; the block of the README
+   * - timing_agreement.rst
+     - the flow picked the port budgets' reference register before any
+       wires were loaded; it now times within 2 ps of sign-off on run 5
+   * - high_fanout.rst
+     - high-fanout nets rebuilt as trees by location at placement, except
+       roots with under 150 ps of setup slack, in place of a fanout limit
+   * - clock_trunks.rst
+     - clock trunks routed by their own stage and held around the detailed
+       router; the router crashes on held pins, so they are taken off
+   * - eco_stage.rst
+     - the cause of run 3's router breakdown (extraction rewrites wires);
+       the ECO stage stops at buffer repair and is not yet in the flow
