@@ -202,8 +202,8 @@ reports of the same placement, or from the scripts themselves.
        around its detailed router and releases them before its routed
        check. The hold must come after the changed-net comparison, since
        it takes the pins off.
-     - Nothing yet. The rule check reads the database of the detailed
-       routing stage, and the ECO's routing half has not run.
+     - The ECO stage now holds and releases the trunks around its router.
+       Nothing runs it yet, since the ECO stage is not in the chain to GDS.
    * - CR-2
      - The tree stage ends with bank 2 at a lead of 42.3 ps and bank 6 at
        42.7 ps, 2.3 ps inside the 40 to 60 ps window. All three settling
@@ -234,9 +234,11 @@ reports of the same placement, or from the scripts themselves.
      - medium
      - Extend every piece under the area along its track to the minimum
        length (84 nm on M4 and M5), checked like the other stack shapes,
-       and let a route leave a stack's top on M6 before it turns up. The
-       trunk stage counts the pieces under the LEF area and fails on any.
-     - Nothing in the flow, for the reason in the section's introduction
+       and let a route leave a stack's top on M6 before it turns up. Done:
+       every stack piece and stub is drawn at least at the LEF's minimum
+       area.
+     - sign-off's routing check, which runs the router's checker with the
+       LEF rules on fixed wires too, on flow run 6
    * - CR-4
      - Spacing between trunk shapes is kept with margins under the LEF's.
        On the trial, 26 pairs of M2 stack ends of different nets face each
@@ -251,8 +253,10 @@ reports of the same placement, or from the scripts themselves.
      - A clearance of 31 nm at M2 and M3 line ends. No via next to a via of
        the same net on an adjacent node, and one net's stacks checked
        against each other. A check of the trunk shapes against the LEF's
-       spacing, cut spacing and area rules in the trunk stage.
-     - Nothing in the flow, for the reason in the section's introduction
+       spacing, cut spacing and area rules in the trunk stage. Done: 40 nm
+       at M2 and M3 from other stacks, a net's stacks kept apart where they
+       can be, and two steps on a layer between two vias of one route.
+     - sign-off's routing check on flow run 6
    * - CR-5
      - The maze grid allows vias on the first M6 track (y = 0.016 um) and
        on the outermost columns, where a VIA67 landing (27 nm from its
@@ -263,9 +267,8 @@ reports of the same placement, or from the scripts themselves.
      - medium
      - Block grid nodes and stack tops whose via landings would cross the
        die edge. At the south edge the first usable M6 track is then
-       y = 0.080 um.
-     - Nothing yet. Neither the rule check nor the floorplan check reads
-       shapes against the die edge.
+       y = 0.080 um. Done in the trunk stage.
+     - sign-off's routing check (``inside``) on flow run 6
    * - CR-6
      - The ``clk_core`` and ``rst_core_n`` pins are placed with their
        centre on the south die edge, so each M5 pin spans y = -0.240 to
