@@ -3,7 +3,7 @@
 
 route_default_goal := $(.DEFAULT_GOAL)
 
-.PHONY: cts global_route clock_trunks detail_route finish gds route-image
+.PHONY: cts global_route clock_trunks detail_route finish gds route-image trunk-image
 
 cts: $(FLOW_BUILD)/8_cts.odb
 global_route: $(FLOW_BUILD)/9_global_route.odb
@@ -12,6 +12,7 @@ detail_route: $(FLOW_BUILD)/10_detail_route.odb
 finish: $(FLOW_BUILD)/final.odb
 gds: $(FLOW_BUILD)/final.gds
 route-image: $(FLOW_BUILD)/final.png
+trunk-image: $(FLOW_BUILD)/clock_trunks.png
 
 $(eval $(call stage,cts,$(FLOW_BUILD)/7_place.odb,8_cts.odb))
 $(eval $(call stage,global_route,$(FLOW_BUILD)/8_cts.odb,9_global_route.odb))
@@ -61,5 +62,12 @@ $(FLOW_BUILD)/final.png: $(FLOW_BUILD)/final.odb
 	QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_init -no_splash $(FLOW_BUILD)/route_image.tcl \
 		>$(LOGS)/route_image.log 2>&1
 	test -s $@
+
+# Picture of the clock trunk nets, coloured by layer
+$(FLOW_BUILD)/clock_trunks.png: flow/trunk_image.py $(FLOW_BUILD)/final.odb
+	$(OPENROAD) -exit -no_init -no_splash -python flow/trunk_image.py dump $(FLOW_BUILD)/final.odb \
+		$(FLOW_BUILD)/clock_trunk_shapes.txt >$(LOGS)/trunk_image.log 2>&1 || { cat $(LOGS)/trunk_image.log; exit 1; }
+	$(PYTHON_EXE) flow/trunk_image.py draw $(FLOW_BUILD)/clock_trunk_shapes.txt $@ >>$(LOGS)/trunk_image.log 2>&1 \
+		|| { cat $(LOGS)/trunk_image.log; exit 1; }
 
 .DEFAULT_GOAL := $(route_default_goal)

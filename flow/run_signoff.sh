@@ -20,6 +20,7 @@ steps=(
   "check-views"
   "check-views-bad"
   "route-image"
+  "trunk-image"
 )
 
 logs=build/signoff/steps
