@@ -93,7 +93,17 @@ that figure.
      - 0
      - 14,294 um2 (104,338)
 
-Setup and hold of flow runs 2 to 5 are sign-off's, in both modes at every
+   * - flow run 6: macro tap level, high-fanout trees, own clock trunks
+     - e8b0087 RTL, flow of the commit adding routed_run6.rst
+     - GDS, whole sign-off
+     - -1.8
+     - -1.8
+     - +0 (met)
+     - 0
+     - 0
+     - 14,380 um2 (104,236)
+
+Setup and hold of flow runs 2 to 6 are sign-off's, in both modes at every
 corner; the hold misses of runs 3 to 5 are scan inputs. The overflow is the global
 router's, and DRC counts the detailed router's markers.
 
@@ -123,7 +133,10 @@ Records
        remaining slew and hold misses, and the ECO stage that crashed
    * - routed_run5.rst
      - the fanout limit cleared the slew misses and cost 13 ps of setup
-       into one macro; the block of the README
+       into one macro
+   * - routed_run6.rst
+     - the block of the README: trunk shapes below M6 from 3,827 to 48,
+       hold met, setup -1.8 ps, trunk extraction open
    * - timing_agreement.rst
      - the flow picked the port budgets' reference register before any
        wires were loaded; it now times within 2 ps of sign-off on run 5

@@ -11,44 +11,54 @@ ASAP7 at 1.0 GHz.
 
 ![routed block](runs/timewarp_routed.png)
 
-The picture is the routed block of flow run 5 (signal and clock wiring, supply
-nets and the M8 and M9 mesh hidden).
+The picture is the routed block of flow run 6 (signal and clock wiring, supply
+nets and the M8 and M9 mesh hidden). runs/timewarp_trunks.png shows its clock
+trunk nets by layer.
 
 **Status: not signed off.** The RTL is frozen at commit e8b0087 (doc/plan.rst,
 section "RTL freeze"), with a die of 234.900 x 156.600 um (36,785 um2) at
 52.02% starting utilization. `make signoff` builds the block to GDS and runs
-the whole `signoff run` and the project's own scripts. On flow run 5 the command
-gave SIGNOFF FAIL, since the slack misses had no pending row yet: 23 checks pass, and slack (13 ps of setup into one macro, 0.8 ps of hold on one scan input), clocks (one pin's clock slew) and electrical (one pin 1.8 ps over its slew limit) miss. Every miss now stands in `signoff/pending` with its figure. Of the
-project's own steps on the same block, 11 of 12 pass, and the rule check
-fails on clock trunk shapes below M6.
+the whole `signoff run` and the project's own scripts. On flow run 6 the
+whole run gave SIGNOFF FAIL: the parasitics check fails, since 30 clock trunk
+nets are only partly extracted, and slack (1.8 ps of setup into one macro),
+electrical (two pins over the slew limit) and clocks (clock-pin slew of six
+pins) stay open with their rows in `signoff/pending`. Hold is met in both
+modes at every corner. Of the project's own steps, the rule check (48 trunk
+shapes of one net below M6) and the clock check (3 of 16 macro leads outside
+their window, 56 unannotated clock pins) fail. The run record is
+runs/routed_run6.rst.
 
 ## Targets and results
 
-Figures are from flow run 5 (RTL of e8b0087, flow scripts of 24ae929) unless a
-row says otherwise.
+Figures are from flow run 6 (RTL of e8b0087, flow scripts of the commit that
+adds runs/routed_run6.rst) unless a row says otherwise.
 
 | target | limit | measured | from |
 |---|---|---|---|
 | sustained throughput, 64-tile head-motion workload | at least 1.8 pixels per clock | 1.8346 | sign-off goals, bench `+test=workload` |
 | bench runs (12), RTL | all pass | 16 of 16 items | sign-off bench |
+| buffer hand-over check on every bench run | no violation | 12 of 12 runs pass | `make bench-order` |
 | bench on the synthesized and final netlists | all pass | 24 of 24 items | sign-off gatesim |
-| line and branch coverage | 90% | 99.8% of lines, 99.4% of branches | sign-off coverage (in CI) |
-| mutants | 26 of 30, 14 of 20 | met, 5 survivors explained in tb/README.rst | sign-off mutants |
+| line and branch coverage | 90% | 99.8% of lines, 99.4% of branches (run 5) | sign-off coverage (in CI) |
+| mutants | 26 of 30, 14 of 20 | met, 5 survivors explained in tb/README.rst (run 5) | sign-off mutants |
 | equivalence, RTL match, crossings, structure | pass | pass | sign-off |
-| setup at SS, 5% OCV, 30 ps uncertainty | slack at least 0 | -13.0 ps, 4 endpoints into bank 9 (func); shift +563.6 ps | sign-off slack |
-| hold at SS, TT and FF | slack at least 0 | -0.8 ps at SS on scan_in[7]; TT +2.6 ps, FF +2.9 ps | sign-off slack |
-| clock insertion delay at SS | at most 350 ps | 341.1 ps (clk_core), 112.9 ps (clk_ring) | `make check-clock` |
-| clock-pin slew at TT | at most 60 ps | 74.2 ps on 1 of 15,118 pins | sign-off clocks |
-| signal slew, capacitance | Liberty limits | 1 pin at 321.8 ps against 320 ps | sign-off electrical |
-| SLVT share of cells | at most 28% | 12.9% | `make check-clock` |
+| setup at SS, 5% OCV, 30 ps uncertainty | slack at least 0 | -1.8 ps on 1 endpoint into bank 11 (func) | sign-off slack |
+| hold at SS, TT and FF | slack at least 0 | met in both modes | sign-off slack |
+| extracted parasitics on every loaded net | all | 30 clock trunk nets partly unannotated | sign-off parasitics |
+| clock insertion delay at SS | at most 350 ps | 329.6 ps (clk_core), 113.1 ps (clk_ring) | `make check-clock` |
+| bank macro clock lead over the register mean | 50 +/- 10 ps (doc/plan.rst) | 34.1 to 55.4 ps, 3 of 16 outside | `make check-clock` |
+| clock-pin slew at TT | at most 60 ps | 66.0 ps, 6 of 15,118 pins over | sign-off clocks |
+| signal slew, capacitance | Liberty limits | 2 pins over, worst 354.4 ps against 320 ps | sign-off electrical |
+| SLVT share of cells | at most 28% | 12.8% | `make check-clock` |
 | port budgets, drivers, loads, derates, exceptions | as the limits file | pass | sign-off sdc, constrained, exceptions |
-| outline | 1.5:1, wide side east-west, 52% starting utilization | 234.900 x 156.600 um, 52.02% | `make check-floorplan` |
+| flow timing against sign-off's, worst paths of each mode | within 2 ps | 0 of 62 paths apart on run 5 | `make compare-timing` |
+| outline | 1.5:1, wide side east-west, 52% starting utilization, at most 36,786 um2 | 234.900 x 156.600 um, 36,785 um2, 52.02% | `make check-floorplan`, sign-off size |
 | pin edges and counts | 132 W, 68 E, 284 N, 35 S | met | `make check-floorplan` |
-| size | about 50,000 placed instances, synthesized ceiling 100,000 | 87,848 synthesized; 104,338 routed instances | sign-off size |
+| size | about 50,000 placed instances (plan corrected to about 88,000 cells), synthesized ceiling 100,000 | 87,848 synthesized; 104,236 routed instances | sign-off size, doc/plan.rst "Size by unit" |
 | signal layers | M1 to M7, M8 and M9 for power | met | sign-off routing, `make check-floorplan` |
-| static IR drop, 2.0 mW per macro | at most 2% per rail | 1.23% (8.6 mV) | sign-off ir |
-| DRC, LVS | no class beyond a stock block's | pass (LVS traces metal to pins; the kit has no LVS deck) | sign-off drc, lvs |
-| manufacturability rules | zero violations | padding 0, reserved M7 tracks 0, clock trunks below M6 3,827 shapes | `make check-rules` |
+| static IR drop, 2.0 mW per macro | at most 2% per rail | pass | sign-off ir |
+| DRC, LVS | no class beyond a stock block's | see runs/routed_run6.rst | sign-off drc, lvs |
+| manufacturability rules | zero violations | clock trunks below M6 48 shapes on 1 net (run 5: 3,827 on 429), padding 0, reserved M7 tracks 0 | `make check-rules` |
 | scan shift, 16 chains in both domains | every bit | pass on the final netlist | `make scan-sim` |
 | four-state simulation after reset | no unknown control output | pass | `make fourstate` |
 
@@ -114,19 +124,22 @@ clock-slew script; sign-off's clocks check measures clock-pin slew at TT.
 
 Every miss stands in `signoff/pending` with its figure.
 
-- Setup into bank 9 (-13.0 ps) and hold on one scan input (-0.8 ps). The
-  fanout limit of flow run 5 cleared 39 slew misses of run 4, whose setup was
-  +15.5 ps, at the cost of these (runs/routed_run5.rst).
-- One flop on an H-tree net sees 74.2 ps of clock slew. A clock tree pass
-  that moves such flops to the nearest leaf net was written and ran in the
-  clock tree stage once, but is not in the flow yet.
-- The rule check finds clock trunk shapes below M6: 3,344 of the 3,827 are
-  the router's escapes from a buffer pin, within 0.5 um of it, which the check
-  counts because it allows only 0.2 um; 483 are short trunk stretches. An ECO
-  stage on the routed database was tried and the router crashed on it
-  (runs/routed_run4.rst), so the last misses have no scripted ECO yet.
-- The size is 1.8 times the plan (synthesized), and the routed block holds
-  104,338 instances after the clock tree and repairs.
+- Clock trunks are routed by their own stage on M6 and M7 and held around the
+  detailed router (runs/clock_trunks.rst). The wiring is written back after
+  routing as separate paths, and the extractor leaves 30 trunk nets partly
+  unannotated, which fails sign-off's parasitics check. The stage's search
+  left one net to the router, whose 48 shapes below M6 fail the rule check.
+- Setup misses by 1.8 ps into bank 11. Three macros are clocked 34 to 39 ps
+  ahead of the register mean, outside the 50 +/- 10 ps window, because the
+  hold repair after the tap settling moves them (doc/design_review.rst, CR-2).
+- Two upper-level buffers of a high-fanout tree see 337 and 354 ps of slew
+  (runs/high_fanout.rst), and six flops see up to 66 ps of clock slew at TT.
+- The ECO stage (`make eco`) stops at buffer repair on run 5 and is not in
+  the chain to GDS (runs/eco_stage.rst), so none of these has an ECO yet.
+- Release 1.0 (a `make signoff` from a clean checkout of a release commit)
+  has not been run.
+- The size is 1.8 times the first estimate; the plan now carries the
+  breakdown by unit.
 - Five mutants survive with no effect that the specification lets the bench
   see (tb/README.rst).
 - `runs/signoff.csv` is written with `--record` once a run passes.
