@@ -238,7 +238,7 @@ reports of the same placement, or from the scripts themselves.
        every stack piece and stub is drawn at least at the LEF's minimum
        area.
      - sign-off's routing check, which runs the router's checker with the
-       LEF rules on fixed wires too, on flow run 6
+       LEF rules on fixed wires too: flow run 6 shows no area marker
    * - CR-4
      - Spacing between trunk shapes is kept with margins under the LEF's.
        On the trial, 26 pairs of M2 stack ends of different nets face each
@@ -256,7 +256,10 @@ reports of the same placement, or from the scripts themselves.
        spacing, cut spacing and area rules in the trunk stage. Done: 40 nm
        at M2 and M3 from other stacks, a net's stacks kept apart where they
        can be, and two steps on a layer between two vias of one route.
-     - sign-off's routing check on flow run 6
+     - sign-off's routing check on flow run 6, which still finds 16 V6 cut
+       spacing markers where a route reaches its tree beside a via, and
+       corner spacing and M5 spacing to the straps that this row did not
+       foresee (runs/routed_run6.rst); open
    * - CR-5
      - The maze grid allows vias on the first M6 track (y = 0.016 um) and
        on the outermost columns, where a VIA67 landing (27 nm from its

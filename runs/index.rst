@@ -98,7 +98,7 @@ that figure.
      - GDS, whole sign-off
      - -1.8
      - -1.8
-     - +0 (met)
+     - +2.8
      - 0
      - 0
      - 14,380 um2 (104,236)

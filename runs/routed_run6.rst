@@ -91,6 +91,43 @@ router routed that net, and all 48 shapes are its. Run 5 had 3,827 shapes on
 Sign-off
 --------
 
-The whole sign-off run and the project's own steps of this run are listed
-in the runs table and the README. The steps ran as two parallel groups of
-the targets that ``make signoff`` runs one after another.
+Whole ``signoff run`` (``build/signoff/full``): 22 checks pass, among them
+bench, gatesim, coverage, equiv, rtl, crossings, structure, lvs, grid, ir,
+power, sdc, constrained and exceptions. Hold is met in both modes at every
+corner (worst +2.8 ps at FF). Open with a row in ``signoff/pending``:
+
+::
+
+    fail setup/func/SS: -0.001816 ns (at least 0), gen_pipe[3].u_rmw/r_valid$_SDFF_PP0_/QN to
+         gen_bank[11].u_bank_sram/u_ram/addr_in[0]; 1 of 31481 endpoints miss
+    fail slew/func/SS: 2 pins over; worst fanout_buffer_324/A 0.3544 ns (at most 0.32)
+    fail slew/func/TT: 65.969 ps (at most 60), gen_pipe[3].u_rmw/d_color[9]$_DFF_P_/CLK; 6 of 15118 pins over
+
+Failing, and listed in ``signoff/pending`` as well:
+
+::
+
+    fail SS: 30 of 100760 loaded nets have no or partial parasitics (unrouted or open?): clknet_2_0__leaf_clk_core_root_regs, ...
+    fail rules/Metal_Spacing/M5: 138 ... VDD and clk_core_root_regs at 87.606 87.046 um
+    fail rules/Corner_Spacing/M2: 110 ... bus_depth[7] and clknet_0_gen_pipe[5].u_rmw/gen_queue[0].gen_slot[0].slot_clk
+    fail rules/Lef58CutSpacingTable/V6: 16 ... clknet_0_gen_pipe[0].u_rmw/gen_queue[1].gen_slot[0].slot_clk at 98.128 60.848 um
+    fail rule/M2.S.6: 48 of 'Min. corner-to-corner spacing between two M2 : 20nm'
+
+All of the drc and routing faults sit at the trunk stage's via stacks. The
+stage keeps 45 nm on M4 and M5 from other shapes, but the M5 straps are wide
+metal, for which the LEF asks 72 nm, and its clearances do not model the
+corner-spacing rules against the signal wires that the router adds later.
+The V6 faults are vias of one net where a route reaches its tree beside an
+existing via, which the two-step rule of the search does not cover. The
+parasitics fault comes from the written-back wiring, as in the clock section.
+These are the next changes to the trunk stage: clearances from the LEF's
+width table, corner spacing in the stack check, the two-step rule at tree
+junctions, and the wiring written as connected paths from each pin.
+
+The project's own steps ran as two parallel groups of the targets that
+``make signoff`` runs one after another (``build/signoff/steps``): the rule
+check and the clock check fail as above; check-rules-bad, check-clock-bad,
+check-floorplan, scan-sim, scan-sim-cut, fourstate, fourstate-cut,
+route-image, trunk-image and handoff pass. The results of check-views,
+compare-timing and bench-order on this run are in the README if they
+finished before this record's commit, and are otherwise not recorded.

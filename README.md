@@ -20,7 +20,8 @@ section "RTL freeze"), with a die of 234.900 x 156.600 um (36,785 um2) at
 52.02% starting utilization. `make signoff` builds the block to GDS and runs
 the whole `signoff run` and the project's own scripts. On flow run 6 the
 whole run gave SIGNOFF FAIL: the parasitics check fails, since 30 clock trunk
-nets are only partly extracted, and slack (1.8 ps of setup into one macro),
+nets are only partly extracted, and drc and routing fail on spacing faults
+at the hand-built trunk via stacks, while slack (1.8 ps of setup into one macro),
 electrical (two pins over the slew limit) and clocks (clock-pin slew of six
 pins) stay open with their rows in `signoff/pending`. Hold is met in both
 modes at every corner. Of the project's own steps, the rule check (48 trunk
@@ -57,7 +58,7 @@ adds runs/routed_run6.rst) unless a row says otherwise.
 | size | about 50,000 placed instances (plan corrected to about 88,000 cells), synthesized ceiling 100,000 | 87,848 synthesized; 104,236 routed instances | sign-off size, doc/plan.rst "Size by unit" |
 | signal layers | M1 to M7, M8 and M9 for power | met | sign-off routing, `make check-floorplan` |
 | static IR drop, 2.0 mW per macro | at most 2% per rail | pass | sign-off ir |
-| DRC, LVS | no class beyond a stock block's | see runs/routed_run6.rst | sign-off drc, lvs |
+| DRC, LVS | no class beyond a stock block's | LVS passes; DRC and the router's checker find spacing faults at the hand-built trunk stacks (M5 to the straps 138, corner spacing 138 on M2 to M4, V6 cuts 16) | sign-off drc, routing, lvs |
 | manufacturability rules | zero violations | clock trunks below M6 48 shapes on 1 net (run 5: 3,827 on 429), padding 0, reserved M7 tracks 0 | `make check-rules` |
 | scan shift, 16 chains in both domains | every bit | pass on the final netlist | `make scan-sim` |
 | four-state simulation after reset | no unknown control output | pass | `make fourstate` |
@@ -127,8 +128,12 @@ Every miss stands in `signoff/pending` with its figure.
 - Clock trunks are routed by their own stage on M6 and M7 and held around the
   detailed router (runs/clock_trunks.rst). The wiring is written back after
   routing as separate paths, and the extractor leaves 30 trunk nets partly
-  unannotated, which fails sign-off's parasitics check. The stage's search
-  left one net to the router, whose 48 shapes below M6 fail the rule check.
+  unannotated, which fails sign-off's parasitics check. Its via stacks keep
+  too little room from the M5 straps (wide metal needs 72 nm) and from
+  signal wire corners, and some vias of one net sit too close where a route
+  joins its tree, which fails sign-off's drc and routing checks. The stage's
+  search left one net to the router, whose 48 shapes below M6 fail the rule
+  check.
 - Setup misses by 1.8 ps into bank 11. Three macros are clocked 34 to 39 ps
   ahead of the register mean, outside the 50 +/- 10 ps window, because the
   hold repair after the tap settling moves them (doc/design_review.rst, CR-2).
