@@ -47,10 +47,14 @@ foreach {corner process} $corner_process {
         if { $ungated != 10 } {
           utl::error FLW 6 "expected ten clock gate conditions in $lib, found $ungated"
         }
+        # Sessions that share a build folder run side by side, so the copy
+        # is written under a name of its own and renamed into place.
         set lib $build/[file tail $lib]
-        set stream [open $lib w]
+        set partial $lib.[pid]
+        set stream [open $partial w]
         puts -nonewline $stream $text
         close $stream
+        file rename -force $partial $lib
       }
       read_liberty -corner $corner $lib
     }
