@@ -128,6 +128,13 @@ The project's own steps ran as two parallel groups of the targets that
 ``make signoff`` runs one after another (``build/signoff/steps``): the rule
 check and the clock check fail as above; check-rules-bad, check-clock-bad,
 check-floorplan, scan-sim, scan-sim-cut, fourstate, fourstate-cut,
-route-image, trunk-image and handoff pass. The results of check-views,
-compare-timing and bench-order on this run are in the README if they
-finished before this record's commit, and are otherwise not recorded.
+route-image, trunk-image, handoff, check-views, check-views-bad and
+bench-order pass. compare-timing first failed on a half-written Liberty copy
+read by a parallel session (STA-0164), which load.tcl now avoids; run again
+it passed:
+
+::
+
+    60 paths compared, 0 differ from sign-off by more than 2.0 ps or are timed in one view only
+
+compare-timing-bad did not run on this block after the rerun.

@@ -52,13 +52,14 @@ adds runs/routed_run6.rst) unless a row says otherwise.
 | signal slew, capacitance | Liberty limits | 2 pins over, worst 354.4 ps against 320 ps | sign-off electrical |
 | SLVT share of cells | at most 28% | 12.8% | `make check-clock` |
 | port budgets, drivers, loads, derates, exceptions | as the limits file | pass | sign-off sdc, constrained, exceptions |
-| flow timing against sign-off's, worst paths of each mode | within 2 ps | 0 of 62 paths apart on run 5 | `make compare-timing` |
+| flow timing against sign-off's, worst paths of each mode | within 2 ps | 0 of 60 paths apart | `make compare-timing` |
 | outline | 1.5:1, wide side east-west, 52% starting utilization, at most 36,786 um2 | 234.900 x 156.600 um, 36,785 um2, 52.02% | `make check-floorplan`, sign-off size |
 | pin edges and counts | 132 W, 68 E, 284 N, 35 S | met | `make check-floorplan` |
 | size | about 50,000 placed instances (plan corrected to about 88,000 cells), synthesized ceiling 100,000 | 87,848 synthesized; 104,236 routed instances | sign-off size, doc/plan.rst "Size by unit" |
 | signal layers | M1 to M7, M8 and M9 for power | met | sign-off routing, `make check-floorplan` |
 | static IR drop, 2.0 mW per macro | at most 2% per rail | pass | sign-off ir |
 | DRC, LVS | no class beyond a stock block's | LVS passes; DRC and the router's checker find spacing faults at the hand-built trunk stacks (M5 to the straps 138, corner spacing 138 on M2 to M4, V6 cuts 16) | sign-off drc, routing, lvs |
+| hand-off views read back | every view | 73 checks pass; the bad views fail | `make handoff check-views` |
 | manufacturability rules | zero violations | clock trunks below M6 48 shapes on 1 net (run 5: 3,827 on 429), padding 0, reserved M7 tracks 0 | `make check-rules` |
 | scan shift, 16 chains in both domains | every bit | pass on the final netlist | `make scan-sim` |
 | four-state simulation after reset | no unknown control output | pass | `make fourstate` |
