@@ -89,7 +89,8 @@ $(eval $(call stage,pdn,$(FLOW_BUILD)/3_tapcell.odb,4_pdn.odb))
 $(eval $(call stage,scan,$(FLOW_BUILD)/4_pdn.odb,5_scan.odb))
 $(eval $(call stage,global_place,$(FLOW_BUILD)/5_scan.odb,6_global_place.odb))
 $(eval $(call stage,scan_stitch,$(FLOW_BUILD)/6_global_place.odb,6_1_scan_stitch.odb))
-$(eval $(call stage,detail_place,$(FLOW_BUILD)/6_1_scan_stitch.odb,7_place.odb))
+# Detailed placement sources the fanout trees' script, so its content is an input.
+$(eval $(call stage,detail_place,$(FLOW_BUILD)/6_1_scan_stitch.odb flow/fanout.tcl,7_place.odb))
 
 # Floorplan and scan targets on the placed database
 $(FLOW_BUILD)/reports/check_floorplan.rpt: flow/check_floorplan.py $(FLOW_BUILD)/7_place.odb FORCE
