@@ -37,8 +37,21 @@ HORIZONTAL = {"M2": True, "M3": False, "M4": True, "M5": False, "M6": True, "M7"
 MIN_LENGTH = {"M2": 37, "M3": 37, "M4": 84, "M5": 84, "M6": 69, "M7": 69}
 
 # Clearance kept from shapes of other nets, by layer. It covers the spacing,
-# end-of-line and corner rules of the technology LEF with some room.
-CLEARANCE = {"M1": 20, "M2": 40, "M3": 40, "M4": 45, "M5": 45, "M6": 55, "M7": 55}
+# end-of-line and corner rules of the technology LEF with some room. On cut
+# layers it is the LEF's cut spacing (18 nm on V1 and V2, 34 nm above) with
+# a few nm of room, and it holds between vias of one net as well.
+CLEARANCE = {"M1": 20, "M2": 40, "M3": 40, "M4": 45, "M5": 45, "M6": 55, "M7": 55,
+             "V1": 22, "V2": 22, "V3": 38, "V4": 38, "V5": 38, "V6": 38}
+CUT_LAYERS = ("V1", "V2", "V3", "V4", "V5", "V6")
+
+# Wide metal: the spacing tables of M4 to M7 ask 72 nm from a shape wider than
+# the layer's minimum width (24 nm on M4 and M5, 32 nm on M6 and M7), such as
+# the M5 supply straps and the pads of the supply via stacks. The clearance
+# to such a shape is that spacing: a pin under the middle of a strap has its
+# stack land on M5 beside it, and with more room some found no landing
+# within reach of the pin.
+WIDE_ABOVE = {"M4": 24, "M5": 24, "M6": 32, "M7": 32}
+WIDE_CLEARANCE = 72
 
 # Shapes below M6 stay within this distance of the pin that they serve.
 STACK_REACH = 180
@@ -46,7 +59,11 @@ STACK_REACH = 180
 # Cost of a via between M6 and M7, in track steps, and the most nodes that
 # one connection may search. The longest trunks need about a million.
 VIA_COST = 4
-SEARCH_LIMIT = 4000000
+SEARCH_LIMIT = 12000000
+
+# Free M6 and M7 nodes that a stack's top must reach, so that it is not
+# walled in
+OPEN_AREA = 400
 
 lines = []
 
@@ -104,23 +121,38 @@ class ShapeIndex:
                 yield bx, by
 
     def add(self, layer, rect, owner):
+        margin = clearance_to(layer, rect)
         for key in self.keys(rect):
-            self.buckets[(layer,) + key].append((rect, owner))
+            self.buckets[(layer,) + key].append((rect, owner, margin))
 
     # A stack's shapes are owned by (net, stack). A strict check keeps them
     # clear of the net's other stacks as well, since shapes of one net meet
     # the same spacing, end-of-line and cut rules as those of two.
+    # Cuts of one net keep the cut spacing whatever the check, unless they
+    # are one and the same via.
     def clashes(self, layer, rect, owner, strict):
-        probe = grow(rect, CLEARANCE[layer])
-        for key in self.keys(probe):
-            for other, other_owner in self.buckets.get((layer,) + key, ()):
-                if other_owner == owner or other_owner == owner[0]:
+        cut = layer in CUT_LAYERS
+        for key in self.keys(grow(rect, WIDE_CLEARANCE)):
+            for other, other_owner, margin in self.buckets.get((layer,) + key, ()):
+                if other_owner == owner:
                     continue
-                if not strict and isinstance(other_owner, tuple) and other_owner[0] == owner[0]:
+                if other_owner == owner[0] and not cut:
                     continue
-                if overlaps(probe, other):
+                if not strict and not cut and isinstance(other_owner, tuple) and other_owner[0] == owner[0]:
+                    continue
+                if cut and other == rect:
+                    continue
+                if overlaps(grow(rect, max(margin, CLEARANCE[layer])), other):
                     return True
         return False
+
+
+def is_wide(layer, rect):
+    return layer in WIDE_ABOVE and min(rect[2] - rect[0], rect[3] - rect[1]) > WIDE_ABOVE[layer]
+
+
+def clearance_to(layer, rect):
+    return WIDE_CLEARANCE if is_wide(layer, rect) else CLEARANCE[layer]
 
 
 # Vias
@@ -138,7 +170,7 @@ class Vias:
 
     def shapes(self, name, x, y):
         return [(layer, (x + x0, y + y0, x + x1, y + y1)) for layer, x0, y0, x1, y1 in self.boxes[name]
-                if layer in WIDTH or layer == "M1"]
+                if layer in CLEARANCE]
 
 
 # Clock nets from the ports through buffers, inverters and clock gates
@@ -261,11 +293,11 @@ def landing(layer, a, b):
 
 
 def upper_stack(shapes, x3, y, layer):
-    for y4 in tracks_near(y, M4_Y, 2)[:3]:
+    for y4 in tracks_near(y, M4_Y, 3)[:5]:
         below = shapes + [landing("M3", (x3, y), (x3, y4)), ("via", "VIA34", (x3, y4))]
-        for x5 in tracks_near(x3, M5_X, 4)[:8]:
+        for x5 in tracks_near(x3, M5_X, 6)[:12]:
             middle = below + [landing("M4", (x3, y4), (x5, y4)), ("via", "VIA45", (x5, y4))]
-            for y6 in tracks_near(y4, M6_Y, 2)[:3]:
+            for y6 in tracks_near(y4, M6_Y, 2)[:4]:
                 yield middle + [landing("M5", (x5, y4), (x5, y6)), ("via", "VIA56", (x5, y6))], (x5, y6)
 
 
@@ -336,7 +368,7 @@ class Grid:
         return (x - 16, y - 32, x + 16, y + 32)
 
     def block_rect(self, layer, rect):
-        probe = grow(rect, CLEARANCE[layer])
+        probe = grow(rect, clearance_to(layer, rect))
         first_column = max(0, (probe[0] - M7_X[0] - 32) // M7_X[1])
         last_column = min(self.columns - 1, (probe[2] - M7_X[0] + 32) // M7_X[1] + 1)
         first_row = max(0, (probe[1] - M6_Y[0] - 32) // M6_Y[1])
@@ -368,6 +400,28 @@ class Grid:
                     elif self.near[layer][i] != net:
                         self.near[layer][i] = -1
 
+    # Nodes that the net can reach from an M6 node, counted up to a limit:
+    # a stack whose top is walled in by supply pads and macros can never be
+    # wired, so it is not chosen.
+    def open_area(self, column, row, net, limit):
+        start = (0, column, row)
+        seen = {start}
+        queue = [start]
+        while queue and len(seen) < limit:
+            layer, c, r = queue.pop()
+            steps = [(1 - layer, c, r)]
+            if layer == 0:
+                steps += [(0, c - 1, r), (0, c + 1, r)]
+            else:
+                steps += [(1, c, r - 1), (1, c, r + 1)]
+            for key in steps:
+                if key in seen or not (0 <= key[1] < self.columns and 0 <= key[2] < self.rows):
+                    continue
+                if self.free("M6" if key[0] == 0 else "M7", key[2] * self.columns + key[1], net):
+                    seen.add(key)
+                    queue.append(key)
+        return len(seen)
+
     def span_free(self, layer, row, first, last, net):
         for column in range(min(first, last), max(first, last) + 1):
             if not self.free(layer, row * self.columns + column, net):
@@ -376,7 +430,7 @@ class Grid:
 
 
 # Maze search on M6 (horizontal) and M7 (vertical) toward the tree so far
-def search(grid, net, start, tree, box):
+def search(grid, net, start, tree, box, net_vias):
     columns = grid.columns
     own6, own7 = grid.owner["M6"], grid.owner["M7"]
     near6, near7 = grid.near["M6"], grid.near["M7"]
@@ -397,8 +451,16 @@ def search(grid, net, start, tree, box):
         return dx + dy + (VIA_COST if turn else 0)
 
     # A state carries the steps taken on its layer since the last via,
-    # up to two. Two vias of one net one track apart would break the V6
-    # spacing, so a via needs two steps since the one before.
+    # up to two. Two vias of one net one track apart, straight or diagonal,
+    # would break the V6 spacing, so a via needs two steps since the one
+    # before, and none may sit next to a via that the net already has.
+    def via_allowed(column, row):
+        for dc in (-1, 0, 1):
+            for dr in (-1, 0, 1):
+                if (dc or dr) and (column + dc, row + dr) in net_vias:
+                    return False
+        return True
+
     start_key = (0, start[0], start[1], 2)
     cost = {start_key: 0}
     parent = {start_key: None}
@@ -431,7 +493,7 @@ def search(grid, net, start, tree, box):
                 r = row + dr
                 if 0 <= r < grid.rows:
                     moves.append(((1, column, r, after), 1))
-        if run >= 2:
+        if run >= 2 and via_allowed(column, row):
             moves.append(((1 - layer, column, row, 0), VIA_COST))
         for next_key, step in moves:
             next_layer, c, r, _ = next_key
@@ -525,6 +587,7 @@ def main(argv):
 
     # Stacks
     stacks = {}
+    pin_objects = {}
     failed = []
     pins = 0
     for net in trunks:
@@ -532,6 +595,11 @@ def main(argv):
         terms = [(iterm.getInst().getName() + "/" + iterm.getMTerm().getName(), pin_rects(iterm), iterm.getBBox())
                  for iterm in net.getITerms()]
         terms += [(bterm.getName(), bterm_rects(bterm), bterm.getBBox()) for bterm in net.getBTerms()]
+        for iterm in net.getITerms():
+            pin_objects[(net.getName(), iterm.getInst().getName() + "/" + iterm.getMTerm().getName())] = \
+                ("iterm", iterm, iterm.isOutputSignal())
+        for bterm in net.getBTerms():
+            pin_objects[(net.getName(), bterm.getName())] = ("bterm", bterm, bterm.getIoType() == "INPUT")
         driver_first = sorted(terms, key=lambda term: 0 if any(
             it.isOutputSignal() for it in net.getITerms()
             if it.getInst().getName() + "/" + it.getMTerm().getName() == term[0]) else 1)
@@ -568,7 +636,8 @@ def main(argv):
                             first = min(c, grid.column_of(top[0] - 32))
                             last = max(c, grid.column_of(top[0] + 32))
                             if grid.span_free("M6", row, first, last, owner) and \
-                                    grid.free("M7", row * grid.columns + c, owner):
+                                    grid.free("M7", row * grid.columns + c, owner) and \
+                                    grid.open_area(c, row, owner, OPEN_AREA) >= OPEN_AREA:
                                 column = c
                                 break
                         if column is None:
@@ -616,6 +685,7 @@ def main(argv):
             unrouted.append(net.getName())
             continue
         tree = {(0, placed[0][3], placed[0][4])}
+        net_vias = set()
         box = [placed[0][3], placed[0][4], placed[0][3], placed[0][4]]
         paths = []
         remaining = sorted(placed[1:], key=lambda item: abs(item[3] - placed[0][3]) + abs(item[4] - placed[0][4]))
@@ -623,7 +693,7 @@ def main(argv):
         for name, stack, top, column, row in remaining:
             if (0, column, row) in tree:
                 continue
-            path, expanded = search(grid, owner, (column, row), tree, box)
+            path, expanded = search(grid, owner, (column, row), tree, box, net_vias)
             expanded_total += expanded
             if path is None:
                 say(f"  {net.getName()}: no path from {name} after {expanded} nodes")
@@ -661,6 +731,9 @@ def main(argv):
                 grid.take("M6" if layer == 0 else "M7", c, r, owner)
                 tree.add(key)
                 box = [min(box[0], c), min(box[1], r), max(box[2], c), max(box[3], r)]
+            for a, b in zip(path, path[1:]):
+                if a[0] != b[0]:
+                    net_vias.add((a[1], a[2]))
             paths.append(path)
         if not ok:
             unrouted.append(net.getName())
@@ -678,26 +751,16 @@ def main(argv):
             continue
         if net.getWire() is not None:
             odb.dbWire_destroy(net.getWire())
-        wire = odb.dbWire_create(net)
-        encoder = odb.dbWireEncoder()
-        encoder.begin(wire)
+        wires = []
+        cuts = []
         for pin_name, stack, top, column, row in stacks[name]:
             for item in stack:
                 if item[0] == "via":
-                    via = vias.by_name[item[1]]
-                    encoder.newPath(via.getBottomLayer(), "ROUTED")
-                    encoder.addPoint(*item[2])
-                    encoder.addTechVia(via)
-                elif item[2] != item[3]:
-                    encoder.newPath(layers[item[1]], "ROUTED")
-                    encoder.addPoint(*item[2])
-                    encoder.addPoint(*item[3])
-                    wire_length[item[1]] += abs(item[2][0] - item[3][0]) + abs(item[2][1] - item[3][1])
+                    cuts.append((item[1], item[2]))
+                else:
+                    wires.append((item[1], item[2], item[3]))
             _, _, first, last = landing("M6", top, (grid.x(column), top[1]))
-            encoder.newPath(layers["M6"], "ROUTED")
-            encoder.addPoint(*first)
-            encoder.addPoint(*last)
-            wire_length["M6"] += last[0] - first[0]
+            wires.append(("M6", first, last))
         segments = set()
         via_points = set()
         for path in routed[name]:
@@ -709,17 +772,21 @@ def main(argv):
         for layer_index in (0, 1):
             layer_name = "M6" if layer_index == 0 else "M7"
             steps = sorted(step for step in segments if step[0] == layer_index)
-            runs = merge_runs(steps, layer_index)
-            for first, last in runs:
-                encoder.newPath(layers[layer_name], "ROUTED")
-                encoder.addPoint(grid.x(first[0]), grid.y(first[1]))
-                encoder.addPoint(grid.x(last[0]), grid.y(last[1]))
-                wire_length[layer_name] += abs(grid.x(last[0]) - grid.x(first[0])) + abs(grid.y(last[1]) - grid.y(first[1]))
+            for first, last in merge_runs(steps, layer_index):
+                wires.append((layer_name, (grid.x(first[0]), grid.y(first[1])), (grid.x(last[0]), grid.y(last[1]))))
         for column, row in sorted(via_points):
-            encoder.newPath(layers["M6"], "ROUTED")
-            encoder.addPoint(grid.x(column), grid.y(row))
-            encoder.addTechVia(vias.by_name["VIA67"])
-        encoder.end()
+            cuts.append(("VIA67", (grid.x(column), grid.y(row))))
+        for layer_name, a, b in wires:
+            wire_length[layer_name] += abs(a[0] - b[0]) + abs(a[1] - b[1])
+        pins = []
+        for pin_name, stack, top, column, row in stacks[name]:
+            first = stack[0]
+            if first[0] == "via":
+                node = (vias.by_name[first[1]].getBottomLayer().getName(),) + tuple(first[2])
+            else:
+                node = (first[1],) + tuple(first[2])
+            pins.append((node,) + pin_objects[(name, pin_name)])
+        write_pieces(net, wires, cuts, layers, vias, pins)
         net.clearGuides()
         odb.dbBoolProperty_create(net, "clock_trunk", True)
 
@@ -733,6 +800,115 @@ def main(argv):
     # A net left unwired keeps its guides and goes to the detailed router,
     # and the rule check then counts its shapes below M6.
     return 0
+
+
+# The wiring is written as one tree from the driver: each path goes on from
+# where the last one stopped, a branch starts at a junction of the tree, and
+# the net is marked as ordered. The extractor builds its resistor network
+# from that order; wiring written as loose paths left some pins without
+# parasitics (a via or a wire end inside another wire was not joined).
+# Each wire is cut at every via and wire end that lies on it, so that every
+# meeting is a point of the tree; the pieces cover the same rectangles.
+def write_pieces(net, wires, cuts, layers, vias, pins):
+    points = defaultdict(set)
+    for name, at in cuts:
+        via = vias.by_name[name]
+        points[via.getBottomLayer().getName()].add(at)
+        points[via.getTopLayer().getName()].add(at)
+    for layer_name, a, b in wires:
+        points[layer_name].add(a)
+        points[layer_name].add(b)
+    edges = defaultdict(set)
+    for layer_name, a, b in wires:
+        if a == b:
+            continue
+        axis = 0 if a[1] == b[1] else 1
+        if a[1 - axis] != b[1 - axis]:
+            raise TrunkError(f"{net.getName()}: wire {a} to {b} on {layer_name} is not straight")
+        low, high = sorted((a[axis], b[axis]))
+        stops = sorted({low, high} | {point[axis] for point in points[layer_name]
+                                      if point[1 - axis] == a[1 - axis] and low < point[axis] < high})
+        for first, last in zip(stops, stops[1:]):
+            u = (layer_name,) + ((first, a[1]) if axis == 0 else (a[0], first))
+            v = (layer_name,) + ((last, a[1]) if axis == 0 else (a[0], last))
+            edges[u].add((v, None))
+            edges[v].add((u, None))
+    for name, at in set(cuts):
+        via = vias.by_name[name]
+        u = (via.getBottomLayer().getName(),) + tuple(at)
+        v = (via.getTopLayer().getName(),) + tuple(at)
+        edges[u].add((v, name))
+        edges[v].add((u, name))
+    # pins: (node, "iterm" or "bterm", object, drives the net)
+    drivers = [pin for pin in pins if pin[3]]
+    if len(drivers) != 1:
+        raise TrunkError(f"{net.getName()}: {len(drivers)} drivers among the trunk's pins")
+    start = drivers[0][0]
+    pin_at = defaultdict(list)
+    for node, kind, obj, _ in pins:
+        if node not in edges:
+            raise TrunkError(f"{net.getName()}: pin point {node} is not on the wiring")
+        pin_at[node].append((kind, obj))
+
+    # The same calls are kept as a program on the net (property
+    # clock_trunk_wire), by which the routing stages write the tree again
+    # after holding the net as fixed shapes (flow/clock_trunks.tcl).
+    program = []
+
+    def mark_pins(node):
+        for kind, obj in pin_at.get(node, ()):
+            if kind == "iterm":
+                encoder.addITerm(obj)
+                program.append(f"I {obj.getMTerm().getName()} {obj.getInst().getName()}")
+            else:
+                encoder.addBTerm(obj)
+                program.append(f"B {obj.getName()}")
+
+    if net.getWire() is not None:
+        odb.dbWire_destroy(net.getWire())
+    wire = odb.dbWire_create(net)
+    encoder = odb.dbWireEncoder()
+    encoder.begin(wire)
+    # Depth first; a node's first edge goes on in the current path, each
+    # other edge starts a branch at the node's junction.
+    seen = {start}
+    encoder.newPath(layers[start[0]], "ROUTED")
+    junction = {start: encoder.addPoint(start[1], start[2])}
+    program.append(f"P {start[0]}")
+    program.append(f"A {start[1]} {start[2]} {junction[start]}")
+    mark_pins(start)
+    stack = [start]
+    last = start
+    while stack:
+        node = stack[-1]
+        pending = sorted(edge for edge in edges[node] if edge[0] not in seen)
+        if not pending:
+            stack.pop()
+            continue
+        target, via_name = pending[0]
+        if node != last:
+            encoder.newPath(junction[node], "ROUTED")
+            program.append(f"J {junction[node]}")
+        if via_name is None:
+            junction[target] = encoder.addPoint(target[1], target[2])
+            program.append(f"A {target[1]} {target[2]} {junction[target]}")
+        else:
+            junction[target] = encoder.addTechVia(vias.by_name[via_name])
+            program.append(f"V {via_name} {junction[target]}")
+        mark_pins(target)
+        last = target
+        seen.add(target)
+        stack.append(target)
+    encoder.end()
+    net.setWireOrdered(True)
+    old = odb.dbStringProperty_find(net, "clock_trunk_wire")
+    if old is not None:
+        odb.dbProperty_destroy(old)
+    odb.dbStringProperty_create(net, "clock_trunk_wire", "\n".join(program))
+    missing = set(edges) - seen
+    if missing:
+        raise TrunkError(f"{net.getName()}: {len(missing)} wiring points not joined to the driver, "
+                         f"first {sorted(missing)[0]}")
 
 
 def merge_runs(steps, layer_index):

@@ -9,8 +9,6 @@ read_constraints eco
 set_parasitics
 set_dont_use $dont_use_cells
 pad_cells
-# The flow's own fanout limit, as at global route
-set_max_fanout 32 [current_design]
 
 set block [ord::get_db_block]
 
@@ -155,6 +153,90 @@ global_route -start_incremental
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin 5 -sequence "sizeup,vt_swap" -skip_last_gasp
 unset_case_analysis [get_ports scan_en]
+
+# Slew by sizing
+# A pin over its slew limit first gets a stronger driver: the driver of its
+# net is swapped for the next larger cell of the same function and
+# threshold voltage, up to three steps, which changes no net. Buffers come
+# only where sizing leaves a pin over the limit.
+proc stronger_cell { inst } {
+  global dont_use_cells
+  set master [[$inst getMaster] getName]
+  set cell [get_lib_cells */$master]
+  if { [llength $cell] == 0 } {
+    return ""
+  }
+  set cell [lindex $cell 0]
+  set vt [lindex [split $master _] end]
+  set area [get_property $cell area]
+  set best ""
+  set best_area 0
+  foreach other [sta::find_equiv_cells $cell] {
+    set name [get_name $other]
+    if { [lindex [split $name _] end] ne $vt } {
+      continue
+    }
+    set banned 0
+    foreach pattern $dont_use_cells {
+      if { [string match $pattern $name] } {
+        set banned 1
+      }
+    }
+    set other_area [get_property $other area]
+    if { !$banned && $other_area > $area && ($best eq "" || $other_area < $best_area) } {
+      set best $name
+      set best_area $other_area
+    }
+  }
+  return $best
+}
+
+proc slew_drivers { } {
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators -digits 1
+  set text [sta::redirect_string_end]
+  set drivers {}
+  foreach line [split $text "\n"] {
+    if { ![regexp {^\s*(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)} $line -> name] } {
+      continue
+    }
+    set pin [get_pins -quiet $name]
+    if { [llength $pin] == 0 } {
+      continue
+    }
+    set net [get_nets -quiet -of_objects $pin]
+    if { [llength $net] == 0 } {
+      continue
+    }
+    foreach driver [get_pins -quiet -of_objects $net -filter "direction==output"] {
+      lappend drivers [get_full_name [get_cells -of_objects $driver]]
+    }
+  }
+  return [lsort -unique $drivers]
+}
+
+set slew_sized {}
+for { set step 0 } { $step < 3 } { incr step } {
+  set swapped 0
+  foreach name [slew_drivers] {
+    set inst [$block findInst $name]
+    if { $inst eq "NULL" || [$inst isDoNotTouch] } {
+      continue
+    }
+    set cell [stronger_cell $inst]
+    if { $cell eq "" } {
+      continue
+    }
+    puts "slew: $name [[$inst getMaster] getName] -> $cell"
+    replace_cell $name $cell
+    lappend slew_sized $name
+    incr swapped
+  }
+  if { $swapped == 0 } {
+    break
+  }
+}
+set slew_sized [lsort -unique $slew_sized]
 
 # Buffers
 # The resizer builds its buffer trees on the global routes that the round
@@ -426,6 +508,7 @@ puts $report "cells_added $added"
 puts $report "cells_resized $resized"
 puts $report "cells_removed $removed"
 puts $report "nets_rerouted [llength $changed]"
+puts $report "cells_sized_for_slew [llength $slew_sized] $slew_sized"
 puts $report "nets_left_without_buffer_repair [llength $skipped] $skipped"
 puts $report "nets_rerouted_after_drt_1231 [llength $retried] $retried"
 puts $report "kept_nets_with_widened_guides $widened_nets"

@@ -3,8 +3,10 @@
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
+# The whole sign-off run takes about half an hour on eight threads and reads
+# only the layout, so it runs beside the project's own steps, which take
+# one to four threads each.
 steps=(
-  "signoff-run"
   "compare-timing"
   "compare-timing-bad"
   "check-rules"
@@ -37,6 +39,9 @@ echo "PASS gds ($(( $(date +%s) - start )) s)"
 
 passed=1
 failed=0
+signoff_start=$(date +%s)
+make --no-print-directory signoff-run >"$logs/signoff-run.log" 2>&1 &
+signoff_pid=$!
 for step in "${steps[@]}"; do
   start=$(date +%s)
   if make --no-print-directory "$step" >"$logs/$step.log" 2>&1; then
@@ -51,6 +56,15 @@ for step in "${steps[@]}"; do
     tail -n 40 "$logs/$step.log"
   fi
 done
+
+if wait "$signoff_pid"; then
+  passed=$((passed + 1))
+  echo "PASS signoff-run ($(( $(date +%s) - signoff_start )) s)"
+else
+  failed=$((failed + 1))
+  echo "FAIL signoff-run ($(( $(date +%s) - signoff_start )) s)"
+  tail -n 40 "$logs/signoff-run.log"
+fi
 
 echo "signoff steps: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]
