@@ -335,3 +335,83 @@ Not yet run: the detailed route of the whole block with the trunks held
 untested), the extraction of the released nets, and the macro leads on
 extracted parasitics. They come with flow run 6, the first full run with the
 trunk stage.
+
+Trunk stacks and wiring after flow run 6
+----------------------------------------
+
+Flow run 6 ran the trunk stage on the whole block. Sign-off's routing and drc
+checks, its parasitics check and the stage's own report showed the faults
+below; each was traced on run 6's layout or databases before the fix. The
+fixes were tried on run 6's global route database (trunk stage, then the
+detailed route with the trunks held) and run in full as flow run 7.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 36 8 27 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - CR-11
+     - Stack landings on M5 kept 45 nm from the M5 supply straps, which
+       are 120 nm wide; the spacing table of M4 to M7 asks 72 nm from metal
+       wider than the minimum (138 markers on run 6).
+     - high
+     - The stage reads each supply and macro shape's width and keeps 72 nm
+       from wide ones on M4 to M7.
+     - sign-off routing and drc on flow run 7
+   * - CR-12
+     - The detailed router keeps its spacing to held shapes but left corner
+       spacing short against them on M2 to M4 (138 markers), while its own
+       report counted none.
+     - high
+     - While the router runs, each held shape below M6 also has a routing
+       obstruction 20 nm larger on every side; the obstructions go at the
+       release.
+     - sign-off routing and drc on flow run 7
+   * - CR-13
+     - Two V6 cuts of one trunk net one track apart where a later route
+       joined its tree beside an earlier via (V6 cut spacing 34 nm, 16
+       markers).
+     - medium
+     - The search takes no via next to a via the net already has, straight
+       or diagonal; cut layers join the clearance index, between stacks of
+       one net as well.
+     - sign-off routing and drc on flow run 7
+   * - CR-14
+     - The trunk wiring was written, and rewritten after the router, as
+       loose paths. The extractor joins wiring only where centre-line points
+       meet, so a via inside a landing or a stub inside a run stayed apart,
+       and 56 clock pins on 30 trunk nets had no parasitics. Ordering the
+       wires (odb orderWires) did not join them.
+     - high
+     - The stage writes each trunk as one tree from its driver, cut at every
+       via and wire end, with its pins on the tree, and keeps the encoder
+       calls on the net; the release replays them and stops (FLW-74) unless
+       the result has exactly the held shapes. On run 6's database rewritten
+       this way, the extraction annotated every trunk pin.
+     - sign-off parasitics on flow run 7; the release's shape check
+   * - CR-15
+     - One buffer's input pin sat under a supply via column (strap, M3 and
+       M4 pads, V3 cuts, M6 pads): no stack within 0.2 um of the pin cleared
+       them, so its net went to the router. Another net's search gave up
+       after 4 million nodes.
+     - medium
+     - Pins are stacked in order of how few stacks they have against the
+       fixed shapes; a pin with none moves its cell, when all the cell's
+       signal pins are on trunk nets, to the nearest free place that gives
+       them stacks (4.0 um and one row on run 6's placement). The search
+       may take 12 million nodes.
+     - the trunk stage's report and `make check-rules` on flow run 7
+   * - CR-16
+     - The ECO's buffer repair stopped (RSZ-0074) on nets that needed
+       nothing, since it reads every net's global route, and the ECO still
+       set the blanket fanout limit that the global route stage had dropped.
+     - high
+     - The ECO sizes the driver of each pin over its slew limit first, runs
+       the buffer repair only if a pin is still over, sets no fanout limit,
+       gives hold buffers only to misses (3 ps of room), and is in the chain
+       to GDS.
+     - the ECO stage's summary on flow run 7

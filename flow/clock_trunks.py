@@ -54,7 +54,10 @@ WIDE_ABOVE = {"M4": 24, "M5": 24, "M6": 32, "M7": 32}
 WIDE_CLEARANCE = 72
 
 # Shapes below M6 stay within this distance of the pin that they serve.
+# A pin with no stack within it (one under a supply via column, on flow
+# run 6) may reach farther, still inside the rule check's 0.2 um allowance.
 STACK_REACH = 180
+LAST_REACH = 196
 
 # Cost of a via between M6 and M7, in track steps, and the most nodes that
 # one connection may search. The longest trunks need about a million.
@@ -311,8 +314,8 @@ def stack_geometry(stack, vias):
     return found
 
 
-def within_reach(geometry, pin_box):
-    limit = grow(pin_box, STACK_REACH)
+def within_reach(geometry, pin_box, reach):
+    limit = grow(pin_box, reach)
     for layer, rect in geometry:
         if layer in ("M6", "M7"):
             continue
@@ -508,6 +511,58 @@ def search(grid, net, start, tree, box, net_vias):
     return None, expanded
 
 
+# A pin's record again after its cell moved
+def pin_record(record, pin_objects):
+    net, owner, k, name, _, _ = record
+    iterm = pin_objects[(net.getName(), name)][1]
+    bbox = iterm.getBBox()
+    return (net, owner, k, name, pin_rects(iterm), (bbox.xMin(), bbox.yMin(), bbox.xMax(), bbox.yMax()))
+
+
+# Moves a cell to the nearest place, on a row of its site and clear of other
+# cells and placement blockages, where fits() holds; returns the offset in
+# database units and rows, or None with the cell where it was.
+def free_place(block, inst, fits):
+    box = inst.getBBox()
+    width, height = box.xMax() - box.xMin(), box.yMax() - box.yMin()
+    x0, y0 = box.xMin(), box.yMin()
+    location, orient = inst.getLocation(), inst.getOrient()
+    reach = 10000
+    near = []
+    for other in block.getInsts():
+        other_box = other.getBBox()
+        if other != inst and other_box.xMax() > x0 - reach and other_box.xMin() < x0 + width + reach \
+                and other_box.yMax() > y0 - 10 * height and other_box.yMin() < y0 + 11 * height:
+            near.append((other_box.xMin(), other_box.yMin(), other_box.xMax(), other_box.yMax()))
+    for blockage in block.getBlockages():
+        other_box = blockage.getBBox()
+        near.append((other_box.xMin(), other_box.yMin(), other_box.xMax(), other_box.yMax()))
+    rows = {}
+    for row in block.getRows():
+        row_box = row.getBBox()
+        rows[row_box.yMin()] = (row_box.xMin(), row_box.xMax(), row.getSpacing(), row.getOrient())
+    site = rows.get(y0, (0, 0, 54, None))[2]
+    spots = sorted(((step, rows_away) for step in range(-reach // site, reach // site + 1)
+                    for rows_away in range(-10, 11) if step or rows_away),
+                   key=lambda spot: (abs(spot[0]) * site + abs(spot[1]) * height, spot))
+    for step, rows_away in spots:
+        x, y = x0 + step * site, y0 + rows_away * height
+        if y not in rows:
+            continue
+        row_low, row_high, spacing, row_orient = rows[y]
+        if x < row_low or x + width > row_high or (x - row_low) % spacing:
+            continue
+        if any(o[0] < x + width and x < o[2] and o[1] < y + height and y < o[3] for o in near):
+            continue
+        inst.setOrient(row_orient)
+        inst.setLocation(x, y)
+        if fits():
+            return (step * site, rows_away)
+        inst.setOrient(orient)
+        inst.setLocation(*location)
+    return None
+
+
 def main(argv):
     if len(argv) != 4:
         raise TrunkError("usage: clock_trunks.py IN_ODB OUT_ODB REPORT")
@@ -586,10 +641,14 @@ def main(argv):
     say(f"trunk nets: {len(trunks)}; supply shapes read: {supply_shapes}")
 
     # Stacks
+    # Pins are taken in order of how few stacks they have against the fixed
+    # shapes (supplies, macros, pins), so that a pin under a strap or beside
+    # a buffer's other pin gets its stack before an easier neighbour takes
+    # the room: on flow run 6 a buffer's output stack shut out its input.
     stacks = {}
     pin_objects = {}
     failed = []
-    pins = 0
+    records = []
     for net in trunks:
         owner = number[net.getName()]
         terms = [(iterm.getInst().getName() + "/" + iterm.getMTerm().getName(), pin_rects(iterm), iterm.getBBox())
@@ -603,64 +662,116 @@ def main(argv):
         driver_first = sorted(terms, key=lambda term: 0 if any(
             it.isOutputSignal() for it in net.getITerms()
             if it.getInst().getName() + "/" + it.getMTerm().getName() == term[0]) else 1)
-        placed = []
-        for name, rects, bbox in driver_first:
-            pins += 1
-            pin_box = (bbox.xMin(), bbox.yMin(), bbox.xMax(), bbox.yMax())
-            chosen = None
-            stack_owner = (owner, len(placed))
-            for strict in (True, False):
-                for layer, rect in sorted(rects, key=lambda item: ["M1", "M2", "M5"].index(item[0])
-                                          if item[0] in ("M1", "M2", "M5") else 9):
-                    if layer not in ("M1", "M2", "M5"):
-                        continue
-                    for stack, top in stack_candidates(layer, rect, die):
-                        geometry = stack_geometry(stack, vias)
-                        if not within_reach(geometry, pin_box):
-                            continue
-                        if any(index.clashes(shape_layer, shape, stack_owner, strict)
-                               for shape_layer, shape in geometry
-                               if shape_layer in CLEARANCE and shape_layer != "M1"):
-                            continue
-                        row = grid.row_of(top[1])
-                        if grid.y(row) != top[1]:
-                            continue
-                        # The stub on M6 ends under a free M7 track, and that
-                        # M7 node is kept for the net, so that every stack has
-                        # a way up that later nets cannot close.
-                        column = None
-                        nearest = grid.column_of(top[0])
-                        for c in sorted(range(nearest - 2, nearest + 3), key=lambda c: abs(grid.x(c) - top[0])):
-                            if not 0 <= c < grid.columns or grid.reserved(c):
-                                continue
-                            first = min(c, grid.column_of(top[0] - 32))
-                            last = max(c, grid.column_of(top[0] + 32))
-                            if grid.span_free("M6", row, first, last, owner) and \
-                                    grid.free("M7", row * grid.columns + c, owner) and \
-                                    grid.open_area(c, row, owner, OPEN_AREA) >= OPEN_AREA:
-                                column = c
-                                break
-                        if column is None:
-                            continue
-                        chosen = (stack, top, column, row, geometry)
-                        break
-                    if chosen:
-                        break
-                if chosen:
-                    break
-            if chosen is None:
-                failed.append(f"{net.getName()} at {name}")
+        for k, (name, rects, bbox) in enumerate(driver_first):
+            records.append((net, owner, k, name, rects, (bbox.xMin(), bbox.yMin(), bbox.xMax(), bbox.yMax())))
+        stacks[net.getName()] = []
+    pins = len(records)
+
+    def choices(record, strict, open_check, reach=STACK_REACH):
+        net, owner, k, name, rects, pin_box = record
+        stack_owner = (owner, k)
+        for layer, rect in sorted(rects, key=lambda item: ["M1", "M2", "M5"].index(item[0])
+                                  if item[0] in ("M1", "M2", "M5") else 9):
+            if layer not in ("M1", "M2", "M5"):
                 continue
-            stack, top, column, row, geometry = chosen
-            for shape_layer, shape in geometry:
-                if shape_layer in CLEARANCE:
-                    index.add(shape_layer, shape, stack_owner)
-            for c in range(min(column, grid.column_of(top[0] - 32)), max(column, grid.column_of(top[0] + 32)) + 1):
-                if abs(grid.x(c) - top[0]) <= 40 or min(column, grid.column_of(top[0])) <= c <= max(column, grid.column_of(top[0])):
-                    grid.take("M6", c, row, owner)
-            grid.take("M7", column, row, owner)
-            placed.append((name, stack, top, column, row))
-        stacks[net.getName()] = placed
+            for stack, top in stack_candidates(layer, rect, die):
+                geometry = stack_geometry(stack, vias)
+                if not within_reach(geometry, pin_box, reach):
+                    continue
+                if any(index.clashes(shape_layer, shape, stack_owner, strict)
+                       for shape_layer, shape in geometry
+                       if shape_layer in CLEARANCE and shape_layer != "M1"):
+                    continue
+                row = grid.row_of(top[1])
+                if grid.y(row) != top[1]:
+                    continue
+                # The stub on M6 ends under a free M7 track, and that M7 node
+                # is kept for the net, so that every stack has a way up that
+                # later nets cannot close.
+                nearest = grid.column_of(top[0])
+                for c in sorted(range(nearest - 2, nearest + 3), key=lambda c: abs(grid.x(c) - top[0])):
+                    if not 0 <= c < grid.columns or grid.reserved(c):
+                        continue
+                    first = min(c, grid.column_of(top[0] - 32))
+                    last = max(c, grid.column_of(top[0] + 32))
+                    if grid.span_free("M6", row, first, last, owner) and \
+                            grid.free("M7", row * grid.columns + c, owner) and \
+                            (not open_check or grid.open_area(c, row, owner, OPEN_AREA) >= OPEN_AREA):
+                        yield stack, top, c, row, geometry
+                        break
+
+    COUNT_LIMIT = 40
+    options = []
+    for order, record in enumerate(records):
+        count = 0
+        for _ in choices(record, True, False):
+            count += 1
+            if count >= COUNT_LIMIT:
+                break
+        options.append((count, order))
+
+
+    # A pin with no stack at all sits under a supply via column, where the
+    # straps, pads and cuts leave no landing within reach (one buffer on
+    # flow run 6). Its cell moves to the nearest free place, up to 10 um and
+    # ten rows away, that gives each of its trunk pins a stack, if every
+    # signal pin of the cell is on a trunk net: their wiring is all made
+    # here, so no global route goes stale.
+    for count, order in list(options):
+        if count > 0:
+            continue
+        record = records[order]
+        kind, iterm, _ = pin_objects[(record[0].getName(), record[3])]
+        if kind != "iterm":
+            continue
+        inst = iterm.getInst()
+        if any(it.getNet() is None or it.getNet().getName() not in number
+               for it in inst.getITerms() if it.getSigType() not in ("POWER", "GROUND")):
+            say(f"  {inst.getName()} has a pin off the trunk nets and stays")
+            continue
+        mine = [k for k, other in enumerate(records)
+                if pin_objects[(other[0].getName(), other[3])][0] == "iterm"
+                and pin_objects[(other[0].getName(), other[3])][1].getInst() == inst]
+        place = free_place(block, inst, lambda: all(
+            next(choices(pin_record(records[k], pin_objects), True, False), None) is not None for k in mine))
+        if place is None:
+            say(f"  no free place within 10 um gives {inst.getName()} its stacks")
+            continue
+        for k in mine:
+            records[k] = pin_record(records[k], pin_objects)
+            for layer, rect in records[k][4]:
+                if layer in ("M1", "M2"):
+                    index.add(layer, rect, records[k][1])
+        options = [(1 if order_ in mine else count_, order_) for count_, order_ in options]
+        say(f"  moved {inst.getName()} by {place[0] / 1000:.3f} um and {place[1]} rows to give its pins stacks")
+    scarce = sum(1 for count, _ in options if count < COUNT_LIMIT)
+    say(f"pins with fewer than {COUNT_LIMIT} stacks against the fixed shapes: {scarce}, "
+        f"with none: {sum(1 for count, _ in options if count == 0)}")
+    placed_by_net = defaultdict(list)
+    for _, order in sorted(options):
+        record = records[order]
+        net, owner, k, name, rects, pin_box = record
+        chosen = None
+        for strict, reach in ((True, STACK_REACH), (False, STACK_REACH), (True, LAST_REACH), (False, LAST_REACH)):
+            chosen = next(choices(record, strict, True, reach), None)
+            if chosen:
+                if reach != STACK_REACH:
+                    say(f"  {name}: stack reaches {reach} nm from the pin")
+                break
+        if chosen is None:
+            failed.append(f"{net.getName()} at {name}")
+            continue
+        stack, top, column, row, geometry = chosen
+        for shape_layer, shape in geometry:
+            if shape_layer in CLEARANCE:
+                index.add(shape_layer, shape, (owner, k))
+        for c in range(min(column, grid.column_of(top[0] - 32)), max(column, grid.column_of(top[0] + 32)) + 1):
+            if abs(grid.x(c) - top[0]) <= 40 or min(column, grid.column_of(top[0])) <= c <= max(column, grid.column_of(top[0])):
+                grid.take("M6", c, row, owner)
+        grid.take("M7", column, row, owner)
+        placed_by_net[net.getName()].append((k, (name, stack, top, column, row)))
+    for name, entries in placed_by_net.items():
+        stacks[name] = [entry for _, entry in sorted(entries, key=lambda item: item[0])]
     say(f"via stacks: {pins - len(failed)} of {pins} pins")
     if failed:
         say(f"  no stack found for {len(failed)} pins: " + "; ".join(failed[:10]))

@@ -28,6 +28,8 @@ proc hold_clock_trunks { } {
     if { $wire == "NULL" } {
       utl::error FLW 70 "clock trunk [$net getName] has no wiring"
     }
+    set net_touch [$net isDoNotTouch]
+    $net setDoNotTouch 0
     set swire [odb::dbSWire_create $net ROUTED]
     set boxes {}
     set paths [odb::dbWirePathItr]
@@ -63,11 +65,18 @@ proc hold_clock_trunks { } {
     }
     $net clearGuides
     $net setSpecial
+    # A dont_touch cell (the ECO holds the clock cells) is released for the
+    # disconnect and held again at the release.
     set pins {}
     foreach iterm [$net getITerms] {
-      lappend pins $iterm
+      set inst [$iterm getInst]
+      set touch [$inst isDoNotTouch]
+      lappend pins [list $iterm $touch]
+      $inst setDoNotTouch 0
       $iterm disconnect
+      $inst setDoNotTouch $touch
     }
+    $net setDoNotTouch $net_touch
     dict set held_trunk_pins [$net getName] $pins
     incr held
   }
@@ -90,8 +99,14 @@ proc release_clock_trunks { } {
   set tech [ord::get_db_tech]
   dict for {name pins} $held_trunk_pins {
     set net [$block findNet $name]
-    foreach iterm $pins {
+    set net_touch [$net isDoNotTouch]
+    $net setDoNotTouch 0
+    foreach pin $pins {
+      lassign $pin iterm touch
+      set inst [$iterm getInst]
+      $inst setDoNotTouch 0
       $iterm connect $net
+      $inst setDoNotTouch $touch
     }
     set property [odb::dbStringProperty_find $net clock_trunk_wire]
     if { $property == "NULL" } {
@@ -144,6 +159,7 @@ proc release_clock_trunks { } {
     }
     $net destroySWires
     $net clearSpecial
+    $net setDoNotTouch $net_touch
     incr released
   }
   set held_trunk_pins [dict create]

@@ -239,33 +239,43 @@ for { set step 0 } { $step < 3 } { incr step } {
 set slew_sized [lsort -unique $slew_sized]
 
 # Buffers
+# Only if a pin is still over its limit after sizing: the repair reads every
+# net, and on flow run 6 it stopped (RSZ-0074) on nets that needed nothing.
 # The resizer builds its buffer trees on the global routes that the round
-# loaded from the database, and stops (RSZ-0074) where one of them misses a
-# pin. Routing such a net again in a new round gave it the same tree, so it
-# is held dont_touch instead and the repair is repeated. The summary lists
+# loaded from the database, and stops where one of them misses a pin.
+# Routing such a net again in a new round gave it the same tree, so it is
+# held dont_touch instead and the repair is repeated. The summary lists
 # these nets, which get no buffers.
 set skipped {}
-while { [catch {
-  utl::teeFileBegin $reports/eco_repair_design.log
-  repair_design -slew_margin 10
-} message] } {
-  utl::teeFileEnd
-  if { ![regexp {RSZ-0074\] [^\n]* net '(\S+)'} [read_report $reports/eco_repair_design.log] -> name]
-       || [llength $skipped] >= 20 } {
-    utl::error FLW 96 "buffer repair failed ($message), see $reports/eco_repair_design.log"
+set remaining [expr { [sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] }]
+puts "pins over their slew or capacitance limit after sizing: $remaining"
+if { $remaining > 0 } {
+  while { [catch {
+    utl::teeFileBegin $reports/eco_repair_design.log
+    repair_design -slew_margin 10
+  } message] } {
+    utl::teeFileEnd
+    if { ![regexp {RSZ-0074\] [^\n]* net '(\S+)'} [read_report $reports/eco_repair_design.log] -> name]
+         || [llength $skipped] >= 20 } {
+      utl::error FLW 96 "buffer repair failed ($message), see $reports/eco_repair_design.log"
+    }
+    puts "no buffer tree for $name, which is left as it is"
+    lappend skipped $name
+    set net [$block findNet $name]
+    $net setDoNotTouch 1
+    lappend held $net
   }
-  puts "no buffer tree for $name, which is left as it is"
-  lappend skipped $name
-  set net [$block findNet $name]
-  $net setDoNotTouch 1
-  lappend held $net
+  utl::teeFileEnd
 }
-utl::teeFileEnd
 
 # Hold
+# Only real misses get a buffer, with 3 ps of room for the difference
+# between the flow's timing and sign-off's (within 2 ps on flow runs 5 and
+# 6): the routed block meets hold, and each buffer here is a net to route
+# again.
 set hold_cells [get_lib_cells {HB*xp67_ASAP7_75t_L}]
 unset_dont_use $hold_cells
-repair_timing -hold -hold_margin 10 -max_buffer_percent 2
+repair_timing -hold -hold_margin 3 -max_buffer_percent 2
 set_dont_use $hold_cells
 
 # Legalization
