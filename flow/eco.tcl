@@ -1,5 +1,5 @@
-# Repair of what is left on the routed block, on extracted parasitics, with
-# only the changed nets rerouted
+# Repair of what is left on the routed block, on extracted parasitics, by
+# swaps that keep the layout, so that every wire stays as routed
 
 source flow/load.tcl
 source $platform/rules.tcl
@@ -116,11 +116,42 @@ puts "clock network: [llength $clock_nets] nets ($special_clock_nets special), [
 # Block as routed
 # Each net keeps a signature of its pins, their cells and their places. A
 # net whose signature changes loses its wires and is routed again.
+# A cell swapped for one of the same layout (the same cell at another
+# threshold voltage: same size, pin shapes and wiring obstructions) keeps
+# the signature, so its nets keep their wires.
+proc layout_key { master } {
+  global layout_keys
+  set name [$master getName]
+  if { ![info exists layout_keys($name)] } {
+    set key [list [$master getWidth] [$master getHeight]]
+    foreach mterm [$master getMTerms] {
+      set boxes {}
+      foreach mpin [$mterm getMPins] {
+        foreach box [$mpin getGeometry] {
+          lappend boxes [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+      }
+      lappend key [list [$mterm getName] [lsort $boxes]]
+    }
+    # Implant layers (LVTN, SLVTN) tell the threshold voltages apart and
+    # are not wiring, so only routing and cut layers count.
+    set boxes {}
+    foreach box [$master getObstructions] {
+      if { [$box getTechLayer] != "NULL" && [[$box getTechLayer] getType] in {ROUTING CUT} } {
+        lappend boxes [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+    lappend key [lsort $boxes]
+    set layout_keys($name) [lsort $key]
+  }
+  return $layout_keys($name)
+}
+
 proc net_signature { net } {
   set pins {}
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
-    lappend pins [list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] \
+    lappend pins [list [$inst getName] [[$iterm getMTerm] getName] [layout_key [$inst getMaster]] \
       [$inst getLocation] [$inst getOrient]]
   }
   foreach bterm [$net getBTerms] {
@@ -136,59 +167,45 @@ foreach net [$block getNets] {
   }
 }
 set masters [dict create]
-set placed [dict create]
 foreach inst [$block getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]
-  if { [$inst getPlacementStatus] == "PLACED" } {
-    dict set placed [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
-  }
 }
 
 # Repairs
-# The incremental round opens before anything changes, since with no round
-# open, sizing crashed in the global router's callback.
+# An incremental global routing round is opened before anything changes,
+# since with none open the swaps crash in the global router's callback
+# (signal 11 in GlobalRouter::addDirtyNet, trial of flow run 7). It is never
+# closed: closing it routed the nets of the swapped cells again and left
+# the design with unrouted nets (FLW-93 on the same trial), and nothing here
+# needs new routes.
 global_route -start_incremental
 
-# Sizing
+# Setup
+# Threshold voltage swaps only, which keep every wire (see "Buffers and
+# hold" below).
 set_case_analysis 0 [get_ports scan_en]
-repair_timing -setup -setup_margin 5 -sequence "sizeup,vt_swap" -skip_last_gasp
+repair_timing -setup -setup_margin 5 -sequence "vt_swap" -skip_last_gasp
 unset_case_analysis [get_ports scan_en]
 
-# Slew by sizing
-# A pin over its slew limit first gets a stronger driver: the driver of its
-# net is swapped for the next larger cell of the same function and
-# threshold voltage, up to three steps, which changes no net. Buffers come
-# only where sizing leaves a pin over the limit.
+# Slew
+# The driver of each pin over its slew limit becomes the same cell at SLVT,
+# which keeps the layout and drives harder.
 proc stronger_cell { inst } {
   global dont_use_cells
   set master [[$inst getMaster] getName]
-  set cell [get_lib_cells */$master]
-  if { [llength $cell] == 0 } {
+  if { ![regexp {_L$} $master] } {
     return ""
   }
-  set cell [lindex $cell 0]
-  set vt [lindex [split $master _] end]
-  set area [get_property $cell area]
-  set best ""
-  set best_area 0
-  foreach other [sta::find_equiv_cells $cell] {
-    set name [get_name $other]
-    if { [lindex [split $name _] end] ne $vt } {
-      continue
-    }
-    set banned 0
-    foreach pattern $dont_use_cells {
-      if { [string match $pattern $name] } {
-        set banned 1
-      }
-    }
-    set other_area [get_property $other area]
-    if { !$banned && $other_area > $area && ($best eq "" || $other_area < $best_area) } {
-      set best $name
-      set best_area $other_area
+  set twin [regsub {_L$} $master {_SL}]
+  foreach pattern $dont_use_cells {
+    if { [string match $pattern $twin] } {
+      return ""
     }
   }
-  return $best
+  if { [llength [get_lib_cells -quiet */$twin]] == 0 } {
+    return ""
+  }
+  return $twin
 }
 
 proc slew_drivers { } {
@@ -238,67 +255,45 @@ for { set step 0 } { $step < 3 } { incr step } {
 }
 set slew_sized [lsort -unique $slew_sized]
 
-# Buffers
-# Only if a pin is still over its limit after sizing: the repair reads every
-# net, and on flow run 6 it stopped (RSZ-0074) on nets that needed nothing.
-# The resizer builds its buffer trees on the global routes that the round
-# loaded from the database, and stops where one of them misses a pin.
-# Routing such a net again in a new round gave it the same tree, so it is
-# held dont_touch instead and the repair is repeated. The summary lists
-# these nets, which get no buffers.
-set skipped {}
-set remaining [expr { [sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] }]
-puts "pins over their slew or capacitance limit after sizing: $remaining"
-if { $remaining > 0 } {
-  while { [catch {
-    utl::teeFileBegin $reports/eco_repair_design.log
-    repair_design -slew_margin 10
-  } message] } {
-    utl::teeFileEnd
-    if { ![regexp {RSZ-0074\] [^\n]* net '(\S+)'} [read_report $reports/eco_repair_design.log] -> name]
-         || [llength $skipped] >= 20 } {
-      utl::error FLW 96 "buffer repair failed ($message), see $reports/eco_repair_design.log"
-    }
-    puts "no buffer tree for $name, which is left as it is"
-    lappend skipped $name
-    set net [$block findNet $name]
-    $net setDoNotTouch 1
-    lappend held $net
-  }
-  utl::teeFileEnd
-}
-
-# Hold
-# Only real misses get a buffer, with 3 ps of room for the difference
-# between the flow's timing and sign-off's (within 2 ps on flow runs 5 and
-# 6): the routed block meets hold, and each buffer here is a net to route
-# again.
-set hold_cells [get_lib_cells {HB*xp67_ASAP7_75t_L}]
-unset_dont_use $hold_cells
-repair_timing -hold -hold_margin 3 -max_buffer_percent 2
-set_dont_use $hold_cells
-
-# Legalization
-# Cells that kept their master and place are locked, so that only new and
-# resized cells move.
+# Swaps of another layout
+# The resizer's threshold voltage swap may pick a cell of another layout
+# (on the trial of flow run 7 a hold buffer, whose own SLVT twin is
+# dont_use). Such a swap is undone, so that no wire goes stale.
+set undone {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if { [dict exists $placed $name]
-       && [dict get $placed $name] eq [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]] } {
-    $inst setPlacementStatus LOCKED
+  if { ![dict exists $masters $name] } {
+    continue
+  }
+  set old [[ord::get_db] findMaster [dict get $masters $name]]
+  if { [$old getName] ne [[$inst getMaster] getName] && [layout_key $old] ne [layout_key [$inst getMaster]] } {
+    puts "undone: $name [[$inst getMaster] getName] back to [$old getName]"
+    replace_cell $name [$old getName]
+    lappend undone $name
   }
 }
-detailed_placement
-foreach inst [$block getInsts] {
-  if { [$inst getPlacementStatus] == "LOCKED" && [dict exists $placed [$inst getName]] } {
-    $inst setPlacementStatus PLACED
+
+# Buffers and hold
+# Every repair above keeps the layout: the same cell at another threshold
+# voltage has the same size, pins and wiring obstructions. Buffers, hold
+# buffers and larger cells would need new wires, and the detailed router's
+# incremental run on the routed block broke down in its first iteration on
+# flow run 3 and again on the trial of flow run 7 (over two million
+# violations, runs/eco_stage.rst). So the stage gives none, and what is
+# left over is counted here and in the summary.
+set remaining [expr { [sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] }]
+puts "pins over their slew or capacitance limit after sizing: $remaining"
+set hold_misses 0
+foreach corner {slow fast} {
+  if { [sta::worst_slack -corner $corner -min] < 0 } {
+    incr hold_misses
   }
 }
-check_placement -verbose -report_file_name $reports/eco_check_placement.rpt
+puts "corners with a hold miss: $hold_misses"
 
 # Changed nets
-# A clock net must never be among them: the ECO stops rather than reroute
-# one.
+# A swap of the same layout changes no net. Should any net have changed,
+# the stage stops rather than route it.
 set changed {}
 foreach net [$block getNets] {
   if { [$net getSigType] in {POWER GROUND} } {
@@ -308,206 +303,54 @@ foreach net [$block getNets] {
   if { [dict exists $signature $name] && [dict get $signature $name] eq [net_signature $net] } {
     continue
   }
-  if { [$net isDoNotTouch] || [$net isSpecial] } {
-    utl::error FLW 91 "clock or special net $name changed its pins in the ECO"
-  }
-  lappend changed $net
-  if { [$net getWire] != "NULL" } {
-    odb::dbWire_destroy [$net getWire]
-  }
+  lappend changed $name
 }
-global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
-set_routing_layers -signal M2-M7 -clock [join $clock_trunk_layers -]
+if { [llength $changed] > 0 } {
+  utl::error FLW 97 "[llength $changed] nets changed in the ECO, which routes no net: [lrange $changed 0 4]"
+}
 
 set added 0
-set resized 0
+set swaps {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if { ![dict exists $masters $name] } {
     incr added
   } elseif { [dict get $masters $name] ne [[$inst getMaster] getName] } {
-    incr resized
+    lappend swaps [list $name [[$inst getMaster] getName]]
   }
 }
+set resized [llength $swaps]
 set removed [expr { [dict size $masters] + $added - [llength [$block getInsts]] }]
-puts "ECO: $added cells added, $resized resized, $removed removed, [llength $changed] nets to reroute"
-
-# Clock trunks
-# Held as fixed shapes around the router, as in the detailed route stage.
-source flow/clock_trunks.tcl
-set held_trunks [hold_clock_trunks]
-puts "clock trunk nets held: $held_trunks"
-
-# Guides
-# The router takes every net with wires as routed only where its guides
-# cover those wires. The guides kept in the database are the global
-# router's, and the detailed router strays outside them by a gcell or so
-# (half the nets of flow run 3), so the guides of every kept net are
-# widened to the gcells that its wires and patches use. A rerouted net must
-# have new guides on all its pins.
-set grid [$block getGCellGrid]
-set grid_x [$grid getGridX]
-set grid_y [$grid getGridY]
-set pitch_x [expr { [lindex $grid_x 1] - [lindex $grid_x 0] }]
-set pitch_y [expr { [lindex $grid_y 1] - [lindex $grid_y 0] }]
-set columns [llength $grid_x]
-set rows [llength $grid_y]
-set die [$block getDieArea]
-
-proc gcell_index { x y } {
-  global pitch_x pitch_y columns rows
-  return [list [expr { min($x / $pitch_x, $columns - 1) }] [expr { min($y / $pitch_y, $rows - 1) }]]
+if { $added > 0 || $removed > 0 } {
+  utl::error FLW 98 "the ECO added $added and removed $removed cells, which it may not"
 }
+puts "ECO: $resized cells swapped, no net changed"
 
-proc cover_guides { net } {
-  global pitch_x pitch_y columns rows die
-  array set covered {}
-  foreach guide [$net getGuides] {
-    set box [$guide getBox]
-    lassign [gcell_index [$box xMin] [$box yMin]] x0 y0
-    lassign [gcell_index [expr { [$box xMax] - 1 }] [expr { [$box yMax] - 1 }]] x1 y1
-    foreach layer [lsort -unique [list [$guide getLayer] [$guide getViaLayer]]] {
-      for { set x $x0 } { $x <= $x1 } { incr x } {
-        for { set y $y0 } { $y <= $y1 } { incr y } {
-          set covered($layer,$x,$y) 1
-        }
-      }
-    }
-  }
-  set used {}
-  set decoder [odb::dbWireDecoder]
-  $decoder begin [$net getWire]
-  set layer NULL
-  set last {}
-  while { [set op [$decoder next]] != $odb::dbWireDecoder_END_DECODE } {
-    if { $op == $odb::dbWireDecoder_PATH || $op == $odb::dbWireDecoder_JUNCTION || $op == $odb::dbWireDecoder_SHORT } {
-      set layer [$decoder getLayer]
-      set last {}
-    } elseif { $op == $odb::dbWireDecoder_POINT || $op == $odb::dbWireDecoder_POINT_EXT } {
-      set point [lrange [$decoder getPoint] 0 1]
-      lassign [gcell_index {*}$point] x1 y1
-      if { $last eq {} } {
-        set last [list $x1 $y1]
-      }
-      lassign $last x0 y0
-      for { set x [expr { min($x0, $x1) }] } { $x <= max($x0, $x1) } { incr x } {
-        for { set y [expr { min($y0, $y1) }] } { $y <= max($y0, $y1) } { incr y } {
-          lappend used [list $layer $x $y]
-        }
-      }
-      set last [list $x1 $y1]
-    } elseif { $op == $odb::dbWireDecoder_TECH_VIA || $op == $odb::dbWireDecoder_VIA } {
-      if { $op == $odb::dbWireDecoder_TECH_VIA } {
-        set via [$decoder getTechVia]
-      } else {
-        set via [[$decoder getVia] getTechVia]
-      }
-      if { $via == "NULL" } {
-        continue
-      }
-      set bottom [$via getBottomLayer]
-      set top [$via getTopLayer]
-      lappend used [list $bottom {*}$last] [list $top {*}$last]
-      set layer [expr { $layer == $bottom ? $top : $bottom }]
-    } elseif { $op == $odb::dbWireDecoder_RECT } {
-      lappend used [list $layer {*}$last]
-    }
-  }
-  set added 0
-  foreach cell [lsort -unique $used] {
-    lassign $cell layer x y
-    if { $layer == "NULL" || $x eq {} || [info exists covered($layer,$x,$y)] } {
-      continue
-    }
-    set covered($layer,$x,$y) 1
-    set rect [odb::Rect]
-    $rect init [expr { $x * $pitch_x }] [expr { $y * $pitch_y }] \
-      [expr { min(($x + 1) * $pitch_x, [$die xMax]) }] [expr { min(($y + 1) * $pitch_y, [$die yMax]) }]
-    odb::dbGuide_create $net $layer $layer $rect 0
-    incr added
-  }
-  return $added
+# The swaps go onto the routed database in a session of its own. In this
+# one the resizer's swaps left the nets of each swapped cell without their
+# wires (ODB-0232 on the trial of flow run 7), while the database's own
+# master swap keeps them.
+set swap_list $build/eco_swaps.txt
+set stream [open $swap_list w]
+foreach swap $swaps {
+  puts $stream $swap
 }
-
-set widened_nets 0
-set added_guides 0
-foreach net [$block getNets] {
-  if { [$net getSigType] in {POWER GROUND} || [$net isSpecial] || [$net getWire] == "NULL" } {
-    continue
-  }
-  set count [cover_guides $net]
-  if { $count > 0 } {
-    incr widened_nets
-    incr added_guides $count
-  }
-}
-puts "guides: $added_guides gcells added on $widened_nets kept nets"
-
-foreach net $changed {
-  if { [llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && [llength [$net getGuides]] == 0 } {
-    utl::error FLW 92 "rerouted net [$net getName] has no guides"
-  }
-}
-
-# Rerouting
-# With nothing changed the router is not run, and the database is written
-# as read. The router can stop on a kept net with DRT-1231 (a pin without
-# access point), so that net loses its wires too and the router runs
-# again, at most five times.
-set markers 0
-set retried {}
-if { [llength $changed] > 0 } {
-  while { [catch { 
-    utl::teeFileBegin $reports/eco_detail_route.log
-    detailed_route -output_drc $reports/eco_drc.rpt -verbose 1
-  } message] } {
-    utl::teeFileEnd
-    set pins [regexp -all -inline -line {DRT-1231\] Pin (\S+) does not have access point} \
-      [read_report $reports/eco_detail_route.log]]
-    if { [llength $pins] == 0 || [llength $retried] >= 5 } {
-      utl::error FLW 94 "detailed routing failed ($message), see $reports/eco_detail_route.log"
-    }
-    set pin [lindex $pins end]
-    set inst [$block findInst [string range $pin 0 [expr { [string last / $pin] - 1 }]]]
-    set net [[$inst findITerm [string range $pin [expr { [string last / $pin] + 1 }] end]] getNet]
-    if { [$net isDoNotTouch] || [$net isSpecial] || [$net getWire] == "NULL" } {
-      utl::error FLW 95 "detailed routing stopped on $pin of net [$net getName], which the ECO may not reroute"
-    }
-    puts "rerouting [$net getName] after DRT-1231 on $pin"
-    odb::dbWire_destroy [$net getWire]
-    lappend retried [$net getName]
-  }
-  utl::teeFileEnd
-  set markers [regexp -all -line {^\s*violation type} [read_report $reports/eco_drc.rpt]]
-}
-puts "clock trunk nets released: [release_clock_trunks]"
-if { ![design_is_routed] } {
-  utl::error FLW 93 "the design has unrouted nets after the ECO"
-}
-set antenna_violations [check_antennas -report_file $reports/eco_antenna.rpt]
+close $stream
+exec openroad -exit -no_init -no_splash flow/eco_apply.tcl >@ stdout 2>@ stderr
+set antenna_violations "not checked (the kit gives no layer an antenna rule, and no wire changed)"
 
 foreach object $held {
   $object setDoNotTouch 0
 }
-write_db $build/11_eco.odb
 
 # Figures after the ECO
-# Extraction comes after the database is written, since it rewrites the
-# wires.
-if { [llength $changed] > 0 } {
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-  write_spef $build/eco_after.spef
-  foreach corner {slow fast} {
-    read_spef -corner $corner $build/eco_after.spef
-  }
-}
+# No wire changed, so the extracted parasitics still hold.
 set after [timing_figures after]
 
 # Summary
 set report [open $reports/eco_summary.rpt w]
-if { [llength $changed] == 0 } {
-  puts $report "nothing to repair: no cell was added or resized, and no net was rerouted"
+if { $resized == 0 } {
+  puts $report "nothing to repair: no cell was swapped"
 }
 puts $report [format "%-28s %12s %12s" figure before after]
 foreach key [dict keys $before] {
@@ -515,15 +358,15 @@ foreach key [dict keys $before] {
   puts $report [format $format $key [dict get $before $key] [dict get $after $key]]
 }
 puts $report "cells_added $added"
-puts $report "cells_resized $resized"
+puts $report "cells_swapped_same_layout $resized"
 puts $report "cells_removed $removed"
-puts $report "nets_rerouted [llength $changed]"
-puts $report "cells_sized_for_slew [llength $slew_sized] $slew_sized"
-puts $report "nets_left_without_buffer_repair [llength $skipped] $skipped"
-puts $report "nets_rerouted_after_drt_1231 [llength $retried] $retried"
-puts $report "kept_nets_with_widened_guides $widened_nets"
+puts $report "nets_changed [llength $changed]"
+puts $report "cells_swapped_for_slew [llength $slew_sized] $slew_sized"
+puts $report "swaps_of_another_layout_undone [llength $undone] $undone"
+puts $report "pins_left_over_slew_or_capacitance_limit $remaining"
+puts $report "corners_with_hold_miss_left $hold_misses"
 puts $report "clock_nets_held [llength $clock_nets] ($special_clock_nets special)"
-puts $report "router_drc_markers $markers"
 puts $report "antenna_violations $antenna_violations"
+puts $report "database_written_by flow/eco_apply.tcl"
 close $report
 puts [read_report $reports/eco_summary.rpt]

@@ -2,7 +2,7 @@
 
 source flow/load.tcl
 source $platform/rules.tcl
-read_design $build/10_detail_route.odb
+read_design $build/11_eco.odb
 set_parasitics
 
 set block [ord::get_db_block]

@@ -26,7 +26,8 @@ $(FLOW_BUILD)/9_1_clock_trunks.odb: $(STAMPS)/clock_trunks.sha
 	cat $(FLOW_BUILD)/reports/clock_trunks.rpt
 
 $(eval $(call stage,detail_route,$(FLOW_BUILD)/9_1_clock_trunks.odb flow/clock_trunks.tcl,10_detail_route.odb))
-$(eval $(call stage,finish,$(FLOW_BUILD)/10_detail_route.odb,final.odb))
+# The finish stage reads the database of the ECO stage (flow/eco.mk).
+$(eval $(call stage,finish,$(FLOW_BUILD)/11_eco.odb,final.odb))
 
 # The finish stage writes the DEF, netlist and SPEF with the database.
 $(FLOW_BUILD)/final.def $(FLOW_BUILD)/final.v $(FLOW_BUILD)/final.spef: $(FLOW_BUILD)/final.odb

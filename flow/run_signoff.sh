@@ -5,10 +5,9 @@ cd "$(dirname "$0")/.."
 
 # The whole sign-off run takes about half an hour on eight threads and reads
 # only the layout, so it runs beside the project's own steps, which take
-# one to four threads each.
+# one to four threads each. The timing comparison reads the sign-off run's
+# timing, so it comes after it.
 steps=(
-  "compare-timing"
-  "compare-timing-bad"
   "check-rules"
   "check-rules-bad"
   "check-clock"
@@ -23,6 +22,10 @@ steps=(
   "check-views-bad"
   "route-image"
   "trunk-image"
+)
+after_signoff=(
+  "compare-timing"
+  "compare-timing-bad"
 )
 
 logs=build/signoff/steps
@@ -42,7 +45,8 @@ failed=0
 signoff_start=$(date +%s)
 make --no-print-directory signoff-run >"$logs/signoff-run.log" 2>&1 &
 signoff_pid=$!
-for step in "${steps[@]}"; do
+run_step() {
+  local step=$1 start verdict
   start=$(date +%s)
   if make --no-print-directory "$step" >"$logs/$step.log" 2>&1; then
     passed=$((passed + 1))
@@ -55,6 +59,9 @@ for step in "${steps[@]}"; do
   if [ "$verdict" = FAIL ]; then
     tail -n 40 "$logs/$step.log"
   fi
+}
+for step in "${steps[@]}"; do
+  run_step "$step"
 done
 
 if wait "$signoff_pid"; then
@@ -65,6 +72,9 @@ else
   echo "FAIL signoff-run ($(( $(date +%s) - signoff_start )) s)"
   tail -n 40 "$logs/signoff-run.log"
 fi
+for step in "${after_signoff[@]}"; do
+  run_step "$step"
+done
 
 echo "signoff steps: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]

@@ -14,9 +14,11 @@ mkdir -p "$(dirname "$stamp")"
     fi
     sha256sum "$input"
   done
-} >"$stamp.new"
-if cmp -s "$stamp.new" "$stamp"; then
-  rm -f "$stamp.new"
+} >"$stamp.new.$$"
+# Several make runs may stamp at once (the sign-off steps run beside the
+# whole sign-off run), so each writes a file of its own and renames it.
+if cmp -s "$stamp.new.$$" "$stamp"; then
+  rm -f "$stamp.new.$$"
 else
-  mv "$stamp.new" "$stamp"
+  mv "$stamp.new.$$" "$stamp"
 fi

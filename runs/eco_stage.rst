@@ -161,13 +161,43 @@ global route, repairs, then the incremental round around legalization and
 the changed nets) is the next thing to try. It gives every kept net new
 guides as well, which the guide widening has to cover.
 
+The trial on run 6's trunk fixes
+--------------------------------
+
+With the trunk stage's fixes, run 6's global route database was routed
+again with the trunks held (no violation left), and the stage ran on that
+routed block. Sizing found the setup misses and cleared them, and sizing
+the two drivers behind the slew misses cleared those, so the buffer repair
+(now run only where a pin is still over its limit) had nothing to do. The
+sizing moved six cells, whose 13 nets went to the detailed router with the
+other nets' guides widened, and the router broke down in its first
+iteration as on flow run 3:
+
+::
+
+    ECO: 0 cells added, 6 resized, 0 removed, 13 nets to reroute
+    guides: 304507 gcells added on 58094 kept nets
+        Completing 30% with 1310915 violations.
+        Completing 60% with 2091459 violations.
+
+The run was stopped there. So the stage was changed to repairs that keep
+the layout, and routes nothing: setup by threshold voltage swaps only, and
+each slew driver swapped for the same cell at SLVT (the LVT and SLVT views
+of a cell differ only in their implant layers, which the stage checks cell
+by cell before it counts a net as unchanged). On the same routed block
+this cleared setup (19 swaps, worst +9.7 ps in the stage's own timing) and
+both slew misses (2 swaps), with no net changed. Buffers, hold buffers and
+larger cells are not given; what is left over is counted in the summary,
+and the stage stops (FLW-97) if any net has changed. It is now in the chain
+to GDS, between detailed routing and the finish stage.
+
 Not checked
 -----------
 
 - The routing half of the stage (guide widening, the DRT-1231 retry,
-  detailed routing of the changed nets, the figures after routing) has not
-  run on any block. Whether keeping the wires and widening the guides lets
-  the router finish cleanly is therefore not known.
+  detailed routing of the changed nets) broke down on the trial above and
+  was taken out. Why the router's first iteration counts millions of
+  violations on a routed block with its guides widened was not found.
 - The crash of flow run 3 was not rerun to the end. The database given to
   the router was rebuilt with the same script and compared, and the
   router's lines above are those of the earlier run. Whether the dropped
