@@ -170,14 +170,16 @@ fixed in the specification before the RTL was written.
 Clock structure and trunk routing
 ---------------------------------
 
-The macro tap level and the sink move of the clock tree stage, and the clock
-trunk stage with its hold and release around the detailed router, were read
+The macro tap level, the sink move and the far-sink pass of the clock tree
+stage, and the clock trunk stage with its hold and release around the detailed router, were read
 against the requirements and the plan. The trunk shapes of the stage's trial
 on run 5's global route were measured against the technology LEF, because
 the detailed router takes held shapes as fixed and reports nothing on them
 (the clock-only trial with every trunk held ended with an empty violation
 report). Each fault below was shown on that trial, on the tree stage's
-reports of the same placement, or from the scripts themselves.
+reports of the same placement, or from the scripts themselves. Rows CR-17
+to CR-23 are faults of the far-sink pass, read from its script and shown on
+its trial on flow run 7's placement.
 
 .. list-table::
    :header-rows: 1
@@ -410,8 +412,60 @@ detailed route with the trunks held) and run in full as flow run 7.
        nothing, since it reads every net's global route, and the ECO still
        set the blanket fanout limit that the global route stage had dropped.
      - high
-     - The ECO sizes the driver of each pin over its slew limit first, runs
-       the buffer repair only if a pin is still over, sets no fanout limit,
-       gives hold buffers only to misses (3 ps of room), and is in the chain
-       to GDS.
+     - The ECO sets no fanout limit and repairs only by swaps that keep a
+       cell's layout: threshold voltage swaps for setup, and the SLVT twin
+       of the driver of each pin over its slew limit. It adds no buffer,
+       since rerouting the routed block broke down (runs/eco_stage.rst),
+       counts what is left, and is in the chain to GDS.
      - the ECO stage's summary on flow run 7
+   * - CR-17
+     - A far flop needed only a target leaf 5 um closer than its own, not
+       one within the 30 um reach, so it could stay far and lengthen the
+       target leaf instead.
+     - medium
+     - The target's buffer must lie within 30 um of the flop as well.
+     - every "far sink" line of the tree stage's log gives at most 30 um
+       (flow run 7)
+   * - CR-18
+     - The target was picked by distance alone, and the moved flop takes the
+       target's latency. Leaves of the ungated tree spread by about 50 ps.
+     - medium
+     - The target's buffer must be clocked within 10 ps of the old one at
+       the placement estimate, and the log gives both arrivals.
+     - the tree stage's log, and sign-off setup and hold on flow run 7
+   * - CR-19
+     - A leaf whose flops all move away would keep a buffer that drives
+       nothing, and later stages would take its net for a trunk.
+     - low
+     - A leaf keeps its last flop.
+     - the tree stage's log and the trunk stage's report on flow run 7
+   * - CR-20
+     - The upsize swapped any driver that was not a BUFx16f and did not
+       read the result. An inverter swapped to a buffer would flip its
+       leaf's clock edge, although the builder uses only buffers.
+     - low
+     - Only a BUF driver is swapped, and a failed swap stops the stage
+       (FLW-105).
+     - the tree stage's log on flow run 7
+   * - CR-21
+     - Distances are Manhattan between pins, but leaf wires on M2 to M4
+       go round a bank macro, so a target across a macro can be farther by
+       wire.
+     - low
+     - A target whose box with the flop overlaps a macro is skipped.
+     - sign-off clock-pin slew at TT on flow run 7
+   * - CR-22
+     - Nothing showed that the pass catches the six pins of flow run 6,
+       since it measures distance from the buffer and the stage estimates
+       clock wires on M5.
+     - low
+     - The trial on flow run 7's placement moves four of them
+       (``d_color[9]``, ``[17]``, ``[5]`` and ``[6]`` of ``gen_pipe[3]``,
+       46.6 to 49.9 um from their buffer, to leaves 1.9 to 4.8 um away)
+       and upsizes the buffer of that leaf, which still reaches 45.7 um.
+     - sign-off clock-pin slew at TT on flow run 7
+   * - CR-23
+     - The plan did not describe the pass.
+     - low
+     - doc/plan.rst, section "Clock structure", gives its rules.
+     - the plan

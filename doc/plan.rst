@@ -532,6 +532,19 @@ gate, with the same polarity) that has fewer than 32 loads, and it stops with
 an error if one is left after repair. Clock gates are tree cells and may hang
 on a trunk net.
 
+A leaf can also reach a flop far from its own buffer. In flow run 6 the leaf
+``clknet_leaf_17_gen_pipe[3].u_rmw/pipe_clk`` ran from its buffer near bank
+11 to flops 45 to 50 um away, and six of them saw up to 66.0 ps of clock slew
+at TT. After the trunk sinks have moved, the stage therefore looks at every
+flop more than 30 um (Manhattan) from its leaf buffer. Such a flop moves to
+the nearest leaf of its own branch whose buffer lies within 30 um, at least
+5 um closer than the old one, has fewer than 32 loads, is clocked within
+10 ps of the old buffer at the placement estimate, and does not lie across a
+bank macro, since leaf wires on M2 to M4 must go round the macros. A leaf
+keeps its last flop. A leaf that still reaches beyond 30 um gets a BUFx16f in
+place of its BUFx12f. Both buffers have the same input capacitance, so the
+trunk above and the macro taps see no change in load.
+
 Bank macro clock
 ~~~~~~~~~~~~~~~~
 

@@ -610,6 +610,121 @@ foreach iterm [trunk_sinks $classes] {
 }
 puts "sinks moved off trunk nets: $moved_sinks"
 
+# Far sinks of a leaf
+# The builder's clusters are held to 40 um, yet a leaf can still reach a
+# flop far from its buffer: in flow run 6 a leaf of gen_pipe[3] ran 63 um
+# across banks 10 and 11, and its six farthest flops saw up to 66 ps of
+# clock slew at TT against the 60 ps limit. A flop more than leaf_reach from
+# its leaf's buffer moves to the nearest leaf of its own branch whose buffer
+# lies within the reach, is at least 5 um closer, has room, is clocked
+# within 10 ps of the old one and is not behind a bank macro, since leaf
+# wires go round the macros. A leaf keeps its last flop. A leaf that still
+# reaches beyond leaf_reach gets the strongest buffer of the tree.
+set leaf_reach [expr { round(30.0 * $dbu) }]
+set leaf_gain [expr { round(5.0 * $dbu) }]
+set leaf_skew 10.0
+set macro_boxes {}
+foreach macro $macros {
+  set box [$macro getBBox]
+  lappend macro_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+proc behind_macro { x0 y0 x1 y1 } {
+  global macro_boxes
+  set left [expr { min($x0, $x1) }]
+  set right [expr { max($x0, $x1) }]
+  set bottom [expr { min($y0, $y1) }]
+  set top [expr { max($y0, $y1) }]
+  foreach box $macro_boxes {
+    lassign $box bx0 by0 bx1 by1
+    if { $left < $bx1 && $right > $bx0 && $bottom < $by1 && $top > $by0 } {
+      return 1
+    }
+  }
+  return 0
+}
+estimate_parasitics -placement
+set leaf_classes [clock_net_classes]
+foreach leaf $leaves {
+  set net [lindex $leaf 0]
+  set leaf_arrival($net) [pin_arrival [[driver_of $net] findITerm Y]]
+  set leaf_sinks($net) [llength [dict get [dict get $leaf_classes $net] sinks]]
+}
+set far_moved 0
+foreach leaf $leaves {
+  lassign $leaf net branch x y
+  foreach iterm [dict get [dict get $leaf_classes $net] sinks] {
+    lassign [$iterm getAvgXY] found sx sy
+    set distance [expr { abs($sx - $x) + abs($sy - $y) }]
+    if { $distance <= $leaf_reach || $leaf_sinks($net) <= 1 } {
+      continue
+    }
+    set nearest NULL
+    set best [expr { min($distance - $leaf_gain, $leaf_reach + 1) }]
+    foreach other $leaves {
+      lassign $other other_net other_branch ox oy
+      if { $other_net == $net || $other_branch ne $branch || $leaf_loads($other_net) >= $leaf_limit
+           || abs($leaf_arrival($other_net) - $leaf_arrival($net)) > $leaf_skew } {
+        continue
+      }
+      set other_distance [expr { abs($sx - $ox) + abs($sy - $oy) }]
+      if { $other_distance < $best && ![behind_macro $sx $sy $ox $oy] } {
+        set nearest $other_net
+        set best $other_distance
+      }
+    }
+    if { $nearest == "NULL" } {
+      continue
+    }
+    puts [format "far sink %s/%s: %s at %.1f um, %.1f ps, to %s at %.1f um, %.1f ps" \
+      [[$iterm getInst] getName] [[$iterm getMTerm] getName] [$net getName] \
+      [expr { double($distance) / $dbu }] $leaf_arrival($net) [$nearest getName] \
+      [expr { double($best) / $dbu }] $leaf_arrival($nearest)]
+    $iterm disconnect
+    $iterm connect $nearest
+    incr leaf_loads($net) -1
+    incr leaf_loads($nearest)
+    incr leaf_sinks($net) -1
+    incr leaf_sinks($nearest)
+    incr far_moved
+  }
+}
+set strong_leaf [$db findMaster BUFx16f_ASAP7_75t_SL]
+set far_left 0
+set leaves_upsized 0
+set leaf_classes [clock_net_classes]
+foreach leaf $leaves {
+  lassign $leaf net branch x y
+  set reach 0
+  foreach iterm [dict get [dict get $leaf_classes $net] sinks] {
+    lassign [$iterm getAvgXY] found sx sy
+    set distance [expr { abs($sx - $x) + abs($sy - $y) }]
+    if { $distance > $leaf_reach } {
+      incr far_left
+    }
+    set reach [expr { max($reach, $distance) }]
+  }
+  set driver [driver_of $net]
+  set master [[$driver getMaster] getName]
+  if { $reach <= $leaf_reach || $master eq [$strong_leaf getName] } {
+    continue
+  }
+  if { ![string match BUF* $master] } {
+    puts "leaf [$net getName] reaches [format %.1f [expr { double($reach) / $dbu }]] um, driven by $master, left as it is"
+    continue
+  }
+  puts [format "leaf %s reaches %.1f um: %s to %s" [$net getName] [expr { double($reach) / $dbu }] \
+    $master [$strong_leaf getName]]
+  if { ![$driver swapMaster $strong_leaf] } {
+    utl::error FLW 105 "cannot swap [$driver getName] to [$strong_leaf getName]"
+  }
+  incr leaves_upsized
+}
+if { $leaves_upsized > 0 } {
+  global_connect
+  detailed_placement
+}
+puts "far sinks moved to a nearer leaf: $far_moved, left beyond the reach: $far_left, leaf buffers upsized: $leaves_upsized"
+
 # Constraints on the built tree
 # A second read puts the port budgets on the mean register arrival.
 set ::clock_tree_built 1
@@ -686,6 +801,9 @@ puts $report "standard_cells $cells"
 puts $report [format "cell_area_um2 %.1f" $area]
 puts $report [format "slvt_cells %d (%.1f%%)" $slvt [expr { 100.0 * $slvt / $cells }]]
 puts $report "sinks_moved_off_trunk_nets $moved_sinks"
+puts $report "far_sinks_moved_to_a_nearer_leaf $far_moved"
+puts $report "far_sinks_left_beyond_the_reach $far_left"
+puts $report "leaf_buffers_upsized $leaves_upsized"
 foreach corner {slow fast} {
   foreach {check type} {setup max hold min} {
     puts $report [format "%s_wns_%s_ns %.3f" $check $corner [expr { [sta::worst_slack -corner $corner -$type] / 1000.0 }]]
