@@ -55,10 +55,12 @@ ci:
 # The verdict is the command's last line. SIGNOFF OPEN, with every miss in
 # signoff/pending, still exits 0, so the step fails unless the run passes.
 SIGNOFF_OUT ?= build/signoff/full
+# A release run records its figures in runs/signoff.csv: SIGNOFF_RECORD=--record
+SIGNOFF_RECORD ?=
 .PHONY: signoff signoff-run
 signoff-run: $(FLOW_BUILD)/final.gds
 	mkdir -p $(dir $(SIGNOFF_OUT))
-	$(SIGNOFF) run $(CONFIG) -j 8 --out $(SIGNOFF_OUT) | tee $(SIGNOFF_OUT).log
+	$(SIGNOFF) run $(CONFIG) -j 8 $(SIGNOFF_RECORD) --out $(SIGNOFF_OUT) | tee $(SIGNOFF_OUT).log
 	tail -1 $(SIGNOFF_OUT).log | grep -q '^SIGNOFF PASS'
 
 signoff:

@@ -454,9 +454,12 @@ def search(grid, net, start, tree, box, net_vias):
         return dx + dy + (VIA_COST if turn else 0)
 
     # A state carries the steps taken on its layer since the last via,
-    # up to two. Two vias of one net one track apart, straight or diagonal,
-    # would break the V6 spacing, so a via needs two steps since the one
-    # before, and none may sit next to a via that the net already has.
+    # up to two, and the direction of the last step. Two vias of one net one
+    # track apart, straight or diagonal, would break the V6 spacing, so a via
+    # needs two steps since the one before, and none may sit next to a via
+    # that the net already has. A step may not reverse the one before: on
+    # flow run 7 the search stepped off and back to count two steps, and 14
+    # nets got vias one track apart.
     def via_allowed(column, row):
         for dc in (-1, 0, 1):
             for dr in (-1, 0, 1):
@@ -464,7 +467,7 @@ def search(grid, net, start, tree, box, net_vias):
                     return False
         return True
 
-    start_key = (0, start[0], start[1], 2)
+    start_key = (0, start[0], start[1], 2, 0)
     cost = {start_key: 0}
     parent = {start_key: None}
     heap = [(estimate(0, start[0], start[1]), 0, start_key)]
@@ -474,7 +477,7 @@ def search(grid, net, start, tree, box, net_vias):
         spent = -depth
         if spent > cost.get(key, 1 << 60):
             continue
-        layer, column, row, run = key
+        layer, column, row, run, heading = key
         if (layer, column, row) in tree:
             path = []
             while key is not None:
@@ -486,20 +489,21 @@ def search(grid, net, start, tree, box, net_vias):
             break
         moves = []
         after = min(2, run + 1)
-        if layer == 0:
-            for dc in (-1, 1):
-                c = column + dc
+        for direction in (-1, 1):
+            if direction == -heading:
+                continue
+            if layer == 0:
+                c = column + direction
                 if 0 <= c < columns:
-                    moves.append(((0, c, row, after), 1))
-        else:
-            for dr in (-1, 1):
-                r = row + dr
+                    moves.append(((0, c, row, after, direction), 1))
+            else:
+                r = row + direction
                 if 0 <= r < grid.rows:
-                    moves.append(((1, column, r, after), 1))
+                    moves.append(((1, column, r, after, direction), 1))
         if run >= 2 and via_allowed(column, row):
-            moves.append(((1 - layer, column, row, 0), VIA_COST))
+            moves.append(((1 - layer, column, row, 0, 0), VIA_COST))
         for next_key, step in moves:
-            next_layer, c, r, _ = next_key
+            next_layer, c, r, _, _ = next_key
             index = r * columns + c
             if not usable(next_layer, index):
                 continue
@@ -780,6 +784,7 @@ def main(argv):
     routed = {}
     unrouted = []
     expanded_total = 0
+    close_vias = 0
     # Long nets first: they are the upper levels of the tree and want the
     # straightest wiring.
     def span(net):
@@ -850,7 +855,10 @@ def main(argv):
             unrouted.append(net.getName())
             continue
         routed[net.getName()] = paths
+        close_vias += sum(1 for c, r in net_vias for dc, dr in ((1, 0), (0, 1), (1, 1), (1, -1))
+                          if (c + dc, r + dr) in net_vias)
     say(f"M6 and M7 wiring: {len(routed)} of {len(trunks)} nets, {expanded_total} nodes searched")
+    say(f"V6 cuts of one net one track apart: {close_vias}")
     if unrouted:
         say(f"  left to the router: {len(unrouted)} nets: " + ", ".join(unrouted[:10]))
 

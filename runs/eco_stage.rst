@@ -2,15 +2,23 @@ ECO stage on the routed block
 =============================
 
 The ECO stage (``flow/eco.tcl``, target ``make eco``) reads the routed
-database ``10_detail_route.odb``, times it on extracted parasitics, repairs
-what is left (sizing for setup, then buffers for slew and capacitance, then
-hold), legalizes with every unchanged cell locked, removes the wires of every
-net whose pins changed or moved, gives those nets new guides in an
-incremental round of global routing, and routes them again. It writes
-``11_eco.odb`` and ``reports/eco_summary.rpt``. The clock network is held
+database ``10_detail_route.odb`` and times it on parasitics extracted in a
+session of its own. It repairs only by swaps that keep a cell's layout:
+threshold voltage swaps for setup, and for each pin over its slew limit the
+driver's SLVT twin. A swap that the resizer makes to a cell of another
+layout is undone. The stage then checks that no net's pins changed and that
+no cell was added or removed, writes the swaps to ``eco_swaps.txt``, and
+puts them onto the routed database in a fresh session
+(``flow/eco_apply.tcl``), which writes ``11_eco.odb``. The finish stage, the
+GDS, the views and sign-off read that database. The clock network is held
 dont_touch for the whole stage: every net and cell found from ``clk_core``
 and ``clk_ring`` through buffers, inverters and clock gates, and every
-register and macro that it clocks.
+register and macro that it clocks. The summary is
+``reports/eco_summary.rpt``.
+
+Earlier versions of the stage also gave buffers and hold buffers and routed
+the changed nets again. The sections below show why that part was taken
+out.
 
 The crash of flow run 3
 -----------------------
@@ -206,8 +214,10 @@ Not checked
 - Special clock nets were not tried. A copy of run 5 with its first six
   trunk nets turned into special nets with special wiring was prepared, but
   there was no time to run the stage on it.
-- The stage's own stops (a clock or special net that changed, a rerouted
-  net without guides, unrouted nets) were not driven to fail on a bad
-  input. Only the stop on buffer repair fired, on the real block.
-- ``make eco`` was checked with ``make -n`` only. The runs called the
-  script directly.
+- The stops of ``flow/eco_apply.tcl`` were each seen to fail once on a bad
+  input, with a copy of the tree stage's database standing in for the
+  routed one: a swap line without a master (FLW-110), an instance that does
+  not exist (FLW-111) and, with an empty swap list, the unrouted nets of
+  that database (FLW-112). The stops of ``flow/eco.tcl`` on a changed net
+  (FLW-97) and on an added or removed cell (FLW-98) were not driven to fail.
+- ``make eco`` ran as a stage of the chain on flow run 7.
