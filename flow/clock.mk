@@ -1,7 +1,7 @@
 # Clock insertion delay and SLVT share of the final layout, included by the
 # top Makefile after flow/flow.mk and flow/route.mk
 
-.PHONY: check-clock check-clock-bad
+.PHONY: check-clock check-clock-bad clock-corners
 
 CLOCK_THREADS := 4
 CLOCK_SDC := constraints/func.sdc
@@ -19,6 +19,29 @@ clock_check = mkdir -p $(dir $(3)) $(dir $(4)) && rm -f $(3) && \
 check-clock: $(CLOCK_ODB) $(CLOCK_SPEF)
 	$(call clock_check,$(CLOCK_ODB),$(CLOCK_SPEF),$(CLOCK_REPORT),$(CLOCK_LOG)) || { cat $(CLOCK_REPORT) || tail -n 20 $(CLOCK_LOG); exit 1; }
 	cat $(CLOCK_REPORT)
+
+# Clock arrivals by corner
+# Each corner runs in a session of its own, because OpenSTA mixes the clock
+# latencies of corners loaded together.
+CLOCK_CORNERS := SS TT FF
+CLOCK_CORNERS_THREADS := 2
+CLOCK_CORNERS_REPORT := $(FLOW_BUILD)/reports/clock_corners.rpt
+CLOCK_CORNERS_LOGS := $(LOGS)
+clock_corner_report = $(basename $(CLOCK_CORNERS_REPORT))_$(1).rpt
+
+clock-corners: $(CLOCK_ODB) $(CLOCK_SPEF)
+	mkdir -p $(dir $(CLOCK_CORNERS_REPORT)) $(CLOCK_CORNERS_LOGS)
+	rm -f $(CLOCK_CORNERS_REPORT) $(foreach corner,$(CLOCK_CORNERS),$(call clock_corner_report,$(corner)))
+	for corner in $(CLOCK_CORNERS); do \
+		log=$(CLOCK_CORNERS_LOGS)/clock_corners_$$corner.log; \
+		FLOW_PLATFORM=$(PLATFORM_COPY) NUM_CORES=$(CLOCK_CORNERS_THREADS) CLOCK_CORNER=$$corner \
+		CLOCK_ODB=$(CLOCK_ODB) CLOCK_SPEF=$(CLOCK_SPEF) CLOCK_SDC=$(CLOCK_SDC) \
+		CLOCK_CORNERS_REPORT=$(basename $(CLOCK_CORNERS_REPORT))_$$corner.rpt \
+		$(OPENROAD) -exit -no_init -no_splash -threads $(CLOCK_CORNERS_THREADS) flow/clock_corners.tcl \
+			>$$log 2>&1 || { tail -n 20 $$log; exit 1; }; \
+	done
+	cat $(foreach corner,$(CLOCK_CORNERS),$(call clock_corner_report,$(corner))) >$(CLOCK_CORNERS_REPORT)
+	cat $(CLOCK_CORNERS_REPORT)
 
 # Bad input
 # A copy of the final database in which the clk_core root buffer and the
