@@ -9,10 +9,10 @@ the register ring use the north edge, and the core clock, core reset and scan
 ports use the south edge. Power comes in on M9 straps over the whole block,
 and every fourth M7 track is left open for the SoC's own routes.
 
-Every figure below comes from flow run 5 (RTL of commit e8b0087), the routed
-block of the README, unless its row says otherwise. That block is not signed
-off. The README lists its misses, and those that matter at the boundary are
-repeated under "What was not checked". Figures that rest on the typical-only
+Every figure below comes from flow run 9 (RTL of commit e8b0087), the
+release 1.0 layout of the README, unless its row says otherwise. That block
+is not signed off. The README lists its misses, and those that matter at the
+boundary are repeated under "What was not checked". Figures that rest on the typical-only
 model of the bank macro are marked as estimates.
 
 Hand-off views
@@ -105,10 +105,12 @@ The ``clk_core`` tree starts at a root buffer next to its pin at the south
 centre, and ``clk_ring`` has a small tree from the north-west corner. The SoC
 balances its own trees against the insertion delay below, which we measured
 on the routed database with its extracted parasitics, the functional
-constraints and propagated clocks, one corner per OpenSTA session. The
-figures are late arrivals at every register clock pin, including the 5% late
-derate of the constraints. The port budgets count from the mean arrival that
-sign-off computes in its own session, given here as the port reference.
+constraints and propagated clocks, one corner per OpenSTA session
+(``make clock-corners``). The earliest figure is the early arrival at any
+register clock pin, with the constraints' 5% early derate, and the mean and
+latest figures are late arrivals with the 5% late derate. The port budgets
+count from the mean arrival that sign-off computes in its own session, given
+here as the port reference.
 
 .. list-table::
    :header-rows: 1
@@ -123,50 +125,52 @@ sign-off computes in its own session, given here as the port reference.
    * - ``clk_core``
      - SS
      - 14,142
-     - 248.8
-     - 281.6
-     - 341.1
-     - 261.1
+     - 209.4
+     - 288.0
+     - 328.7
+     - 267.2
    * - ``clk_core``
      - TT
      - 14,142
-     - 194.9
-     - 219.2
-     - 272.9
-     - 203.7
+     - 165.2
+     - 224.2
+     - 255.5
+     - 208.4
    * - ``clk_core``
      - FF
      - 14,142
-     - 166.6
-     - 187.4
-     - 239.1
-     - 174.4
+     - 141.9
+     - 191.8
+     - 219.2
+     - 178.6
    * - ``clk_ring``
      - SS
      - 976
-     - 101.4
-     - 107.7
-     - 112.9
-     - 98.8
+     - 84.3
+     - 107.8
+     - 112.8
+     - 98.9
    * - ``clk_ring``
      - TT
      - 976
-     - 76.1
-     - 81.6
-     - 86.6
-     - 75.1
+     - 63.6
+     - 81.7
+     - 86.7
+     - 75.2
    * - ``clk_ring``
      - FF
      - 976
-     - 63.4
-     - 68.7
-     - 73.9
-     - 63.3
+     - 53.1
+     - 68.8
+     - 74.1
+     - 63.5
 
 The bank macros are clocked earlier than the registers on purpose. Their
 inputs need 50 ps of hold, and the read path has slack to give, so their
 clock pins hang on earlier taps of the tree. The offset is the macro mean
-minus the register mean.
+minus the register mean, and the macro figures are late arrivals. The plan
+asks for a lead of 50 +/- 10 ps at SS on every macro, and banks 0 and 6 miss
+it at 36.9 and 39.8 ps.
 
 .. list-table::
    :header-rows: 1
@@ -177,20 +181,20 @@ minus the register mean.
      - latest macro (ps)
      - offset from the registers (ps)
    * - SS
-     - 137.9
-     - 227.4
-     - 260.0
-     - -54.2
+     - 228.7
+     - 241.2
+     - 251.1
+     - -46.8
    * - TT
-     - 108.7
-     - 179.3
-     - 207.4
-     - -39.9
+     - 176.4
+     - 189.0
+     - 200.0
+     - -35.2
    * - FF
-     - 93.6
-     - 154.6
-     - 180.3
-     - -32.8
+     - 148.8
+     - 162.6
+     - 174.4
+     - -29.2
 
 The two clocks are asynchronous. ``clk_core`` runs at 1.0 GHz and
 ``clk_ring`` at 100 MHz, and both run at 100 MHz in scan shift. The nominal
@@ -267,7 +271,7 @@ never change before it.
 The budget applies in both directions of an interface, to inputs as input
 delay and to outputs as output delay. Every input, clocks and resets
 included, is timed as driven by a ``BUFx4_ASAP7_75t_R``, and every output
-drives 5 fF. The registers on port paths sit within 43.5 ps of the mean
+drives 5 fF. The registers on port paths sit within 31.4 ps of the mean
 clock arrival at SS (sign-off's port skew), and sign-off times each of them
 at its own arrival.
 
@@ -398,12 +402,13 @@ remainder up to the M9 straps.
      - 5.72
    * - VSS
      - 14.0
-     - 8.61 (at bank 3)
-     - 5.39
+     - 8.60 (at bank 3)
+     - 5.40
 
 Power comes from the 64-tile workload of the testbench at 1.0 GHz. The TT
-row is sign-off's. The SS row comes from our own OpenSTA session on the same
-database and the same activity, with the SS libraries. The bank macro has no
+row is sign-off's on flow run 9. The SS row is from flow run 5, from our own
+OpenSTA session on that database and the same activity, with the SS
+libraries, and was not measured again on the release layout. The bank macro has no
 SS view, so its row repeats the TT figure. Both macro figures are
 estimates.
 
@@ -418,11 +423,11 @@ estimates.
      - total (mW)
    * - TT, 0.7 V, 25 C
      - 12.0
-     - 10.9
+     - 11.0
      - 8.4
      - 77.5
-     - 108.7
-   * - SS, 0.63 V, 100 C
+     - 108.9
+   * - SS, 0.63 V, 100 C (flow run 5)
      - 10.2
      - 10.2
      - 8.0
@@ -430,8 +435,8 @@ estimates.
      - 105.8
 
 The macro figure depends on how the macro's view is read. Sign-off reads
-its own copy of it, while a plain read of the kit's view in our session
-gives 45.3 mW for the 16 macros with the same activity, and the logic rows
+its own copy of it, while a plain read of the kit's view in our session on
+flow run 5 gave 45.3 mW for the 16 macros with the same activity, and the logic rows
 agree to within 0.1 mW. The activity comes from a simulation without cell
 delays, so glitch power is left out.
 
@@ -457,15 +462,17 @@ What was not checked
 
 The block is not signed off. The misses that matter at the boundary are:
 
-- setup of -13.0 ps at SS into the address pins of bank 9, a path that rests
-  on the macro's typical-only model;
-- hold of -0.8 ps at SS on ``scan_in[7]``, in both modes, which holds once
-  the SoC's earliest change at that pin comes more than 0.8 ps after the
-  reference edge;
-- clock-pin slew of 74.2 ps at TT on one register, over the 60 ps limit, and
-  one signal pin 1.8 ps over its Liberty slew limit at SS;
-- clock trunk shapes below M6, which the manufacturability rule check
-  counts.
+- one M6 corner spacing marker of the router's checker on a clock trunk net
+  inside the block, at (59.428, 97.264) um, which lies under the abstract's
+  M6 obstruction and does not touch the SoC's routes;
+- banks 0 and 6 clocked 36.9 and 39.8 ps ahead of the register mean, against
+  the plan's 50 +/- 10 ps, with setup and hold into every macro met.
+
+Hold is met by only 1.4 ps at FF inside the block, on a scan path between
+two flops. A
+top timed flat with its own clock tree and parasitics can read a few ps
+worse, so the SoC should time the block flat rather than from the Liberty
+views alone.
 
 These figures rest on the typical-only model of the bank macro, and are
 estimates:
@@ -479,7 +486,7 @@ These were not checked:
 
 - the clock insertion figures come from our own OpenSTA sessions on the
   flow's parasitics, with the block's derates, not from the SoC's timer;
-- the SS power row was not produced by sign-off;
+- the SS power row is from flow run 5 and was not produced by sign-off;
 - the IR drop is static, with ideal supplies at the M9 straps, and neither
   the SoC's grid, dynamic drop nor electromigration was analysed;
 - the kit has no LVS deck, so LVS traces metal to the pins only;

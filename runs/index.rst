@@ -103,7 +103,35 @@ that figure.
      - 0
      - 14,380 um2 (104,236)
 
-Setup and hold of flow runs 2 to 6 are sign-off's, in both modes at every
+   * - flow run 7: trunk clearances, layout-keeping ECO in the chain
+     - 81a22ee
+     - GDS, whole sign-off
+     - +5.0
+     - 0
+     - +5.5
+     - 0
+     - 14 (V6 cuts)
+     - 14,380 um2 (104,236)
+   * - flow run 8: far leaf sinks moved, strong leaf buffers
+     - placement at 81a22ee, the rest at da5d069
+     - GDS, whole sign-off
+     - +5.2
+     - 0
+     - +1.8
+     - 0
+     - 14 (V6 cuts)
+     - 14,389 um2 (104,328)
+   * - flow run 9: release 1.0, trunk search without reversals
+     - run 8's build, trunk stage on at cca58ca
+     - GDS, whole sign-off
+     - +5.5
+     - 0
+     - +1.4
+     - 0
+     - 1 (M6 corner spacing)
+     - 14,389 um2 (104,328)
+
+Setup and hold of flow runs 2 to 9 are sign-off's, in both modes at every
 corner; the hold misses of runs 3 to 5 are scan inputs. The overflow is the global
 router's, and DRC counts the detailed router's markers.
 
@@ -135,8 +163,15 @@ Records
      - the fanout limit cleared the slew misses and cost 13 ps of setup
        into one macro
    * - routed_run6.rst
-     - the block of the README: trunk shapes below M6 from 3,827 to 48,
+     - trunk shapes below M6 from 3,827 to 48,
        hold met, setup -1.8 ps, trunk extraction open
+   * - routed_run7.rst
+     - runs 7 and 8: slack, electrical, parasitics and clock slew met; the
+       V6 cut pairs traced to the trunk search, the macro leads to the taps
+       in reach of the west column
+   * - release_run.rst
+     - the release layout: 27 sign-off checks pass, one M6 corner spacing
+       marker open
    * - timing_agreement.rst
      - the flow picked the port budgets' reference register before any
        wires were loaded; it now times within 2 ps of sign-off on run 5
