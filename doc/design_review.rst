@@ -469,3 +469,21 @@ detailed route with the trunks held) and run in full as flow run 7.
      - low
      - doc/plan.rst, section "Clock structure", gives its rules.
      - the plan
+   * - CR-24
+     - The trunk search allowed a via after two steps on a layer, and it met
+       that by stepping off a track and back, so 14 nets of flow runs 7 and
+       8 got two VIA67 cuts one track apart (V6 cut spacing).
+     - high
+     - A step may not reverse the one before it, and the stage reports
+       pairs of one net's cuts one track apart.
+     - the trunk stage's report (0 pairs) and sign-off routing and drc on
+       flow run 9 (no V6 marker)
+   * - CR-25
+     - The search keeps its clearance to other nets and to the net's own
+       vias, but not between pieces of one net's path that do not follow
+       each other. On flow run 9 a stack's M6 landing and the same net's M6
+       wire one track below end 34 nm apart in x and 32 nm in y.
+     - medium
+     - A line-end rule for one net's own M6 and M7 pieces in the search, or
+       an ECO patch that runs the lower wire under the landing. Not done.
+     - open, ``signoff/pending`` (routing)

@@ -13,11 +13,12 @@ frozen at commit e8b0087, and the layout is that of flow run 9
 Sign-off state
 --------------
 
-The block is not signed off. The whole ``signoff run`` on the release layout
-passes 27 checks, among them bench, gatesim, coverage, mutants, equiv, rtl,
+The block is not signed off. ``make signoff`` at the release commit ended
+with ``SIGNOFF OPEN timewarp (not signed off): 28 passed; open: routing``.
+The passing checks include bench, gatesim, coverage, mutants, equiv, rtl,
 crossings, structure, slack, electrical, parasitics, clocks, sdc, drc, lvs,
-grid, ir and power. The routing check stays open on one marker, listed in
-``signoff/pending``.
+grid, ir, power and record. The routing check stays open on one marker,
+listed in ``signoff/pending``.
 
 .. list-table::
    :header-rows: 1

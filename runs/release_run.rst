@@ -100,6 +100,18 @@ each other on the path. A line-end rule for one net's own M6 and M7 pieces
 in the search, or an ECO patch that runs the lower wire under the landing,
 is the next step. The trunk stage's own report cannot see the fault.
 
+At the release commit eee389c, with that row in ``signoff/pending`` and
+runs/signoff.csv committed, ``make signoff`` on the same build folder redid
+no flow stage (``PASS gds (6 s)``), and the whole run ended:
+
+::
+
+    PASS  record       16 of 16 items passed
+    SIGNOFF OPEN timewarp (not signed off): 28 passed; open: routing
+
+Every figure of the two runs is the same, so the tables here and in the
+README hold for both.
+
 Own steps
 ---------
 
@@ -131,6 +143,12 @@ both passing. compare-timing found none of the 60 worst paths of the two
 modes more than 2 ps apart between the flow's timing and sign-off's.
 check-rules finds no clock trunk shape below M6, no padding
 fault and no shape on a reserved M7 track. check-views passes its 73 checks.
+
+The ``make signoff`` of the release commit ran the same steps with the
+same results (16 passed, 2 failed: check-clock as above, and signoff-run,
+which passes only on SIGNOFF PASS). Steps whose outputs were current, such
+as handoff and scan-sim, were not redone by make, so the hand-off manifest
+names cca58ca. compare-timing again found 0 of 60 paths apart.
 
 Not checked
 -----------

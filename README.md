@@ -19,11 +19,12 @@ runs/timewarp_trunks.png shows its clock trunk nets by layer.
 (doc/plan.rst, section "RTL freeze"), with a die of 234.900 x 156.600 um
 (36,785 um2) at 52.02% starting utilization. `make signoff` builds the block
 to GDS and runs the whole `signoff run` and the project's own scripts. On
-flow run 9 (runs/release_run.rst) 27 of sign-off's checks pass, among them
-slack, electrical, parasitics, clocks, drc, lvs, ir and power, with setup
-met by 5.5 ps and hold by 1.4 ps. One check stays open: the router's
-checker finds one M6 corner spacing marker on one clock trunk net, listed in
-`signoff/pending`, so the verdict is SIGNOFF OPEN and not SIGNOFF PASS. Of
+flow run 9 (runs/release_run.rst) `make signoff` at commit eee389c gave
+`SIGNOFF OPEN timewarp (not signed off): 28 passed; open: routing`. Among
+the 28 are slack, electrical, parasitics, clocks, drc, lvs, ir, power and
+record, with setup met by 5.5 ps and hold by 1.4 ps. The open check is the
+router's checker, which finds one M6 corner spacing marker on one clock
+trunk net, listed in `signoff/pending`, so the block is not signed off. Of
 the project's own steps every one passes but the clock check, which finds
 two of the 16 bank macros 0.2 and 3.1 ps outside their clock lead window.
 doc/release_1.0.rst is the release note.
