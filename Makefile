@@ -44,6 +44,11 @@ OTHER_PIPES ?= 16
 sim-pipes:
 	tests/sim_pipes.sh $(OTHER_PIPES)
 
+# Reset handshake inside and outside the clock ratio range, outside sign-off
+.PHONY: sim-ratio
+sim-ratio:
+	tests/sim_ratio.sh
+
 # Constraints and taps on the placed database
 signoff-early: $(FLOW_BUILD)/7_place.odb
 	$(SIGNOFF) run $(CONFIG) --early $(FLOW_BUILD)/7_place.odb --out build/signoff/early
@@ -65,3 +70,13 @@ signoff-run: $(FLOW_BUILD)/final.gds
 
 signoff:
 	@flow/run_signoff.sh
+
+# Power at the slow corner, for the integration notes
+# The same check as sign-off's power, with the corner moved to SS by its own
+# configuration. The step fails unless the check itself passes.
+POWER_SS_OUT ?= build/signoff/power_ss
+.PHONY: power-ss
+power-ss: $(FLOW_BUILD)/final.gds
+	mkdir -p $(dir $(POWER_SS_OUT))
+	$(SIGNOFF) run signoff/timewarp_ss.toml --only power -j 8 --out $(POWER_SS_OUT) | tee $(POWER_SS_OUT).log
+	grep -q '^PASS  *power ' $(POWER_SS_OUT).log

@@ -179,7 +179,10 @@ the detailed router takes held shapes as fixed and reports nothing on them
 report). Each fault below was shown on that trial, on the tree stage's
 reports of the same placement, or from the scripts themselves. Rows CR-17
 to CR-23 are faults of the far-sink pass, read from its script and shown on
-its trial on flow run 7's placement.
+its trial on flow run 7's placement. Rows CR-26 to CR-34 come from a reading
+of the second macro tap level and of the trunk stage's rule for pieces of
+one net, against the scripts, the technology LEF and the trials of both on
+flow run 9's placed and global route databases.
 
 .. list-table::
    :header-rows: 1
@@ -480,10 +483,87 @@ detailed route with the trunks held) and run in full as flow run 7.
        flow run 9 (no V6 marker)
    * - CR-25
      - The search keeps its clearance to other nets and to the net's own
-       vias, but not between pieces of one net's path that do not follow
-       each other. On flow run 9 a stack's M6 landing and the same net's M6
-       wire one track below end 34 nm apart in x and 32 nm in y.
+       vias, but not between pieces of one net that do not join. On flow run
+       9 a stack's M6 landing and the end of a wire of the same net's tree,
+       one track diagonally away, end 34 nm apart in x and 32 nm in y.
      - medium
-     - A line-end rule for one net's own M6 and M7 pieces in the search, or
-       an ECO patch that runs the lower wire under the landing. Not done.
-     - open, ``signoff/pending`` (routing)
+     - A node of a net may not have another node of that net among its
+       eight neighbours on its layer unless it joins it: in the search (the
+       node it comes from, tree nodes along its track) and in the choice of
+       stack stubs. The M7 node kept above a stack counts only once a path
+       takes it.
+     - the trunk stage's rule check on flow run 9's global route database
+       (the corner marker gone, all 521 nets wired); sign-off routing on
+       flow run 10
+   * - CR-26
+     - A step is checked against the net's earlier paths but not against
+       the path that is being searched, so a path that comes back beside
+       itself on the next track is not caught. Runs of one step between
+       vias and reversals are barred, so it needs a long detour.
+     - medium
+     - The stage counts the nodes of a path that lie beside the same path
+       elsewhere and reports them.
+     - the trunk stage's report and sign-off routing on flow run 10
+   * - CR-27
+     - A stub holds every M6 node within 40 nm of its stack's top, but its
+       wire did not cover all of them. Such a node could be neither joined
+       nor passed, which shut one side of the stub to its own net: on the
+       first trial two nets found no path.
+     - medium
+     - The stub wire runs over every node that the stub holds and keeps a
+       stack's clearance in the shape index, and the stub joins the tree at
+       each of those nodes.
+     - the trunk stage's trial on flow run 9's global route (all 521 nets
+       wired) and flow run 10
+   * - CR-28
+     - An earlier path of a net may pass beside the M7 node kept above one
+       of its stacks, which that stack then cannot take.
+     - low
+     - Not changed. The stack can still leave along M6, and a net left
+       without a path is named in the stage's report and fails
+       ``make check-rules``.
+     - the trunk stage's report on flow run 10
+   * - CR-29
+     - Tap and feed buffer sizes were picked by arrival alone. The macro's
+       clock pin is a heavy load, and on the trial a BUFx2 tap gave it
+       104 ps of slew at SS.
+     - medium
+     - A size is kept only if its slew at its load (the macro's clock pin,
+       or the tap buffer's input for a feed) is at most 55 ps at SS on
+       placement parasitics. The stage prints each macro's slew.
+     - the tree stage's log and sign-off clock-pin slew at TT on flow
+       run 10
+   * - CR-30
+     - The feed candidates could include the macro's own tap net, and their
+       arrivals were measured before the tap buffers were hung.
+     - low
+     - The macro's tap net is left out. Every candidate is measured again in
+       the net trials.
+     - the tree stage's log on flow run 10
+   * - CR-31
+     - A feed was kept even where it landed no closer to the target than
+       the macro did alone.
+     - low
+     - After the feed sizes settle, a feed that is no closer is taken out
+       and the macro goes back on its tap.
+     - the tree stage's log (bank 15 on one trial)
+   * - CR-32
+     - A macro off its target with no feed candidate was only printed.
+     - low
+     - The stage warns (FLW-128), and ``make check-clock`` holds every
+       macro to the window on the final layout.
+     - ``make check-clock`` on flow run 10
+   * - CR-33
+     - Steps after the macro settling (sink moves, the far-sink pass,
+       repair) move the register mean again, and the feed wire is estimated
+       as M5 though it is routed on M6 and M7.
+     - low
+     - Not changed. The settling ends within half the tolerance, which
+       leaves the other half for these changes and for extraction.
+     - ``make check-clock`` on flow run 10
+   * - CR-34
+     - The plan still described one buffer per macro and the sizes BUFx3 to
+       BUFx16f.
+     - low
+     - doc/plan.rst, section "Bank macro clock", describes the feed level.
+     - this document

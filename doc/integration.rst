@@ -200,9 +200,19 @@ The two clocks are asynchronous. ``clk_core`` runs at 1.0 GHz and
 ``clk_ring`` at 100 MHz, and both run at 100 MHz in scan shift. The nominal
 ratio is therefore 10:1, and the range of ratios that the reset controller
 tolerates is derived in section "Clock ratio" of the interface
-specification. Both clocks must keep running while either reset is
-asserted, because each domain leaves reset only after the other domain has
+specification: with ``clk_core`` at 1.0 ns, ``clk_ring`` may run from 7.0
+to 10.2 ns. Both clocks must keep running while either reset is asserted,
+because each domain leaves reset only after the other domain has
 acknowledged (see Resets).
+
+``make sim-ratio`` runs the two reset controllers alone, with 1 ns on each
+handshake wire and every synchronizer at its slowest, through double resets
+at every offset and 16 phases of the other clock. The handshake holds at
+7.03 and 10.19 ns, just inside both ends. The same testbench fails, as it
+must, at 0.53 and 20.03 ns, where a leftover acknowledge is taken. It
+measures the real limits at about 0.6 and 18.4 ns, so the derived range is
+a safe one, not a tight one (tb/README.rst, section "Reset handshake over
+the clock ratio").
 
 Port budgets
 ------------
@@ -490,8 +500,8 @@ These were not checked:
 - the IR drop is static, with ideal supplies at the M9 straps, and neither
   the SoC's grid, dynamic drop nor electromigration was analysed;
 - the kit has no LVS deck, so LVS traces metal to the pins only;
-- the resets were simulated with ``clk_ring`` at 9.97 ns and, in the core
-  reset run, at 10.19 ns, but not at the fast end of the range in section
-  "Clock ratio";
+- the full testbench runs the resets with ``clk_ring`` at 9.97 ns and, in
+  the core reset run, at 10.19 ns; only the two reset controllers alone were
+  run at the fast end of the range (``make sim-ratio``);
 - no ATPG patterns were generated, and the chains were only shifted in
   simulation.

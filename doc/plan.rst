@@ -602,11 +602,32 @@ closest such level with a fixed 70 ps allowed for the buffer and its wire).
 The stage therefore picks each macro's trunk net and buffer size from
 measured arrivals. It tries a BUFx12f on each of the eight nearest trunk nets
 whose driver arrives 15 to 110 ps before the target and keeps the closest,
-then tries the sizes BUFx3 to BUFx16f on that net, and corrects the sizes for
+then tries the sizes BUFx2 to BUFx16f on that net, and corrects the sizes for
 up to three rounds, since macros that share a tap load each other. On the
 placed database of run 5 this put the 16 macros at 243.8 to 253.6 ps against
 a register mean of 295.9 ps (leads of 42.3 to 52.0 ps) on placement
 parasitics.
+
+The west column needs more than one level. Near banks 0, 4 and 6 the
+earliest trunk net of the register tree reaches its pins at 222 to 234 ps
+at SS, and a tap buffer with its wire adds about 35 ps, so in flow run 9
+those banks stayed 14 to 22 ps late after settling, and banks 0 and 6 ended
+outside the window once routed (36.9 and 39.8 ps of lead). A macro that is
+still more than 5 ps off the target after settling, late or early,
+therefore gets a second buffer ahead of its tap buffer. This feed buffer
+sits at the nearest pin of another trunk net, one whose driver arrives 50 to
+130 ps before the target, and drives the wire to the tap buffer. The stage
+tries the six nearest such nets with a BUFx4, keeps the one that lands
+closest and sizes the feed. A feed that ends no closer than its macro did
+alone is taken out again. Every macro is then settled once more, because a
+macro that leaves a shared tap unloads it and the others on that tap come
+earlier.
+
+The macro's clock pin is a heavy load, and a BUFx2 tap gave it 104 ps of
+slew at SS in a trial. Every size is therefore measured for its slew as
+well, at the macro's pin for a tap buffer and at the tap buffer's input for
+a feed, and only sizes within 55 ps at SS on placement parasitics are kept.
+That leaves room below the 60 ps clock-pin limit at TT after extraction.
 
 Manufacturability rules
 -----------------------

@@ -119,3 +119,9 @@ other end of the legal range is run outside the bench, since the bench keeps
 the design's parameters: ``make sim-pipes`` builds the same bench around a
 copy of the top whose default is 16 and requires the workload to pass at 1.8
 pixels per clock or more.
+
+The reset handshake has a testbench of its own, ``tb_reset_ratio``, with
+only the two reset controllers (tb/README.rst, section "Reset handshake over
+the clock ratio"). ``make sim-ratio`` runs it at both ends of the clock ratio
+range of the interface specification and requires it to fail at a period
+outside each end. Both it and ``make sim-pipes`` are part of ``make ci``.

@@ -335,6 +335,8 @@ class Grid:
         self.owner = {"M6": [0] * size, "M7": [0] * size}
         # Per layer: 0 nobody near, n only net n near, -1 several nets near
         self.near = {"M6": [0] * size, "M7": [0] * size}
+        # M7 nodes kept above stacks and not yet wired
+        self.way_up = set()
         for column in range(self.columns):
             if self.reserved(column):
                 for row in range(self.rows):
@@ -425,6 +427,25 @@ class Grid:
                     queue.append(key)
         return len(seen)
 
+    # Pieces of one net on one layer that do not join break the corner and
+    # end-of-line rules just as pieces of two nets do: the one routing marker
+    # of flow run 9 was a stack's M6 landing one track diagonally from the
+    # end of a wire of its own net's tree (Corner_Spacing, 34 by 32 nm between
+    # the two via pads). A node of a net touches another of its pieces when a
+    # node of the net lies among its eight neighbours on its layer and is not
+    # one that it joins. The M7 node kept above each stack is no piece until
+    # a path takes it, so it does not count.
+    def touches(self, layer, column, row, net, joined):
+        own = self.owner[layer]
+        for dc in (-1, 0, 1):
+            for dr in (-1, 0, 1):
+                c, r = column + dc, row + dr
+                if (dc or dr) and 0 <= c < self.columns and 0 <= r < self.rows \
+                        and own[r * self.columns + c] == net and (c, r) not in joined \
+                        and not (layer == "M7" and (c, r) in self.way_up):
+                    return True
+        return False
+
     def span_free(self, layer, row, first, last, net):
         for column in range(min(first, last), max(first, last) + 1):
             if not self.free(layer, row * self.columns + column, net):
@@ -467,6 +488,24 @@ def search(grid, net, start, tree, box, net_vias):
                     return False
         return True
 
+    # A step may join the node it comes from and, along its track, a node of
+    # the tree, which ends the search on the next step; any other node of
+    # the net beside it is a piece that it would not join.
+    def touches(layer, column, row, previous):
+        if (layer, column, row) in tree:
+            return False
+        joined = set()
+        if previous[0] == layer:
+            joined.add(previous[1:])
+        if layer == 0:
+            along = ((column - 1, row), (column + 1, row))
+        else:
+            along = ((column, row - 1), (column, row + 1))
+        for c, r in along:
+            if (layer, c, r) in tree:
+                joined.add((c, r))
+        return grid.touches("M6" if layer == 0 else "M7", column, row, net, joined)
+
     start_key = (0, start[0], start[1], 2, 0)
     cost = {start_key: 0}
     parent = {start_key: None}
@@ -505,7 +544,7 @@ def search(grid, net, start, tree, box, net_vias):
         for next_key, step in moves:
             next_layer, c, r, _, _ = next_key
             index = r * columns + c
-            if not usable(next_layer, index):
+            if not usable(next_layer, index) or touches(next_layer, c, r, key[:3]):
                 continue
             total = spent + step
             if total < cost.get(next_key, 1 << 60):
@@ -671,6 +710,23 @@ def main(argv):
         stacks[net.getName()] = []
     pins = len(records)
 
+    # M6 nodes of a stack's stub from its top to the M7 node at column
+    def stub_nodes(top, column):
+        return [c for c in range(min(column, grid.column_of(top[0] - 32)), max(column, grid.column_of(top[0] + 32)) + 1)
+                if abs(grid.x(c) - top[0]) <= 40 or min(column, grid.column_of(top[0])) <= c <= max(column, grid.column_of(top[0]))]
+
+    # A stack's stub wire runs over every M6 node that the stub holds, and
+    # the stub joins the tree at each of them, so that a path may end on any
+    # of those nodes and not only on the one under the stub's M7 node. The
+    # wire keeps the clearance of a stack's shapes, since it may reach a node
+    # past the stack's top.
+    def stub_wire(top, column):
+        xs = [top[0]] + [grid.x(c) for c in stub_nodes(top, column)]
+        return landing("M6", (min(xs), top[1]), (max(xs), top[1]))
+
+    def stub_rect(top, column):
+        return segment_rect("M6", *stub_wire(top, column)[2:])
+
     def choices(record, strict, open_check, reach=STACK_REACH):
         net, owner, k, name, rects, pin_box = record
         stack_owner = (owner, k)
@@ -698,8 +754,13 @@ def main(argv):
                         continue
                     first = min(c, grid.column_of(top[0] - 32))
                     last = max(c, grid.column_of(top[0] + 32))
+                    stub = stub_nodes(top, c)
+                    joined = {(n, row) for n in stub}
                     if grid.span_free("M6", row, first, last, owner) and \
                             grid.free("M7", row * grid.columns + c, owner) and \
+                            not any(grid.touches("M6", n, row, owner, joined) for n in stub) and \
+                            not grid.touches("M7", c, row, owner, {(c, row)}) and \
+                            not index.clashes("M6", stub_rect(top, c), stack_owner, strict) and \
                             (not open_check or grid.open_area(c, row, owner, OPEN_AREA) >= OPEN_AREA):
                         yield stack, top, c, row, geometry
                         break
@@ -769,10 +830,11 @@ def main(argv):
         for shape_layer, shape in geometry:
             if shape_layer in CLEARANCE:
                 index.add(shape_layer, shape, (owner, k))
-        for c in range(min(column, grid.column_of(top[0] - 32)), max(column, grid.column_of(top[0] + 32)) + 1):
-            if abs(grid.x(c) - top[0]) <= 40 or min(column, grid.column_of(top[0])) <= c <= max(column, grid.column_of(top[0])):
-                grid.take("M6", c, row, owner)
+        index.add("M6", stub_rect(top, column), (owner, k))
+        for c in stub_nodes(top, column):
+            grid.take("M6", c, row, owner)
         grid.take("M7", column, row, owner)
+        grid.way_up.add((column, row))
         placed_by_net[net.getName()].append((k, (name, stack, top, column, row)))
     for name, entries in placed_by_net.items():
         stacks[name] = [entry for _, entry in sorted(entries, key=lambda item: item[0])]
@@ -785,6 +847,7 @@ def main(argv):
     unrouted = []
     expanded_total = 0
     close_vias = 0
+    self_touches = 0
     # Long nets first: they are the upper levels of the tree and want the
     # straightest wiring.
     def span(net):
@@ -793,6 +856,9 @@ def main(argv):
             return 0
         return max(x for x, _ in tops) - min(x for x, _ in tops) + max(y for _, y in tops) - min(y for _, y in tops)
 
+    def stub_joins(top, column, row):
+        return {(0, c, row) for c in stub_nodes(top, column)}
+
     order = sorted(trunks, key=lambda net: (-span(net), net.getName()))
     for net in order:
         owner = number[net.getName()]
@@ -800,9 +866,9 @@ def main(argv):
         if len(placed) < 2 or len(placed) < net.getITermCount() + net.getBTermCount():
             unrouted.append(net.getName())
             continue
-        tree = {(0, placed[0][3], placed[0][4])}
+        tree = stub_joins(*placed[0][2:])
         net_vias = set()
-        box = [placed[0][3], placed[0][4], placed[0][3], placed[0][4]]
+        box = [min(c for _, c, _ in tree), placed[0][4], max(c for _, c, _ in tree), placed[0][4]]
         paths = []
         remaining = sorted(placed[1:], key=lambda item: abs(item[3] - placed[0][3]) + abs(item[4] - placed[0][4]))
         ok = True
@@ -842,11 +908,25 @@ def main(argv):
                         say(f"  reachable from {origin}: {len(seen)}")
                 ok = False
                 break
+            # The search checks a step against the net's earlier paths, not
+            # against its own path so far, so a path that comes back beside
+            # itself is counted here.
+            on_path = set(path)
+            for k, (layer, c, r) in enumerate(path):
+                linked = {path[j] for j in (k - 1, k + 1) if 0 <= j < len(path)}
+                self_touches += sum(1 for dc in (-1, 0, 1) for dr in (-1, 0, 1)
+                                    if (dc or dr) and (layer, c + dc, r + dr) in on_path
+                                    and (layer, c + dc, r + dr) not in linked)
             for key in path:
                 layer, c, r = key
                 grid.take("M6" if layer == 0 else "M7", c, r, owner)
+                if layer == 1:
+                    grid.way_up.discard((c, r))
                 tree.add(key)
                 box = [min(box[0], c), min(box[1], r), max(box[2], c), max(box[3], r)]
+            for key in stub_joins(top, column, row):
+                tree.add(key)
+                box = [min(box[0], key[1]), box[1], max(box[2], key[1]), box[3]]
             for a, b in zip(path, path[1:]):
                 if a[0] != b[0]:
                     net_vias.add((a[1], a[2]))
@@ -859,6 +939,7 @@ def main(argv):
                           if (c + dc, r + dr) in net_vias)
     say(f"M6 and M7 wiring: {len(routed)} of {len(trunks)} nets, {expanded_total} nodes searched")
     say(f"V6 cuts of one net one track apart: {close_vias}")
+    say(f"nodes of a path beside the same path elsewhere: {self_touches}")
     if unrouted:
         say(f"  left to the router: {len(unrouted)} nets: " + ", ".join(unrouted[:10]))
 
@@ -878,7 +959,7 @@ def main(argv):
                     cuts.append((item[1], item[2]))
                 else:
                     wires.append((item[1], item[2], item[3]))
-            _, _, first, last = landing("M6", top, (grid.x(column), top[1]))
+            _, _, first, last = stub_wire(top, column)
             wires.append(("M6", first, last))
         segments = set()
         via_points = set()

@@ -423,68 +423,278 @@ dict for {name record} $macro_taps {
 }
 
 # Size trials
+# Every size is tried on every macro at once, with the macro's arrival and
+# the slew that the buffer gives at its load (the macro's clock pin, or for a
+# feed buffer the tap buffer's input). The macro's clock pin is a heavy load:
+# on the trial of the second level below a BUFx2 gave it 104 ps at SS and a
+# BUFx5 45 ps, so sizes whose slew there exceeds 55 ps at SS on placement
+# parasitics are not kept, which leaves 60 ps of clock-pin slew at TT with
+# room for extraction.
+set macro_slew_limit 55.0
 set sizes {}
-foreach size {3 4 5 6f 8 10 12f 16f} {
+foreach size {2 3 4 5 6f 8 10 12f 16f} {
   lappend sizes BUFx${size}_ASAP7_75t_SL
 }
-set size_arrival [dict create]
-foreach size $sizes {
-  dict for {name record} $macro_taps {
-    [dict get $record buffer] swapMaster [$db findMaster $size]
+
+proc load_pin { record key } {
+  if { $key == "feed" } {
+    set buffer [dict get $record buffer]
+    return [get_pins "[$buffer getName]/A"]
   }
-  estimate_parasitics -placement
-  dict for {name record} $macro_taps {
-    dict set size_arrival $name $size [macro_arrival $record]
+  set pin [dict get $record pin]
+  return [get_pins "[[$pin getInst] getName]/[[$pin getMTerm] getName]"]
+}
+
+proc size_trials { keys } {
+  global db macro_taps sizes
+  set trials [dict create]
+  foreach size $sizes {
+    dict for {name key} $keys {
+      [dict get $macro_taps $name $key] swapMaster [$db findMaster $size]
+    }
+    estimate_parasitics -placement
+    dict for {name key} $keys {
+      set record [dict get $macro_taps $name]
+      dict set trials $name $size [list [macro_arrival $record] \
+        [get_property [load_pin $record $key] slew_max_rise]]
+    }
   }
+  return $trials
 }
 
 # Settling
 # Macros that share a tap load each other, and the register mean moves with
-# them, so each round corrects the sizes by what the last one measured.
-set residual [dict create]
-set size_of [dict create]
-dict for {name record} $macro_taps {
-  dict set residual $name 0.0
-}
-for { set round 1 } { $round <= 3 } { incr round } {
-  set predicted [dict create]
-  dict for {name record} $macro_taps {
-    set best_error 1e9
-    dict for {size arrival} [dict get $size_arrival $name] {
-      set estimate [expr { $arrival + [dict get $residual $name] }]
-      if { abs($estimate - $macro_target) < $best_error } {
-        set best_error [expr { abs($estimate - $macro_target) }]
-        dict set predicted $name $estimate
-        dict set size_of $name $size
-      }
-    }
-    [dict get $record buffer] swapMaster [$db findMaster [dict get $size_of $name]]
-  }
-  global_connect
-  detailed_placement
-  estimate_parasitics -placement
+# them, so each round corrects the sizes by what the last one measured. A
+# round sizes, for each macro given, the buffer under its key (its tap
+# buffer, or the feed buffer of the second level below) from that buffer's
+# size trials, within the slew limit, and keeps the size in the macro's
+# record.
+proc register_mean_now { } {
+  global registers
   set total 0.0
   foreach pin $registers {
     set total [expr { $total + [get_property $pin arrival_max_rise] }]
   }
-  set register_mean [expr { $total / [llength $registers] }]
-  set macro_target [expr { $register_mean - $macro_lead }]
-  set worst 0.0
-  dict for {name record} $macro_taps {
-    set arrival [macro_arrival $record]
-    dict set residual $name [expr { [dict get $residual $name] + $arrival - [dict get $predicted $name] }]
-    set worst [expr { max($worst, abs($arrival - $macro_target)) }]
+  return [expr { $total / [llength $registers] }]
+}
+
+proc settle_taps { keys trials } {
+  global db macro_taps macro_target macro_lead macro_lead_tolerance macro_slew_limit register_mean
+  set residual [dict create]
+  dict for {name key} $keys {
+    dict set residual $name 0.0
   }
-  puts [format "macro taps, round %d: register mean %.1f ps, worst macro %.1f ps off the target" \
-    $round $register_mean $worst]
-  if { $worst <= $macro_lead_tolerance / 2 } {
+  for { set round 1 } { $round <= 3 } { incr round } {
+    set predicted [dict create]
+    dict for {name key} $keys {
+      # The size with the least slew stands in if none meets the limit.
+      set best_error 1e9
+      set least_slew 1e9
+      dict for {size trial} [dict get $trials $name] {
+        lassign $trial arrival slew
+        set estimate [expr { $arrival + [dict get $residual $name] }]
+        if { $slew <= $macro_slew_limit && abs($estimate - $macro_target) < $best_error } {
+          set best_error [expr { abs($estimate - $macro_target) }]
+          dict set predicted $name $estimate
+          dict set macro_taps $name size_$key $size
+        }
+        if { $best_error == 1e9 && $slew < $least_slew } {
+          set least_slew $slew
+          dict set predicted $name $estimate
+          dict set macro_taps $name size_$key $size
+        }
+      }
+      [dict get $macro_taps $name $key] swapMaster [$db findMaster [dict get $macro_taps $name size_$key]]
+    }
+    global_connect
+    detailed_placement
+    estimate_parasitics -placement
+    set register_mean [register_mean_now]
+    set macro_target [expr { $register_mean - $macro_lead }]
+    set worst 0.0
+    set worst_given 0.0
+    dict for {name record} $macro_taps {
+      set arrival [macro_arrival $record]
+      set off [expr { abs($arrival - $macro_target) }]
+      set worst [expr { max($worst, $off) }]
+      if { [dict exists $keys $name] } {
+        dict set residual $name [expr { [dict get $residual $name] + $arrival - [dict get $predicted $name] }]
+        set worst_given [expr { max($worst_given, $off) }]
+      }
+    }
+    puts [format "macro taps, round %d: register mean %.1f ps, worst macro %.1f ps off the target" \
+      $round $register_mean $worst]
+    if { $worst_given <= $macro_lead_tolerance / 2 } {
+      break
+    }
+  }
+}
+
+set buffer_keys [dict create]
+foreach name [dict keys $macro_taps] {
+  dict set buffer_keys $name buffer
+}
+settle_taps $buffer_keys [size_trials $buffer_keys]
+
+# Second tap level
+# On flow run 9 the trunk nets nearest the west column reached banks 0, 4
+# and 6 at 222 to 234 ps, so their best tap buffer landed 14 to 22 ps after
+# the target and banks 0 and 6 ended outside the tolerance once routed. A
+# macro still more than half the tolerance off the target gets a feed buffer
+# ahead of its tap buffer, on another trunk net and beside that net's pin
+# nearest the macro, so that the feed buffer drives the wire to the tap
+# buffer. The two buffers and that wire add about 50 to 130 ps, which bounds
+# the nets tried. Each such macro tries the nearest six with a BUFx4, keeps
+# the one that lands closest and then sizes the feed buffer.
+set feed_candidates 6
+set off_target {}
+dict for {name record} $macro_taps {
+  set alone [macro_arrival $record]
+  if { abs($alone - $macro_target) > $macro_lead_tolerance / 2 } {
+    lappend off_target [list $name $alone]
+  }
+}
+
+proc nearest_pin { net x y } {
+  set best 1e12
+  set found {}
+  foreach iterm [$net getITerms] {
+    lassign [pin_center $iterm] px py
+    set distance [expr { abs($px - $x) + abs($py - $y) }]
+    if { $distance < $best } {
+      set best $distance
+      set found [list $px $py]
+    }
+  }
+  return $found
+}
+
+proc place_feed { record net } {
+  set feed [dict get $record feed]
+  lassign [[dict get $record pin] getAvgXY] found x y
+  lassign [nearest_pin $net $x $y] px py
+  set master [$feed getMaster]
+  $feed setLocation [expr { $px - [$master getWidth] / 2 }] [expr { $py - [$master getHeight] / 2 }]
+  $feed setPlacementStatus PLACED
+  set input [$feed findITerm A]
+  if { [$input getNet] != "NULL" } {
+    $input disconnect
+  }
+  $input connect $net
+}
+
+set feed_of [dict create]
+set fed {}
+set feed_master [$db findMaster BUFx4_ASAP7_75t_SL]
+foreach entry $off_target {
+  lassign $entry name alone
+  set record [dict get $macro_taps $name]
+  lassign [pin_center [dict get $record pin]] x y
+  set near {}
+  foreach tap $taps {
+    lassign $tap net arrival
+    if { $net != [dict get $tap_of $name] && $arrival >= $macro_target - 130.0 && $arrival <= $macro_target - 50.0 } {
+      lappend near [list [distance_to_net $net $x $y] $net]
+    }
+  }
+  set near [lrange [lsort -real -index 0 $near] 0 [expr { $feed_candidates - 1 }]]
+  if { [llength $near] == 0 } {
+    utl::warn FLW 128 "no trunk net for a feed buffer of $name"
+    continue
+  }
+  regsub -all {[^A-Za-z0-9_]+} $name _ base
+  set feed [odb::dbInst_create $block $feed_master clkbuf_macro_feed_$base]
+  set feed_net [odb::dbNet_create $block clknet_macro_feed_$base]
+  $feed_net setSigType CLOCK
+  [$feed findITerm Y] connect $feed_net
+  set input [[dict get $record buffer] findITerm A]
+  $input disconnect
+  $input connect $feed_net
+  dict set record feed $feed
+  dict set record feed_net $feed_net
+  dict set record feed_candidates $near
+  dict set record alone $alone
+  dict set macro_taps $name $record
+  lappend fed $name
+}
+
+# Net trials, all fed macros at once
+set feed_arrival [dict create]
+for { set trial 0 } { $trial < $feed_candidates } { incr trial } {
+  set tried {}
+  foreach name $fed {
+    set record [dict get $macro_taps $name]
+    set candidates [dict get $record feed_candidates]
+    if { $trial < [llength $candidates] } {
+      place_feed $record [lindex $candidates $trial 1]
+      lappend tried $name
+    }
+  }
+  if { [llength $tried] == 0 } {
     break
   }
+  estimate_parasitics -placement
+  foreach name $tried {
+    dict set feed_arrival $name $trial [macro_arrival [dict get $macro_taps $name]]
+  }
+}
+
+foreach name $fed {
+  set record [dict get $macro_taps $name]
+  set best 0
+  dict for {trial arrival} [dict get $feed_arrival $name] {
+    if { abs($arrival - $macro_target) < abs([dict get $feed_arrival $name $best] - $macro_target) } {
+      set best $trial
+    }
+  }
+  dict set feed_of $name [lindex [dict get $record feed_candidates] $best 1]
+  place_feed $record [dict get $feed_of $name]
+}
+
+# Feed sizes, then every macro again
+# A feed that ends no closer to the target than its macro was alone is taken
+# out again. A macro that left a shared tap unloads it, so the macros still
+# on that tap come earlier (bank 7 by 9 ps on the trial of this level), and
+# every tap buffer is sized once more beside the feed buffers.
+if { [llength $fed] > 0 } {
+  set feed_keys [dict create]
+  foreach name $fed {
+    dict set feed_keys $name feed
+  }
+  settle_taps $feed_keys [size_trials $feed_keys]
+  foreach name $fed {
+    set record [dict get $macro_taps $name]
+    if { abs([macro_arrival $record] - $macro_target) < abs([dict get $record alone] - $macro_target) } {
+      continue
+    }
+    puts [format "macro %s: no feed lands closer than %.1f ps alone" $name [dict get $record alone]]
+    set input [[dict get $record buffer] findITerm A]
+    $input disconnect
+    $input connect [dict get $tap_of $name]
+    odb::dbInst_destroy [dict get $record feed]
+    odb::dbNet_destroy [dict get $record feed_net]
+    dict unset record feed
+    dict unset record feed_net
+    dict set macro_taps $name $record
+    dict unset feed_of $name
+  }
+  set all_keys [dict create]
+  dict for {name record} $macro_taps {
+    dict set all_keys $name [expr { [dict exists $record feed] ? "feed" : "buffer" }]
+  }
+  settle_taps $all_keys [size_trials $all_keys]
 }
 dict for {name record} $macro_taps {
   set arrival [macro_arrival $record]
-  puts [format "macro %s: tap %s, %s, %.1f ps, lead %.1f ps" $name [[dict get $tap_of $name] getName] \
-    [dict get $size_of $name] $arrival [expr { $register_mean - $arrival }]]
+  set slew [get_property [load_pin $record buffer] slew_max_rise]
+  if { [dict exists $feed_of $name] } {
+    set source [format "feed on %s, %s, then %s" [[dict get $feed_of $name] getName] \
+      [dict get $record size_feed] [dict get $record size_buffer]]
+  } else {
+    set source [format "tap %s, %s" [[dict get $tap_of $name] getName] [dict get $record size_buffer]]
+  }
+  puts [format "macro %s: %s, %.1f ps, lead %.1f ps, slew %.1f ps" $name $source $arrival \
+    [expr { $register_mean - $arrival }] $slew]
 }
 
 # Clock nets by branch

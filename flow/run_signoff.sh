@@ -6,7 +6,8 @@ cd "$(dirname "$0")/.."
 # The whole sign-off run takes about half an hour on eight threads and reads
 # only the layout, so it runs beside the project's own steps, which take
 # one to four threads each. The timing comparison reads the sign-off run's
-# timing, so it comes after it.
+# timing, so it comes after it, and the power run at SS takes eight threads
+# of its own.
 steps=(
   "check-rules"
   "check-rules-bad"
@@ -22,10 +23,12 @@ steps=(
   "check-views-bad"
   "route-image"
   "trunk-image"
+  "clock-corners"
 )
 after_signoff=(
   "compare-timing"
   "compare-timing-bad"
+  "power-ss"
 )
 
 logs=build/signoff/steps

@@ -9,6 +9,7 @@ steps=(
   "function"
   "bench-order"
   "sim-pipes"
+  "sim-ratio"
   "global_place"
   "check-floorplan"
   "signoff-early"

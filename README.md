@@ -105,7 +105,7 @@ pytest runs its unit tests (`.ci/run` installs it).
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: model tests and case check, `signoff run --only lock,design,bench,mutants,coverage`, the buffer hand-over check on every bench run, the workload at `PIPES` = 16, the flow through global placement, the floorplan check on the placed design, and `signoff run --early` on it |
+| `make ci` | the test command: model tests and case check, `signoff run --only lock,design,bench,mutants,coverage`, the buffer hand-over check on every bench run, the workload at `PIPES` = 16, the reset handshake testbench at both ends of the clock ratio range, the flow through global placement, the floorplan check on the placed design, and `signoff run --early` on it |
 | `make signoff` | the flow to GDS, then the whole `signoff run` and every own script below, with a count of passed and failed steps (about two and a half hours on 8 threads); `SIGNOFF_RECORD=--record` makes the sign-off run write runs/signoff.csv |
 | `make gds` | synthesis, floorplan, taps, power grid, scan, placement with high-fanout trees, clock tree, global routing, clock trunk routing, detailed routing, ECO, fill, final views and GDS |
 | `make check-rules` | the manufacturability rule check on the routed database (`check-rules-bad` plants one violation of each rule and must see all three) |
@@ -116,6 +116,8 @@ pytest runs its unit tests (`.ci/run` installs it).
 | `make clock_trunks` | the clock trunk nets routed on M6 and M7 ahead of the signals |
 | `make eco` | the ECO stage on the routed database, in the chain to GDS: threshold voltage and drive swaps that keep every cell's layout (runs/eco_stage.rst) |
 | `make clock-corners` | register and bank macro clock arrivals at SS, TT and FF, one corner a session, for doc/integration.rst |
+| `make power-ss` | sign-off's power check on the routed block with the corner moved to SS (signoff/timewarp_ss.toml), for doc/integration.rst |
+| `make sim-ratio` | the two reset controllers alone at both ends of the clock ratio range and past each end, where the handshake check must fail; in CI |
 | `make scan-sim` | shifts patterns through all 16 scan chains of the final netlist, both clock domains (`scan-sim-cut` must fail on a cut chain) |
 | `make fourstate` | the four-state Icarus simulation of the synthesized netlist: no control output unknown after reset (`fourstate-cut` must fail on a cut reset) |
 | `make check-floorplan` | outline, utilization, macros, pins, layers, reserved tracks and scan flops of the placed design |
