@@ -9,10 +9,9 @@ the register ring use the north edge, and the core clock, core reset and scan
 ports use the south edge. Power comes in on M9 straps over the whole block,
 and every fourth M7 track is left open for the SoC's own routes.
 
-Every figure below comes from flow run 9 (RTL of commit e8b0087), the
-release 1.0 layout of the README, unless its row says otherwise. That block
-is not signed off. The README lists its misses, and those that matter at the
-boundary are repeated under "What was not checked". Figures that rest on the typical-only
+Every figure below comes from flow run 10 (commit 693034f, RTL of commit
+e8b0087), the release 1.0 layout of the README, unless its row says
+otherwise. That block is signed off. Figures that rest on the typical-only
 model of the bank macro are marked as estimates.
 
 Hand-off views
@@ -125,52 +124,52 @@ here as the port reference.
    * - ``clk_core``
      - SS
      - 14,142
-     - 209.4
-     - 288.0
-     - 328.7
-     - 267.2
+     - 210.1
+     - 287.9
+     - 332.8
+     - 267.1
    * - ``clk_core``
      - TT
      - 14,142
-     - 165.2
-     - 224.2
-     - 255.5
+     - 165.8
+     - 224.1
+     - 258.6
      - 208.4
    * - ``clk_core``
      - FF
      - 14,142
-     - 141.9
-     - 191.8
-     - 219.2
-     - 178.6
+     - 142.9
+     - 191.7
+     - 221.2
+     - 178.5
    * - ``clk_ring``
      - SS
      - 976
-     - 84.3
-     - 107.8
-     - 112.8
+     - 84.5
+     - 107.9
+     - 113.0
      - 98.9
    * - ``clk_ring``
      - TT
      - 976
-     - 63.6
-     - 81.7
+     - 63.8
+     - 81.8
      - 86.7
      - 75.2
    * - ``clk_ring``
      - FF
      - 976
-     - 53.1
-     - 68.8
-     - 74.1
+     - 53.3
+     - 68.9
+     - 74.0
      - 63.5
 
 The bank macros are clocked earlier than the registers on purpose. Their
 inputs need 50 ps of hold, and the read path has slack to give, so their
 clock pins hang on earlier taps of the tree. The offset is the macro mean
 minus the register mean, and the macro figures are late arrivals. The plan
-asks for a lead of 50 +/- 10 ps at SS on every macro, and banks 0 and 6 miss
-it at 36.9 and 39.8 ps.
+asks for a lead of 50 +/- 10 ps at SS on every macro, and the 16 macros
+have 41.5 to 58.0 ps.
 
 .. list-table::
    :header-rows: 1
@@ -181,20 +180,20 @@ it at 36.9 and 39.8 ps.
      - latest macro (ps)
      - offset from the registers (ps)
    * - SS
-     - 228.7
-     - 241.2
-     - 251.1
-     - -46.8
+     - 229.9
+     - 238.3
+     - 246.4
+     - -49.6
    * - TT
-     - 176.4
-     - 189.0
-     - 200.0
-     - -35.2
+     - 179.6
+     - 185.9
+     - 193.4
+     - -38.3
    * - FF
-     - 148.8
-     - 162.6
-     - 174.4
-     - -29.2
+     - 152.8
+     - 158.9
+     - 166.6
+     - -32.8
 
 The two clocks are asynchronous. ``clk_core`` runs at 1.0 GHz and
 ``clk_ring`` at 100 MHz, and both run at 100 MHz in scan shift. The nominal
@@ -281,7 +280,7 @@ never change before it.
 The budget applies in both directions of an interface, to inputs as input
 delay and to outputs as output delay. Every input, clocks and resets
 included, is timed as driven by a ``BUFx4_ASAP7_75t_R``, and every output
-drives 5 fF. The registers on port paths sit within 31.4 ps of the mean
+drives 5 fF. The registers on port paths sit within 31.0 ps of the mean
 clock arrival at SS (sign-off's port skew), and sign-off times each of them
 at its own arrival.
 
@@ -415,12 +414,11 @@ remainder up to the M9 straps.
      - 8.60 (at bank 3)
      - 5.40
 
-Power comes from the 64-tile workload of the testbench at 1.0 GHz. The TT
-row is sign-off's on flow run 9. The SS row is from flow run 5, from our own
-OpenSTA session on that database and the same activity, with the SS
-libraries, and was not measured again on the release layout. The bank macro has no
-SS view, so its row repeats the TT figure. Both macro figures are
-estimates.
+Power comes from the 64-tile workload of the testbench at 1.0 GHz. Both
+rows are sign-off's power check on flow run 10, the TT row from the sign-off
+run itself and the SS row from the same check with only its corner moved
+(``make power-ss``). The bank macro has no SS view, so its row repeats the
+TT figure. Both macro figures are estimates.
 
 .. list-table::
    :header-rows: 1
@@ -437,12 +435,12 @@ estimates.
      - 8.4
      - 77.5
      - 108.9
-   * - SS, 0.63 V, 100 C (flow run 5)
+   * - SS, 0.63 V, 100 C
      - 10.2
-     - 10.2
+     - 10.4
      - 8.0
      - 77.5
-     - 105.8
+     - 106.0
 
 The macro figure depends on how the macro's view is read. Sign-off reads
 its own copy of it, while a plain read of the kit's view in our session on
@@ -470,17 +468,8 @@ north and south edges.
 What was not checked
 --------------------
 
-The block is not signed off. The misses that matter at the boundary are:
-
-- one M6 corner spacing marker of the router's checker on a clock trunk net
-  inside the block, at (59.428, 97.264) um, which lies under the abstract's
-  M6 obstruction and does not touch the SoC's routes;
-- banks 0 and 6 clocked 36.9 and 39.8 ps ahead of the register mean, against
-  the plan's 50 +/- 10 ps, with setup and hold into every macro met.
-
-Hold is met by only 1.4 ps at FF inside the block, on a scan path between
-two flops. A
-top timed flat with its own clock tree and parasitics can read a few ps
+Hold is met by 10.3 ps at FF inside the block, on a path from a pair queue
+into the write data of bank 1. A top timed flat with its own clock tree and parasitics can read a few ps
 worse, so the SoC should time the block flat rather than from the Liberty
 views alone.
 
@@ -496,7 +485,6 @@ These were not checked:
 
 - the clock insertion figures come from our own OpenSTA sessions on the
   flow's parasitics, with the block's derates, not from the SoC's timer;
-- the SS power row is from flow run 5 and was not produced by sign-off;
 - the IR drop is static, with ideal supplies at the M9 straps, and neither
   the SoC's grid, dynamic drop nor electromigration was analysed;
 - the kit has no LVS deck, so LVS traces metal to the pins only;

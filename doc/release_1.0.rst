@@ -6,19 +6,19 @@ block, ``timewarp``, on ASAP7 at 1.0 GHz. The block holds two warp lanes, a
 16-bank crossbar, 8 bank read-modify-write pipes (``PIPES`` = 8, each serving
 banks b and b + 8) on 16 SRAM macros (``fakeram7_128x64``), resolve, a tile
 mover and a register-ring node. It is laid out flat on a 234.900 x
-156.600 um die with 104,328 placed instances and 16 scan chains. The RTL is
-frozen at commit e8b0087, and the layout is that of flow run 9
-(runs/release_run.rst).
+156.600 um die with 103,730 placed instances and 16 scan chains. The RTL is
+frozen at commit e8b0087, and the layout is that of flow run 10
+(runs/release_run.rst), one ``make signoff`` of commit 693034f from an empty
+build folder.
 
 Sign-off state
 --------------
 
-The block is not signed off. ``make signoff`` at the release commit ended
-with ``SIGNOFF OPEN timewarp (not signed off): 28 passed; open: routing``.
-The passing checks include bench, gatesim, coverage, mutants, equiv, rtl,
-crossings, structure, slack, electrical, parasitics, clocks, sdc, drc, lvs,
-grid, ir, power and record. The routing check stays open on one marker,
-listed in ``signoff/pending``.
+The block is signed off. ``make signoff`` ended with ``SIGNOFF PASS
+timewarp: 28 passed; not applicable: frozen, antenna, rebuilt, levels,
+faults, record``, and every one of the project's own steps passed,
+``make check-clock`` and the manufacturability rule check at zero among
+them.
 
 .. list-table::
    :header-rows: 1
@@ -31,16 +31,19 @@ listed in ``signoff/pending``.
      - 1.8346
    * - setup at SS
      - at least 0
-     - +5.5 ps (func, into bank 9's address)
+     - +6.7 ps (func, into bank 11's address)
    * - hold at SS, TT and FF
      - at least 0
-     - +1.4 ps at FF (a scan input, both modes)
+     - +10.3 ps at FF (into bank 1's write data, both modes)
    * - clock insertion delay at SS
      - at most 350 ps
-     - 328.7 ps
+     - 332.8 ps
+   * - bank macro clock lead
+     - 50 +/- 10 ps
+     - 41.5 to 58.0 ps
    * - clock-pin slew at TT
      - at most 60 ps
-     - 48.3 ps
+     - 54.6 ps
    * - static IR drop
      - at most 2%
      - 1.23%
@@ -54,17 +57,14 @@ listed in ``signoff/pending``.
 Listed misses
 -------------
 
-- Routing: one M6 corner spacing marker of the router's checker on the clock
-  trunk net ``clknet_3_3_0_gen_pair[2].u_pair/gen_slot[0].slot_clk`` at
-  (59.428, 97.264) um, where the landing of a via stack and a piece of the
-  same net's trunk wire one track below come within the corner spacing. The
-  kit's DRC deck passes on the windows it ran.
-- Macro clock lead: banks 0 and 6 are clocked 36.9 and 39.8 ps ahead of the
-  register mean, against the plan's 50 +/- 10 ps. Sign-off's hold and setup
-  into every macro pass, with figures that rest on the macro's typical-only
-  model.
+None of these is a sign-off check. Each has a row in ``signoff/pending``.
+
 - The ECO stage repairs only by swaps that keep a cell's layout, and gives no
   buffers.
+- The block holds 87,848 synthesized cells against the first estimate of
+  about 50,000 placed instances. The plan gives the breakdown by unit.
+- Five mutants survive with no effect that the specification lets the
+  testbench see.
 
 Hand-off views
 --------------

@@ -130,8 +130,18 @@ that figure.
      - 0
      - 1 (M6 corner spacing)
      - 14,389 um2 (104,328)
+   * - flow run 10: release 1.0, feed buffers for the west macros, one
+       net's trunk pieces kept apart
+     - 693034f, from an empty build folder
+     - GDS, whole sign-off
+     - +6.7
+     - 0
+     - +10.3
+     - 0
+     - 0
+     - 14,328 um2 (103,730)
 
-Setup and hold of flow runs 2 to 9 are sign-off's, in both modes at every
+Setup and hold of flow runs 2 to 10 are sign-off's, in both modes at every
 corner; the hold misses of runs 3 to 5 are scan inputs. The overflow is the global
 router's, and DRC counts the detailed router's markers.
 
@@ -169,9 +179,12 @@ Records
      - runs 7 and 8: slack, electrical, parasitics and clock slew met; the
        V6 cut pairs traced to the trunk search, the macro leads to the taps
        in reach of the west column
+   * - routed_run9.rst
+     - the first release layout: 27 sign-off checks pass, one M6 corner
+       spacing marker open, banks 0 and 6 outside their clock lead
    * - release_run.rst
-     - the release layout: 27 sign-off checks pass, one M6 corner spacing
-       marker open
+     - flow run 10, the release layout: SIGNOFF PASS from an empty build
+       folder, every own step passes
    * - timing_agreement.rst
      - the flow picked the port budgets' reference register before any
        wires were loaded; it now times within 2 ps of sign-off on run 5

@@ -1,17 +1,81 @@
-Flow run 9: release 1.0
-=======================
+Flow run 10: release 1.0
+========================
 
-Flow run 9 is the layout of release 1.0. Its build folder began empty at
-commit 81a22ee, where synthesis to detailed placement ran. The clock tree,
-global route and everything after it ran at da5d069 (flow run 8), and the
-trunk stage and everything after it at cca58ca, which adds the trunk
-search's rule against reversing a step. The stamps of the earlier stages,
-which hold the content of every input, were unchanged at each step, and
-the placed database is the same file as flow run 7's, which was built at
-81a22ee alone. ``make signoff`` ran the whole chain with
-``SIGNOFF_RECORD=--record``, which wrote runs/signoff.csv. The release
-commit adds the pending row of the one open check and that file, and its
-``make signoff`` on the same build folder redid no flow stage.
+Flow run 10 is the layout of release 1.0 and the block's sign-off run. It
+is one ``make signoff SIGNOFF_RECORD=--record`` in a fresh checkout of commit
+693034f with an empty build folder, so every stage from synthesis to GDS,
+the whole ``signoff run`` and every own step ran in that one command. The
+run wrote runs/signoff.csv, which the next commit carries.
+
+It ended with:
+
+::
+
+    SIGNOFF PASS timewarp: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Changes since flow run 9
+------------------------
+
+Run 9 missed two things: one M6 corner spacing marker on a clock trunk net
+(routing) and the clock lead of banks 0 and 6 (``make check-clock``).
+
+The marker lay between two pieces of one trunk net, the M6 landing of a via
+stack and the end of a wire of the same net's tree, one track diagonally
+apart. The trunk search kept its clearance to other nets only. It now keeps
+one net's pieces apart as well: a node may not have another node of its own
+net among its eight neighbours on its layer unless it joins it (the node it
+comes from, or a tree node along its track), and the same holds for the
+stubs of the via stacks. A first version of the rule left two nets without
+a path, because a stub's nodes that its wire did not cover could be neither
+joined nor passed. The stub wire now covers every node it holds, keeps a
+stack's clearance, and joins the tree at each of them.
+
+The west column of macros was late because the trunk nets near banks 0, 4
+and 6 reach their pins at 222 to 234 ps, and one tap buffer adds about
+35 ps. A macro more than 5 ps off its target after settling now gets a feed
+buffer on another trunk net ahead of its tap buffer (doc/plan.rst, section
+"Bank macro clock"), and every buffer size is held to 55 ps of slew at its
+load. In this run banks 0, 4, 6, 12 and 15 are fed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run 9
+     - run 10
+   * - trunk search, one net's pieces beside each other
+     - not checked
+     - refused (0 nodes of a path beside itself)
+   * - M6 corner spacing markers of one net, trunk stage's database
+       (drt::check_drc)
+     - 1
+     - 0
+   * - sign-off routing
+     - 1 violation
+     - 0 violations
+   * - macro leads after the tree stage, placement parasitics
+     - 28.6 to 60.9 ps
+     - 45.4 to 54.6 ps
+   * - macro leads, final layout (window 40 to 60 ps)
+     - 36.9 to 59.2 ps, banks 0 and 6 outside
+     - 41.5 to 58.0 ps
+   * - latest ``clk_core`` register at SS
+     - 328.7 ps
+     - 332.8 ps
+
+The whole-die ``drt::check_drc`` of a trunk stage database also reports
+about 10,000 markers at crossings of M6 and M7 trunk wires, some of them
+against the reserved-track blockages, which neither the detailed router nor
+sign-off reports on the final layout. Only the corner spacing class was
+compared between the two runs. On run 10 it also shows one end-of-line
+keep-out marker between two trunk nets at (155.68, 134.30) um, which
+involves an M5 wire read as M6. Sign-off's routing check reports nothing
+there.
+
+Detailed placement mirrored 25,239 instances, against 25,240 in run 9 on
+the same input (same stage stamps and the same scan-stitched database), so
+the flow is not bit-exact between runs at a fixed thread count. The tree
+stage still gave the macro taps of its trial on run 9's placement.
 
 Stage figures
 -------------
@@ -23,36 +87,35 @@ view at the end of each stage.
    :header-rows: 1
 
    * - stage
-     - run 9
+     - run 10
    * - detailed placement: instances, setup
      - 89,154, +26 ps
-   * - clock tree: far flops moved, leaves upsized, setup, hold SS / FF
-     - 16, 4, -11 ps, +26 / +9 ps
+   * - clock tree: macros fed, far flops moved, leaves upsized, setup, hold
+       SS / FF
+     - 5, 16, 4, -13 ps, +24 / +9 ps
    * - global route: instances, hold buffers, setup
-     - 104,328, 5,056, +8 ps
+     - 103,730, 4,685, +6 ps
    * - trunk stage: nets wired, stacks, V6 pairs one track apart
-     - 521 of 521, 2,171 of 2,171, 0
+     - 526 of 526, 2,181 of 2,181, 0
    * - detailed route: violations after iteration 0, markers at the end
-     - 38,295, 0 (49 iterations)
+     - 38,727, 0 (29.5 minutes)
    * - ECO: setup before and after, cells swapped, nets changed
-     - -26.5 / +5.5 ps, 6, 0
+     - -17.3 / +6.7 ps, 6, 0
    * - finish: setup, hold SS / FF
-     - +5 ps, +13 / +1 ps
+     - +7 ps, +33 / +10 ps
 
 The trunk stage's report:
 
 ::
 
-    via stacks: 2171 of 2171 pins
-    M6 and M7 wiring: 521 of 521 nets, 64234764 nodes searched
+    via stacks: 2181 of 2181 pins
+    M6 and M7 wiring: 526 of 526 nets, 61513932 nodes searched
     V6 cuts of one net one track apart: 0
-    trunk wire by layer: M2 60.7 um, M3 43.2 um, M4 142.7 um, M5 130.7 um, M6 7335.2 um, M7 5120.6 um
+    nodes of a path beside the same path elsewhere: 0
+    trunk wire by layer: M2 61.0 um, M3 43.4 um, M4 143.3 um, M5 131.3 um, M6 7349.5 um, M7 5148.4 um
 
 Sign-off
 --------
-
-The whole ``signoff run`` of the chain passed 27 checks and failed routing
-on one marker, which had no pending row yet:
 
 ::
 
@@ -60,98 +123,79 @@ on one marker, which had no pending row yet:
     PASS  electrical   13 of 13 items passed
     PASS  parasitics   3 of 3 items passed
     PASS  clocks       16 of 16 items passed
+    PASS  ir           2 of 2 items passed
     PASS  drc          3 of 3 items passed
-    PASS  lvs          7 of 7 items passed
-    FAIL  routing      4 of 5 items passed
-            fail rules/Corner_Spacing/M6: 1 ... clknet_3_3_0_gen_pair[2].u_pair/gen_slot[0].slot_clk at 59.428 97.264 um
+    PASS  mutants      2 of 2 items passed
+    PASS  routing      5 of 5 items passed
     N/A   record       14 figures were written to runs/signoff.csv, not compared
-    SIGNOFF FAIL timewarp (not signed off): 27 passed; failed: routing
-
-The worst figures of the run:
+    SIGNOFF PASS timewarp: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
 .. list-table::
    :header-rows: 1
 
    * - figure
-     - run 9
+     - run 10
    * - setup, func SS
-     - +5.5 ps, ``gen_pipe[1].u_rmw/r_valid`` to bank 9's ``addr_in[0]``
+     - +6.7 ps, ``gen_pipe[3].u_rmw/r_valid`` to bank 11's ``addr_in[0]``
    * - hold, FF, both modes
-     - +1.4 ps, ``u_tile_ctrl.weight[46]`` to a scan input of
-       ``gen_pair[3].u_pair``
+     - +10.3 ps, ``gen_pair[0].u_pair`` slot data to bank 1's ``wd_in[57]``
+   * - hold, SS and TT
+     - +32.7 ps and +20.5 ps, scan inputs
    * - clock-pin slew at TT
-     - 48.3 ps (run 6: 66.0 ps)
+     - 54.6 ps at ``u_mover.start``
    * - signal slew at SS
-     - 317.6 ps at ``fanout_buffer_650/A`` against 320 ps
-   * - port register skew, clk_core at SS
-     - 31.4 ps
+     - 314.2 ps at ``fanout_buffer_1491/A`` against 320 ps
+   * - port register skew, ``clk_core`` at SS
+     - 31.0 ps
    * - IR drop, VDD and VSS
      - 1.18% and 1.23%
    * - power, workload at TT
-     - 108.9 mW
-
-The marker is a same-net corner spacing fault. The net's stack lands on M6
-at row 1520 and the search leaves it upwards, runs down on M7 and back along
-M6 to row 1519 two tracks east. The end of the landing and the start of that
-M6 wire are 34 nm apart in x and 32 nm in y (checker box (59.411, 97.248) to
-(59.445, 97.280)). The search keeps its clearance to other nets' shapes, and
-to the net's own vias, but not between its own pieces that do not follow
-each other on the path. A line-end rule for one net's own M6 and M7 pieces
-in the search, or an ECO patch that runs the lower wire under the landing,
-is the next step. The trunk stage's own report cannot see the fault.
-
-At the release commit eee389c, with that row in ``signoff/pending`` and
-runs/signoff.csv committed, ``make signoff`` on the same build folder redid
-no flow stage (``PASS gds (6 s)``), and the whole run ended:
-
-::
-
-    PASS  record       16 of 16 items passed
-    SIGNOFF OPEN timewarp (not signed off): 28 passed; open: routing
-
-Every figure of the two runs is the same, so the tables here and in the
-README hold for both.
+     - 108.9 mW, 77.5 mW of it in the macros
+   * - routed wire, vias
+     - 670,350 um, 1,040,717
+   * - DRC deck
+     - 0 violations, 34,371 markers in the rules that stock blocks break too
 
 Own steps
 ---------
 
 ::
 
-    PASS gds (2879 s)
-    PASS check-rules (21 s)
-    PASS check-rules-bad (49 s)
-    FAIL check-clock (116 s)
-    PASS check-clock-bad (139 s)
-    PASS check-floorplan (9 s)
-    PASS scan-sim (62 s)
-    PASS scan-sim-cut (57 s)
-    PASS fourstate (9 s)
-    PASS fourstate-cut (22 s)
-    PASS handoff (486 s)
-    PASS check-views (235 s)
-    PASS check-views-bad (72 s)
-    PASS route-image (8 s)
-    PASS trunk-image (7 s)
-    FAIL signoff-run (1292 s)
-    PASS compare-timing (556 s)
-    PASS compare-timing-bad (237 s)
-    signoff steps: 16 passed, 2 failed
+    PASS gds (7566 s)
+    PASS check-rules (20 s)
+    PASS check-rules-bad (45 s)
+    PASS check-clock (155 s)
+    PASS check-clock-bad (144 s)
+    PASS check-floorplan (11 s)
+    PASS scan-sim (76 s)
+    PASS scan-sim-cut (72 s)
+    PASS fourstate (19 s)
+    PASS fourstate-cut (36 s)
+    PASS handoff (694 s)
+    PASS check-views (325 s)
+    PASS check-views-bad (98 s)
+    PASS route-image (10 s)
+    PASS trunk-image (9 s)
+    PASS clock-corners (185 s)
+    PASS signoff-run (1899 s)
+    PASS compare-timing (714 s)
+    PASS compare-timing-bad (294 s)
+    PASS power-ss (349 s)
+    signoff steps: 20 passed, 0 failed
 
-The clock check fails on banks 0 and 6 at 36.9 and 39.8 ps of lead (window
-40 to 60 ps), with insertion delay at 328.7 ps and the SLVT share at 12.8%,
-both passing. compare-timing found none of the 60 worst paths of the two
+Every step passed. check-rules finds no clock trunk shape below M6, no
+padding fault and no shape on a reserved M7 track, and check-rules-bad sees
+each planted fault. check-clock holds the 16 macros at 41.5 to 58.0 ps of
+lead, insertion at 332.8 ps and the SLVT share at 12.9%. check-views passes
+its 73 checks. compare-timing finds none of the 60 worst paths of the two
 modes more than 2 ps apart between the flow's timing and sign-off's.
-check-rules finds no clock trunk shape below M6, no padding
-fault and no shape on a reserved M7 track. check-views passes its 73 checks.
-
-The ``make signoff`` of the release commit ran the same steps with the
-same results (16 passed, 2 failed: check-clock as above, and signoff-run,
-which passes only on SIGNOFF PASS). Steps whose outputs were current, such
-as handoff and scan-sim, were not redone by make, so the hand-off manifest
-names cca58ca. compare-timing again found 0 of 60 paths apart.
+power-ss gives 106.0 mW at SS. The hand-off manifest names 693034f as
+dirty, because the run had rewritten runs/signoff.csv by the time the
+hand-off step ran.
 
 Not checked
 -----------
 
 - The DRC deck ran on 77 of the die's 384 windows, as sign-off draws them.
-- The rest of the listed misses are in signoff/pending and the README.
+- The trunk stage's own rule check reads its database with the crossing
+  markers above, so it is not a stand-in for sign-off's routing check.

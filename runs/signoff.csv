@@ -1,15 +1,15 @@
 name,figure,value
 timewarp,bench_sustained_pixels_per_clock,1.8346
-timewarp,cell_area_um2,14265.8
+timewarp,cell_area_um2,14204.2
 timewarp,core_area_um2,35112.7
 timewarp,die_area_um2,36785.3
 timewarp,excepted_endpoints,1268
 timewarp,exceptions,7
-timewarp,hold_slack_ns,0.001394
+timewarp,hold_slack_ns,0.010335
 timewarp,max_delays_ns,1
 timewarp,period_ns,1
-timewarp,power_mw,108.889
-timewarp,setup_slack_ns,0.005477
+timewarp,power_mw,108.853
+timewarp,setup_slack_ns,0.006704
 timewarp,synth_cells,87848
 timewarp,timed_endpoints,63408
-timewarp,wire_length_um,671956
+timewarp,wire_length_um,670350

@@ -11,28 +11,26 @@ ASAP7 at 1.0 GHz.
 
 ![routed block](runs/timewarp_routed.png)
 
-The picture is the routed block of flow run 9, the release run (signal and
+The picture is the routed block of flow run 10, the release run (signal and
 clock wiring, supply nets and the M8 and M9 mesh hidden).
 runs/timewarp_trunks.png shows its clock trunk nets by layer.
 
-**Status: release 1.0, not signed off.** The RTL is frozen at commit e8b0087
+**Status: release 1.0, signed off.** The RTL is frozen at commit e8b0087
 (doc/plan.rst, section "RTL freeze"), with a die of 234.900 x 156.600 um
 (36,785 um2) at 52.02% starting utilization. `make signoff` builds the block
-to GDS and runs the whole `signoff run` and the project's own scripts. On
-flow run 9 (runs/release_run.rst) `make signoff` at commit eee389c gave
-`SIGNOFF OPEN timewarp (not signed off): 28 passed; open: routing`. Among
-the 28 are slack, electrical, parasitics, clocks, drc, lvs, ir, power and
-record, with setup met by 5.5 ps and hold by 1.4 ps. The open check is the
-router's checker, which finds one M6 corner spacing marker on one clock
-trunk net, listed in `signoff/pending`, so the block is not signed off. Of
-the project's own steps every one passes but the clock check, which finds
-two of the 16 bank macros 0.2 and 3.1 ps outside their clock lead window.
-doc/release_1.0.rst is the release note.
+to GDS and runs the whole `signoff run` and the project's own scripts. Flow
+run 10 (runs/release_run.rst) is one `make signoff SIGNOFF_RECORD=--record`
+in a clean checkout of commit 693034f with an empty build folder. It gave
+`SIGNOFF PASS timewarp: 28 passed; not applicable: frozen, antenna, rebuilt,
+levels, faults, record`, with setup met by 6.7 ps and hold by 10.3 ps, and
+every one of the project's own steps passed. The figures below are from
+that run, and runs/signoff.csv is the one it wrote. doc/release_1.0.rst is
+the release note.
 
 ## Targets and results
 
-Figures are from flow run 9 (RTL of e8b0087; the build and its commits are
-given in runs/release_run.rst) unless a row says otherwise.
+Figures are from flow run 10 at commit 693034f (RTL of e8b0087) unless a
+row says otherwise.
 
 | target | limit | measured | from |
 |---|---|---|---|
@@ -43,24 +41,25 @@ given in runs/release_run.rst) unless a row says otherwise.
 | line and branch coverage | 90% | 99.8% of lines, 99.4% of branches | sign-off coverage |
 | mutants | 85% of all, 70% of control | 28 of 30, 17 of 20, survivors explained in tb/README.rst | sign-off mutants |
 | equivalence, RTL match, crossings, structure | pass | pass | sign-off |
-| setup at SS, 5% OCV, 30 ps uncertainty | slack at least 0 | +5.5 ps, into bank 9's address (func) | sign-off slack |
-| hold at SS, TT and FF | slack at least 0 | +1.4 ps at FF, a scan input (both modes) | sign-off slack |
-| extracted parasitics on every loaded net | all | 0 of 100,852 nets short | sign-off parasitics |
-| clock insertion delay at SS | at most 350 ps | 328.7 ps (clk_core), 112.8 ps (clk_ring) | `make check-clock` |
-| bank macro clock lead over the register mean | 50 +/- 10 ps (doc/plan.rst) | 36.9 to 59.0 ps, banks 0 and 6 outside | `make check-clock` |
-| clock-pin slew at TT | at most 60 ps | 48.3 ps | sign-off clocks |
-| port register skew at SS | at most 50 ps | 31.4 ps | sign-off clocks |
-| signal slew, capacitance | Liberty limits | 0 pins over, worst 317.6 ps against 320 ps | sign-off electrical |
-| SLVT share of cells | at most 28% | 12.8% | `make check-clock` |
+| setup at SS, 5% OCV, 30 ps uncertainty | slack at least 0 | +6.7 ps, into bank 11's address (func) | sign-off slack |
+| hold at SS, TT and FF | slack at least 0 | +10.3 ps at FF, into bank 1's write data (both modes) | sign-off slack |
+| extracted parasitics on every loaded net | all | 0 of 100,254 nets short | sign-off parasitics |
+| clock insertion delay at SS | at most 350 ps | 332.8 ps (clk_core), 113.0 ps (clk_ring) | `make check-clock` |
+| bank macro clock lead over the register mean | 50 +/- 10 ps (doc/plan.rst) | 41.5 to 58.0 ps, all 16 inside | `make check-clock` |
+| clock-pin slew at TT | at most 60 ps | 54.6 ps | sign-off clocks |
+| port register skew at SS | at most 50 ps | 31.0 ps | sign-off clocks |
+| signal slew, capacitance | Liberty limits | 0 pins over, worst 314.2 ps against 320 ps | sign-off electrical |
+| SLVT share of cells | at most 28% | 12.9% | `make check-clock` |
 | port budgets, drivers, loads, derates, exceptions | as the limits file | pass | sign-off sdc, constrained, exceptions |
 | flow timing against sign-off's, worst paths of each mode | within 2 ps | 0 of 60 paths apart | `make compare-timing` |
 | outline | 1.5:1, wide side east-west, 52% starting utilization, at most 36,786 um2 | 234.900 x 156.600 um, 36,785 um2, 52.02% | `make check-floorplan`, sign-off goals |
 | pin edges and counts | 132 W, 68 E, 284 N, 35 S | met | `make check-floorplan` |
-| size | about 50,000 placed instances (plan corrected to about 88,000 cells), synthesized ceiling 100,000 | 87,848 synthesized; 104,328 routed instances | sign-off size, doc/plan.rst "Size by unit" |
+| size | about 50,000 placed instances (plan corrected to about 88,000 cells), synthesized ceiling 100,000 | 87,848 synthesized; 103,730 routed instances | sign-off size, doc/plan.rst "Size by unit" |
 | signal layers | M1 to M7, M8 and M9 for power | met | sign-off routing, `make check-floorplan` |
 | static IR drop, 2.0 mW per macro | at most 2% per rail | 1.18% (VDD), 1.23% (VSS) | sign-off ir |
 | power, workload at TT | none | 108.9 mW, 77.5 mW of it in the macros (estimate) | sign-off power |
-| DRC, LVS | no class beyond a stock block's | drc and lvs pass; the router's checker finds 1 M6 corner spacing marker on one clock trunk net | sign-off drc, lvs, routing |
+| power, workload at SS | none | 106.0 mW, 77.5 mW of it in the macros (estimate) | `make power-ss` |
+| DRC, LVS | no class beyond a stock block's | drc, lvs and routing pass, 0 violations of the router's checker | sign-off drc, lvs, routing |
 | hand-off views read back | every view | 73 checks pass; the bad views fail | `make handoff check-views` |
 | manufacturability rules | zero violations | 0 clock trunk shapes below M6, 0 padding, 0 on reserved M7 tracks | `make check-rules` |
 | scan shift, 16 chains in both domains | every bit | pass on the final netlist | `make scan-sim` |
@@ -106,7 +105,7 @@ pytest runs its unit tests (`.ci/run` installs it).
 | command | what it does |
 |---|---|
 | `make ci` | the test command: model tests and case check, `signoff run --only lock,design,bench,mutants,coverage`, the buffer hand-over check on every bench run, the workload at `PIPES` = 16, the reset handshake testbench at both ends of the clock ratio range, the flow through global placement, the floorplan check on the placed design, and `signoff run --early` on it |
-| `make signoff` | the flow to GDS, then the whole `signoff run` and every own script below, with a count of passed and failed steps (about two and a half hours on 8 threads); `SIGNOFF_RECORD=--record` makes the sign-off run write runs/signoff.csv |
+| `make signoff` | the flow to GDS, then the whole `signoff run` and every own script below, with a count of passed and failed steps (about three hours on 8 threads, two of them to GDS); `SIGNOFF_RECORD=--record` makes the sign-off run write runs/signoff.csv |
 | `make gds` | synthesis, floorplan, taps, power grid, scan, placement with high-fanout trees, clock tree, global routing, clock trunk routing, detailed routing, ECO, fill, final views and GDS |
 | `make check-rules` | the manufacturability rule check on the routed database (`check-rules-bad` plants one violation of each rule and must see all three) |
 | `make check-clock` | clock insertion delay at SS to every sink and the SLVT share (`check-clock-bad` must fail on a weakened root and extra SLVT) |
@@ -130,23 +129,19 @@ clock-slew script; sign-off's clocks check measures clock-pin slew at TT.
 
 ## Closed and open items
 
-Closed on flow run 9: setup and hold in both modes at every corner,
-signal slew and capacitance, extraction of every net, clock-pin slew and
-port skew, the kit's DRC deck, LVS, IR drop, the manufacturability rules at
-zero (no clock trunk shape below M6), the ECO stage in the chain to GDS,
-the hand-off views and their read-back, and runs/signoff.csv.
+Closed on flow run 10: setup and hold in both modes at every corner, signal
+slew and capacitance, extraction of every net, clock-pin slew and port
+skew, the router's checker at zero (the M6 corner spacing marker of run 9
+was between two pieces of one trunk net, and the trunk search now keeps one
+net's pieces apart), the bank macro clock lead of all 16 macros (a feed
+buffer ahead of the tap for the macros that one tap cannot reach in time),
+the kit's DRC deck, LVS, IR drop, the manufacturability rules at zero (no
+clock trunk shape below M6), the ECO stage in the chain to GDS, the
+hand-off views and their read-back, and runs/signoff.csv.
 
-Open, each with its row in `signoff/pending`:
+Open, each with its row in `signoff/pending` (rows that sign-off does not
+judge):
 
-- One M6 corner spacing marker of the router's checker on the clock trunk
-  net `clknet_3_3_0_gen_pair[2].u_pair/gen_slot[0].slot_clk`, between the
-  landing of its via stack and its own wire one track below. The trunk stage
-  keeps its clearance to other nets but not between pieces of one net's
-  path that do not follow each other (runs/release_run.rst).
-- Banks 0 and 6 are clocked 36.9 and 39.8 ps ahead of the register mean,
-  outside the 50 +/- 10 ps window. The tap settling of the clock tree stage
-  already ends 21 ps off its target, because no trunk net near the west
-  column arrives early enough for one tap buffer (runs/routed_run7.rst).
 - The ECO stage repairs only by swaps that keep a cell's layout. Its buffer
   and hold-buffer repair with incremental rerouting broke down in the
   detailed router's first iteration and was taken out (runs/eco_stage.rst).
