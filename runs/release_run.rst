@@ -64,13 +64,14 @@ load. In this run banks 0, 4, 6, 12 and 15 are fed.
      - 332.8 ps
 
 The whole-die ``drt::check_drc`` of a trunk stage database also reports
-about 10,000 markers at crossings of M6 and M7 trunk wires, some of them
-against the reserved-track blockages, which neither the detailed router nor
-sign-off reports on the final layout. Only the corner spacing class was
-compared between the two runs. On run 10 it also shows one end-of-line
-keep-out marker between two trunk nets at (155.68, 134.30) um, which
-involves an M5 wire read as M6. Sign-off's routing check reports nothing
-there.
+about 10,000 short markers on M7 (941 between two nets and 9,044 against
+the reserved-track blockages on run 10, 959 and 9,026 on run 9), which
+neither the detailed router nor sign-off reports on the final layout. The
+ones we looked at lie where an M6 and an M7 trunk wire cross. Only the
+corner spacing class was therefore compared between the two runs. On run
+10 the check also shows one end-of-line keep-out marker between two trunk
+nets at (155.68, 134.30) um. Its box fits the end of one net's M5 wire
+taken as M6, and sign-off's routing check reports nothing there.
 
 Detailed placement mirrored 25,239 instances, against 25,240 in run 9 on
 the same input (same stage stamps and the same scan-stitched database), so
