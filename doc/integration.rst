@@ -381,6 +381,159 @@ Each scan flop feeds the next one's ``SI`` from its inverted output, so a
 chain of odd length inverts as a whole. The flow writes the chain order to
 ``scan_chains.txt`` in its build folder. ATPG patterns were not generated.
 
+Scan enable timing
+~~~~~~~~~~~~~~~~~~
+
+Neither sign-off mode times a transition of ``scan_en``, because the
+functional mode holds it at 0 and shift mode at 1. ``make
+check-scan-enable`` times it on its own, on the final database with the
+flow's extracted parasitics at SS. We assume that ``scan_en`` falls after
+the last shift edge and that the capture edge comes one shift period
+(10 ns) later on both clocks, with the edges of the two clocks aligned at
+their pins. ``scan_en`` has the budget of every port in shift mode, 50% of
+the period, so it may arrive 5,000 ps after the ``clk_core`` reference edge
+(the register ``gen_pipe[6].u_rmw/t_word_depth[2]``, at 288.5 ps late
+arrival). The port is driven by a ``BUFx4_ASAP7_75t_R``, and the paths
+carry the 30 ps setup uncertainty and the 5% OCV derate of sign-off. The
+step fails on a negative slack, and also when the number of SE pins that it
+times differs from the number in the netlist. ``make check-scan-enable-bad``
+must fail on a copy of the limits with a budget of 95% and on a copy of the
+database with one SE pin cut from the tree, and it does.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - item
+     - flow run 10, SS
+   * - SE pins timed
+     - 15,195 of 15,195 (14,142 scan flops on ``clk_core``, 976 on
+       ``clk_ring`` and the 77 clock gates)
+   * - ``scan_en`` tree
+     - 511 buffers, every net extracted
+   * - latest arrival at an SE pin
+     - 5,664.5 ps after the edge, which is 376.0 ps after the budget
+       (``gen_pair[5].u_pair/gen_slot[3].slot_data[24]``)
+   * - worst setup slack
+     - +4,358.7 ps (``u_desc_fifo/entry[190]``, on ``clk_ring``)
+   * - worst setup slack at a clock gate
+     - +4,366.0 ps (``u_resolve/u_clock_gate.u_icg``)
+
+The ``clk_ring`` flops are the tightest, because their clock arrives about
+180 ps before that of ``clk_core``, from whose reference the budget counts.
+With this clocking, ``scan_en`` may reach its pin as late as 9,358 ps after
+the reference edge.
+
+Clock gates in shift mode
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In shift mode ``scan_en`` holds the test enable of every clock gate at 1,
+so every gate passes the clock. The kit's Liberty model of
+``ICGx2_ASAP7_75t_SL`` makes its falling CLK to GCLK arc conditional on
+``(ENA) + (!ENA * SE)``, and OpenSTA then passes only the falling edge
+through a gate whose SE is held at 1. A timer that reads the hand-off
+netlist, SPEF and shift-mode SDC with the kit's Liberty therefore gives the
+registers behind the 77 gates no rising edge, so they are neither launched
+nor captured, and ``check_setup`` reports 21,784 unconstrained endpoints at
+every corner (``make check-views`` prints that count). We traced each
+register's clock pin back to its gate in an OpenSTA session on the hand-off
+views of flow run 10 at SS. The gates clock 13,250 of the 15,118 flops.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 8 14 12 12 14
+
+   * - unit
+     - gates
+     - flops per gate
+     - flops
+     - D pins
+     - SI pins
+   * - warp lanes (``gen_lane[1:0].u_lane``)
+     - 2
+     - 343, 318
+     - 661
+     - 355
+     - 630
+   * - crossbar (``u_xbar``)
+     - 1
+     - 120
+     - 120
+     - 120
+     - 115
+   * - bank pair slots (``gen_pair[7:0].u_pair``, ``gen_slot[3:0]``)
+     - 32
+     - 136
+     - 4,352
+     - 4,352
+     - 4,293
+   * - RMW pipelines (``gen_pipe[7:0].u_rmw``)
+     - 8
+     - 527
+     - 4,216
+     - 3,144
+     - 4,163
+   * - RMW queue slots (``gen_pipe[7:0].u_rmw``, ``gen_queue[1:0].gen_slot[1:0]``)
+     - 32
+     - 60
+     - 1,920
+     - 0
+     - 1,888
+   * - resolve (``u_resolve``)
+     - 1
+     - 1,705
+     - 1,705
+     - 366
+     - 1,681
+   * - tile mover (``u_mover``)
+     - 1
+     - 276
+     - 276
+     - 0
+     - 275
+   * - behind gates
+     - 77
+     -
+     - 13,250
+     - 8,337
+     - 13,045
+
+The remaining 402 endpoints have the same cause. They are 190 SI pins of
+ungated flops whose predecessor in the chain is gated, and 212 outputs
+driven by gated flops (the ``m_hist`` and ``m_warp`` data and framing,
+``s_hist_tready`` and ``scan_out[14:0]``).
+
+Sign-off times all of them. It reads its own copy of the sequential
+libraries with that condition taken off the clock gate's arc, as the
+block's flow also does, so the clock passes every gate in shift. In flow
+run 10 its shift mode clocks all 15,134 register and macro clock pins,
+finds no unconstrained endpoint, and times each of the 21,784 endpoints for
+setup and hold at SS, TT and FF. Among them the worst hold slack at SS is
++32.7 ps, into the SI pin of ``gen_pipe[2].u_rmw/w_color[24]``, and that is
+the worst hold slack of the whole shift mode at SS. At FF it is +12.1 ps.
+Their worst setup slack is +4,680.3 ps (``scan_out[14]`` at SS).
+
+The SoC's timer must therefore let a clock gate pass the clock in shift
+mode, and must not set these registers aside as false paths, since the
+shift hold margin is tightest among them. With OpenSTA, read the ASAP7
+sequential libraries with the ``when`` line taken out of the falling CLK to
+GCLK arc of each ICG cell (ten per library). With such copies, the hand-off
+views and the shift SDC at SS leave no endpoint unconstrained in our
+session, and every one of the 15,134 clock pins sees a rising edge. A timer
+with its own model of an integrated clock gate may keep the kit's view, but
+its ``check_timing`` in shift mode should then also find no unclocked
+register and no unconstrained endpoint.
+
+Note that the shift-mode hand-off SDC was written with the kit's gate
+model, so its port budgets count from a reference register chosen among
+the ungated ones (``gen_pair[2].u_pair/queue_get[0]`` at SS). Its reference
+arrivals are 6.5 to 9.2 ps later (late) and 9.2 to 9.7 ps later (early)
+than those of the block's own shift constraints, which use the functional
+reference. The minimum port delays of the shift SDC are therefore up to
+9.7 ps away from those that sign-off timed, which is small against the
+shift-mode port hold slacks of sign-off (+23.9 ps into the block and
++34.3 ps out of it at FF).
+
 Power
 -----
 
@@ -492,4 +645,6 @@ These were not checked:
   the core reset run, at 10.19 ns; only the two reset controllers alone were
   run at the fast end of the range (``make sim-ratio``);
 - no ATPG patterns were generated, and the chains were only shifted in
-  simulation.
+  simulation;
+- the hold of ``scan_en`` against the last shift edge, since
+  ``make check-scan-enable`` times its setup only.

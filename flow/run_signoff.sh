@@ -13,6 +13,8 @@ steps=(
   "check-rules-bad"
   "check-clock"
   "check-clock-bad"
+  "check-scan-enable"
+  "check-scan-enable-bad"
   "check-floorplan"
   "scan-sim"
   "scan-sim-cut"
