@@ -68,9 +68,10 @@ $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(VIEW_CORNERS),$(eval $(call h
 
 # Manifest
 # It is written on every run, since the commit can change without a view.
+# The sign-off run's report tells whether that run rewrote runs/signoff.csv.
 $(HANDOFF_DIR)/MANIFEST.txt: FORCE flow/handoff_manifest.py $(HANDOFF_FILES)
 	$(PYTHON) flow/handoff_manifest.py $(HANDOFF_DIR) --database $(HANDOFF_DB) --rules $(PLATFORM_COPY)/rules.tcl \
-		--modes $(HANDOFF_MODES) --corners $(VIEW_CORNERS)
+		--modes $(HANDOFF_MODES) --corners $(VIEW_CORNERS) --signoff-report $(SIGNOFF_OUT)/report.json
 	cat $@
 
 .DEFAULT_GOAL := $(handoff_default_goal)

@@ -3,6 +3,8 @@
 
 import argparse
 import hashlib
+import json
+import os
 import re
 import subprocess
 import sys
@@ -13,11 +15,98 @@ from pathlib import Path
 MACRO = "fakeram7_128x64"
 
 
+class GitError(Exception):
+    pass
+
+
 def git(*words):
-    done = subprocess.run(["git", *words], capture_output=True, text=True)
+    # No optional locks, so git status never rewrites the index of the checkout.
+    environment = {**os.environ, "GIT_OPTIONAL_LOCKS": "0"}
+    try:
+        done = subprocess.run(["git", *words], capture_output=True, text=True, env=environment)
+    except OSError as error:
+        raise GitError(f"git {' '.join(words)}: {error}") from error
     if done.returncode != 0:
-        sys.exit(f"error: git {' '.join(words)}: {done.stderr.strip()}")
-    return done.stdout.strip()
+        raise GitError(f"git {' '.join(words)}: {done.stderr.strip() or f'exit {done.returncode}'}")
+    return done.stdout
+
+
+# Letters of git status --porcelain, index first and working tree second
+STATES = {"M": "modified", "T": "type changed", "A": "added", "D": "deleted", "R": "renamed",
+          "C": "copied", "U": "unmerged"}
+
+# The one file that a step of make signoff writes into the checkout
+SIGNOFF_CSV = "runs/signoff.csv"
+CSV_WRITER = ("Its known writer is signoff run --record, which make signoff SIGNOFF_RECORD=--record "
+              "runs through flow/run_signoff.sh and make signoff-run.")
+
+
+def differences():
+    # -z keeps paths whole and gives the old path of a rename a field of its own
+    fields = git("status", "--porcelain=v1", "-z", "--untracked-files=all").split("\0")
+    found = []
+    while fields and fields[0]:
+        entry = fields.pop(0)
+        if len(entry) < 4 or entry[2] != " ":
+            raise GitError(f"git status: unparsed entry {entry!r}")
+        code, path = entry[:2], entry[3:]
+        if code == "??":
+            found.append((code, path, "untracked"))
+            continue
+        if code[0] in "RC":
+            path = f"{fields.pop(0)} -> {path}"
+        parts = []
+        for letter, where in zip(code, ("in the index", "in the working tree")):
+            if letter == " ":
+                continue
+            if letter not in STATES:
+                raise GitError(f"git status: unknown state {code!r} of {path}")
+            parts.append(f"{STATES[letter]} {where}")
+        found.append((code, path, ", ".join(parts)))
+    return found
+
+
+def recorded_by(top, report_path):
+    # The file counts as the sign-off run's only when that run recorded and
+    # every row holds one of its figures, which the file keeps to 6 digits.
+    if not report_path.is_file():
+        return None, f"there is no sign-off report {report_path}"
+    try:
+        report = json.loads(report_path.read_text())
+        notes = report["checks"]["record"]["notes"]
+        figures = report["figures"]
+        name = report["name"]
+    except (ValueError, KeyError, TypeError) as error:
+        return None, f"{report_path} cannot be read ({type(error).__name__}: {error})"
+    if not any("written to runs/signoff.csv" in note for note in notes):
+        return None, f"the sign-off run of {report_path} did not record ({'; '.join(notes) or 'no note'})"
+    rows = (top / SIGNOFF_CSV).read_text().splitlines()
+    if rows[:1] != ["name,figure,value"] or len(rows) < 2:
+        return None, f"{SIGNOFF_CSV} has no figures"
+    for row in rows[1:]:
+        cells = row.split(",")
+        try:
+            value = float(cells[2])
+        except (IndexError, ValueError):
+            return None, f"{SIGNOFF_CSV} has the unparsed row {row!r}"
+        figure = figures.get(cells[1]) if cells[0] == name else None
+        if not isinstance(figure, (int, float)):
+            return None, f"the row {row!r} is not a figure of {report_path}"
+        if abs(value - figure) > 1e-5 * abs(figure):
+            return None, f"{cells[1]} is {cells[2]} in the file and {figure} in {report_path}"
+    return f"Its {len(rows) - 1} figures are those of the sign-off run in {report_path}, so that run rewrote it.", None
+
+
+def explain(top, code, path, report_path):
+    if path != SIGNOFF_CSV:
+        return "Unexplained local change."
+    if code != " M":
+        return (f"{CSV_WRITER} Unexplained local change, since a sign-off run only rewrites the file "
+                "in the working tree.")
+    explained, reason = recorded_by(top, report_path)
+    if explained:
+        return f"{CSV_WRITER} {explained}"
+    return f"{CSV_WRITER} Unexplained local change, since {reason}."
 
 
 def fill(paragraph):
@@ -61,7 +150,12 @@ def main():
     parser.add_argument("--rules", type=Path, required=True, help="the platform copy's rules.tcl")
     parser.add_argument("--modes", nargs="+", required=True)
     parser.add_argument("--corners", nargs="+", required=True)
+    parser.add_argument("--signoff-report", type=Path, default=Path("build/signoff/full/report.json"),
+                        help="report.json of the sign-off run that may have rewritten runs/signoff.csv")
     args = parser.parse_args()
+
+    # A manifest left from an earlier run must not outlive a failed one.
+    (args.folder / "MANIFEST.txt").unlink(missing_ok=True)
 
     rows = entries(args.modes, args.corners)
     listed = {row[0] for row in rows} | {"MANIFEST.txt"}
@@ -117,9 +211,26 @@ def main():
             sys.exit(f"error: no {key} in {args.rules}")
         reserved[key] = match.group(1)
 
-    commit = git("rev-parse", "HEAD")
-    changed = git("status", "--porcelain", "--untracked-files=no")
-    state = "dirty, tracked files differ from it" if changed else "clean"
+    # Commit and what differs from it
+    git_error = None
+    try:
+        top = Path(git("rev-parse", "--show-toplevel").strip())
+        commit = git("rev-parse", "--verify", "HEAD").strip()
+        changed = differences()
+    except GitError as error:
+        git_error = str(error)
+    if git_error:
+        checkout = [f"Commit unknown: the checkout cannot be read ({git_error})."]
+    elif not changed:
+        checkout = [f"Commit {commit} (clean)"]
+    else:
+        count = f"{len(changed)} path{'s' if len(changed) > 1 else ''}"
+        checkout = [f"Commit {commit} with {count} differing from it (git status --porcelain):", ""]
+        for code, path, state in changed:
+            checkout.append(f"  {code} {path}")
+            cause = explain(top, code, path, args.signoff_report)
+            checkout += textwrap.wrap(f"{state[0].upper()}{state[1:]}. {cause}", width=76, initial_indent="     ",
+                                      subsequent_indent="     ", break_on_hyphens=False)
     source = f"{args.database} ({args.database.resolve()})" if args.database.is_symlink() else str(args.database)
     written = datetime.fromtimestamp(args.database.stat().st_mtime, timezone.utc).strftime("%Y-%m-%d %H:%M UTC")
 
@@ -160,7 +271,7 @@ def main():
         ("Manufacturability rule check", "\n".join([f"Verdict: {verdict}", *counts])),
     ]
 
-    lines = ["timewarp hand-off views", "", f"Commit {commit} ({state})",
+    lines = ["timewarp hand-off views", "", *checkout, "",
              f"Routed database {source} of {written}", "", *table, "",
              fill("The make targets above write the files into the flow's build folder, and make handoff copies "
                   "them here or writes them from the routed database.")]
@@ -172,6 +283,8 @@ def main():
             lines.append(paragraph if "\n" in paragraph or paragraph.startswith("Verdict") else fill(paragraph))
     text = "\n".join(lines) + "\n"
     (args.folder / "MANIFEST.txt").write_text(text)
+    if git_error:
+        sys.exit(f"error: {git_error}")
 
 
 if __name__ == "__main__":
