@@ -7,7 +7,8 @@ cd "$(dirname "$0")/.."
 # only the layout, so it runs beside the project's own steps, which take
 # one to four threads each. The timing comparison reads the sign-off run's
 # timing, so it comes after it, and the power run at SS takes eight threads
-# of its own.
+# of its own. The hand-off's manifest reads the sign-off run's report, so
+# the hand-off also waits for it.
 steps=(
   "check-rules"
   "check-rules-bad"
@@ -20,14 +21,14 @@ steps=(
   "scan-sim-cut"
   "fourstate"
   "fourstate-cut"
-  "handoff"
-  "check-views"
-  "check-views-bad"
   "route-image"
   "trunk-image"
   "clock-corners"
 )
 after_signoff=(
+  "handoff"
+  "check-views"
+  "check-views-bad"
   "compare-timing"
   "compare-timing-bad"
   "power-ss"
