@@ -16,6 +16,8 @@ include flow/views.mk
 include flow/handoff.mk
 include flow/timing.mk
 -include flow/dft.mk
+include flow/scan_enable.mk
+include eco/eco.mk
 
 # Reference model
 model-test:

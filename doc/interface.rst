@@ -270,6 +270,37 @@ The history of a tile arrives on ``s_hist`` as 512 beats in raster order.
 Each word is stored with its age raised by one, saturating at 63, so age 0
 in the buffer always means a hit in this frame.
 
+From release 1.1 a word is also stored with confidence 0 when its stored age
+is 63, that is when it arrives with age 62 or 63. Such history has not been
+confirmed by a splat for 62 frames or more and has been reprojected in every
+one of them, so it drifts. With confidence 0 the first splat that reaches
+the pixel replaces the word (the third row of the buffer update table)
+instead of blending into it, as it already does for a position outside the
+eye. Color, depth and age are stored as in release 1.0. Release 1.0 stores
+the confidence as it arrives.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 18 30 30
+
+   * - age on ``s_hist``
+     - stored age
+     - stored confidence, release 1.0
+     - stored confidence, release 1.1
+   * - 0 to 61
+     - age + 1
+     - as it arrives
+     - as it arrives
+   * - 62 or 63
+     - 63
+     - as it arrives
+     - 0
+
+Resolve writes each word out as it stands in the buffer (see Resolve), so in
+release 1.1 the history out of such a word that no splat reaches carries
+confidence 0. Apart from that field, and from what the buffer update table
+gives for a splat on a word of confidence 0, no output changes.
+
 History is reprojected by the SoC's history reader, not by the engine. For
 tile N of frame F the reader sends the history that the engine wrote out in
 frame F-1, displaced by the tile's frame-to-frame motion (mx, my) in whole
