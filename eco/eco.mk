@@ -13,7 +13,7 @@ ECO_CONFIG := signoff/timewarp_eco.toml
 # The routed database of release 1.0 before fill is the ECO's start.
 ECO_START := $(FLOW_BUILD)/11_eco.odb
 
-.PHONY: eco-src eco-function eco-synth eco-patch eco-repair eco-route eco-finish eco-gds eco-image \
+.PHONY: eco-src eco-function eco-mutants eco-synth eco-patch eco-repair eco-route eco-finish eco-gds eco-image \
 	eco-signoff eco-signoff-run
 
 # Patched sources
@@ -29,6 +29,10 @@ eco-src: $(ECO_SRC)/design.json
 ECO_FUNCTION_CHECKS ?= lock,design,bench
 eco-function: $(ECO_SRC)/design.json
 	$(SIGNOFF) run $(ECO_CONFIG) --only $(ECO_FUNCTION_CHECKS) -j 8 --out build/signoff/eco_function
+
+# Mutants of the lines that the RTL patch adds, against every bench run
+eco-mutants: $(ECO_SRC)/design.json
+	$(PYTHON) $(ECO_SRC)/tests/stale_mutants.py --copy $(ECO_SRC) --work $(ECO_BUILD)/mutants -j 4
 
 # Synthesis of the patched RTL with the settings of release 1.0
 # The netlist is what equivalence compares the ECO's final netlist with.

@@ -15,6 +15,7 @@ steps=(
   "eco-check-scan-enable"
   "eco-scan-sim"
   "eco-fourstate"
+  "eco-mutants"
   "eco-image"
 )
 after_signoff=(

@@ -69,6 +69,8 @@ proc add_cell { master name pins } {
   return $inst
 }
 
+# Nets are named stale_net_*, apart from the cells, since a netlist reader
+# may not take a cell and a net of one name.
 # Each 128-bit load word holds two pixels, with age in bits 63:58 and
 # confidence in bits 33:30 of each half. Every load of a confidence bit moves
 # to the gated bit, so the mover's net keeps its name and driver.
@@ -79,16 +81,16 @@ foreach half {0 1} {
   for { set bit 58 } { $bit < 64 } { incr bit } {
     lappend ages [load_net [expr { $base + $bit }]]
   }
-  set low [odb::dbNet_create $block stale_age_low_$half]
-  set high [odb::dbNet_create $block stale_age_high_$half]
-  set keep [odb::dbNet_create $block stale_keep_$half]
+  set low [odb::dbNet_create $block stale_net_age_low_$half]
+  set high [odb::dbNet_create $block stale_net_age_high_$half]
+  set keep [odb::dbNet_create $block stale_net_keep_$half]
   lappend patch_cells [add_cell $and3 stale_age_low_$half [list A [lindex $ages 0] B [lindex $ages 1] C [lindex $ages 2] Y $low]]
   lappend patch_cells [add_cell $and3 stale_age_high_$half [list A [lindex $ages 3] B [lindex $ages 4] C [lindex $ages 5] Y $high]]
   lappend patch_cells [add_cell $nand2 stale_keep_$half [list A $low B $high Y $keep]]
   for { set bit 30 } { $bit < 34 } { incr bit } {
     set index [expr { $base + $bit }]
     set confidence [load_net $index]
-    set gated [odb::dbNet_create $block stale_confidence_$index]
+    set gated [odb::dbNet_create $block stale_net_confidence_$index]
     set loads {}
     foreach iterm [$confidence getITerms] {
       if { [$iterm isInputSignal] } {

@@ -1,4 +1,5 @@
-# Picture of the area that the release 1.1 ECO changed, on the final layout
+# Picture of the area that the release 1.1 ECO changed, on the final layout:
+# the patch cells and their nets highlighted over the cells around them
 
 read_db $::env(FLOW_BUILD)/final.odb
 set block [ord::get_db_block]
@@ -32,10 +33,12 @@ puts "patch cells: $cells, area $area um"
 set view [open $::env(FLOW_BUILD)/stale_view.tcl w]
 puts $view "gui::set_display_controls \"Nets/Power\" visible false
 gui::set_display_controls \"Nets/Ground\" visible false
-foreach layer {M8 V8 M9} { gui::set_display_controls \"Layers/\$layer\" visible false }
+gui::set_display_controls \"Nets/Signal\" visible false
+gui::set_display_controls \"Nets/Clock\" visible false
+foreach layer {M1 V1 M2 V2 M3 V3 M4 V4 M5 V5 M6 V6 M7 V7 M8 V8 M9} { gui::set_display_controls \"Layers/\$layer\" visible false }
 select -type Inst -name stale_* -highlight 0
 select -type Net -name stale_* -highlight 1
-save_image -area {$area} -resolution 0.01 $::env(ECO_IMAGE)
+save_image -area {$area} -resolution 0.05 $::env(ECO_IMAGE)
 gui::hide"
 close $view
 gui::show "source $::env(FLOW_BUILD)/stale_view.tcl" false

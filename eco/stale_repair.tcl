@@ -110,7 +110,7 @@ for { set round 0 } { $round < 4 } { incr round } {
     set name stale_hold_$hold_cells
     puts [format "hold: %s at %.1f ps gets %s" [get_full_name $pin] $slack $name]
     insert_buffer -buffer_cell HB1xp67_ASAP7_75t_L -net [get_nets -of_objects $pin] \
-      -buffer_name $name -net_name $name
+      -buffer_name $name -net_name stale_net_hold_$hold_cells
     incr hold_cells
   }
 }

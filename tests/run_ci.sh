@@ -7,6 +7,7 @@ steps=(
   "model-test"
   "cases-check"
   "function"
+  "eco-function"
   "bench-order"
   "sim-pipes"
   "sim-ratio"

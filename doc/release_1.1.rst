@@ -1,0 +1,101 @@
+Release 1.1: stale history
+==========================
+
+Release 1.1 changes one rule of the engine. A history word that arrives on
+``s_hist`` with age 62 or 63 is stored with confidence 0, so the first splat
+that reaches the pixel replaces it instead of blending into it (interface
+specification, section "History in"). Everything else stays as in release
+1.0. The change is made as an ECO on the routed block of release 1.0: the
+frozen RTL, model, tests and flow scripts are not edited, so ``make
+signoff`` still rebuilds and signs off release 1.0.
+
+Sources
+-------
+
+The RTL, model and test changes are patches in ``eco/patches``, which
+``make eco-src`` applies to a copy of the sources in ``build/eco/src``. The
+copy's cases are written again by its own case generator, so they follow
+the patched model.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - patch
+     - contents
+   * - ``10-tile-mover.patch``
+     - the tile mover clears the confidence of a word whose raised age is 63
+       as it hands the word to resolve (``load_data``)
+   * - ``20-model.patch``
+     - the same rule in the reference model's history load, and its unit
+       tests
+   * - ``30-bench.patch``
+     - the bench's directed run for stale history and its case
+
+No register is added or renamed, and no port changes.
+
+ECO plan
+--------
+
+The patch is mapped by hand, because no tool here computes a functional
+patch. In the 1.0 netlist each bit of ``load_data`` is one net from the
+tile mover's age and data logic to one AND3 gate in resolve, which gates it
+into ``write_data``. The net names come from the RTL's top-level signal and
+survive synthesis, so the ECO finds the twenty nets it needs by name, and
+nothing depends on instance names or places of one particular rebuild. For
+each pixel half of the load word (bits 63:0 and 127:64):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 20 54
+
+   * - cell
+     - master
+     - function
+   * - ``stale_age_low_N``
+     - AND3x1, LVT
+     - age bits 58 to 60 of the half
+   * - ``stale_age_high_N``
+     - AND3x1, LVT
+     - age bits 61 to 63
+   * - ``stale_keep_N``
+     - NAND2x1, LVT
+     - low for a raised age of 63
+   * - ``stale_confidence_B``
+     - AND2x2, LVT
+     - confidence bit B (30 to 33, 94 to 97) gated by ``stale_keep_N``;
+       the loads of ``load_data[B]`` move to its output
+
+That is 14 cells. None has five signal pins, so none takes placement
+padding. The ECO runs on ``build/flow/11_eco.odb``, the routed database of
+release 1.0 before fill, in three sessions:
+
+1. ``eco/stale_history.tcl`` adds the cells and nets, places each cell at
+   the mean of the pins it joins and legalizes it into free sites with every
+   start cell locked, and runs an incremental global route around the edits.
+   Every net whose pins changed loses its wires.
+2. ``eco/stale_repair.tcl`` repairs what the patch leaves, on the patch
+   alone, since every start cell and net is dont_touch for it: design rules,
+   setup by sizing and then buffers with the 5 ps margin of the global route
+   stage, and hold on the paths through the patch with its 20 ps margin, by
+   a hold cell on a patch output. Timing here is estimated from placement.
+3. ``eco/stale_route.tcl`` routes the changed nets with the detailed router,
+   with the clock trunks held as in the release 1.0 routing stage, and
+   counts every net whose wiring changed.
+
+The finish stage and the GDS writer of release 1.0 then run on the result
+in ``build/eco/flow``.
+
+The plan bounds the change before it runs: no start cell moved, resized or
+removed; at most 30 cells added (the 14 patch cells and up to 16 repair
+cells); and at most 50 nets rerouted (the 20 ``load_data`` nets whose pins
+change, the 14 patch nets and up to 16 nets of repair cells). The ECO's
+sign-off configuration, ``signoff/timewarp_eco.toml``, holds these bounds
+as goals beside its ``[frozen]`` table, which keeps ports, pins, pin order,
+outline, clock tree and placement from the start database. Its equivalence
+check compares the final netlist with the patched RTL synthesized with the
+settings of release 1.0 (``make eco-synth``).
+
+On the 1.0 layout the paths through these nets have 289 ps of setup slack
+or more at SS and at least 33 ps of hold slack at FF, so we expect the two
+added gate levels to leave setup well met and to raise hold.
