@@ -567,3 +567,129 @@ detailed route with the trunks held) and run in full as flow run 7.
      - low
      - doc/plan.rst, section "Bank macro clock", describes the feed level.
      - this document
+
+Release 1.1 change
+------------------
+
+The stale history change of release 1.1 was read against the interface
+specification and the ECO plan of the release 1.1 note: the new paragraph
+and table of section "History in", the tile mover and model patches, the
+``stale`` case with its mutant script, and the three ECO sessions with their
+sign-off configuration. Each row below has a case that fails or a risk shown
+on the scripts or on the reports of the ECO's own sessions.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 36 8 27 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - RR-1
+     - A word arrives on ``s_hist`` with age 62 and confidence 15, and no
+       splat reaches it. Release 1.0 sends it on ``m_hist`` with confidence
+       15 and release 1.1 with 0, yet ``ID`` reads 0x5457_0100 in both, and
+       nothing at the ports or in the registers tells software or a
+       testbench which rule the part follows.
+     - medium
+     - No change to the RTL, since release 1.1 changes the load path
+       alone and adds or changes no register. Section "Registers" of the
+       interface specification now says that both releases read
+       0x5457_0100, so the release must be known from the part.
+     - The interface specification. Not covered by a test.
+   * - RR-2
+     - Section "Data formats" still says that confidence counts the frames
+       a pixel has been blended into its history. A word blended for 15
+       frames and last hit 63 frames ago arrives with age 62 and leaves
+       with confidence 0, although no splat changed it.
+     - low
+     - Section "Data formats" now says that release 1.1 also clears the
+       confidence of history that has reached age 63.
+     - The specification's text, and the ``stale`` case for the behaviour.
+   * - RR-3
+     - The plan says that no start cell is moved, resized or removed, but
+       the goals bound only ``cells_moved`` and ``cells_removed``. A start
+       cell swapped to its SLVT twin in place keeps its location, so it
+       passes ``[frozen]`` placement and every goal.
+     - low
+     - ``signoff/timewarp_eco.toml`` has a goal ``cells_resized`` with a
+       maximum of 0.
+     - The ECO's sign-off goals.
+   * - RR-4
+     - The hold loop of ``eco/stale_repair.tcl`` buffers every patch output
+       under 20 ps in each round, so pins in series on one short path each
+       get a cell. A path at -20 ps that needs four HB1 cells (about 12 ps
+       each at FF on these estimates) gets 1, then 3, then 7, and eight
+       such confidence bits would add 56 cells against the plan's 16.
+       Nothing in the session stops at 16. Its slacks are also placement
+       estimates, on which the whole block reads -28.6 ps of hold at FF
+       against +10.3 ps extracted. The four HB1 cells of the current run
+       (bits 94 to 97, 13.5 ps estimated) went on paths that the plan gives
+       at least 33 ps extracted before the patch added a gate to them.
+     - low
+     - Hold cells now go only on patch outputs that drive start cells, and
+       the session stops above 16 repair cells (ECO-11). Judging each
+       endpoint against its own estimate before the patch was not done, so
+       the four cells of bits 94 to 97 stay as the estimate asks.
+     - The repair session's summary, and the ECO's sign-off goal
+       ``cells_added`` with hold at FF on extracted parasitics.
+   * - RR-5
+     - ``eco/stale_route.tcl`` sees a net as rerouted only when its wire's
+       length or shape count changes. A neighbour that the router rips up
+       and lays again one track over, at the same length and count, keeps
+       its key, so ``nets_rerouted_beyond_plan`` reads 0. A nonzero count
+       beyond the plan is only printed and does not stop the session.
+     - low
+     - The route session now compares every shape of every net before and
+       after the router and stops (ECO-21) when a net outside the plan
+       changed.
+     - The route session's summary, and the ECO's sign-off figure
+       ``nets_rerouted``.
+   * - RR-6
+     - The ECO plan rests its timing on the 289 ps of setup and 33 ps of
+       hold on the paths through these nets and on "two added gate
+       levels". The confidence bits gain one level (AND2). The path from
+       the raised age to the confidence bits is new, since release 1.0 has
+       none, and gains three (AND3, NAND2, AND2), so neither figure bounds
+       it. The repair session estimated 193.2 ps of setup through the patch.
+     - low
+     - The paragraph in section "ECO plan" of the release 1.1 note now
+       gives one level on the confidence bits and a new path of three
+       levels from the age bits.
+     - Sign-off setup and hold at SS and FF on the ECO's layout.
+   * - RR-7
+     - Two checks of the change run nowhere. The copy's model tests
+       (``test_stale.py`` and the changed ``test_update.py``) are run by no
+       target, since ``make model-test`` runs the frozen model and
+       ``eco-function`` runs lock, design and bench. ``tests/stale_mutants.py``
+       is in neither ``eco/eco.mk``, ``eco/run_signoff.sh`` nor CI, so the
+       testbench notes' table of 128 caught mutants rests on one manual
+       run. Sign-off's own mutants draw 50 over the whole design and will
+       seldom land on the new lines.
+     - low
+     - ``make eco-function`` runs the copy's model tests ahead of
+       sign-off's checks, and ``make eco-mutants`` is a step of ``make
+       eco-signoff``.
+     - CI (``eco-function``) and ``make eco-signoff``.
+
+The rule itself held up under the cases that were worked through it. A
+history word in flight cannot meet a splat, because its tile is splatted
+only in the next phase. Confidence 0 with age 0 cannot arise, since a splat
+on a word of confidence 0 leaves confidence 1, and the table of section
+"History in" agrees with the third row of the buffer update table and with
+the words from outside the eye. The gate patch matches the RTL bit for bit
+(age in bits 63:58 and 127:122, confidence in bits 33:30 and 97:94, and the
+NAND of the six raised age bits). In the release 1.0 netlist each of the 20
+``load_data`` nets has one driver and one load, an AND3 in resolve. In the
+repaired database of the current run no patch cell lies closer than one site
+to a padded cell. Played on the reference model, the ``stale`` case differs
+from the correct outputs for every wrong version that was tried: clearing on
+arriving age 63 only, from arriving age 61, in one pixel half only, with the
+age cleared too, or on the resolve output (109 to 512 ``m_warp`` beats), and
+a pipe that only treats age 63 as empty (122 ``m_hist`` beats).
+
+Not run: the ECO's whole sign-off, the mutant script, and hold through the
+patch on extracted parasitics. Whether sign-off's ``cells_added`` leaves out
+the fill that the finish stage adds after the start database was not checked.

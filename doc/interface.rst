@@ -136,6 +136,9 @@ Depth is reversed-Z, unsigned: a larger value is nearer, and 0 is infinitely
 far. Age counts the frames since a pixel was last hit by a splat and saturates
 at 63. Confidence counts the frames a pixel has been blended into its history
 and saturates at 15. Confidence 0 marks a word that holds no valid history.
+From release 1.1 the engine also clears the confidence of history that has
+reached age 63 (see History in), so such a word can leave with confidence 0
+although no splat reached it.
 
 Tiles and windows
 -----------------
@@ -479,7 +482,9 @@ as 0 and ignore writes. Bits not listed read as 0.
    * - 0x00
      - ``ID``
      - RO
-     - 0x5457_0100
+     - 0x5457_0100, in release 1.1 as well (the stale history rule of
+       release 1.1 changes no register, so software cannot read which rule
+       a block applies)
    * - 0x01
      - ``CONTROL``
      - WO

@@ -96,6 +96,9 @@ outline, clock tree and placement from the start database. Its equivalence
 check compares the final netlist with the patched RTL synthesized with the
 settings of release 1.0 (``make eco-synth``).
 
-On the 1.0 layout the paths through these nets have 289 ps of setup slack
-or more at SS and at least 33 ps of hold slack at FF, so we expect the two
-added gate levels to leave setup well met and to raise hold.
+On the 1.0 layout the confidence bits reach ``write_data`` with 500 ps of
+setup slack or more at SS and at least 33 ps of hold slack at FF, and they
+gain one gate (the AND2). The path from the raised age bits to the
+confidence bits is new. It takes three gates after the age increment, whose
+own paths to ``write_data`` have 289 ps of setup slack or more, so we expect
+setup to stay well met and hold to rise on every bit that the patch gates.

@@ -125,3 +125,36 @@ only the two reset controllers (tb/README.rst, section "Reset handshake over
 the clock ratio"). ``make sim-ratio`` runs it at both ends of the clock ratio
 range of the interface specification and requires it to fail at a period
 outside each end. Both it and ``make sim-pipes`` are part of ``make ci``.
+
+Release 1.1
+-----------
+
+Release 1.1 stores a history word that arrives with age 62 or 63 with
+confidence 0 (interface specification, section "History in"). Its bench,
+model and cases are the release 1.0 ones with the patches of ``eco/patches``
+applied in ``build/eco/src``, where the case generator writes every case
+again from the patched model.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - change
+     - what it shows
+   * - ``stale`` case, chained into ``+test=occlusion`` after a core reset
+       and restart
+     - history arriving with age 60 to 63 and confidence 0, 1 and 15, on
+       pixels that get no splat, one splat inside or outside the tolerance,
+       or two splats; both output streams against the patched model
+   * - ``overlap`` and ``blend`` cases
+     - history ages drawn below 62 where a pair or a pixel must blend, so
+       that both cases keep what they cover; ``blend`` fails if a counted
+       blend meets confidence 0
+   * - ``fields`` case
+     - unchanged draws, so its random history now holds stale words too
+
+The twelve runs of release 1.0 keep their stimulus, since the new case is
+played inside an existing run. ``make eco-function`` runs sign-off's lock,
+design and bench checks on the copy (in CI), and ``make eco-mutants`` makes
+every mutant of the lines that the RTL patch adds (128) and requires a bench
+run to fail on each, and the release 1.0 RTL to fail on the copy's bench.

@@ -25,9 +25,11 @@ $(ECO_SRC)/design.json: $(ECO_STAMPS)/src.sha
 	$(PYTHON) eco/make_copy.py --out $(ECO_SRC) --prefix $(ECO_SRC)
 eco-src: $(ECO_SRC)/design.json
 
-# Function checks on the patched sources
+# Function checks on the patched sources: the model tests, then sign-off's
+# lock, design and bench checks
 ECO_FUNCTION_CHECKS ?= lock,design,bench
 eco-function: $(ECO_SRC)/design.json
+	cd $(ECO_SRC) && $(PYTHON) -m pytest -q -p no:cacheprovider model
 	$(SIGNOFF) run $(ECO_CONFIG) --only $(ECO_FUNCTION_CHECKS) -j 8 --out build/signoff/eco_function
 
 # Mutants of the lines that the RTL patch adds, against every bench run

@@ -90,13 +90,27 @@ unset_case_analysis [get_ports scan_en]
 # Hold
 # The resizer's hold repair works on every endpoint of the block, while its
 # cells may go only on the patch. So hold is judged on the paths through
-# the patch alone: the output of a patch cell gets a hold cell ahead of its
-# loads while the worst hold slack through it is under the margin.
+# the patch alone: a patch output that drives start cells gets a hold cell
+# ahead of its loads while the worst hold slack through it is under the
+# margin. Outputs that feed only other patch cells are left alone, so one
+# short path never takes a cell at every stage.
+proc last_patch_outputs { } {
+  set pins {}
+  foreach pin [patch_outputs] {
+    foreach load [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==input"] {
+      if { ![string match stale_* [get_full_name [get_cells -of_objects $load]]] } {
+        lappend pins $pin
+        break
+      }
+    }
+  }
+  return $pins
+}
 set hold_margin 20
 set hold_cells 0
 for { set round 0 } { $round < 4 } { incr round } {
   set short {}
-  foreach pin [patch_outputs] {
+  foreach pin [last_patch_outputs] {
     set slack [get_property $pin slack_min]
     if { $slack < $hold_margin } {
       lappend short [list $pin $slack]
@@ -156,6 +170,10 @@ foreach inst [$block getInsts] {
       incr repair_cells
     }
   }
+}
+# The plan allows 16 repair cells.
+if { $repair_cells > 16 } {
+  utl::error ECO 11 "$repair_cells repair cells, more than the plan's 16"
 }
 set report [open $reports/stale_repair_summary.rpt w]
 puts $report [format "%-24s %12s %12s" figure patched repaired]

@@ -6,14 +6,16 @@ read_design $build/12_stale_history.odb
 set block [ord::get_db_block]
 
 # Wiring before the router
-# A net's wire is summed up by its length and shape count, so that any net
-# that the router touches beyond the patch is seen.
+# Every shape of every net is kept, so that any net that the router touches
+# beyond the patch is seen. The trunk stage's procedure lists a wire's
+# shapes.
+source flow/clock_trunks.tcl
 proc wire_key { net } {
   set wire [$net getWire]
   if { $wire == "NULL" } {
     return none
   }
-  return [list [$wire length] [$wire count]]
+  return [lsort [trunk_wire_shapes $wire]]
 }
 set stream [open $build/stale_history_nets.txt]
 set planned [split [string trim [read $stream]] \n]
@@ -27,7 +29,6 @@ foreach net [$block getNets] {
 
 # Clock trunks
 # Held as fixed shapes, as in the release 1.0 routing stage.
-source flow/clock_trunks.tcl
 set held [hold_clock_trunks]
 puts "clock trunk nets held: $held"
 
@@ -88,8 +89,9 @@ puts $report "antenna_rule_layers $antenna_layers"
 puts $report "antenna_violations $antenna_violations"
 close $report
 puts [read_report $reports/stale_route_summary.rpt]
-if { $markers > 0 || $missing > 0 } {
-  utl::error ECO 21 "routing left $markers markers and $missing planned nets without wiring"
+if { $markers > 0 || $missing > 0 || [llength $beyond] > 0 } {
+  utl::error ECO 21 "routing left $markers markers, $missing planned nets without wiring and\
+    [llength $beyond] nets rerouted beyond the plan"
 }
 
 # The finish stage of release 1.0 reads the routed database by this name.

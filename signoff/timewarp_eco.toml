@@ -17,15 +17,20 @@ start = "build/flow/11_eco.odb"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
 layers = ["M8", "V8", "M9"]
 
-# Bounds from the ECO plan (doc/release_1.1.rst): 14 patch cells and at most
-# 16 repair cells, and the 20 load word nets that gain or lose a pin, the 14
-# patch nets and at most 16 repair nets.
+# Bounds from the ECO plan (doc/release_1.1.rst): no start cell moved,
+# resized or removed, 14 patch cells and at most 16 repair cells, and the 20
+# load word nets that gain or lose a pin, the 14 patch nets and at most 16
+# repair nets.
 [[goal]]
 figure = "cells_moved"
 max = 0
 
 [[goal]]
 figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
 max = 0
 
 [[goal]]
