@@ -92,8 +92,10 @@ names = ["s_pix_tdata[54]", "s_pix_tdata[55]", "s_pix_tdata[56]", "s_pix_tdata[5
 reason = "bits 63 to 54 of each rendered pixel word are ignored by the interface specification (rendered pixel format)"
 
 # Activity for power
+# Every run of the copy reads the copy's cases, and sign-off names the run
+# by its plusargs with the folder shortened.
 [power]
-workload = "test=workload"
+workload = "test=workload,cases=cases"
 
 # Reset pins
 # Shift has no entry of its own. Every flop of the final netlist is a scan
