@@ -197,3 +197,7 @@ Records
    * - eco_stage.rst
      - the cause of run 3's router breakdown (extraction rewrites wires);
        the ECO stage stops at buffer repair and is not yet in the flow
+   * - rebuild_repeatability.rst
+     - two builds of release 1.0 part at the tool's mirroring in detailed
+       placement (one cell's orientation), not at the flow's scripts, and
+       what the 1.1 ECO may not take from a rebuild
