@@ -14,6 +14,19 @@ e8b0087), the release 1.0 layout of the README, unless its row says
 otherwise. That block is signed off. Figures that rest on the typical-only
 model of the bank macro are marked as estimates.
 
+Release 1.1
+-----------
+
+Release 1.1 differs from release 1.0 in one rule: history that arrives with
+age 62 or 63 is stored with confidence 0 (interface specification, section
+"History in"). It was made as an ECO that adds 18 cells near the tile mover
+and resolve and routes 38 nets. Ports, pins, pin order, the outline, the
+clock tree and the place of every release 1.0 cell are unchanged, and its
+clocks, port budgets, timing, power and IR figures equal release 1.0's
+below (flow run 11, runs/release_run_1_1.rst). ``make eco-handoff`` writes
+its views into ``build/eco/flow/handoff`` in the same form. The
+identification register reads 0x5457_0100 in both releases.
+
 Hand-off views
 --------------
 

@@ -102,3 +102,62 @@ gain one gate (the AND2). The path from the raised age bits to the
 confidence bits is new. It takes three gates after the age increment, whose
 own paths to ``write_data`` have 289 ps of setup slack or more, so we expect
 setup to stay well met and hold to rise on every bit that the patch gates.
+
+Sign-off
+--------
+
+Release 1.1 is signed off on flow run 11 (runs/release_run_1_1.rst): a
+rebuild of release 1.0 from an empty build folder, with the ECO applied to
+its routed database. ``signoff run signoff/timewarp_eco.toml`` gave
+``SIGNOFF PASS timewarp_eco: 29 passed``, with ``frozen`` and the goals
+among them, and every own step of ``make eco-signoff`` passed. ``make
+signoff`` on the same build still gave ``SIGNOFF PASS`` for release 1.0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - limit
+     - flow run 11
+   * - cells added, start cells moved, resized or removed
+     - at most 30, and 0
+     - 18, and 0
+   * - nets rerouted
+     - at most 50
+     - 38, every one of them planned
+   * - setup at SS
+     - at least 0
+     - +6.7 ps, as in release 1.0
+   * - hold at SS, TT and FF
+     - at least 0
+     - +10.3 ps at FF, as in release 1.0
+   * - paths through the patch, flow's extracted view
+     - none
+     - setup +182.1 ps at SS, hold +51.0 ps
+   * - throughput
+     - at least 1.8 pixels per clock
+     - 1.8346
+   * - manufacturability rules
+     - zero violations
+     - zero
+
+Hand-off views
+--------------
+
+``make eco-handoff`` writes the views of release 1.1 into
+``build/eco/flow/handoff`` in the same form as release 1.0's
+(doc/release_1.0.rst, section "Hand-off views"), and ``make
+eco-check-views`` reads them back. Pins, ports, the outline, the abstract's
+obstructions and the clock tree are those of release 1.0, so the chip team
+can swap the views without touching the floorplan.
+
+Listed misses
+-------------
+
+- The identification register reads 0x5457_0100 in both releases, so
+  software cannot tell which rule a block applies (review row RR-1).
+- The four hold cells of the repair were placed on a placement estimate and
+  are not needed on the extracted layout. They cost nothing that any check
+  sees.
+- The buffer hand-over check, the timing comparison with sign-off and the
+  power run at SS were run for release 1.0 only.

@@ -13,3 +13,17 @@ timewarp,setup_slack_ns,0.006704
 timewarp,synth_cells,87848
 timewarp,timed_endpoints,63408
 timewarp,wire_length_um,670350
+timewarp_eco,bench_sustained_pixels_per_clock,1.8346
+timewarp_eco,cell_area_um2,14205.7
+timewarp_eco,core_area_um2,35112.7
+timewarp_eco,die_area_um2,36785.3
+timewarp_eco,excepted_endpoints,1268
+timewarp_eco,exceptions,7
+timewarp_eco,hold_slack_ns,0.010335
+timewarp_eco,max_delays_ns,1
+timewarp_eco,period_ns,1
+timewarp_eco,power_mw,108.854
+timewarp_eco,setup_slack_ns,0.006704
+timewarp_eco,synth_cells,87893
+timewarp_eco,timed_endpoints,63408
+timewarp_eco,wire_length_um,670441
