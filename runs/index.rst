@@ -140,6 +140,24 @@ that figure.
      - 0
      - 0
      - 14,328 um2 (103,730)
+   * - release 1.1 ECO trial on a copy of flow run 10's build
+     - 6b52789 to 22abb8a
+     - GDS, whole sign-off
+     - +6.7
+     - 0
+     - +10.3
+     - 0
+     - 0
+     - 14,329 um2 (103,748)
+   * - flow run 11: release 1.1, rebuild of 1.0 and the stale history ECO
+     - b081a60 from an empty build folder, ECO at 22abb8a
+     - GDS, whole sign-off of both releases
+     - +6.7
+     - 0
+     - +10.3
+     - 0
+     - 0
+     - 14,329 um2 (103,748)
 
 Setup and hold of flow runs 2 to 10 are sign-off's, in both modes at every
 corner; the hold misses of runs 3 to 5 are scan inputs. The overflow is the global
@@ -201,3 +219,9 @@ Records
      - two builds of release 1.0 part at the tool's mirroring in detailed
        placement (one cell's orientation), not at the flow's scripts, and
        what the 1.1 ECO may not take from a rebuild
+   * - eco_stale_history.rst
+     - the release 1.1 ECO on run 10's database: the router reroutes only
+       the changed nets; what stopped the trials and what changed
+   * - release_run_1_1.rst
+     - flow run 11: SIGNOFF PASS for release 1.1 with its frozen table,
+       and for release 1.0 on the same rebuild
