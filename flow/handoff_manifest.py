@@ -38,7 +38,7 @@ STATES = {"M": "modified", "T": "type changed", "A": "added", "D": "deleted", "R
 # The one file that a step of make signoff writes into the checkout
 SIGNOFF_CSV = "runs/signoff.csv"
 CSV_WRITER = ("Its known writer is signoff run --record, which make signoff SIGNOFF_RECORD=--record "
-              "runs through flow/run_signoff.sh and make signoff-run.")
+              "(release 1.0) and make eco-signoff ECO_SIGNOFF_RECORD=--record (release 1.1) run.")
 
 
 def differences():
@@ -68,7 +68,9 @@ def differences():
 
 def recorded_by(top, report_path):
     # The file counts as the sign-off run's only when that run recorded and
-    # every row holds one of its figures, which the file keeps to 6 digits.
+    # every row that differs from the commit holds one of its figures, which
+    # the file keeps to 6 digits. Rows of other configurations must be the
+    # commit's own.
     if not report_path.is_file():
         return None, f"there is no sign-off report {report_path}"
     try:
@@ -83,7 +85,12 @@ def recorded_by(top, report_path):
     rows = (top / SIGNOFF_CSV).read_text().splitlines()
     if rows[:1] != ["name,figure,value"] or len(rows) < 2:
         return None, f"{SIGNOFF_CSV} has no figures"
-    for row in rows[1:]:
+    try:
+        committed = set(git("show", f"HEAD:{SIGNOFF_CSV}").splitlines())
+    except GitError:
+        committed = set()
+    written = [row for row in rows[1:] if row.split(",")[0] == name or row not in committed]
+    for row in written:
         cells = row.split(",")
         try:
             value = float(cells[2])
@@ -94,7 +101,8 @@ def recorded_by(top, report_path):
             return None, f"the row {row!r} is not a figure of {report_path}"
         if abs(value - figure) > 1e-5 * abs(figure):
             return None, f"{cells[1]} is {cells[2]} in the file and {figure} in {report_path}"
-    return f"Its {len(rows) - 1} figures are those of the sign-off run in {report_path}, so that run rewrote it.", None
+    return (f"Its {len(written)} figures of {name} are those of the sign-off run in {report_path}, so that run "
+            f"rewrote it, and its other rows are the commit's."), None
 
 
 def explain(top, code, path, report_path):

@@ -11,59 +11,84 @@ ASAP7 at 1.0 GHz.
 
 ![routed block](runs/timewarp_routed.png)
 
-The picture is the routed block of flow run 10, the release run (signal and
-clock wiring, supply nets and the M8 and M9 mesh hidden).
-runs/timewarp_trunks.png shows its clock trunk nets by layer.
+The picture is the routed block of flow run 10, the release 1.0 run (signal
+and clock wiring, supply nets and the M8 and M9 mesh hidden).
+runs/timewarp_trunks.png shows its clock trunk nets by layer, and
+runs/timewarp_eco_area.png the cells and nets that the release 1.1 ECO
+added, highlighted over the cells around them.
 
-**Status: release 1.0, signed off.** The RTL is frozen at commit e8b0087
-(doc/plan.rst, section "RTL freeze"), with a die of 234.900 x 156.600 um
-(36,785 um2) at 52.02% starting utilization. `make signoff` builds the block
-to GDS and runs the whole `signoff run` and the project's own scripts. Flow
-run 10 (runs/release_run.rst) is one `make signoff SIGNOFF_RECORD=--record`
-in a clean checkout of commit 693034f with an empty build folder. It gave
-`SIGNOFF PASS timewarp: 28 passed; not applicable: frozen, antenna, rebuilt,
-levels, faults, record`, with setup met by 6.7 ps and hold by 10.3 ps, and
-every one of the project's own steps passed. The figures below are from
-that run, and runs/signoff.csv is the one it wrote. doc/release_1.0.rst is
-the release note.
+**Status: releases 1.0 and 1.1, signed off.** The RTL of
+release 1.0 is frozen at commit e8b0087 (doc/plan.rst, section "RTL
+freeze"), with a die of 234.900 x 156.600 um (36,785 um2) at 52.02%
+starting utilization. `make signoff` builds the block to GDS and runs the
+whole `signoff run` and the project's own scripts. Flow run 10
+(runs/release_run.rst) is one `make signoff SIGNOFF_RECORD=--record` in a
+clean checkout of commit 693034f with an empty build folder, which gave
+`SIGNOFF PASS timewarp: 28 passed` with every own step passing.
+doc/release_1.0.rst is its release note.
+
+Release 1.1 stores history that arrives with age 62 or 63 with confidence
+0, so that the first splat replaces it (interface specification, section
+"History in"). It is an ECO on the routed database of release 1.0: the
+frozen RTL and flow scripts are untouched, the RTL, model and test changes
+are patches in `eco/patches` that make applies to a copy, and
+`signoff/timewarp_eco.toml` signs it off with the same locked limits, a
+`[frozen]` table and bounds on what the ECO may add. `make eco-signoff`
+rebuilds release 1.0 where needed, applies the ECO and runs the whole
+sign-off and the own steps on the ECO's database. doc/release_1.1.rst is
+its release note. Flow run 11 (runs/release_run_1_1.rst) is its release
+run: a clean checkout of b081a60 with an empty build folder built release
+1.0 to GDS, the checkout moved to 22abb8a, whose flow stage inputs are the
+same, and `make eco-signoff ECO_SIGNOFF_RECORD=--record` applied the ECO and
+gave `SIGNOFF PASS timewarp_eco: 29 passed; not applicable: antenna,
+rebuilt, levels, faults, record` with every own step passing. It added 18
+cells, moved, resized and removed none, and rerouted 38 nets. `make
+signoff` on the same build gave `SIGNOFF PASS timewarp: 29 passed` for
+release 1.0, with every own step passing. With its rows of
+runs/signoff.csv in place, `signoff run signoff/timewarp_eco.toml
+--release` on that build passed 30 checks, `record` among them.
 
 ## Targets and results
 
-Figures are from flow run 10 at commit 693034f (RTL of e8b0087) unless a
-row says otherwise.
+Release 1.0 figures are from flow run 10 at commit 693034f (RTL of e8b0087)
+and release 1.1 figures from flow run 11 (ECO at commit 22abb8a), unless a row says
+otherwise. A single figure stands for both releases where they are equal.
 
-| target | limit | measured | from |
-|---|---|---|---|
-| sustained throughput, 64-tile head-motion workload | at least 1.8 pixels per clock | 1.8346 | sign-off goals, bench `+test=workload` |
-| bench runs (12), RTL | all pass | 16 of 16 items | sign-off bench |
-| buffer hand-over check on every bench run | no violation | 12 of 12 runs pass | `make bench-order` (CI) |
-| bench on the synthesized and final netlists | all pass | 24 of 24 items | sign-off gatesim |
-| line and branch coverage | 90% | 99.8% of lines, 99.4% of branches | sign-off coverage |
-| mutants | 85% of all, 70% of control | 28 of 30, 17 of 20, survivors explained in tb/README.rst | sign-off mutants |
-| equivalence, RTL match, crossings, structure | pass | pass | sign-off |
-| setup at SS, 5% OCV, 30 ps uncertainty | slack at least 0 | +6.7 ps, into bank 11's address (func) | sign-off slack |
-| hold at SS, TT and FF | slack at least 0 | +10.3 ps at FF, into bank 1's write data (both modes) | sign-off slack |
-| extracted parasitics on every loaded net | all | 0 of 100,254 nets short | sign-off parasitics |
-| clock insertion delay at SS | at most 350 ps | 332.8 ps (clk_core), 113.0 ps (clk_ring) | `make check-clock` |
-| bank macro clock lead over the register mean | 50 +/- 10 ps (doc/plan.rst) | 41.5 to 58.0 ps, all 16 inside | `make check-clock` |
-| clock-pin slew at TT | at most 60 ps | 54.6 ps | sign-off clocks |
-| port register skew at SS | at most 50 ps | 31.0 ps | sign-off clocks |
-| signal slew, capacitance | Liberty limits | 0 pins over, worst 314.2 ps against 320 ps | sign-off electrical |
-| SLVT share of cells | at most 28% | 12.9% | `make check-clock` |
-| port budgets, drivers, loads, derates, exceptions | as the limits file | pass | sign-off sdc, constrained, exceptions |
-| flow timing against sign-off's, worst paths of each mode | within 2 ps | 0 of 60 paths apart | `make compare-timing` |
-| outline | 1.5:1, wide side east-west, 52% starting utilization, at most 36,786 um2 | 234.900 x 156.600 um, 36,785 um2, 52.02% | `make check-floorplan`, sign-off goals |
-| pin edges and counts | 132 W, 68 E, 284 N, 35 S | met | `make check-floorplan` |
-| size | about 50,000 placed instances (plan corrected to about 88,000 cells), synthesized ceiling 100,000 | 87,848 synthesized; 103,730 routed instances | sign-off size, doc/plan.rst "Size by unit" |
-| signal layers | M1 to M7, M8 and M9 for power | met | sign-off routing, `make check-floorplan` |
-| static IR drop, 2.0 mW per macro | at most 2% per rail | 1.18% (VDD), 1.23% (VSS) | sign-off ir |
-| power, workload at TT | none | 108.9 mW, 77.5 mW of it in the macros (estimate) | sign-off power |
-| power, workload at SS | none | 106.0 mW, 77.5 mW of it in the macros (estimate) | `make power-ss` |
-| DRC, LVS | no class beyond a stock block's | drc, lvs and routing pass, 0 violations of the router's checker | sign-off drc, lvs, routing |
-| hand-off views read back | every view | 73 checks pass; the bad views fail | `make handoff check-views` |
-| manufacturability rules | zero violations | 0 clock trunk shapes below M6, 0 padding, 0 on reserved M7 tracks | `make check-rules` |
-| scan shift, 16 chains in both domains | every bit | pass on the final netlist | `make scan-sim` |
-| four-state simulation after reset | no unknown control output | pass | `make fourstate` |
+| target | limit | release 1.0 | release 1.1 | from |
+|---|---|---|---|---|
+| sustained throughput, 64-tile head-motion workload | at least 1.8 pixels per clock | 1.8346 | 1.8346 | sign-off goals, bench `+test=workload` |
+| bench runs (12), RTL | all pass | 16 of 16 items | 16 of 16 items, the stale history case played in `+test=occlusion` | sign-off bench |
+| buffer hand-over check on every bench run | no violation | 12 of 12 runs pass | not run on the 1.1 copy | `make bench-order` (CI) |
+| bench on the synthesized and final netlists | all pass | 24 of 24 items | 24 of 24 items | sign-off gatesim |
+| line and branch coverage | 90% | 99.8% of lines, 99.4% of branches | 99.8%, 99.4% | sign-off coverage |
+| mutants | 85% of all, 70% of control | 28 of 30, 17 of 20, survivors explained in tb/README.rst | 28 of 30, 17 of 20, the same five survivors | sign-off mutants |
+| mutants of the lines that release 1.1 adds | every one caught | \- | 128 of 128 | `make eco-mutants` |
+| equivalence, RTL match, crossings, structure | pass | pass | pass, against the patched RTL synthesized with the 1.0 settings | sign-off |
+| ECO against the 1.0 routed database | ports, pins, pin order, outline, clock tree and placement kept; no cell moved, resized or removed; at most 30 cells added and 50 nets rerouted | \- | all kept, 18 cells added, 0 moved, resized or removed, 38 nets rerouted | sign-off frozen and goals |
+| setup at SS, 5% OCV, 30 ps uncertainty | slack at least 0 | +6.7 ps, into bank 11's address (func) | +6.7 ps | sign-off slack |
+| hold at SS, TT and FF | slack at least 0 | +10.3 ps at FF, into bank 1's write data (both modes) | +10.3 ps | sign-off slack |
+| extracted parasitics on every loaded net | all | 0 of 100,254 nets short | 0 of 100,272 | sign-off parasitics |
+| clock insertion delay at SS | at most 350 ps | 332.8 ps (clk_core), 113.0 ps (clk_ring) | 332.8 ps, 113.0 ps | `make check-clock`, `make eco-check-clock` |
+| bank macro clock lead over the register mean | 50 +/- 10 ps (doc/plan.rst) | 41.5 to 58.0 ps, all 16 inside | 41.5 to 58.0 ps | `make check-clock`, `make eco-check-clock` |
+| clock-pin slew at TT | at most 60 ps | 54.6 ps | 54.7 ps | sign-off clocks |
+| port register skew at SS | at most 50 ps | 31.0 ps | 31.0 ps | sign-off clocks |
+| signal slew, capacitance | Liberty limits | 0 pins over, worst 314.2 ps against 320 ps | the same | sign-off electrical |
+| SLVT share of cells | at most 28% | 12.9% | 12.9% | `make check-clock`, `make eco-check-clock` |
+| scan enable settling at the shift period, SS | slack at least 0 | +4,358.7 ps, 15,195 of 15,195 SE pins | +4,358.7 ps, 15,195 of 15,195 | `make check-scan-enable`, `make eco-check-scan-enable` |
+| port budgets, drivers, loads, derates, exceptions | as the limits file | pass | pass | sign-off sdc, constrained, exceptions |
+| flow timing against sign-off's, worst paths of each mode | within 2 ps | 0 of 60 paths apart | not run | `make compare-timing` |
+| outline | 1.5:1, wide side east-west, 52% starting utilization, at most 36,786 um2 | 234.900 x 156.600 um, 36,785 um2, 52.02% | the same | `make check-floorplan`, sign-off goals |
+| pin edges and counts | 132 W, 68 E, 284 N, 35 S | met | met | `make check-floorplan`, `make eco-check-floorplan` |
+| size | about 50,000 placed instances (plan corrected to about 88,000 cells), synthesized ceiling 100,000 | 87,848 synthesized; 103,730 routed instances | 87,893 synthesized; 103,748 routed instances | sign-off size, doc/plan.rst "Size by unit" |
+| signal layers | M1 to M7, M8 and M9 for power | met | met | sign-off routing, `make check-floorplan` |
+| static IR drop, 2.0 mW per macro | at most 2% per rail | 1.18% (VDD), 1.23% (VSS) | 1.18%, 1.23% | sign-off ir |
+| power, workload at TT | none | 108.9 mW, 77.5 mW of it in the macros (estimate) | 108.9 mW | sign-off power |
+| power, workload at SS | none | 106.0 mW, 77.5 mW of it in the macros (estimate) | not run | `make power-ss` |
+| DRC, LVS | no class beyond a stock block's | drc, lvs and routing pass, 0 violations of the router's checker | the same | sign-off drc, lvs, routing |
+| hand-off views read back | every view | 73 checks pass; the bad views fail | 73 checks pass; the bad views fail | `make handoff check-views`, `make eco-handoff eco-check-views` |
+| manufacturability rules | zero violations | 0 clock trunk shapes below M6, 0 padding, 0 on reserved M7 tracks | zero | `make check-rules`, `make eco-check-rules` |
+| scan shift, 16 chains in both domains | every bit | pass on the final netlist | pass | `make scan-sim`, `make eco-scan-sim` |
+| four-state simulation after reset | no unknown control output | pass | pass | `make fourstate`, `make eco-fourstate` |
 
 ## Hand-over views
 
@@ -79,12 +104,15 @@ hand-off SDC carry no OCV derate or clock uncertainty, so the SoC applies its
 own, and paths through the bank macros rest on its typical-only model at every
 corner. `make check-views` reads every view back and `check-views-bad` must
 fail on planted faults. doc/integration.rst is written for the chip team.
+`make eco-handoff` writes the same views of release 1.1 into
+`build/eco/flow/handoff/`.
 
 ## Documents
 
 | document | contents |
 |---|---|
 | doc/release_1.0.rst | release 1.0: contents, sign-off state, hand-off views, listed misses |
+| doc/release_1.1.rst | release 1.1: the stale history change, the ECO plan and its bounds, sign-off state, listed misses |
 | doc/integration.rst | pins, clocks by corner, port budgets, resets, clock ratio, scan, power, keep-outs, what was not checked |
 | doc/interface.rst | ports, formats, arithmetic, tile sequence, ring, registers, resets |
 | doc/plan.rst | units, signals between them, pipelines, memories, clocks, floorplan, budgets, RTL freeze |
@@ -104,8 +132,8 @@ pytest runs its unit tests (`.ci/run` installs it).
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: model tests and case check, `signoff run --only lock,design,bench,mutants,coverage`, the buffer hand-over check on every bench run, the workload at `PIPES` = 16, the reset handshake testbench at both ends of the clock ratio range, the flow through global placement, the floorplan check on the placed design, and `signoff run --early` on it |
-| `make signoff` | the flow to GDS, then the whole `signoff run` and every own script below, with a count of passed and failed steps (about three hours on 8 threads, two of them to GDS); `SIGNOFF_RECORD=--record` makes the sign-off run write runs/signoff.csv |
+| `make ci` | the test command: model tests and case check, `signoff run --only lock,design,bench,mutants,coverage`, the same lock, design and bench checks on the release 1.1 copy with its model tests, the buffer hand-over check on every bench run, the workload at `PIPES` = 16, the reset handshake testbench at both ends of the clock ratio range, the flow through global placement, the floorplan check on the placed design, and `signoff run --early` on it |
+| `make signoff` | release 1.0: the flow to GDS, then the whole `signoff run` and every own script below, with a count of passed and failed steps (about three hours on 8 threads, two of them to GDS); `SIGNOFF_RECORD=--record` makes the sign-off run write runs/signoff.csv |
 | `make gds` | synthesis, floorplan, taps, power grid, scan, placement with high-fanout trees, clock tree, global routing, clock trunk routing, detailed routing, ECO, fill, final views and GDS |
 | `make check-rules` | the manufacturability rule check on the routed database (`check-rules-bad` plants one violation of each rule and must see all three) |
 | `make check-clock` | clock insertion delay at SS to every sink and the SLVT share (`check-clock-bad` must fail on a weakened root and extra SLVT) |
@@ -121,6 +149,15 @@ pytest runs its unit tests (`.ci/run` installs it).
 | `make fourstate` | the four-state Icarus simulation of the synthesized netlist: no control output unknown after reset (`fourstate-cut` must fail on a cut reset) |
 | `make check-floorplan` | outline, utilization, macros, pins, layers, reserved tracks and scan flops of the placed design |
 | `make cases` | regenerates tests/cases from the model |
+| `make check-scan-enable` | times `scan_en` from its port to every SE pin of the final layout at SS, with the capture edge one shift period after the last shift edge (`check-scan-enable-bad` must fail on a late budget and a cut pin) |
+| `make eco-signoff` | release 1.1: the 1.0 flow where its databases are missing, the ECO to GDS, the whole `signoff run signoff/timewarp_eco.toml` and every own step on the ECO's database, with a count (`ECO_SIGNOFF_RECORD=--record` writes its rows of runs/signoff.csv) |
+| `make eco-src` | the release 1.1 sources: the patches of `eco/patches` applied to a copy in `build/eco/src`, cases written by the copy's model |
+| `make eco-function` | the copy's model tests and `signoff run signoff/timewarp_eco.toml --only lock,design,bench`; in CI |
+| `make eco-mutants` | every mutant of the lines that the RTL patch adds, each of which a bench run must catch |
+| `make eco-synth` | the patched RTL synthesized with the settings of release 1.0, which equivalence compares with |
+| `make eco-gds` | the ECO on `build/flow/11_eco.odb` (patch, repair, routing of the changed nets), then the 1.0 finish stage and GDS in `build/eco/flow` |
+| `make eco-check-rules`, `eco-check-clock`, `eco-check-floorplan`, `eco-check-scan-enable`, `eco-scan-sim`, `eco-fourstate`, `eco-handoff`, `eco-check-views` | the own steps of release 1.0 on the ECO's database |
+| `make eco-image` | the picture of the area that the ECO changed |
 
 `build/` holds every result and is not committed. Link it to a folder
 outside the checkout to keep results between checkouts. The SDC limits no
@@ -131,21 +168,48 @@ clock-slew script; sign-off's clocks check measures clock-pin slew at TT.
 
 Closed on flow run 10: setup and hold in both modes at every corner, signal
 slew and capacitance, extraction of every net, clock-pin slew and port
-skew, the router's checker at zero (the M6 corner spacing marker of run 9
-was between two pieces of one trunk net, and the trunk search now keeps one
-net's pieces apart), the bank macro clock lead of all 16 macros (a feed
-buffer ahead of the tap for the macros that one tap cannot reach in time),
-the kit's DRC deck, LVS, IR drop, the manufacturability rules at zero (no
-clock trunk shape below M6), the ECO stage in the chain to GDS, the
-hand-off views and their read-back, and runs/signoff.csv.
+skew, the router's checker at zero, the bank macro clock lead of all 16
+macros, the kit's DRC deck, LVS, IR drop, the manufacturability rules at
+zero, the ECO stage in the chain to GDS, the hand-off views and their
+read-back, and runs/signoff.csv.
+
+Closed on flow run 11: release 1.1 signed off with its `[frozen]` table and
+bounds, its patched bench, the mutants of its new lines, and every own step
+on its database; release 1.0 signed off again on the same rebuild. Also
+closed since release 1.0:
+
+- The scan enable tree is timed at the shift period on the final layout
+  (`make check-scan-enable`), and the integration notes say which registers
+  behind clock gates the hand-off shift SDC leaves unconstrained in OpenSTA,
+  how sign-off times them and what the SoC's timer must do.
+- The hand-off manifest names its commit clean or lists each differing path
+  with its cause, and the hand-off waits for the sign-off run.
+- Two rebuilds of release 1.0 part at the tool's mirroring in detailed
+  placement, not at the project's scripts (runs/rebuild_repeatability.rst);
+  the ECO depends on no instance name or place of one rebuild.
+- The trunk stage database's M7 short markers are the router checker's
+  misreading of M6 wires (runs/clock_trunks.rst).
 
 Open, each with its row in `signoff/pending` (rows that sign-off does not
 judge):
 
-- The ECO stage repairs only by swaps that keep a cell's layout. Its buffer
-  and hold-buffer repair with incremental rerouting broke down in the
-  detailed router's first iteration and was taken out (runs/eco_stage.rst).
+- The release 1.0 ECO stage repairs only by swaps that keep a cell's layout.
+  The release 1.1 ECO routes its cells with the same router on the untouched
+  routed block, which points at that stage's own extraction and guide
+  widening as the cause of its breakdowns, but the 1.0 stage is frozen.
 - The size is 1.8 times the first estimate; the plan carries the breakdown
   by unit.
 - Five mutants survive with no effect that the specification lets the bench
   see (tb/README.rst).
+
+Listed misses of release 1.1 (doc/release_1.1.rst): the identification
+register reads the same in both releases; the four hold cells of its repair
+were placed on a placement estimate and are not needed on the extracted
+layout; the buffer hand-over check, the timing comparison with sign-off and
+the power run at SS ran for release 1.0 only. In flow run 11 both hand-off
+manifests first listed runs/signoff.csv as an unexplained local change,
+because the release 1.1 recording run had added its rows beside the release
+1.0 rows. The manifest now judges only the rows that differ from the commit;
+run again with it on flow run 11, the release 1.1 manifest explains the
+file, and the release 1.0 manifest, whose own run did not record, still
+lists it as unexplained.
