@@ -39,7 +39,9 @@ sign-off and the own steps on the ECO's database. doc/release_1.1.rst is
 its release note. Flow run 11 (runs/release_run_1_1.rst) is its release
 run: a clean checkout of b081a60 with an empty build folder built release
 1.0 to GDS, the checkout moved to 22abb8a, whose flow stage inputs are the
-same, and `make eco-signoff ECO_SIGNOFF_RECORD=--record` applied the ECO and
+same, so no 1.0 stage ran again, and `make eco-signoff
+ECO_SIGNOFF_RECORD=--record` applied the ECO (two `make` commands on one
+build folder, not one from an empty folder at one commit) and
 gave `SIGNOFF PASS timewarp_eco: 29 passed; not applicable: antenna,
 rebuilt, levels, faults, record` with every own step passing. It added 18
 cells, moved, resized and removed none, and rerouted 38 nets. `make
@@ -51,8 +53,8 @@ runs/signoff.csv in place, `signoff run signoff/timewarp_eco.toml
 ## Targets and results
 
 Release 1.0 figures are from flow run 10 at commit 693034f (RTL of e8b0087)
-and release 1.1 figures from flow run 11 (ECO at commit 22abb8a), unless a row says
-otherwise. A single figure stands for both releases where they are equal.
+and release 1.1 figures from flow run 11 (ECO at commit 22abb8a), unless a
+row says otherwise. A single figure stands for both releases where they are equal.
 
 | target | limit | release 1.0 | release 1.1 | from |
 |---|---|---|---|---|
