@@ -1,4 +1,4 @@
-# Scan enable settling at the shift period on the final layout, at SS
+# Scan enable against the shift and capture edges on the final layout, one corner a session
 
 set database $::env(SCAN_ENABLE_ODB)
 set parasitics $::env(SCAN_ENABLE_SPEF)
@@ -11,8 +11,10 @@ foreach file [list $database $parasitics $limits_file] {
 }
 file mkdir [file dirname $report_file]
 
-# Slow corner, with the clock gate libraries as sign-off reads them
-set ::env(FLOW_CORNERS) slow
+# One corner, with the clock gate libraries as sign-off reads them
+set corner $::env(SCAN_ENABLE_CORNER)
+set process [dict get {slow SS fast FF} $corner]
+set ::env(FLOW_CORNERS) $corner
 source flow/load.tcl
 read_design $database
 
@@ -44,13 +46,16 @@ foreach line [split $text \n] {
 
 # Shift-capture clocks
 # scan_en falls after the last shift edge and must settle at every SE pin
-# before the capture edge one shift period later. Both clocks get the same
-# waveform, so an SE pin on clk_ring is timed against the clk_ring edge of
-# that same capture.
+# before the capture edge one shift period later. It must also reach no SE
+# pin before the hold requirement of that last shift edge, so the hold
+# check at the launch edge is the one we need. The same holds for the rise
+# after a capture edge. Both clocks get the same waveform, so an SE pin on
+# clk_ring is timed against the clk_ring edge of that same shift or capture.
 set clocks {clk_core clk_ring}
 foreach clock $clocks {
   create_clock -name $clock -period [expr { 1000.0 * [dict get $limits period_ns/$clock] }] [get_ports $clock]
   set_clock_uncertainty -setup [expr { 1000.0 * [dict get $limits setup_uncertainty_ns/$clock] }] [get_clocks $clock]
+  set_clock_uncertainty -hold [expr { 1000.0 * [dict get $limits hold_uncertainty_ns/$clock] }] [get_clocks $clock]
 }
 set_propagated_clock [all_clocks]
 
@@ -75,11 +80,16 @@ set core_edge [at_mean_arrival clk_core]
 if { [dict exists $limits input_max_ns] } {
   set budget [expr { 1000.0 * [dict get $limits input_max_ns] }]
   set budget_text "[dict get $limits input_max_ns] ns"
+  set minimum [expr { 1000.0 * [dict get $limits input_min_ns] }]
+  set minimum_text "[dict get $limits input_min_ns] ns"
 } else {
   set budget [expr { [dict get $limits input_max_pct] / 100.0 * 1000.0 * [dict get $limits period_ns/clk_core] }]
   set budget_text "[dict get $limits input_max_pct]% of the clk_core period"
+  set minimum [expr { [dict get $limits input_min_pct] / 100.0 * 1000.0 * [dict get $limits period_ns/clk_core] }]
+  set minimum_text "[dict get $limits input_min_pct]% of the clk_core period"
 }
 set_input_delay {*}$core_edge -max $budget [get_ports scan_en]
+set_input_delay {*}$core_edge -min $minimum [get_ports scan_en]
 lappend spef_messages {*}[read_parasitics [file rootname $report_file]_spef_again.log]
 set reference [expr { [llength $core_edge] == 4 ? [get_full_name [lindex $core_edge 3]] : "the clock edge" }]
 
@@ -205,10 +215,35 @@ if { $latest_end ne "" } {
   }
 }
 
+# Paths from scan_en, earliest arrivals
+set hold_ends [find_timing_paths -from [get_ports scan_en] -path_delay min -group_path_count 10000000 \
+  -endpoint_path_count 2]
+set hold_timed [dict create]
+foreach end $hold_ends {
+  set slack [sta::time_sta_ui [$end slack]]
+  if { $slack > 1e20 } {
+    continue
+  }
+  set pin [$end pin]
+  set name [plain [get_full_name $pin]]
+  set arrival [sta::time_sta_ui [$end data_arrival_time]]
+  set clock [sta::get_name [$end target_clk]]
+  if { [dict exists $hold_timed $name] } {
+    lassign [dict get $hold_timed $name] - - worst_slack earliest
+    set slack [expr { min($slack, $worst_slack) }]
+    set arrival [expr { min($arrival, $earliest) }]
+  }
+  dict set hold_timed $name [list $pin $clock $slack $arrival]
+}
+
 set untimed {}
+set hold_untimed {}
 dict for {pin master} $netlist_pins {
   if { ![dict exists $timed $pin] } {
     lappend untimed $pin
+  }
+  if { ![dict exists $hold_timed $pin] } {
+    lappend hold_untimed $pin
   }
 }
 set other_ends {}
@@ -221,15 +256,17 @@ dict for {pin entry} $timed {
 # Report
 set failures {}
 set report [open $report_file w]
-puts $report "Scan enable settling at the shift period, SS, [expr { round(100 * $derate) }]% OCV, extracted parasitics"
+puts $report "Scan enable against the last shift edge and the capture edge, $process, [expr { round(100 * $derate) }]% OCV, extracted parasitics"
 puts $report "Database $database"
 puts $report "Parasitics $parasitics"
 puts $report "Limits $limits_file"
 foreach clock $clocks {
-  puts $report [format "capture %s %.1f ps after the last shift edge, setup uncertainty %.1f ps" $clock \
-    [expr { 1000.0 * [dict get $limits period_ns/$clock] }] [expr { 1000.0 * [dict get $limits setup_uncertainty_ns/$clock] }]]
+  puts $report [format "capture %s %.1f ps after the last shift edge, setup uncertainty %.1f ps, hold uncertainty %.1f ps" \
+    $clock [expr { 1000.0 * [dict get $limits period_ns/$clock] }] \
+    [expr { 1000.0 * [dict get $limits setup_uncertainty_ns/$clock] }] [expr { 1000.0 * [dict get $limits hold_uncertainty_ns/$clock] }]]
 }
 puts $report [format "scan_en input delay %.1f ps (%s) from %s" $budget $budget_text $reference]
+puts $report [format "scan_en minimum input delay %.1f ps (%s) from %s" $minimum $minimum_text $reference]
 puts $report "driver [dict get $limits driver], load [dict get $limits load_ff] fF"
 puts $report ""
 
@@ -283,17 +320,19 @@ foreach name [lrange [lsort -dictionary $other_ends] 0 19] {
 puts $report ""
 
 # By clock and kind
+proc pin_kind { pin } {
+  global netlist_pins
+  if { ![dict exists $netlist_pins $pin] } {
+    return other
+  } elseif { [string match ICG* [dict get $netlist_pins $pin]] } {
+    return gates
+  }
+  return flops
+}
 set groups [dict create]
 dict for {pin entry} $timed {
   lassign $entry - clock slack arrival
-  if { ![dict exists $netlist_pins $pin] } {
-    set kind other
-  } elseif { [string match ICG* [dict get $netlist_pins $pin]] } {
-    set kind gates
-  } else {
-    set kind flops
-  }
-  dict lappend groups "$clock $kind" [list $pin $slack $arrival]
+  dict lappend groups "$clock [pin_kind $pin]" [list $pin $slack $arrival]
 }
 puts $report [format "%-9s %-6s %6s %10s %10s  %s" clock kind pins latest_ps slack_ps "worst endpoint"]
 foreach key [lsort [dict keys $groups]] {
@@ -328,6 +367,64 @@ if { [llength $everything] == 0 || $port_arrival eq "" } {
   puts $report "Worst path"
   sta::redirect_string_begin
   report_checks -from [get_ports scan_en] -to [lindex $worst 3] -path_delay max \
+    -format full_clock_expanded -fields {slew cap fanout} -digits 1
+  puts $report [sta::redirect_string_end]
+}
+
+# Hold against the last shift edge
+puts $report "se_pins_hold_timed [expr { [dict size $netlist_pins] - [llength $hold_untimed] }]"
+if { [dict size $netlist_pins] == 0 } {
+  puts $report "se_pins_hold_untimed 0 FAIL (no SE pins)"
+} elseif { [llength $hold_untimed] == 0 } {
+  puts $report "se_pins_hold_untimed 0 PASS"
+} else {
+  puts $report "se_pins_hold_untimed [llength $hold_untimed] FAIL"
+  lappend failures "[llength $hold_untimed] of [dict size $netlist_pins] SE pins without a hold check"
+}
+foreach name [lrange [lsort -dictionary $hold_untimed] 0 19] {
+  puts $report "  $name"
+}
+puts $report ""
+
+set groups [dict create]
+dict for {pin entry} $hold_timed {
+  lassign $entry - clock slack arrival
+  dict lappend groups "$clock [pin_kind $pin]" [list $pin $slack $arrival]
+}
+puts $report [format "%-9s %-6s %6s %11s %10s  %s" clock kind pins earliest_ps slack_ps "worst endpoint"]
+foreach key [lsort [dict keys $groups]] {
+  set members [dict get $groups $key]
+  set earliest [lindex [lsort -real -index 2 $members] 0]
+  set worst [lindex [lsort -real -index 1 $members] 0]
+  puts $report [format "%-9s %-6s %6d %11.1f %10.1f  %s" {*}$key [llength $members] \
+    [lindex $earliest 2] [lindex $worst 1] [lindex $worst 0]]
+}
+puts $report ""
+
+# The hold slack moves one for one with the minimum input delay, so the
+# earliest legal change of scan_en is the minimum less the worst slack.
+set everything {}
+dict for {pin entry} $hold_timed {
+  lappend everything [list $pin {*}[lrange $entry 2 3] [lindex $entry 0]]
+}
+if { [llength $everything] == 0 } {
+  puts $report "hold_worst_slack_ps FAIL (no hold check from scan_en)"
+  lappend failures "no hold check from scan_en"
+} else {
+  set earliest [lindex [lsort -real -index 2 $everything] 0]
+  set worst [lindex [lsort -real -index 1 $everything] 0]
+  puts $report [format "earliest_arrival_ps %.1f %s" [lindex $earliest 2] [lindex $earliest 0]]
+  if { [lindex $worst 1] < 0 } {
+    puts $report [format "hold_worst_slack_ps %.1f %s FAIL" [lindex $worst 1] [lindex $worst 0]]
+    lappend failures [format "hold slack %.1f ps at %s" [lindex $worst 1] [lindex $worst 0]]
+  } else {
+    puts $report [format "hold_worst_slack_ps %.1f %s PASS" [lindex $worst 1] [lindex $worst 0]]
+  }
+  puts $report [format "hold_earliest_change_ps %.1f from %s" [expr { $minimum - [lindex $worst 1] }] $reference]
+  puts $report ""
+  puts $report "Worst hold path"
+  sta::redirect_string_begin
+  report_checks -from [get_ports scan_en] -to [lindex $worst 3] -path_delay min \
     -format full_clock_expanded -fields {slew cap fanout} -digits 1
   puts $report [sta::redirect_string_end]
 }

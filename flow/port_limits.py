@@ -46,9 +46,12 @@ def main():
             _, uncertainty = binding(clocks, clock, args.mode, ["uncertainty_ns"])
             lines.append(f"period_ns/{clock} {float(period)}")
             lines.append(f"setup_uncertainty_ns/{clock} {float(uncertainty[1])}")
+            lines.append(f"hold_uncertainty_ns/{clock} {float(uncertainty[0])}")
 
-        # A budget is given in ns or as a share of the clock's period.
+        # A budget is given in ns or as a share of the clock's period, as a
+        # minimum and a maximum.
         key, budget = binding(ports, args.port, args.mode, ["input_ns", "input_pct"])
+        lines.append(f"{key.replace('input', 'input_min')} {float(budget[0])}")
         lines.append(f"{key.replace('input', 'input_max')} {float(budget[1])}")
         _, driver = binding(ports, args.port, args.mode, ["driver"])
         _, load = binding(ports, args.port, args.mode, ["load_ff"])

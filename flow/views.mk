@@ -24,7 +24,7 @@ VIEW_SDC_FILES := $(VIEWS_SDC) $(wildcard $(dir $(VIEWS_SDC))*.tcl)
 # The functional constraints hold scan_en low, so it has no arc in these views.
 VIEWS_HELD := scan_en
 
-.PHONY: views check-views check-views-bad
+.PHONY: views check-views check-views-bad check-unconstrained check-unconstrained-bad
 
 views: $(VIEW_LEF) $(VIEW_LIBS)
 
@@ -65,8 +65,48 @@ check_views = mkdir -p $(2); failed=0; \
 	for sdc in $(3); do { $(call check_views_sdc,$(1),$(2)); } || failed=1; done; \
 	test $$failed -eq 0
 
+# Registers behind the clock gates
+# With the kit's gate model the shift SDC leaves every register behind a
+# held gate unconstrained in OpenSTA. The step counts the gates, their flops
+# and the unconstrained endpoints, fails on an endpoint that no held gate
+# explains, and compares the counts with those of the integration notes.
+UNCONSTRAINED_CORNER ?= slow
+UNCONSTRAINED_REPORT ?= $(CHECK_VIEWS_LOGS)/unconstrained_shift_$(UNCONSTRAINED_CORNER).rpt
+UNCONSTRAINED_EXPECTED ?= gates_held 77 flops_behind_gates 13250 unconstrained_endpoints 21784
+unconstrained_sections := clock_gates gates_held flops flops_behind_gates other_gate_loads unconstrained_endpoints \
+	endpoints_on_gated_flops endpoints_after_gated_flops endpoints_at_outputs unexplained_endpoints
+
+# Arguments: hand-off folder, report, expected figures
+check_unconstrained = mkdir -p $(dir $(2)) && rm -f $(2) && \
+	FLOW_PLATFORM=$(PLATFORM_COPY) UNCONSTRAINED_CORNER=$(UNCONSTRAINED_CORNER) \
+	UNCONSTRAINED_SDC=$(1)/timewarp_shift_$(UNCONSTRAINED_CORNER).sdc UNCONSTRAINED_NETLIST=$(1)/timewarp.v \
+	UNCONSTRAINED_SPEF=$(1)/timewarp.spef UNCONSTRAINED_REPORT=$(2) UNCONSTRAINED_EXPECTED="$(3)" \
+	$(OPENROAD) -exit -no_init -no_splash -threads $(VIEWS_THREADS) -log $(basename $(2)).log \
+	flow/count_unconstrained.tcl >/dev/null; status=$$?; \
+	if [ -f $(2) ]; then cat $(2); else tail -n 20 $(basename $(2)).log; status=1; fi; \
+	for section in $(unconstrained_sections); do \
+		grep -q "^$$section " $(2) 2>/dev/null || { echo "$(2): no $$section line"; status=1; }; done; \
+	set -- $(3); while [ $$\# -ge 2 ]; do \
+		grep -q "^expected $$1 $$2 " $(2) 2>/dev/null || { echo "$(2): no comparison of $$1"; status=1; }; shift 2; done; \
+	test $$status -eq 0 && test "$$(tail -n 1 $(2))" = "UNCONSTRAINED PASS"
+
 check-views:
-	@$(call check_views,$(CHECK_VIEWS_DIR),$(CHECK_VIEWS_LOGS),$(notdir $(HANDOFF_SDCS)))
+	@status=0; { $(call check_views,$(CHECK_VIEWS_DIR),$(CHECK_VIEWS_LOGS),$(notdir $(HANDOFF_SDCS))); } || status=1; \
+		( $(call check_unconstrained,$(CHECK_VIEWS_DIR),$(UNCONSTRAINED_REPORT),$(UNCONSTRAINED_EXPECTED)) ) || status=1; \
+		test $$status -eq 0
+
+check-unconstrained:
+	@$(call check_unconstrained,$(CHECK_VIEWS_DIR),$(UNCONSTRAINED_REPORT),$(UNCONSTRAINED_EXPECTED))
+
+# The same step with no unconstrained endpoint stated must end on its own
+# verdict, failing on that comparison.
+UNCONSTRAINED_BAD_REPORT ?= $(VIEWS_BAD_DIR)_unconstrained/unconstrained_shift_$(UNCONSTRAINED_CORNER).rpt
+check-unconstrained-bad:
+	@if ( $(call check_unconstrained,$(CHECK_VIEWS_DIR),$(UNCONSTRAINED_BAD_REPORT),unconstrained_endpoints 0) ); then \
+		echo "check-unconstrained-bad: the step passed a count that differs from the stated one"; exit 1; fi; \
+		grep -q '^expected unconstrained_endpoints 0 [0-9]* FAIL$$' $(UNCONSTRAINED_BAD_REPORT) && \
+		test "$$(tail -n 1 $(UNCONSTRAINED_BAD_REPORT))" = "UNCONSTRAINED FAIL" && \
+		echo "check-unconstrained-bad: the step fails on the differing count"
 
 # The check must fail on a copy of the folder with a fast view that lacks
 # one output port, an abstract with M7 over a reserved track and one strip
