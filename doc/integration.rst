@@ -400,42 +400,82 @@ Scan enable timing
 Neither sign-off mode times a transition of ``scan_en``, because the
 functional mode holds it at 0 and shift mode at 1. ``make
 check-scan-enable`` times it on its own, on the final database with the
-flow's extracted parasitics at SS. We assume that ``scan_en`` falls after
-the last shift edge and that the capture edge comes one shift period
-(10 ns) later on both clocks, with the edges of the two clocks aligned at
-their pins. ``scan_en`` has the budget of every port in shift mode, 50% of
-the period, so it may arrive 5,000 ps after the ``clk_core`` reference edge
-(the register ``gen_pipe[6].u_rmw/t_word_depth[2]``, at 288.5 ps late
-arrival). The port is driven by a ``BUFx4_ASAP7_75t_R``, and the paths
-carry the 30 ps setup uncertainty and the 5% OCV derate of sign-off. The
-step fails on a negative slack, and also when the number of SE pins that it
-times differs from the number in the netlist. ``make check-scan-enable-bad``
-must fail on a copy of the limits with a budget of 95% and on a copy of the
-database with one SE pin cut from the tree, and it does.
+flow's extracted parasitics, in one OpenSTA session at SS and one at FF. We
+assume that ``scan_en`` falls after the last shift edge and that the
+capture edge comes one shift period (10 ns) later on both clocks, with the
+edges of the two clocks aligned at their pins. Its rise before the next
+shift follows a capture edge in the same way.
+
+``scan_en`` has the shift budget of every port, counted from the
+``clk_core`` reference edge (section "Port budgets"). At SS the reference
+is the register ``gen_pipe[6].u_rmw/t_word_depth[2]``, at 288.5 ps late and
+245.7 ps early arrival, and at FF it is ``gen_pipe[6].u_rmw/w_color[19]``,
+at 191.9 ps and 165.1 ps. The maximum of 50% of the period lets
+``scan_en`` arrive 5,000 ps after that edge, and the step times this for
+setup against the capture edge. The minimum of 0 lets it change at the
+reference edge itself, and the step times this for hold against the last
+shift edge. A change leaves the port at the reference register's early
+clock arrival plus the minimum input delay, and reaches each SE pin of a
+scan flop or clock gate after the shortest path through the tree. It must
+not arrive before the pin's hold requirement, which is the late clock
+arrival at that flop or gate plus its library hold time and the 8 ps hold
+uncertainty. The hold slack is the difference and moves one for one with
+the minimum input delay, so ``scan_en`` may change at the port as early as
+the worst hold slack before the reference edge (the step reports this as
+``hold_earliest_change_ps``).
+
+The port is driven by a ``BUFx4_ASAP7_75t_R``, and the paths carry the
+30 ps setup and 8 ps hold uncertainty and the 5% OCV derate of sign-off.
+The step fails on a negative setup or hold slack, and also when the number
+of SE pins that it times for setup or for hold differs from the number in
+the netlist. ``make check-scan-enable-bad`` must fail on three copies, and
+it does: limits with a maximum of 95% (setup slack -141.3 ps), limits with
+a minimum of -10%, so that ``scan_en`` may change 1,000 ps before the
+reference edge (hold slack -821.9 ps, setup still passing), and a database
+with one SE pin cut from the tree.
+
+Both releases give the same figures on flow run 11, release 1.0 on its
+final database and release 1.1 on the ECO's final database with its own
+SPEF.
 
 .. list-table::
    :header-rows: 1
    :widths: 34 66
 
    * - item
-     - flow run 10, SS
-   * - SE pins timed
+     - releases 1.0 and 1.1, flow run 11
+   * - SE pins timed for setup and for hold
      - 15,195 of 15,195 (14,142 scan flops on ``clk_core``, 976 on
        ``clk_ring`` and the 77 clock gates)
    * - ``scan_en`` tree
      - 511 buffers, every net extracted
-   * - latest arrival at an SE pin
+   * - latest arrival at an SE pin, SS
      - 5,664.5 ps after the edge, which is 376.0 ps after the budget
        (``gen_pair[5].u_pair/gen_slot[3].slot_data[24]``)
-   * - worst setup slack
+   * - worst setup slack, SS
      - +4,358.7 ps (``u_desc_fifo/entry[190]``, on ``clk_ring``)
-   * - worst setup slack at a clock gate
+   * - worst setup slack at a clock gate, SS
      - +4,366.0 ps (``u_resolve/u_clock_gate.u_icg``)
+   * - earliest arrival at an SE pin, FF
+     - 323.7 ps after the edge (``gen_pair[2].u_pair/gen_slot[0].slot_data[2]``)
+   * - worst hold slack, SS
+     - +178.1 ps (``gen_pipe[5].u_rmw/d_addr[4]``, on ``clk_core``)
+   * - worst hold slack, FF
+     - +108.0 ps (``gen_pipe[4].u_rmw/t_word_depth[14]``, on ``clk_core``)
+   * - worst hold slack at a clock gate, FF
+     - +170.8 ps (``gen_pipe[4].u_rmw/gen_queue[1].gen_slot[0].u_clock_gate.u_icg``)
 
-The ``clk_ring`` flops are the tightest, because their clock arrives about
-180 ps before that of ``clk_core``, from whose reference the budget counts.
-With this clocking, ``scan_en`` may reach its pin as late as 9,358 ps after
-the reference edge.
+For setup the ``clk_ring`` flops are the tightest, because their clock
+arrives about 180 ps before that of ``clk_core``, from whose reference the
+budget counts. With this clocking, ``scan_en`` may reach its pin as late as
+9,358 ps after the reference edge. For hold the ``clk_core`` flops are the
+tightest, and FF is the worst corner. There a change at the reference edge
+leaves the port at 165.1 ps and reaches
+``gen_pipe[4].u_rmw/t_word_depth[14]`` through four buffers at 324.6 ps.
+That flop's clock arrives at 210.2 ps, and with the 8 ps uncertainty and
+its hold time of -1.6 ps the pin needs the change no earlier than 216.6 ps.
+``scan_en`` may therefore change as early as 108.0 ps before the reference
+edge, so the SoC's minimum of 0 keeps that much margin.
 
 Clock gates in shift mode
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -448,9 +488,20 @@ through a gate whose SE is held at 1. A timer that reads the hand-off
 netlist, SPEF and shift-mode SDC with the kit's Liberty therefore gives the
 registers behind the 77 gates no rising edge, so they are neither launched
 nor captured, and ``check_setup`` reports 21,784 unconstrained endpoints at
-every corner (``make check-views`` prints that count). We traced each
-register's clock pin back to its gate in an OpenSTA session on the hand-off
-views of flow run 10 at SS. The gates clock 13,250 of the 15,118 flops.
+every corner (``make check-views`` prints that count for each shift SDC).
+
+``make check-views`` also counts them, in a step of its own that runs
+alone as ``make check-unconstrained``. In an OpenSTA session at SS on the
+hand-off netlist, SPEF and shift SDC with the kit's libraries, the step
+takes the gates whose SE is at 1, follows each one's output through the
+clock buffers to the flops that it clocks, and sorts every endpoint that
+``check_setup`` lists by its cause. It fails on an endpoint that no held
+gate explains, and when the number of held gates, of flops behind them or
+of unconstrained endpoints differs from the figures here. ``make
+check-unconstrained-bad`` states no unconstrained endpoint, and the step
+fails on that count, as it must. On flow run 11 the step gives the same
+figures for release 1.0 and release 1.1 and explains every endpoint. The
+gates clock 13,250 of the 15,118 flops.
 
 .. list-table::
    :header-rows: 1
@@ -511,9 +562,10 @@ views of flow run 10 at SS. The gates clock 13,250 of the 15,118 flops.
      - 8,337
      - 13,045
 
-The remaining 402 endpoints have the same cause. They are 190 SI pins of
-ungated flops whose predecessor in the chain is gated, and 212 outputs
-driven by gated flops (the ``m_hist`` and ``m_warp`` data and framing,
+The remaining 402 endpoints have the same cause, since every register in
+their fanin is gated. They are 190 SI pins of ungated flops whose
+predecessor in the chain is gated, and 212 outputs driven by gated flops
+(the ``m_hist`` and ``m_warp`` data and framing,
 ``s_hist_tready`` and ``scan_out[14:0]``).
 
 Sign-off times all of them. It reads its own copy of the sequential
@@ -537,15 +589,84 @@ with its own model of an integrated clock gate may keep the kit's view, but
 its ``check_timing`` in shift mode should then also find no unclocked
 register and no unconstrained endpoint.
 
-Note that the shift-mode hand-off SDC was written with the kit's gate
-model, so its port budgets count from a reference register chosen among
-the ungated ones (``gen_pair[2].u_pair/queue_get[0]`` at SS). Its reference
-arrivals are 6.5 to 9.2 ps later (late) and 9.2 to 9.7 ps later (early)
-than those of the block's own shift constraints, which use the functional
-reference. The minimum port delays of the shift SDC are therefore up to
-9.7 ps away from those that sign-off timed, which is small against the
-shift-mode port hold slacks of sign-off (+23.9 ps into the block and
-+34.3 ps out of it at FF).
+Port budgets of the shift hand-off SDC
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The shift hand-off SDC was also written with the kit's gate model. The
+registers behind the gates had no clock arrival in that session, so its
+``clk_core`` port budgets count from a reference register chosen among the
+ungated ones. Sign-off's shift mode counts them from the functional
+reference, the register of the clock table above, and so does every
+functional hand-off SDC. The header of each hand-off SDC names its
+reference register and gives its arrivals. The ``clk_ring`` reference is
+the same register in both, so only the ``clk_core`` budgets move. The
+arrivals are the same for release 1.0 and release 1.1 on flow run 11.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 32 20 20 20
+
+   * - corner
+     - reference of the shift hand-off SDC
+     - its arrival, late and early (ps)
+     - sign-off's reference, late and early (ps)
+     - offset, late and early (ps)
+   * - SS
+     - ``gen_pair[2].u_pair/queue_get[0]``
+     - 295.0, 255.4
+     - 288.5, 245.7
+     - 6.5, 9.7
+   * - TT
+     - ``gen_pipe[6].u_rmw/queue_get[1]``
+     - 232.2, 201.6
+     - 224.5, 192.3
+     - 7.7, 9.3
+   * - FF
+     - ``u_tile_ctrl.tx[7]``
+     - 201.1, 174.3
+     - 191.9, 165.1
+     - 9.2, 9.2
+
+Each input delay of the hand-off SDC is the budget plus the reference
+arrival, and each output delay is the budget less it, with the late arrival
+for the maximum and the early one for the minimum. Every ``clk_core``
+budget in the shift SDC therefore differs from the one that sign-off timed
+by the offset of its corner. The ports are the ``clk_core`` ports of
+section "Port budgets" (pixels, history, warped pixels and scan chains 0 to
+14). ``scan_en`` is held at 1 in this SDC, so its budget times nothing.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 30 48
+
+   * - budget
+     - shift hand-off SDC against sign-off
+     - effect for the SoC
+   * - input maximum (5,000 ps)
+     - the inputs may arrive 6.5 to 9.2 ps later
+     - optimistic: the SoC may deliver up to 9.2 ps later than sign-off
+       timed. Sign-off's worst shift setup slack on flow run 11, +557.0 ps
+       at SS, covers it.
+   * - input minimum (0 ps)
+     - the inputs must hold 9.2 to 9.7 ps longer
+     - pessimistic: the SoC holds its inputs up to 9.7 ps longer than the
+       block needs.
+   * - output maximum (5,000 ps)
+     - the outputs may arrive 6.5 to 9.2 ps later, and the SoC's part of
+       the path is that much shorter
+     - pessimistic: the SoC times the block's outputs up to 9.2 ps later
+       than sign-off guarantees.
+   * - output minimum (0 ps)
+     - the outputs must hold 9.2 to 9.7 ps longer
+     - optimistic: the SoC may count on the outputs holding up to 9.7 ps
+       longer than sign-off checked. Sign-off's shift hold slack on the
+       outputs, +34.3 ps at FF on flow run 10, covers it.
+
+The block's own slack covers both optimistic cases, so the SoC may use the
+shift SDC as it is. To get sign-off's budgets exactly, subtract the offset
+of the corner from every ``clk_core`` input delay of the shift SDC and add
+it to every ``clk_core`` output delay, the late offset for the maximum
+delays and the early one for the minimum delays.
 
 Power
 -----
@@ -659,5 +780,5 @@ These were not checked:
   run at the fast end of the range (``make sim-ratio``);
 - no ATPG patterns were generated, and the chains were only shifted in
   simulation;
-- the hold of ``scan_en`` against the last shift edge, since
-  ``make check-scan-enable`` times its setup only.
+- the hold of ``scan_en`` against the last shift edge at TT, since
+  ``make check-scan-enable`` times it at SS and FF only.
