@@ -18,6 +18,9 @@ include flow/timing.mk
 -include flow/dft.mk
 include flow/scan_enable.mk
 include eco/eco.mk
+include eco/spares/spares.mk
+include eco/spares/copy.mk
+include eco/metal/metal.mk
 
 # Reference model
 model-test:

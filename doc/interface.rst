@@ -482,9 +482,8 @@ as 0 and ignore writes. Bits not listed read as 0.
    * - 0x00
      - ``ID``
      - RO
-     - 0x5457_0100, in release 1.1 as well (the stale history rule of
-       release 1.1 changes no register, so software cannot read which rule
-       a block applies)
+     - [31:8] 0x5457_01; [7:0] minor revision, set on metal (values by
+       release below)
    * - 0x01
      - ``CONTROL``
      - WO
@@ -513,6 +512,26 @@ as 0 and ignore writes. Bits not listed read as 0.
      - RW
      - [7:0] blend weight code for confidence 0 to 15, staging; reset
        values in the table below
+
+The minor revision in the low byte of ``ID`` is set on metal. In the layout
+each of its bits is wired to one cell of a tie cell pair (a tie-high and a
+tie-low cell), so a change to the metal layers alone can raise it.
+
+.. list-table:: ``ID`` by release
+   :header-rows: 1
+
+   * - release
+     - ``ID``
+   * - 1.0
+     - 0x5457_0100
+   * - 1.1
+     - 0x5457_0100
+   * - 1.2
+     - 0x5457_0102
+
+Release 1.1 reads the same as release 1.0 because its stale history rule
+changes no register, so software cannot read which of the two rules a block
+applies.
 
 ``CORE_STATUS`` and ``SPLAT_DROPS`` live in the core and are read through a
 request and acknowledge handshake. While the core side of that handshake is

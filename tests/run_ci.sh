@@ -8,6 +8,7 @@ steps=(
   "cases-check"
   "function"
   "eco-function"
+  "spares-function"
   "bench-order"
   "sim-pipes"
   "sim-ratio"

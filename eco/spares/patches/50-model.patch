@@ -1,0 +1,34 @@
+--- a/model/timewarp_model.py
++++ b/model/timewarp_model.py
+@@ -25,7 +25,8 @@
+ ADDR_SPLAT_DROPS = 0x05
+ ADDR_TOLERANCE = 0x08
+ ADDR_WEIGHT = 0x10
+-ID_VALUE = 0x5457_0100
++# The low byte is the minor revision, which the layout sets on metal.
++ID_VALUE = 0x5457_0102
+ CONTROL_RESTART = 1 << 0
+ CONTROL_COMMIT = 1 << 1
+ 
+--- a/model/test_update.py
++++ b/model/test_update.py
+@@ -223,7 +223,7 @@
+ 
+ def test_register_file():
+     registers = RegisterFile()
+-    assert registers.read(0x00) == 0x5457_0100
++    assert registers.read(0x00) == 0x5457_0102
+     assert registers.read(0x03) == 0 and registers.read(0x01) == 0
+     registers.write(0x08, 0xFFFF_FFFF)
+     registers.write(0x1F, 0x1234)
+@@ -236,3 +236,10 @@
+     for address, data in frame_set_writes(FrameSet()):
+         registers.write(address, data)
+     assert registers.staging() == FrameSet()
++
++
++def test_id_holds_the_minor_revision_in_its_low_byte():
++    registers = RegisterFile()
++    registers.write(0x00, 0xFFFF_FFFF)
++    assert registers.read(0x00) >> 8 == 0x5457_01
++    assert registers.read(0x00) & 0xFF == 0x02
