@@ -143,6 +143,7 @@ set unknown_arrival {}
 set unknown_edge {}
 set ideal_arrival {}
 set other_sinks {}
+set tied_clock {}
 array set sinks {}
 foreach pin [get_pins -hierarchical -filter "is_clock == 1" *] {
   if { [get_property $pin direction] ne "input" } {
@@ -164,6 +165,19 @@ foreach pin [get_pins -hierarchical -filter "is_clock == 1" *] {
   }
   if { $kind eq "other" } {
     lappend other_sinks $name
+    continue
+  }
+
+  # A spare register has its clock pin tied to a tie cell until a metal
+  # change hangs it on a leaf, so it has no arrival and is counted apart.
+  set tied 0
+  foreach driver [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin] -filter "direction == output"] {
+    if { [string match {TIE*} [get_property [get_cells -of_objects $driver] ref_name]] } {
+      set tied 1
+    }
+  }
+  if { $tied } {
+    lappend tied_clock $name
     continue
   }
   set edge [active_edge $pin]
@@ -413,6 +427,10 @@ foreach {label names} [list unknown_edge $unknown_edge unknown_arrival $unknown_
   if { [llength $names] > 0 } {
     lappend failures "$label [llength $names]"
   }
+}
+puts $report "tied_clock_pins [llength $tied_clock]"
+foreach name [lrange $tied_clock 0 4] {
+  puts $report "  $name"
 }
 puts $report "unannotated_drivers_all_nets $unannotated"
 puts $report "partially_unannotated_drivers_all_nets $partial"

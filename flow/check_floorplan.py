@@ -371,6 +371,17 @@ def check_reserved_m7(block):
           "; ".join(wrong[:4]) or f"{stacks} M7 via landings of minimum width")
 
 
+def tied_inputs(inst):
+    for iterm in inst.getITerms():
+        if not iterm.isInputSignal():
+            continue
+        net = iterm.getNet()
+        drivers = [other for other in (net.getITerms() if net else []) if other.isOutputSignal()]
+        if not drivers or not all(other.getInst().getMaster().getName().startswith("TIE") for other in drivers):
+            return False
+    return True
+
+
 def check_scan(block):
     scan_port = block.findBTerm("scan_en")
     sources = set()
@@ -386,11 +397,15 @@ def check_scan(block):
                 for output in iterm.getInst().getITerms():
                     if output.isOutputSignal() and output.getNet() is not None:
                         frontier.append(output.getNet())
-    scan = plain = loose = 0
+    scan = plain = loose = spare = 0
     wrong = []
     for inst in block.getInsts():
         name = inst.getMaster().getName()
-        if SCAN_FLOP.match(name):
+        if SCAN_FLOP.match(name) and tied_inputs(inst):
+            # A spare register, every input on a tie cell and outside the
+            # chains until a metal change uses it
+            spare += 1
+        elif SCAN_FLOP.match(name):
             scan += 1
             enable = inst.findITerm("SE").getNet()
             data = inst.findITerm("SI").getNet()
@@ -403,7 +418,7 @@ def check_scan(block):
             if len(wrong) < 4:
                 wrong.append(f"{inst.getName()} is {name}")
     check("every flop a scan flop", scan > 0 and plain == 0 and loose == 0,
-          "; ".join(wrong) or f"{scan} SDFH flops, SE from scan_en, SI connected")
+          "; ".join(wrong) or f"{scan} SDFH flops, SE from scan_en, SI connected; {spare} spare SDFH with every input tied")
 
 
 def main():
