@@ -158,6 +158,10 @@ Listed misses
   software cannot tell which rule a block applies (review row RR-1).
 - The four hold cells of the repair were placed on a placement estimate and
   are not needed on the extracted layout. They cost nothing that any check
-  sees.
+  sees. The repair timed on estimates because of EST-0104, whose cause
+  (database edits between an estimate and the next resizer command, not
+  the SPEF) is in runs/est0104.rst. With extracted parasitics kept for
+  every unedited net, bits 94 to 97 hold +45.7 to +47.7 ps without the
+  cells, over the 20 ps margin. Release 1.1 stays as released.
 - The buffer hand-over check, the timing comparison with sign-off and the
   power run at SS were run for release 1.0 only.

@@ -49,9 +49,11 @@ the patch went in then stopped:
 
     [ERROR EST-0104] inconsistent parasitics state
 
-The estimator does not follow edits on nets whose parasitics came from a
-SPEF, whether the edit is made through the database or by the resizer
-(``repair_design`` stopped the same way). A global route estimate needs a
+We took this to mean that the estimator does not follow edits on nets
+whose parasitics came from a SPEF. That was wrong: runs/est0104.rst shows
+that the SPEF plays no part. An estimate leaves the estimator following
+database edits until the next resizer command, and that command stops on
+any edit made meanwhile through the database, with or without a SPEF. A global route estimate needs a
 full global route first (EST-0005 after only ``-start_incremental``), and a
 full global route would replace the guides that every kept wire follows.
 So the repair session estimates every net from its placement, as stated in

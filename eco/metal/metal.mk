@@ -13,7 +13,7 @@ METAL_CONFIG := signoff/timewarp_metal.toml
 METAL_START := $(SPARES_FLOW)/final.odb
 METAL_BIT := 0
 
-.PHONY: metal-synth metal-change metal-gds metal-signoff-run metal-check-rules
+.PHONY: metal-timing metal-synth metal-change metal-gds metal-signoff-run metal-check-rules
 
 # Synthesis of the trial's RTL with the settings of release 1.0
 $(METAL_STAMPS)/synth.sha: FORCE $(METAL_SRC)/design.json $(PLATFORM_COPY)/rules.tcl
@@ -58,5 +58,13 @@ metal-signoff-run: $(METAL_FLOW)/final.gds $(METAL_SYNTH)/1_synth.v $(METAL_SRC)
 metal-check-rules: $(METAL_FLOW)/final.odb
 	$(ECO_STEP) check-rules RULES_DB=$(METAL_FLOW)/final.odb RULES_REPORT=$(METAL_FLOW)/reports/check_rules.rpt \
 		RULES_BUILD=$(METAL_BUILD)/rules
+
+# Timing of the changed layout on its extracted parasitics; a metal-only
+# change adds no repair cell, so this and sign-off are its only timing.
+metal-timing: $(METAL_FLOW)/final.odb
+	$(call extracted_timing,$(METAL_FLOW)/final.odb,$(METAL_BUILD)/timing,$(METAL_FLOW)/reports/extracted_timing.rpt) \
+		|| { tail -n 20 $(METAL_BUILD)/timing/extracted_timing.log; exit 1; }
+	cat $(METAL_FLOW)/reports/extracted_timing.rpt
+	tail -n 1 $(METAL_FLOW)/reports/extracted_timing.rpt | grep -qx PASS
 
 .DEFAULT_GOAL := $(metal_default_goal)

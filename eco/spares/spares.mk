@@ -64,12 +64,14 @@ $(SPARES_FLOW)/12_spares_patch.odb: $(SPARES_STAMPS)/patch.sha
 spares-patch: $(SPARES_FLOW)/12_spares_patch.odb
 
 # Detailed routing of the new and changed nets, with the clock trunks held
+# The plan lets the router move up to this many further start nets.
+SPARES_BEYOND_MAX := 40
 $(SPARES_STAMPS)/route.sha: FORCE $(SPARES_FLOW)/12_spares_patch.odb
-	@$(call stamp,$@,eco/spares/spares_route.tcl flow/clock_trunks.tcl $(spares_common) \
+	@STAMP_SETTINGS="$(SPARES_BEYOND_MAX)" $(call stamp,$@,eco/spares/spares_route.tcl flow/clock_trunks.tcl $(spares_common) \
 		$(SPARES_FLOW)/12_spares_patch.odb)
 $(SPARES_FLOW)/11_eco.odb: $(SPARES_STAMPS)/route.sha
 	$(call spares_session,eco/spares/spares_route.tcl,spares_route,ROUTE_INPUT=$(SPARES_FLOW)/12_spares_patch.odb \
-		ROUTE_PLANNED=$(SPARES_FLOW)/spares_nets.txt ROUTE_PREFIX=spares)
+		ROUTE_PLANNED=$(SPARES_FLOW)/spares_nets.txt ROUTE_PREFIX=spares ROUTE_BEYOND_MAX=$(SPARES_BEYOND_MAX))
 	cat $(SPARES_FLOW)/reports/spares_route_summary.rpt
 spares-route: $(SPARES_FLOW)/11_eco.odb
 
@@ -128,7 +130,7 @@ spares_scan_enable_vars = SCAN_ENABLE_WORK=$(SPARES_FLOW) SCAN_ENABLE_ODB=$(SPAR
 spares_compare_vars = COMPARE_ODB=$(SPARES_FLOW)/final.odb COMPARE_SPEF=$(SPARES_FLOW)/final.spef \
 	COMPARE_SIGNOFF=$(SPARES_SIGNOFF_OUT) COMPARE_OUT=$(SPARES_BUILD)/timing_compare
 
-.PHONY: spares-bench-order spares-check-rules spares-check-rules-bad spares-check-clock spares-check-floorplan spares-scan-sim \
+.PHONY: spares-timing-bad spares-bench-order spares-check-rules spares-check-rules-bad spares-check-clock spares-check-floorplan spares-scan-sim \
 	spares-fourstate spares-handoff spares-check-views spares-check-views-bad spares-check-scan-enable \
 	spares-compare-timing spares-power-ss
 spares-check-rules: $(SPARES_FLOW)/final.odb
@@ -178,5 +180,25 @@ spares-bench-order: $(SPARES_SRC)/design.json
 		design["bench"]["plusargs"] = [args.replace(" +cases=./tests/cases", "") for args in design["bench"]["plusargs"]]; \
 		json.dump(design, open(path, "w"), indent=2)' $(SPARES_BUILD)/order/design.json
 	$(SPARES_BUILD)/order/tb/run_buffer_order.sh $(abspath $(SPARES_BUILD)/bench_order)
+
+# Timing on the extracted parasitics of the final layout, at SS and FF
+# Arguments: database, output folder, report
+extracted_timing = mkdir -p $(2) && FLOW_PLATFORM=$(PLATFORM_COPY) FLOW_BUILD=$(2) FLOW_SDC=constraints/func.sdc \
+	NUM_CORES=4 TIMING_DB=$(1) TIMING_REPORT=$(3) \
+	$(OPENROAD) -exit -no_init -no_splash -threads 4 eco/spares/extracted_timing.tcl >$(2)/extracted_timing.log 2>&1
+spares-timing: $(SPARES_FLOW)/final.odb
+	$(call extracted_timing,$(SPARES_FLOW)/final.odb,$(SPARES_BUILD)/timing,$(SPARES_FLOW)/reports/extracted_timing.rpt) \
+		|| { tail -n 20 $(SPARES_BUILD)/timing/extracted_timing.log; exit 1; }
+	cat $(SPARES_FLOW)/reports/extracted_timing.rpt
+	tail -n 1 $(SPARES_FLOW)/reports/extracted_timing.rpt | grep -qx PASS
+
+# The same on a copy with one routed net's wire removed, which must fail
+spares-timing-bad: $(SPARES_FLOW)/final.odb
+	mkdir -p $(SPARES_BUILD)/timing_bad
+	TIMING_DB=$(SPARES_FLOW)/final.odb TIMING_BAD_DB=$(SPARES_BUILD)/timing_bad/bad.odb \
+		$(OPENROAD) -exit -no_init -no_splash eco/spares/extracted_timing_bad.tcl >$(SPARES_BUILD)/timing_bad/bad.log 2>&1
+	! $(call extracted_timing,$(SPARES_BUILD)/timing_bad/bad.odb,$(SPARES_BUILD)/timing_bad,$(SPARES_BUILD)/timing_bad/report.rpt)
+	grep -q '^FAIL' $(SPARES_BUILD)/timing_bad/report.rpt
+	echo "spares-timing-bad: the check fails on a net without wiring"
 
 .DEFAULT_GOAL := $(spares_default_goal)
