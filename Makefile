@@ -20,6 +20,7 @@ include flow/scan_enable.mk
 include eco/eco.mk
 include eco/spares/spares.mk
 include eco/spares/copy.mk
+include eco/spares/check.mk
 include eco/metal/metal.mk
 
 # Reference model

@@ -141,8 +141,8 @@ so a multiplexer is an AO22 with a spare inverter on its select.
 
 A cluster holds 26 spares and 3 tie cells. There are 40 clusters, so 1,040
 spares, 1.00% of the 103,732 standard cells of release 1.1, and 1,160 cells
-with the tie cells. Spare LVT cells lower the SLVT share (12.3% of the standard cells in
-release 1.1) and never raise it. A metal-only change cannot swap a cell's
+with the tie cells. Spare LVT cells lower the SLVT share (12.9% of the standard cells in
+release 1.1, physical-only cells left out) and never raise it. A metal-only change cannot swap a cell's
 threshold voltage, and ``clk_core`` closes with a few picoseconds of setup
 slack, so a fix on a critical ``clk_core`` path may find the LVT spares too
 slow. Such a fix needs a new base.

@@ -13,7 +13,7 @@ METAL_CONFIG := signoff/timewarp_metal.toml
 METAL_START := $(SPARES_FLOW)/final.odb
 METAL_BIT := 0
 
-.PHONY: metal-timing metal-synth metal-change metal-gds metal-signoff-run metal-check-rules
+.PHONY: metal-signoff metal-timing metal-synth metal-change metal-gds metal-signoff-run metal-check-rules
 
 # Synthesis of the trial's RTL with the settings of release 1.0
 $(METAL_STAMPS)/synth.sha: FORCE $(METAL_SRC)/design.json $(PLATFORM_COPY)/rules.tcl
@@ -66,5 +66,12 @@ metal-timing: $(METAL_FLOW)/final.odb
 		|| { tail -n 20 $(METAL_BUILD)/timing/extracted_timing.log; exit 1; }
 	cat $(METAL_FLOW)/reports/extracted_timing.rpt
 	tail -n 1 $(METAL_FLOW)/reports/extracted_timing.rpt | grep -qx PASS
+
+# The trial: the change with its rule check and timing, then its sign-off
+metal-signoff:
+	$(MAKE) --no-print-directory metal-check-rules
+	$(MAKE) --no-print-directory metal-timing
+	$(MAKE) --no-print-directory metal-function
+	$(MAKE) --no-print-directory metal-signoff-run
 
 .DEFAULT_GOAL := $(metal_default_goal)

@@ -19,8 +19,8 @@ from collections import defaultdict
 import odb
 
 WIRE_MARGIN = 40  # nm beyond an M2 shape that a new cell keeps clear
-MAX_TRACKS_USED = 3  # M2 tracks over a cell without M2 shapes that start nets may use
-MAX_DISPLACED = 2  # start nets whose M2 wiring a cell with M2 shapes may displace
+MAX_TRACKS_USED = 2  # M2 tracks over a cell without M2 shapes that start nets may use
+MAX_DISPLACED = 2  # start nets whose M2 wiring a cell with M2 shapes may displace at first
 M2_MASTERS = ("SDFHx1_ASAP7_75t_L",)
 
 # Revision cells, with the ring slave flops whose pins they join
@@ -104,19 +104,22 @@ class Rows:
                     found[id(entry)] = entry
         return found.values()
 
-    def cost(self, row_y, x, width, displace):
-        """None where the cell may not go, else the start nets it displaces."""
+    def cost(self, row_y, x, width, displace, limit):
+        """None where the cell may not go, else the start nets it displaces.
+        No cell goes under clock wiring."""
         wires = self.wires_over(row_y, x, width)
+        if not all(self.movable[entry[3]] for entry in wires):
+            return None
         if displace:
             nets = {entry[3] for entry in wires}
-            if len(nets) > MAX_DISPLACED or not all(self.movable[net] for net in nets):
+            if len(nets) > limit or not all(self.movable[net] for net in nets):
                 return None
             return nets
         if len({entry[2] for entry in wires}) > MAX_TRACKS_USED:
             return None
         return set()
 
-    def nearest(self, width, pad, x, y, radius, displace):
+    def nearest(self, width, pad, x, y, radius, displace, limit=MAX_DISPLACED):
         """Site for a cell of this width near (x, y): the fewest displaced
         nets, then the shortest distance, or None."""
         best = None
@@ -146,7 +149,7 @@ class Rows:
                     distance = math.hypot(candidate + width / 2 - x, dy)
                     if best is not None and (best[0], best[1]) <= (0, distance):
                         continue
-                    nets = self.cost(row_y, candidate, width, displace)
+                    nets = self.cost(row_y, candidate, width, displace, limit)
                     if nets is None:
                         continue
                     key = (len(nets), distance)
@@ -213,9 +216,12 @@ def main():
     def place(name, master, x, y, tie, lines):
         width = width_of(master)
         pad = rows.site if master in padded else 0
+        # A register that finds no site within 16 um displaces more nets
+        # rather than go further, since a long tie net would cross the
+        # macros.
         found = None
-        for radius in (8000, 16000, 32000):
-            found = rows.nearest(width, pad, x, y, radius, master in M2_MASTERS)
+        for radius, limit in ((8000, 2), (16000, 2), (16000, 4), (16000, 8), (32000, 2)):
+            found = rows.nearest(width, pad, x, y, radius, master in M2_MASTERS, limit)
             if found is not None:
                 break
         if found is None:

@@ -18,6 +18,7 @@ steps=(
   "check-spares"
   "check-spares-bad"
   "spares-timing"
+  "spares-timing-bad"
   "spares-mutants"
   "spares-bench-order"
   "spares-image"

@@ -130,7 +130,7 @@ spares_scan_enable_vars = SCAN_ENABLE_WORK=$(SPARES_FLOW) SCAN_ENABLE_ODB=$(SPAR
 spares_compare_vars = COMPARE_ODB=$(SPARES_FLOW)/final.odb COMPARE_SPEF=$(SPARES_FLOW)/final.spef \
 	COMPARE_SIGNOFF=$(SPARES_SIGNOFF_OUT) COMPARE_OUT=$(SPARES_BUILD)/timing_compare
 
-.PHONY: spares-timing-bad spares-bench-order spares-check-rules spares-check-rules-bad spares-check-clock spares-check-floorplan spares-scan-sim \
+.PHONY: spares-signoff release-1.2 spares-timing-bad spares-bench-order spares-check-rules spares-check-rules-bad spares-check-clock spares-check-floorplan spares-scan-sim \
 	spares-fourstate spares-handoff spares-check-views spares-check-views-bad spares-check-scan-enable \
 	spares-compare-timing spares-power-ss
 spares-check-rules: $(SPARES_FLOW)/final.odb
@@ -200,5 +200,15 @@ spares-timing-bad: $(SPARES_FLOW)/final.odb
 	! $(call extracted_timing,$(SPARES_BUILD)/timing_bad/bad.odb,$(SPARES_BUILD)/timing_bad,$(SPARES_BUILD)/timing_bad/report.rpt)
 	grep -q '^FAIL' $(SPARES_BUILD)/timing_bad/report.rpt
 	echo "spares-timing-bad: the check fails on a net without wiring"
+
+# Whole sign-off of release 1.2 with every own step, and a count
+spares-signoff:
+	@eco/spares/run_signoff.sh
+
+# Release run of 1.2: releases 1.0 and 1.1 rebuilt and signed off on the
+# way, 1.1 against its recorded figures, then 1.2 recorded and run with
+# the release bars, then the metal-only trial
+release-1.2:
+	@eco/spares/release.sh
 
 .DEFAULT_GOAL := $(spares_default_goal)

@@ -34,6 +34,9 @@ foreach net [$block getNets] {
 set held [hold_clock_trunks]
 puts "clock trunk nets held: $held"
 
+# The start nets' guides reach M7, so the router keeps M7. A new net on
+# M7 stops the session below, and the rule check finds any rerouted start
+# net on a reserved track.
 set_routing_layers -signal M2-M7 -clock [join $clock_trunk_layers -]
 detailed_route \
   -output_drc $reports/${prefix}_route_drc.rpt \
@@ -47,9 +50,13 @@ if { ![design_is_routed -verbose] } {
   utl::error ECO 20 "the design has unrouted nets"
 }
 
-# Nets the router changed, and M7 on any of them
+# Nets the router changed, and M7 on any new one
+# The router may move a few start nets beside the new cells, up to the
+# plan's bound, but never a clock net.
+set beyond_limit $::env(ROUTE_BEYOND_MAX)
 set rerouted {}
 set beyond {}
+set beyond_clock {}
 set m7_nets {}
 foreach net [$block getNets] {
   set name [$net getName]
@@ -63,8 +70,12 @@ foreach net [$block getNets] {
   lappend rerouted $name
   if { [lsearch -exact $planned $name] < 0 } {
     lappend beyond $name
+    if { [$net getSigType] eq "CLOCK" || [string match clknet* $name] } {
+      lappend beyond_clock $name
+    }
   }
-  if { $key ne "none" && [lsearch -exact -index 0 $key M7] >= 0 } {
+  if { ([string match spare_* $name] || [string match revision_* $name]) && $key ne "none"
+       && [lsearch -exact -index 0 $key M7] >= 0 } {
     lappend m7_nets $name
   }
 }
@@ -82,16 +93,20 @@ puts $report "router_drc_markers $markers"
 puts $report "nets_planned [llength $planned]"
 puts $report "nets_rerouted [llength $rerouted]"
 puts $report "nets_rerouted_beyond_plan [llength $beyond] $beyond"
+puts $report "clock_nets_rerouted_beyond_plan [llength $beyond_clock] $beyond_clock"
+puts $report "beyond_plan_limit $beyond_limit"
 puts $report "planned_nets_without_wiring $missing"
-puts $report "rerouted_nets_on_M7 [llength $m7_nets] $m7_nets"
+puts $report "new_nets_on_M7 [llength $m7_nets] $m7_nets"
 puts $report "clock_trunk_nets_held $held"
 puts $report "clock_trunk_nets_released $released"
 puts $report "antenna_violations $antenna_violations"
 close $report
 puts [read_report $reports/${prefix}_route_summary.rpt]
-if { $markers > 0 || $missing > 0 || [llength $beyond] > 0 || [llength $m7_nets] > 0 } {
+if { $markers > 0 || $missing > 0 || [llength $beyond] > $beyond_limit || [llength $beyond_clock] > 0
+     || [llength $m7_nets] > 0 } {
   utl::error ECO 21 "routing left $markers markers, $missing planned nets without wiring,\
-    [llength $beyond] nets rerouted beyond the plan and [llength $m7_nets] rerouted nets on M7"
+    [llength $beyond] nets rerouted beyond the plan ([llength $beyond_clock] clock nets) and\
+    [llength $m7_nets] new nets on M7"
 }
 
 # The finish stage of release 1.0 reads the routed database by this name.
