@@ -693,3 +693,199 @@ a pipe that only treats age 63 as empty (122 ``m_hist`` beats).
 Not run: the ECO's whole sign-off, the mutant script, and hold through the
 patch on extracted parasitics. Whether sign-off's ``cells_added`` leaves out
 the fill that the finish stage adds after the start database was not checked.
+
+Release 1.2 change
+------------------
+
+The spare cells and the metal-set revision field of release 1.2 were read
+against the requirements and the register map: the release 1.2 note, the
+``ID`` row and revision table of section "Registers" of the interface
+specification, the ring slave, model and bench patches with the revision
+mutant script, the ECO sessions with their sign-off configuration, and the
+metal-only trial with its patches, session and configuration. Each row has
+a case shown on the scripts, on the ring slave RTL, on the patched database
+of the current build (``build/spares/flow/12_spares_patch.odb``) or in a
+two-flop OpenSTA session.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 36 8 27 22
+
+   * - id
+     - finding
+     - severity
+     - resolution
+     - covered by
+   * - SR-1
+     - The 120 spare SDFHx1 cells have CLK and SE on a TIELO net. OpenSTA's
+       ``check_setup``, which sign-off's constrained check needs clean,
+       reports such a pin: a session with one SDFHx1 clocked from a TIELO
+       cell prints "There is 1 unclocked register/latch pin", with or
+       without ``set_case_analysis 0`` on the pin. ``make check-clock``
+       takes every register clock pin as a sink and fails on a sink
+       without an arrival, and ``make check-floorplan`` fails on an SDFH
+       whose SE is not on the ``scan_en`` tree. All three would fail on the
+       release 1.2 database, 120 times each.
+     - high
+     - Not changed: the plan keeps the spare clocks tied, since hanging
+       120 registers on the routed leaves would reroute about a hundred
+       leaf nets of a tree that closes with a few picoseconds. The clock
+       and floorplan checks count registers whose clock and every input
+       sit on tie cells apart, and ``make spares-check-unclocked`` runs
+       ``check_setup`` in both modes and passes only if the tied spare
+       clock pins are the only unclocked pins. Sign-off's constrained
+       check is open with a ``tool:`` row in signoff/pending.
+     - ``make spares-check-clock``, ``spares-check-floorplan`` and
+       ``spares-check-unclocked`` (with ``-bad``), and sign-off
+       constrained, on the release 1.2 database.
+   * - SR-2
+     - A metal-only change has to fit the base layers that were sent to
+       mask. The trial starts from ``build/spares/flow/final.odb``, which
+       make rebuilds from release 1.0 when it is missing, and two rebuilds
+       differ in base layers (the rebuild repeatability record: one
+       inverter's orientation, from detailed placement's mirroring).
+       ``base_layers`` compares with that rebuilt start, so a fix made on
+       a rebuild passes every check and does not fit the released masks.
+     - high
+     - The release note now says that a real fix starts from the
+       database that went to the mask shop, not a rebuild. The trial
+       starts from the 1.2 database of its own build, whose content hash
+       is in the trial's make stamp. No hash check was added to the
+       session.
+     - The trial's sign-off ``[frozen]`` against the kept database, and
+       the hash check at the start of ``eco/metal/revision.tcl``.
+   * - SR-3
+     - The trial uses no spare. Nothing cuts one pin's branch off a routed
+       tie net of 33 pins (a pin inside the tree may carry the route to
+       others), joins a spare's inputs and output to logic, or finds a
+       spare by the note's query. It also does not take the pair of bit 0,
+       as the note says: ``eco/metal/revision.tcl`` takes the nearest
+       unloaded TIEHI among all revision cells, which may belong to another
+       bit, and then leaves ``revision_high_0`` unused.
+     - medium
+     - The trial now takes the other cell of bit 0's own pair
+       (``revision_high_0`` for ``revision_low_0``) and stops if that
+       cell is missing or loaded. Using a spare in the trial was not done,
+       and the release note lists it.
+     - The trial's session summary and its sign-off (``[frozen]``,
+       equivalence, gatesim).
+   * - SR-4
+     - The trial's detailed route runs with signal layers M2 to M7, and
+       its session checks cells, router markers and which nets changed,
+       but not M7. ``eco/metal/metal.mk`` runs no rule check and no other
+       own step, and the rule check is not part of sign-off, so a reroute
+       over a reserved M7 track would pass the trial.
+     - medium
+     - The trial's session stops on any M7 shape of the changed net, and
+       ``make metal-check-rules`` runs the rule check on its database.
+     - ``make check-rules`` on ``build/metal/flow/final.odb``.
+   * - SR-5
+     - Section "Spare registers" gives a used register only its clock and
+       an optional scan splice. The design's leaves are mostly behind
+       clock gates, so "a nearby leaf" may be gated by another unit's
+       enable. Control flops are reset through their D logic, and the note
+       names no reset source. The SDFH has QN only, so a true output
+       takes one of the cluster's three inverters, which also serve the
+       multiplexer selects. A register left out of the chains breaks full
+       scan and fails ``make check-floorplan``, and a splice through QN
+       adds an inversion to the chain. The fix's configuration must also
+       drop ``clock_tree`` from ``keep``.
+     - medium
+     - Section "Spare registers" of the release note and the integration
+       notes now say this: a leaf of the same gate, reset through spare
+       logic on D, a spare inverter for Q, a splice into the chain with
+       the scan simulation run again, and ``except`` of ``clock_tree`` in
+       the fix's configuration.
+     - ``make scan-sim``, ``check-floorplan``, ``check-scan-enable`` and
+       ``check-clock`` on the fix's database.
+   * - SR-6
+     - Every spare is LVT at x1 or x2. ``clk_core`` closes with +6.7 ps
+       of setup slack at SS and 12.9% SLVT cells (``make check-clock``;
+       the note's 12.3% counts physical cells too). A metal-only change
+       cannot swap a threshold voltage, so a fix on a ``clk_core`` path
+       with less slack than one LVT gate and up to 30 um of wire (SR-7)
+       cannot close. The trial, on ``clk_ring``, does not show otherwise.
+     - medium
+     - Not changed: the mix stays LVT as planned. The note says that a
+       metal-only fix on a critical ``clk_core`` path may find the LVT
+       spares too slow and then needs a new base, and gives the share as
+       12.9% of standard cells.
+     - Sign-off setup at SS on the fix, and the SLVT share of ``make
+       spares-check-clock``.
+   * - SR-7
+     - The 21.0 um of the note is the straight-line distance to a cluster
+       centre, and ``check_spares.py`` measures the same against 25 um.
+       Wire runs in x and y, and a cluster spreads up to 19.8 um from its
+       centre (c02). On the patched database the farthest logic cell lies
+       29.6 um in x plus y from a cluster centre and 29.8 um from the
+       nearest spare SDFH, so the clock slew argument's 25 um of wire is
+       short before any detour to a leaf.
+     - low
+     - The notes now say that the 25 um aim is a straight-line distance
+       and that a fix may need about 30 um of wire. The spare check still
+       measures the straight-line distance to each cluster's centre.
+     - ``make check-spares``.
+   * - SR-8
+     - The bench reads no address with only bit 6 or 7 set and posts no
+       read of ``ID`` during another read's response. A netlist whose
+       ``revision_select`` lacks ``read_address[7]`` or a ``response_left``
+       bit therefore passes every run, although a read of 0x80 returns
+       0x0000_0002 or a response in flight gains bit 1 in its later bytes.
+       The mutant script changes only the two RTL constants, which the
+       first read of ``ID`` catches, and no mutant touches the revision
+       cells, so only equivalence covers the select.
+     - low
+     - Not changed: equivalence of the final netlist with the patched
+       RTL's synthesis covers the select, register by register. The
+       bench gap stays listed in the release note.
+     - ``make spares-mutants`` and sign-off gatesim.
+   * - SR-9
+     - Three steps of ``eco/spares/run_signoff.sh`` have no rule.
+       ``spares-timing``, named in the note as where timing is judged on
+       the extracted layout, is only declared phony, and
+       ``eco/spares/extracted_timing.tcl`` is run by nothing.
+       ``check-spares`` and ``check-spares-bad`` live in
+       ``eco/spares/check.mk``, which the Makefile does not include. Each
+       fails on make's missing rule, and the cluster, tie, padding and
+       distance checks never run.
+     - low
+     - ``eco/spares/check.mk`` is included, and ``spares-timing`` (with
+       ``spares-timing-bad``) runs ``eco/spares/extracted_timing.tcl``.
+     - The step count of ``eco/spares/run_signoff.sh``.
+   * - SR-10
+     - The goals allow 1,200 cells and 140 nets against 1,189 and 122 in
+       the note, for a repair that no session performs. Eleven stray cells
+       outside the clusters would pass, since the spare check counts only
+       ``spare_*`` cells, and the route session already stops on any net
+       beyond its list.
+     - low
+     - ``cells_added`` is at most 1,189. The trial routes showed that
+       spare registers must displace some start nets and that the router
+       moves a few more, so the plan lists 300 nets and allows 40 more,
+       and ``nets_rerouted`` is at most 340.
+     - Sign-off goals of release 1.2.
+
+The revision select held up when worked through the ring slave RTL. For
+address 0x00 ``read_core`` is false, so ``response_load`` with
+``status_waiting`` low is ``response_start``, which is exactly
+``read_pending`` high and ``response_left`` zero. With ``status_waiting``
+high the response takes ``core_value``, and the select excludes that case.
+While a response is sent ``response_left`` is nonzero, so the select stays
+low during shifting. When it is high the register loads ``ID_VALUE``,
+whose low byte is 0x00 in release 1.1, and no other term of
+``register_value`` matches address 0x00, so the OR gives exactly the
+revision. The QN polarities of the table in section "Revision field" of the
+release 1.2 note are right, and ``read_pending`` is reset, so an unknown
+``read_address`` after reset leaves the select low. A wrong select or tie
+value changes the next state of ``response_shift[15:8]``, which
+equivalence with the patched RTL's synthesis compares register by register,
+and gatesim reads ``ID`` with its full mask on the final netlist, so a
+wrong value is caught there too. The counts agree with the note: 26 spares
+and 3 tie cells per cluster, 65 spare inputs split 33 and 32 between the
+two tie nets, 29 revision cells and 122 nets. The flow's list of padded
+masters, taken from the cell LEF, holds AND4x1, AOI22x1, AO22x1 and
+SDFHx1, and the placement pads each of them.
+
+Not run: the ECO's sign-off, its own steps, the mutant script and the
+metal-only trial. The distances of SR-7 were measured on cell centres of
+the patched database before routing.

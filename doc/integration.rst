@@ -27,6 +27,59 @@ below (flow run 11, runs/release_run_1_1.rst). ``make eco-handoff`` writes
 its views into ``build/eco/flow/handoff`` in the same form. The
 identification register reads 0x5457_0100 in both releases.
 
+Release 1.2
+-----------
+
+Release 1.2 keeps the engine of release 1.1 and prepares the block for
+fixes on metal and via layers alone. ``ID`` reads 0x5457_0102. It was made
+as an ECO on the routed database of release 1.1: ports, pins, pin order, the
+outline, the clock tree and the place of every release 1.1 cell are
+unchanged (doc/release_1.2.rst gives the plan and the sign-off figures).
+``make spares-handoff`` writes its views into
+``build/spares/flow/handoff`` in the same form as the other releases.
+
+Spare cells
+~~~~~~~~~~~
+
+Forty clusters lie on an 8 by 5 grid over the core, with the centres of the
+columns about 28.8 um apart and of the rows about 30.5 um apart. Centres
+that would fall on or next to an SRAM sit just outside it, in the channels
+between the macro rows. Each cluster holds 26 spares, all LVT: INVx1, INVx2
+and INVx4, BUFx2 and BUFx4, two each of NAND2x1, NOR2x1, AND2x2, OR2x2,
+AOI21x1, OAI21x1, AOI22x1 and AO22x1, one XOR2x2 and one XNOR2x2, and three
+SDFHx1 registers. The library has no 2:1 multiplexer, so an AO22 with a
+spare inverter on its select stands for one. Two TIELO cells tie every
+spare input of the cluster, and one TIEHI with an open output gives a fix
+a constant 1. Every spare output is open. The cells of a cluster sit in
+free sites within 16 um of its centre, where little signal wiring runs
+over them on M2 and no clock wiring on M2 or M3 (a spare register may
+have displaced the M2 wiring of up to eight signal nets). The picture runs/timewarp_spares.png shows them.
+
+A metal-only fix finds a spare by query, never by an instance name or a
+place taken from one build: take the cells named ``spare_*`` with the
+master it needs, whose inputs all sit on a tie net, and use the nearest to
+the logic it changes. It cuts the wire from the tie net to each input it
+uses, and connects the inputs and the output to the nets of the fix on
+metal and via layers. The spare registers have every input tied, the
+clock too, so they are off the clock tree and outside the scan chains. A
+fix that uses one connects its clock pin to a nearby leaf of the same clock
+and enable as the registers it joins, takes its reset through spare logic
+on D, and splices it into its domain's scan chain. The clock leaf then
+carries one more pin and up to about 30 um of wire, which the fix's sign-off
+must judge against the 60 ps clock-pin slew limit at TT.
+
+Revision field
+~~~~~~~~~~~~~~
+
+The low byte of ``ID`` is the minor revision. In the layout each of its
+eight bits is taken from one cell of a TIEHI and TIELO pair beside the ring
+slave (``revision_high_B`` and ``revision_low_B``), through an AO21 gate
+(``revision_or_B``) into the D input of the response register bit 8 + B. A
+metal-only change sets a bit by moving the AO21's A2 pin to the other cell
+of the pair: one net changes its driver, and no cell is added or moved.
+Release 1.2 drives bit 1 from its TIEHI and the others from their TIELO
+cells, for 0x02.
+
 Hand-off views
 --------------
 

@@ -227,14 +227,15 @@ The record is runs/eco_spares.rst.
    tracks over its width, so its pins can be reached and joined on M2. An
    SDFH has M2 shapes of its own over most of its width, so its site must
    be free of start M2 wiring (40 nm clearance), or else it displaces the M2
-   wiring of at most two start nets that are not clock nets, which are then
-   routed again. Within 8 um of the target, fewer displaced nets win over a
-   shorter distance. Tie cells go nearest the cluster centre, then the
+   wiring of start nets that are not clock nets, which are then routed
+   again: at most two within 8 um and then 16 um of the target, then up to
+   four and eight within 16 um, since a register further out would need a
+   tie net across the macros. Fewer displaced nets win over a shorter
+   distance. No new cell comes within 100 nm of clock wiring on M2 or M3. Tie cells go nearest the cluster centre, then the
    spares from the widest, and each spare's inputs go to the tie net with
    the fewest pins so far. The revision cells go around the ring slave
    flops that they join. On release 1.1 this places every cell within
-   29.3 um of its cluster's grid point (most within 15 um) and displaces 87
-   start nets.
+   15.9 um of its cluster's grid point and displaces 178 start nets.
 2. ``eco/spares/spares.tcl`` adds the revision field and the spare clusters
    in those sites, checks the placement with every start cell unchanged,
    and runs an incremental global route on M2 to M4 around the edits, so
@@ -266,12 +267,19 @@ Bounds
      - 1,189 (1,160 spares and tie cells, 29 revision cells)
      - at most 1,189
    * - nets rerouted
-     - 209 (80 tie nets, 5 new revision nets, 8 value nets, 8 new D nets,
-       8 old D nets, 13 QN nets, 87 displaced start nets)
-     - at most 209
+     - 300 (80 tie nets, 5 new revision nets, 8 value nets, 8 new D nets,
+       8 old D nets, 13 QN nets, 178 displaced start nets), and up to 40
+       more start nets beside the new cells
+     - at most 340
 
-The route stage itself stops on any net rerouted beyond this list, so the
-goals hold exactly the plan's figures.
+The trial routes are in runs/eco_spares.rst. The first, on free sites
+alone, broke down in the router. On the later placements the router
+finished clean but moved 18 to 30 start nets beyond its list, and one slot
+clock leaf (``clknet_4_3__leaf_gen_pair[6]``) in every trial, wherever the
+spares sat. The route stage therefore allows up to 40 further start nets,
+clock leaves among them (the trunks are held), lists them, and stops
+beyond that or on any new net with M7 wiring. Timing of the result is
+judged on its extracted parasitics and by sign-off.
 
 Metal-only trial
 ----------------

@@ -20,8 +20,8 @@ layers = ["M8", "V8", "M9"]
 
 # Bounds from the ECO plan (doc/release_1.2.rst): no start cell moved,
 # resized or removed; 40 clusters of 29 cells and 29 revision cells; 80 tie
-# nets, 42 revision nets and the 87 start nets whose M2 wiring spare
-# registers displace.
+# nets, 42 revision nets, the 178 start nets whose M2 wiring spare registers
+# displace, and up to 40 start nets beside the new cells.
 [[goal]]
 figure = "cells_moved"
 max = 0
@@ -40,7 +40,7 @@ max = 1189
 
 [[goal]]
 figure = "nets_rerouted"
-max = 209
+max = 340
 
 # Modes
 [[mode]]

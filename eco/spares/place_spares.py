@@ -19,6 +19,7 @@ from collections import defaultdict
 import odb
 
 WIRE_MARGIN = 40  # nm beyond an M2 shape that a new cell keeps clear
+CLOCK_MARGIN = 100  # nm beyond an M2 or M3 shape of a clock net
 MAX_TRACKS_USED = 2  # M2 tracks over a cell without M2 shapes that start nets may use
 MAX_DISPLACED = 2  # start nets whose M2 wiring a cell with M2 shapes may displace at first
 M2_MASTERS = ("SDFHx1_ASAP7_75t_L",)
@@ -72,7 +73,8 @@ class Rows:
             index = len(self.nets)
             self.nets.append(net.getName())
             self.movable.append(net.getSigType() != "CLOCK" and odb.dbBoolProperty_find(net, "clock_trunk") is None
-                                and not net.getName().startswith("clknet"))
+                                and not net.getName().startswith("clknet")
+                                and not any(iterm.getMTerm().getSigType() == "CLOCK" for iterm in net.getITerms()))
             paths = odb.dbWirePathItr()
             paths.begin(net.getWire())
             path = odb.dbWirePath()
@@ -82,15 +84,19 @@ class Rows:
                     shape = item.shape
                     if shape.isVia():
                         via = shape.getTechVia()
-                        if "M2" not in (via.getBottomLayer().getName(), via.getTopLayer().getName()):
-                            continue
-                    elif shape.getTechLayer().getName() != "M2":
+                        layers = {via.getBottomLayer().getName(), via.getTopLayer().getName()}
+                    else:
+                        layers = {shape.getTechLayer().getName()}
+                    # Clock wiring keeps new cells further off, on M3 too,
+                    # since pin access beside it made the router move it.
+                    margin = WIRE_MARGIN if self.movable[index] else CLOCK_MARGIN
+                    if not layers & ({"M2"} if self.movable[index] else {"M2", "M3"}):
                         continue
-                    entry = (shape.xMin() - WIRE_MARGIN, shape.xMax() + WIRE_MARGIN,
+                    entry = (shape.xMin() - margin, shape.xMax() + margin,
                              (shape.yMin() + shape.yMax()) // 2, index)
-                    first = bisect.bisect_right(ys, shape.yMin() - self.height)
+                    first = bisect.bisect_right(ys, shape.yMin() - margin - self.height)
                     for y in ys[first:]:
-                        if y >= shape.yMax():
+                        if y >= shape.yMax() + margin:
                             break
                         for column in range(entry[0] // 1000, entry[1] // 1000 + 1):
                             self.bins[y][column].append(entry)

@@ -17,6 +17,8 @@ steps=(
   "spares-fourstate"
   "check-spares"
   "check-spares-bad"
+  "spares-check-unclocked"
+  "spares-check-unclocked-bad"
   "spares-timing"
   "spares-timing-bad"
   "spares-mutants"

@@ -130,7 +130,7 @@ spares_scan_enable_vars = SCAN_ENABLE_WORK=$(SPARES_FLOW) SCAN_ENABLE_ODB=$(SPAR
 spares_compare_vars = COMPARE_ODB=$(SPARES_FLOW)/final.odb COMPARE_SPEF=$(SPARES_FLOW)/final.spef \
 	COMPARE_SIGNOFF=$(SPARES_SIGNOFF_OUT) COMPARE_OUT=$(SPARES_BUILD)/timing_compare
 
-.PHONY: spares-signoff release-1.2 spares-timing-bad spares-bench-order spares-check-rules spares-check-rules-bad spares-check-clock spares-check-floorplan spares-scan-sim \
+.PHONY: spares-check-unclocked spares-check-unclocked-bad spares-signoff release-1.2 spares-timing-bad spares-bench-order spares-check-rules spares-check-rules-bad spares-check-clock spares-check-floorplan spares-scan-sim \
 	spares-fourstate spares-handoff spares-check-views spares-check-views-bad spares-check-scan-enable \
 	spares-compare-timing spares-power-ss
 spares-check-rules: $(SPARES_FLOW)/final.odb
@@ -210,5 +210,26 @@ spares-signoff:
 # the release bars, then the metal-only trial
 release-1.2:
 	@eco/spares/release.sh
+
+# Unclocked pins in each mode, the spare registers' tied clock pins alone
+# allowed, standing in for sign-off's constrained check (signoff/pending)
+# Arguments: database, mode, SDC, report
+unclocked_check = mkdir -p $(SPARES_BUILD)/unclocked && FLOW_PLATFORM=$(PLATFORM_COPY) \
+	FLOW_BUILD=$(SPARES_BUILD)/unclocked NUM_CORES=2 UNCLOCKED_DB=$(1) UNCLOCKED_MODE=$(2) UNCLOCKED_SDC=$(3) \
+	UNCLOCKED_REPORT=$(4) $(OPENROAD) -exit -no_init -no_splash -threads 2 eco/spares/check_unclocked.tcl \
+	>$(4).log 2>&1 && tail -n 1 $(4) | grep -qx 'UNCLOCKED PASS'
+spares-check-unclocked: $(SPARES_FLOW)/final.odb
+	$(call unclocked_check,$(SPARES_FLOW)/final.odb,func,constraints/func.sdc,$(SPARES_FLOW)/reports/unclocked_func.rpt) \
+		|| { cat $(SPARES_FLOW)/reports/unclocked_func.rpt; tail $(SPARES_FLOW)/reports/unclocked_func.rpt.log; exit 1; }
+	$(call unclocked_check,$(SPARES_FLOW)/final.odb,shift,constraints/shift.sdc,$(SPARES_FLOW)/reports/unclocked_shift.rpt) \
+		|| { cat $(SPARES_FLOW)/reports/unclocked_shift.rpt; tail $(SPARES_FLOW)/reports/unclocked_shift.rpt.log; exit 1; }
+	cat $(SPARES_FLOW)/reports/unclocked_func.rpt $(SPARES_FLOW)/reports/unclocked_shift.rpt
+spares-check-unclocked-bad: $(SPARES_FLOW)/final.odb
+	mkdir -p $(SPARES_BUILD)/unclocked
+	UNCLOCKED_DB=$(SPARES_FLOW)/final.odb UNCLOCKED_BAD_DB=$(SPARES_BUILD)/unclocked/bad.odb \
+		$(OPENROAD) -exit -no_init -no_splash eco/spares/check_unclocked_bad.tcl >$(SPARES_BUILD)/unclocked/bad.log 2>&1
+	! $(call unclocked_check,$(SPARES_BUILD)/unclocked/bad.odb,func,constraints/func.sdc,$(SPARES_BUILD)/unclocked/bad.rpt)
+	grep -q '^unclocked_pins_not_spare 1 ' $(SPARES_BUILD)/unclocked/bad.rpt
+	echo "spares-check-unclocked-bad: the check fails on a start register without a clock"
 
 .DEFAULT_GOAL := $(spares_default_goal)
