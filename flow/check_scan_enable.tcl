@@ -99,10 +99,29 @@ set reference [expr { [llength $core_edge] == 4 ? [get_full_name [lindex $core_e
 proc plain { name } {
   return [string map {\\ {}} $name]
 }
+# A spare register has SE tied low until a metal change splices it into a
+# chain, so an SE pin on a net that only tie cells drive is counted apart.
 set block [ord::get_db_block]
 set netlist_pins [dict create]
+set tied_pins 0
 foreach inst [$block getInsts] {
-  if { [$inst findITerm SE] ne "NULL" } {
+  set enable [$inst findITerm SE]
+  if { $enable eq "NULL" } {
+    continue
+  }
+  set tied 0
+  if { [$enable getNet] ne "NULL" } {
+    set drivers [lmap iterm [[$enable getNet] getITerms] { expr { [$iterm isOutputSignal] ? $iterm : [continue] } }]
+    set tied [expr { [llength $drivers] > 0 }]
+    foreach driver $drivers {
+      if { ![string match TIE* [[[$driver getInst] getMaster] getName]] } {
+        set tied 0
+      }
+    }
+  }
+  if { $tied } {
+    incr tied_pins
+  } else {
     dict set netlist_pins [plain "[$inst getName]/SE"] [[$inst getMaster] getName]
   }
 }
@@ -299,6 +318,7 @@ puts $report "partially_unannotated_drivers_all_nets $partial"
 puts $report ""
 
 puts $report "se_pins_netlist [dict size $netlist_pins]"
+puts $report "se_pins_tied $tied_pins"
 puts $report "se_pins_on_tree [dict size $tree_pins]"
 puts $report "se_pins_timed [expr { [dict size $netlist_pins] - [llength $untimed] }]"
 if { [dict size $netlist_pins] == 0 } {

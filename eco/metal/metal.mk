@@ -48,10 +48,12 @@ $(METAL_FLOW)/final.gds: $(METAL_STAMPS)/gds.sha
 metal-gds: $(METAL_FLOW)/final.gds
 
 # Sign-off of the trial
+# The trial's figures are recorded in runs/signoff.csv beside the releases'.
 METAL_SIGNOFF_OUT ?= build/signoff/metal_full
+METAL_SIGNOFF_RECORD ?= --record
 metal-signoff-run: $(METAL_FLOW)/final.gds $(METAL_SYNTH)/1_synth.v $(METAL_SRC)/design.json $(METAL_START)
 	mkdir -p $(dir $(METAL_SIGNOFF_OUT))
-	$(SIGNOFF) run $(METAL_CONFIG) -j 8 --out $(METAL_SIGNOFF_OUT) | tee $(METAL_SIGNOFF_OUT).log
+	$(SIGNOFF) run $(METAL_CONFIG) -j 8 $(METAL_SIGNOFF_RECORD) --out $(METAL_SIGNOFF_OUT) | tee $(METAL_SIGNOFF_OUT).log
 	tail -1 $(METAL_SIGNOFF_OUT).log | grep -q '^SIGNOFF PASS'
 
 # Rule check of the changed layout

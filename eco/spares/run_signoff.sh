@@ -19,6 +19,8 @@ steps=(
   "check-spares-bad"
   "spares-check-unclocked"
   "spares-check-unclocked-bad"
+  "spares-check-clock-tree"
+  "spares-check-clock-tree-bad"
   "spares-timing"
   "spares-timing-bad"
   "spares-mutants"

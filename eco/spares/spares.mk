@@ -130,7 +130,7 @@ spares_scan_enable_vars = SCAN_ENABLE_WORK=$(SPARES_FLOW) SCAN_ENABLE_ODB=$(SPAR
 spares_compare_vars = COMPARE_ODB=$(SPARES_FLOW)/final.odb COMPARE_SPEF=$(SPARES_FLOW)/final.spef \
 	COMPARE_SIGNOFF=$(SPARES_SIGNOFF_OUT) COMPARE_OUT=$(SPARES_BUILD)/timing_compare
 
-.PHONY: spares-check-unclocked spares-check-unclocked-bad spares-signoff release-1.2 spares-timing-bad spares-bench-order spares-check-rules spares-check-rules-bad spares-check-clock spares-check-floorplan spares-scan-sim \
+.PHONY: spares-check-clock-tree spares-check-clock-tree-bad spares-check-unclocked spares-check-unclocked-bad spares-signoff release-1.2 spares-timing-bad spares-bench-order spares-check-rules spares-check-rules-bad spares-check-clock spares-check-floorplan spares-scan-sim \
 	spares-fourstate spares-handoff spares-check-views spares-check-views-bad spares-check-scan-enable \
 	spares-compare-timing spares-power-ss
 spares-check-rules: $(SPARES_FLOW)/final.odb
@@ -197,7 +197,7 @@ spares-timing-bad: $(SPARES_FLOW)/final.odb
 	mkdir -p $(SPARES_BUILD)/timing_bad
 	TIMING_DB=$(SPARES_FLOW)/final.odb TIMING_BAD_DB=$(SPARES_BUILD)/timing_bad/bad.odb \
 		$(OPENROAD) -exit -no_init -no_splash eco/spares/extracted_timing_bad.tcl >$(SPARES_BUILD)/timing_bad/bad.log 2>&1
-	! $(call extracted_timing,$(SPARES_BUILD)/timing_bad/bad.odb,$(SPARES_BUILD)/timing_bad,$(SPARES_BUILD)/timing_bad/report.rpt)
+	! { $(call extracted_timing,$(SPARES_BUILD)/timing_bad/bad.odb,$(SPARES_BUILD)/timing_bad,$(SPARES_BUILD)/timing_bad/report.rpt); }
 	grep -q '^FAIL' $(SPARES_BUILD)/timing_bad/report.rpt
 	echo "spares-timing-bad: the check fails on a net without wiring"
 
@@ -228,8 +228,24 @@ spares-check-unclocked-bad: $(SPARES_FLOW)/final.odb
 	mkdir -p $(SPARES_BUILD)/unclocked
 	UNCLOCKED_DB=$(SPARES_FLOW)/final.odb UNCLOCKED_BAD_DB=$(SPARES_BUILD)/unclocked/bad.odb \
 		$(OPENROAD) -exit -no_init -no_splash eco/spares/check_unclocked_bad.tcl >$(SPARES_BUILD)/unclocked/bad.log 2>&1
-	! $(call unclocked_check,$(SPARES_BUILD)/unclocked/bad.odb,func,constraints/func.sdc,$(SPARES_BUILD)/unclocked/bad.rpt)
+	! { $(call unclocked_check,$(SPARES_BUILD)/unclocked/bad.odb,func,constraints/func.sdc,$(SPARES_BUILD)/unclocked/bad.rpt); }
 	grep -q '^unclocked_pins_not_spare 1 ' $(SPARES_BUILD)/unclocked/bad.rpt
 	echo "spares-check-unclocked-bad: the check fails on a start register without a clock"
+
+# Clock tree of release 1.1 against release 1.2, standing in for the frozen
+# clock_tree item of sign-off (signoff/pending)
+spares-check-clock-tree: $(SPARES_FLOW)/final.odb
+	$(OPENROAD) -exit -no_init -no_splash -python eco/spares/check_clock_tree.py $(SPARES_START) \
+		$(SPARES_FLOW)/final.odb $(SPARES_FLOW)/reports/check_clock_tree.rpt >$(SPARES_LOGS)/check_clock_tree.log 2>&1 \
+		|| { tail -n 20 $(SPARES_LOGS)/check_clock_tree.log; exit 1; }
+	cat $(SPARES_FLOW)/reports/check_clock_tree.rpt
+spares-check-clock-tree-bad: $(SPARES_FLOW)/final.odb
+	mkdir -p $(SPARES_BUILD)/clock_tree_bad
+	CLOCK_TREE_DB=$(SPARES_FLOW)/final.odb CLOCK_TREE_BAD_DB=$(SPARES_BUILD)/clock_tree_bad/bad.odb \
+		$(OPENROAD) -exit -no_init -no_splash eco/spares/check_clock_tree_bad.tcl >$(SPARES_BUILD)/clock_tree_bad/bad.log 2>&1
+	! $(OPENROAD) -exit -no_init -no_splash -python eco/spares/check_clock_tree.py $(SPARES_START) \
+		$(SPARES_BUILD)/clock_tree_bad/bad.odb $(SPARES_BUILD)/clock_tree_bad/report.rpt >$(SPARES_BUILD)/clock_tree_bad/check.log 2>&1
+	grep -q '^tree_cells_changed 1 ' $(SPARES_BUILD)/clock_tree_bad/report.rpt
+	echo "spares-check-clock-tree-bad: the check fails on a moved clock buffer"
 
 .DEFAULT_GOAL := $(spares_default_goal)
