@@ -35,7 +35,12 @@ fixes on metal and via layers alone. ``ID`` reads 0x5457_0102. It was made
 as an ECO on the routed database of release 1.1: ports, pins, pin order, the
 outline, the clock tree and the place of every release 1.1 cell are
 unchanged (doc/release_1.2.rst gives the plan and the sign-off figures).
-``make spares-handoff`` writes its views into
+Its clock, port budget, timing, power and IR figures equal release 1.1's
+to a tenth of a picosecond or better (flow run 12,
+runs/release_run_1_2.rst), so the tables below hold for it. Release 1.2 is
+not signed off: sign-off's ``frozen`` check counts the spare registers as
+members of the clock tree, and that item is open. ``make spares-handoff``
+writes its views into
 ``build/spares/flow/handoff`` in the same form as the other releases.
 
 Spare cells
@@ -78,7 +83,9 @@ slave (``revision_high_B`` and ``revision_low_B``), through an AO21 gate
 metal-only change sets a bit by moving the AO21's A2 pin to the other cell
 of the pair: one net changes its driver, and no cell is added or moved.
 Release 1.2 drives bit 1 from its TIEHI and the others from their TIELO
-cells, for 0x02.
+cells, for 0x02. A trial change on the final 1.2 database set bit 0 this
+way, for 0x03: one net rerouted, no cell touched, the base layers kept and
+timing unchanged on its extracted parasitics (runs/release_run_1_2.rst).
 
 Hand-off views
 --------------

@@ -302,3 +302,102 @@ resized at 0 and at most 2 nets rerouted. The session itself stops on any
 cell changed, any other net rerouted or any M7 shape on the changed net,
 and the rule check runs on the result. The trial uses no spare cell, so
 lifting a tie and wiring a spare by query are not exercised.
+
+Result
+------
+
+The ECO ran on flow run 11's build (release 1.0 at b081a60, release 1.1 at
+22abb8a) as flow run 12, at the commits of this release. The route stage
+finished with no router marker and 330 nets rerouted against 300 planned,
+30 of them start nets beside the new cells (one a slot clock leaf), and no
+new net on M7. Timing equals release 1.1's to a tenth of a picosecond.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - figure
+     - release 1.1
+     - release 1.2
+     - from
+   * - cells added, moved, resized, removed
+     - \-
+     - 1,141, 0, 0, 0
+     - sign-off goals
+   * - nets rerouted
+     - \-
+     - 320
+     - sign-off goals
+   * - setup at SS
+     - +6.7 ps
+     - +6.7 ps
+     - sign-off slack
+   * - hold at FF
+     - +10.3 ps
+     - +10.3 ps
+     - sign-off slack
+   * - clock-pin slew at TT
+     - 54.7 ps
+     - 54.7 ps
+     - sign-off clocks
+   * - clock insertion at SS
+     - 332.8 ps, 113.0 ps
+     - 332.8 ps, 113.0 ps
+     - ``make spares-check-clock``
+   * - SLVT share of standard cells
+     - 12.9%
+     - 12.7%
+     - ``make spares-check-clock``
+   * - farthest standard cell from a cluster centre
+     - \-
+     - 21.96 um
+     - ``make check-spares``
+   * - power, workload at TT
+     - 108.9 mW
+     - 108.9 mW
+     - sign-off power
+
+Sign-off counts 1,141 cells added, 48 fewer than the plan's 1,189: the 40
+spare TIEHI cells and the 8 unused cells of the revision pairs connect to
+nothing, and a netlist comparison does not see them.
+
+Sign-off state
+--------------
+
+``signoff run signoff/timewarp_spares.toml`` passes every check but one:
+``frozen`` fails its ``clock_tree`` item on the 120 spare registers, each
+counted as an added member of the clock tree although its clock pin is on
+a TIELO net. The smallest case, release 1.1 with one such register added
+(``eco/spares/one_spare_case.tcl``, ``signoff/timewarp_spare_case.toml``
+run with ``--only frozen``), fails the same way. The plan keeps the spare
+clocks tied, so the item is open in signoff/pending with a ``tool:``
+reason, and ``make spares-check-clock-tree`` stands in for it: every clock
+net, tree cell with its place and orientation, and sink of release 1.2
+equals release 1.1's. Release 1.2 is therefore not signed off: its best
+verdict is SIGNOFF OPEN with that one row.
+
+The metal-only trial kept the base layers and every cell, rerouted one net
+and left timing unchanged, but its goals count the TIEHI that now drives
+the net as added and the TIELO that no longer does as removed, since the
+count leaves out cells without connections. Both items are ``tool:`` rows,
+and the trial ends SIGNOFF OPEN (runs/release_run_1_2.rst).
+
+Listed misses
+-------------
+
+- Release 1.2 is not signed off: the ``frozen`` check's ``clock_tree``
+  item is open with a ``tool:`` row, and ``--release`` cannot pass while
+  it stands.
+- The release run as one ``make release-1.2`` from a clean checkout with an
+  empty build folder was not run. Flow run 12 applied the ECO to flow run
+  11's build, so 1.1's ``--release`` run on such a build was not made
+  either.
+- The router moved 30 start nets beyond the planned list, within the
+  plan's 40, one slot clock leaf among them.
+- The metal-only trial uses no spare cell, so lifting a tie and wiring a
+  spare by query are not exercised (review row SR-3).
+- The bench reaches the revision select only through reads of ``ID``, and
+  equivalence covers the rest (SR-8).
+- The spares are LVT only (SR-6), and spare registers need a metal change
+  to a clock leaf and a scan splice before use (SR-5).
+- ``ID`` of release 1.1 still reads as release 1.0's (RR-1).

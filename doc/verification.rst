@@ -158,3 +158,22 @@ played inside an existing run. ``make eco-function`` runs sign-off's lock,
 design and bench checks on the copy (in CI), and ``make eco-mutants`` makes
 every mutant of the lines that the RTL patch adds (128) and requires a bench
 run to fail on each, and the release 1.0 RTL to fail on the copy's bench.
+
+Release 1.2
+-----------
+
+Release 1.2 changes only the value of ``ID``, to 0x5457_0102, whose low
+byte the layout takes from tie cells. The patches of ``eco/spares/patches``
+apply on top of release 1.1's in ``build/spares/src``. The model's ``ID``
+and its unit tests follow, and the bench expects the new value in its
+register reads (``+test=queue`` reads ``ID``). ``make spares-mutants``
+flips every bit of the revision and of the upper 24 bits, holds each bit of
+the concatenation at 0 or 1 or inverts it, and swaps its operands: 97
+mutants, each caught by the ``queue`` run, while 32 stuck-at mutants that
+leave ``ID`` unchanged are counted as equivalent and not run. The bench
+reads no address with bit 6 or 7 alone set and sends no read of ``ID``
+while another response is going out, so a fault in the layout's revision
+select would be found by equivalence with the patched RTL, not by the
+bench. ``make spares-function`` runs sign-off's lock, design and bench
+checks on the copy (in CI). The metal-only trial's copy
+(``build/metal/src``) adds ``eco/metal/patches`` for 0x5457_0103.

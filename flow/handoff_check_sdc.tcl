@@ -92,8 +92,37 @@ utl::teeFileBegin $report
 check_setup -verbose -unconstrained_endpoints -multiple_clock -no_clock -no_input_delay -loops -generated_clocks
 utl::teeFileEnd
 set stream [open $report]
-set lines [regexp -all -inline -line {^\S.*$} [read $stream]]
+set text_setup [read $stream]
 close $stream
+set lines [regexp -all -inline -line {^\S.*$} $text_setup]
+
+# Spare registers keep their clock pins on a tie cell until a metal change
+# uses them, so unclocked pins are allowed where every one is such a pin.
+proc tied_clock_pin { name } {
+  set pin [get_pins -quiet $name]
+  if { $pin eq "" || ![string match spare_* $name] } {
+    return 0
+  }
+  set drivers [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin] -filter "direction == output"]
+  if { [llength $drivers] == 0 } {
+    return 0
+  }
+  foreach driver $drivers {
+    if { ![string match TIE* [get_property [get_cells -of_objects $driver] ref_name]] } {
+      return 0
+    }
+  }
+  return 1
+}
+set tied_clock_pins 0
+if { [regexp {Warning: There (?:are|is) (\d+) unclocked register/latch pins?\.\n((?:[ \t]+\S+\n?)*)} $text_setup -> count names] } {
+  set names [regexp -all -inline {\S+} $names]
+  set tied [llength [lmap pin_name $names { expr { [tied_clock_pin $pin_name] ? $pin_name : [continue] } }]]
+  if { $tied == $count && $tied == [llength $names] } {
+    set tied_clock_pins $tied
+    set lines [lsearch -all -inline -not -regexp $lines {unclocked register/latch pins?\.}]
+  }
+}
 
 # With scan_en held at 1 every clock gate has SE at 1, and OpenSTA passes no
 # clock edge through such a gate. The registers behind the gates are then
@@ -111,6 +140,11 @@ foreach line $lines {
 set detail [lindex $others 0]
 if { $detail == "" && $unconstrained > 0 } {
   set detail "$unconstrained endpoints behind clock gates held by scan_en left unconstrained"
+}
+if { $detail == "" && $tied_clock_pins > 0 } {
+  set detail "$tied_clock_pins spare register clock pins tied"
+} elseif { $tied_clock_pins > 0 } {
+  append detail ", $tied_clock_pins spare register clock pins tied"
 }
 result "check_setup clean" [expr { [llength $others] == 0 }] $detail
 

@@ -91,6 +91,13 @@ nets, which are then routed again as planned nets.
      - 18
      - 1
      - 0
+   * - as above, 100 nm off clock wiring on M2 and M3 (flow run 12)
+     - 178
+     - 15.9
+     - 79, 0 after pass 3
+     - 30
+     - 1
+     - 0
 
 In the second row cluster c27, in a channel between two macro rows, had
 two registers 25 and 29 um away across a macro, and its tie net climbed to
@@ -102,3 +109,15 @@ and a net that reaches any clock pin counts as a clock net. A router limit
 of M2 to M6 for the whole route was tried too, to keep every rerouted net
 off M7, but the start nets' guides reach M7 and the router refused them
 (DRT-0155), so the route keeps M7 and the session checks the new nets.
+
+The last row is flow run 12's placement. Keeping off clock wiring cost
+more displaced nets, since the channels between the macros carry the macro
+clocks, and still the same slot clock leaf moved: it moved in all three
+clean routes, whatever the spares' sites, so the route stage now allows
+clock leaves among its 40 further start nets and lists them. The trunks
+are held throughout. Timing after extraction equals release 1.1's
+(runs/release_run_1_2.rst).
+
+Not tried: spares placed before the release 1.0 route, which would avoid
+all of this but is not an ECO, and a search that weighs displaced nets by
+their slack.

@@ -225,3 +225,14 @@ Records
    * - release_run_1_1.rst
      - flow run 11: SIGNOFF PASS for release 1.1 with its frozen table,
        and for release 1.0 on the same rebuild
+   * - est0104.rst
+     - EST-0104 comes from database edits between an estimate and the next
+       resizer command, not from the SPEF; timing on extracted parasitics
+       with only edited nets estimated
+   * - eco_spares.rst
+     - release 1.2 trials: spares on free sites broke the router; sites
+       clear of M2 and clock wiring, registers within 16 um
+   * - release_run_1_2.rst
+     - flow run 12: release 1.2 built on run 11's build, every own step
+       passes, sign-off open on the frozen clock_tree item; the metal-only
+       trial

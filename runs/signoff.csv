@@ -27,3 +27,31 @@ timewarp_eco,setup_slack_ns,0.006704
 timewarp_eco,synth_cells,87893
 timewarp_eco,timed_endpoints,63408
 timewarp_eco,wire_length_um,670441
+timewarp_metal,bench_sustained_pixels_per_clock,1.8346
+timewarp_metal,cell_area_um2,14352.8
+timewarp_metal,core_area_um2,35112.7
+timewarp_metal,die_area_um2,36785.3
+timewarp_metal,excepted_endpoints,1268
+timewarp_metal,exceptions,7
+timewarp_metal,hold_slack_ns,0.010308
+timewarp_metal,max_delays_ns,1
+timewarp_metal,period_ns,1
+timewarp_metal,power_mw,108.861
+timewarp_metal,setup_slack_ns,0.006749
+timewarp_metal,synth_cells,87886
+timewarp_metal,timed_endpoints,63408
+timewarp_metal,wire_length_um,672899
+timewarp_spares,bench_sustained_pixels_per_clock,1.8346
+timewarp_spares,cell_area_um2,14352.8
+timewarp_spares,core_area_um2,35112.7
+timewarp_spares,die_area_um2,36785.3
+timewarp_spares,excepted_endpoints,1268
+timewarp_spares,exceptions,7
+timewarp_spares,hold_slack_ns,0.010308
+timewarp_spares,max_delays_ns,1
+timewarp_spares,period_ns,1
+timewarp_spares,power_mw,108.861
+timewarp_spares,setup_slack_ns,0.006749
+timewarp_spares,synth_cells,87881
+timewarp_spares,timed_endpoints,63408
+timewarp_spares,wire_length_um,672900
