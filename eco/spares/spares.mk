@@ -206,8 +206,9 @@ spares-signoff:
 	@eco/spares/run_signoff.sh
 
 # Release run of 1.2: releases 1.0 and 1.1 rebuilt and signed off on the
-# way, 1.1 against its recorded figures, then 1.2 recorded and run with
-# the release bars, then the metal-only trial
+# way, 1.1 with the release bars against its recorded figures, then 1.2
+# signed off and run with the release bars against flow run 12's recorded
+# figures, then the metal-only trial (eco/spares/release.sh gives the order)
 release-1.2:
 	@eco/spares/release.sh
 
