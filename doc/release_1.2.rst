@@ -376,6 +376,20 @@ net, tree cell with its place and orientation, and sink of release 1.2
 equals release 1.1's. Release 1.2 is therefore not signed off: its best
 verdict is SIGNOFF OPEN with that one row.
 
+Flow run 13 (runs/release_run_1_2_clean.rst) is the release run: one
+``make release-1.2`` in a clean clone of commit 77e272f with an empty
+build folder. It rebuilt releases 1.0 and 1.1 on the way (1.0: ``SIGNOFF
+PASS timewarp: 28 passed`` with every own step; 1.1: ``--release`` gave
+``SIGNOFF PASS timewarp_eco: 29 passed``, its recorded figures equal),
+and its layouts of all three releases and the trial equal flow runs 11's
+and 12's, GDS record by record apart from dates. Release 1.2 ended
+``SIGNOFF OPEN timewarp_spares (not signed off): 28 passed; open:
+frozen`` with every own step passing, and its ``--release`` run, which
+takes no pending row, ``SIGNOFF FAIL`` on the ``clock_tree`` item alone,
+``record`` passing 16 of 16 figures against flow run 12's. The row and
+its smallest case were tried again with signoff 1.6d in that session and
+fail as before.
+
 The metal-only trial kept the base layers and every cell, rerouted one net
 and left timing unchanged, but its goals count the TIEHI that now drives
 the net as added and the TIELO that no longer does as removed, since the
@@ -388,10 +402,11 @@ Listed misses
 - Release 1.2 is not signed off: the ``frozen`` check's ``clock_tree``
   item is open with a ``tool:`` row, and ``--release`` cannot pass while
   it stands.
-- The release run as one ``make release-1.2`` from a clean checkout with an
-  empty build folder was not run. Flow run 12 applied the ECO to flow run
-  11's build, so 1.1's ``--release`` run on such a build was not made
-  either.
+- The release run (flow run 13, runs/release_run_1_2_clean.rst) did not
+  run release 1.1's own steps, only its ``--release`` run; they last ran on
+  flow run 11's build with the scripts of flow run 12. Sign-off's ``lock``
+  check was not applicable inside the run's clone, which had no locked copy
+  of the limits beside it; ``signoff lock`` in the working checkout passes.
 - The router moved 30 start nets beyond the planned list, within the
   plan's 40, one slot clock leaf among them.
 - The metal-only trial uses no spare cell, so lifting a tie and wiring a

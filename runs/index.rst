@@ -158,6 +158,25 @@ that figure.
      - 0
      - 0
      - 14,329 um2 (103,748)
+   * - flow run 12: release 1.2 ECO on run 11's build, metal-only trial
+     - 4192abb
+     - GDS, whole sign-off of 1.2 and the trial
+     - +6.7
+     - 0
+     - +10.3
+     - \-
+     - 0
+     - 14,353 um2 (104,937)
+   * - flow run 13: release run of 1.2, one ``make release-1.2`` from an
+       empty build folder
+     - 77e272f
+     - GDS of 1.0, 1.1 and 1.2, sign-off of each and the trial
+     - +6.7
+     - 0
+     - +10.3
+     - 0
+     - 0
+     - 14,353 um2 (104,937), layouts equal to runs 11 and 12
 
 Setup and hold of flow runs 2 to 10 are sign-off's, in both modes at every
 corner; the hold misses of runs 3 to 5 are scan inputs. The overflow is the global
@@ -236,3 +255,7 @@ Records
      - flow run 12: release 1.2 built on run 11's build, every own step
        passes, sign-off open on the frozen clock_tree item; the metal-only
        trial
+   * - release_run_1_2_clean.rst
+     - flow run 13: the release run from an empty build folder; 1.0 and
+       1.1 signed off again, 1.2 open on the same item, layouts and figures
+       equal to runs 11 and 12

@@ -5,9 +5,9 @@ Flow run 12 applied the release 1.2 ECO to flow run 11's build (release 1.0
 at b081a60, release 1.1 at 22abb8a, both signed off there) with the scripts
 of commit 4192abb, and then ran the metal-only trial on its final database.
 It is not the release run that the release asks for, one ``make
-release-1.2`` from a clean checkout with an empty build folder: that run
-takes about four hours and was not made. Every figure below comes from this
-run.
+release-1.2`` from a clean checkout with an empty build folder: that is
+flow run 13 (runs/release_run_1_2_clean.rst), which repeated this run's
+layouts and figures. Every figure below comes from this run.
 
 Steps
 -----

@@ -19,8 +19,9 @@
 #              metal trial (after release-1.2-bars)
 #
 # Release 1.2's figures are those recorded by flow run 12, so its --release
-# run compares this rebuild with them; nothing here rewrites
-# runs/signoff.csv. Release 1.1's own steps (make eco-signoff) are not part
+# run compares this rebuild with them; of the runs here only the metal-only
+# trial records (make metal-signoff does by default), which rewrites its own
+# rows of runs/signoff.csv. Release 1.1's own steps (make eco-signoff) are not part
 # of the run: its --release run is its whole sign-off run with the release
 # bars.
 set -uo pipefail

@@ -4,8 +4,9 @@
 Reads report.json of each named sign-off run in a new build (the release
 run's) and in an earlier build, and prints each figure of both, and the
 verdicts and check states. Run times are printed apart and not compared.
-A report that is missing or unreadable in the new build fails the script,
-as does any figure that differs or is in one report only.
+A report that is missing or unreadable fails the script, as does any
+figure that differs or is in one report only, and any check whose state
+differs.
 
     release_figures.py NEW_BUILD OLD_BUILD NEW_RUN:OLD_RUN [...]
 
@@ -30,7 +31,7 @@ def is_time(name):
 def compare(new_build, old_build, new_run, old_run):
     new = load(f"{new_build}/signoff/{new_run}/report.json")
     old = load(f"{old_build}/signoff/{old_run}/report.json")
-    differ = 0
+    checks_differ = 0
     print(f"== {new_run} (new) against {old_run} (old)")
     print(f"verdict: new {new['verdict']}, old {old['verdict']}")
     if new["verdict"] != old["verdict"]:
@@ -40,11 +41,12 @@ def compare(new_build, old_build, new_run, old_run):
         b = old["checks"].get(name, {}).get("status", "absent")
         mark = "" if a == b else "   <- differs"
         if a != b:
-            differ += 1
+            checks_differ += 1
         print(f"  check {name:14s} new {a:8s} old {b:8s}{mark}")
     figures_new = new.get("figures", {})
     figures_old = old.get("figures", {})
     equal = 0
+    figures_differ = 0
     times = []
     for name in sorted(set(figures_new) | set(figures_old)):
         if is_time(name):
@@ -55,10 +57,11 @@ def compare(new_build, old_build, new_run, old_run):
         if a == b:
             equal += 1
             continue
-        differ += 1
+        figures_differ += 1
         print(f"  figure {name}: new {a}, old {b}")
     print(f"  {equal} figures equal, run times not compared: {', '.join(times) or 'none'}")
-    return differ
+    print(f"  {figures_differ} figures differ, {checks_differ} check states differ")
+    return figures_differ + checks_differ
 
 
 def main(argv):
@@ -75,10 +78,9 @@ def main(argv):
             print(f"== {pair}: cannot compare: {error}")
             status = 1
             continue
-        print(f"  {differ} differences")
         if differ:
             status = 1
-    print("FIGURES EQUAL" if status == 0 else "FIGURES DIFFER")
+    print("REPORTS EQUAL" if status == 0 else "REPORTS DIFFER")
     return status
 
 

@@ -71,16 +71,29 @@ release 1.2 is not signed off. A metal-only trial on its final database
 sets the revision to 0x5457_0103 by moving one net to the other cell of a
 tie pair: base layers kept, one net rerouted, timing unchanged, and
 SIGNOFF OPEN, since the cell count of the goals takes the two tie cells
-as one added and one removed (two `tool:` rows). The release run of 1.2 as one `make
-release-1.2` from a clean checkout with an empty build folder has not been
-run (about four hours).
+as one added and one removed (two `tool:` rows). Flow run 13
+(runs/release_run_1_2_clean.rst) is the release run: one `make release-1.2`
+in a clean clone of commit 77e272f with an empty build folder, 4 hours 36
+minutes. It rebuilt releases 1.0 and 1.1 and applied the 1.2 ECO, and its
+layouts equal those of flow runs 11 and 12 (GDS apart from dates, DEF);
+every sign-off figure of the five reports equals the earlier runs'. Release
+1.0: `make signoff` gave `SIGNOFF PASS timewarp: 28 passed` with 22 of 22
+steps; release 1.1: `--release` gave `SIGNOFF PASS timewarp_eco: 29
+passed`, its recorded figures 16 of 16 equal; release 1.2: SIGNOFF OPEN
+(28 passed, open: `frozen`) with every own step passing, and its
+`--release` run fails on the same item alone, `record` passing 16 of 16;
+the trial SIGNOFF OPEN on its goals. The clone had no locked copy of the
+limits beside it, so `lock` was not applicable there; `signoff lock` in
+the working checkout passes.
 
 ## Targets and results
 
 Release 1.0 figures are from flow run 10 at commit 693034f (RTL of e8b0087),
 release 1.1 figures from flow run 11 (ECO at commit 22abb8a) and release 1.2
 figures from flow run 12 (ECO at commit 4192abb on flow run 11's build),
-unless a row says otherwise. "The same" stands for the figure of the
+unless a row says otherwise. Flow run 13, the release run at commit 77e272f
+from an empty build folder, gave every one of them again
+(runs/release_run_1_2_clean.rst, figure by figure). "The same" stands for the figure of the
 release before.
 
 | target | limit | release 1.0 | release 1.1 | release 1.2 | from |
@@ -190,7 +203,7 @@ pytest runs its unit tests (`.ci/run` installs it).
 | `make eco-check-rules`, `eco-check-clock`, `eco-check-floorplan`, `eco-check-scan-enable`, `eco-scan-sim`, `eco-fourstate`, `eco-handoff`, `eco-check-views` | the own steps of release 1.0 on the ECO's database |
 | `make eco-image` | the picture of the area that the ECO changed |
 | `make spares-signoff` | release 1.2: releases 1.0 and 1.1 where their databases are missing, the ECO to GDS, the whole `signoff run signoff/timewarp_spares.toml` and every own step on its database, with a count (`SPARES_SIGNOFF_RECORD=--record` writes its rows of runs/signoff.csv) |
-| `make release-1.2` | the release run: release 1.0 and 1.1 sign-off with their own steps, 1.1 with `--release`, 1.2 recorded and with `--release`, then the metal-only trial |
+| `make release-1.2` | the release run from an empty build folder (`eco/spares/release.sh`): the 1.0, 1.1 and 1.2 layouts in one chain, with `make signoff` for 1.0, 1.1's `--release` run, `make spares-signoff` and 1.2's `--release` run against flow run 12's recorded figures beside it, then the metal-only trial |
 | `make spares-src`, `spares-function`, `spares-synth` | the release 1.2 sources (patches of `eco/patches` and `eco/spares/patches`), their model tests and lock, design and bench checks (in CI), and their synthesis with the 1.0 settings |
 | `make spares-gds` | the sites of the new cells (`eco/spares/place_spares.py`), the patch, the routing of the planned nets, the 1.0 finish stage and GDS in `build/spares/flow` |
 | `make check-spares` | spare counts by master and cluster, every input tied in its cluster, outputs open, farthest cell from a cluster, padding, tie nets routed and off M7 (`check-spares-bad` must fail on a floating input and a missing cluster) |
@@ -246,6 +259,13 @@ reference offset stated in doc/integration.rst with its effect on each
 budget; the cause of EST-0104 (runs/est0104.rst), and timing of the ECO and
 the trial on extracted parasitics of the edited layout.
 
+Closed on flow run 13: the release run of 1.2 as one `make` from a clean
+checkout with an empty build folder, which rebuilt 1.0 and 1.1 on the way,
+gave 1.1's `--release` run on that build (SIGNOFF PASS, recorded figures
+equal), and repeated flow runs 11 and 12 layout for layout and figure for
+figure; the tool rows were tried again with signoff 1.6d and fail as
+before.
+
 Open, each with its row in `signoff/pending` (rows that sign-off does not
 judge):
 
@@ -264,11 +284,10 @@ judge):
 - Five mutants survive with no effect that the specification lets the bench
   see (tb/README.rst).
 
-Listed misses of release 1.2 (doc/release_1.2.rst): the release run as one
-`make` from a clean checkout with an empty build folder was not run (flow
-run 12 is the ECO on flow run 11's build), so neither was 1.1's `--release`
-run on such a build; 1.2's `--release` run cannot pass while the `tool:`
-row stands; the router moved 30 start nets beyond the planned list, one
+Listed misses of release 1.2 (doc/release_1.2.rst): 1.2's `--release`
+run fails while the `tool:` row stands (flow run 13: every other check
+passes); release 1.1's own steps were not part of the release run, only its
+`--release` run; the router moved 30 start nets beyond the planned list, one
 slot clock leaf among them; the metal-only trial uses no spare cell; the
 bench reaches the revision select only through `ID` reads, and
 equivalence covers the rest; the spares are LVT only.
