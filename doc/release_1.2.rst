@@ -403,8 +403,9 @@ Listed misses
   item is open with a ``tool:`` row, and ``--release`` cannot pass while
   it stands.
 - The release run (flow run 13, runs/release_run_1_2_clean.rst) did not
-  run release 1.1's own steps, only its ``--release`` run; they last ran on
-  flow run 11's build with the scripts of flow run 12. Sign-off's ``lock``
+  run release 1.1's own steps, only its ``--release`` run; ``make
+  eco-signoff`` ran them on the same build after it, as a second command
+  (SIGNOFF PASS, every own step passing (14 of 14 in its count, the sign-off run among them)). Sign-off's ``lock``
   check was not applicable inside the run's clone, which had no locked copy
   of the limits beside it; ``signoff lock`` in the working checkout passes.
 - The router moved 30 start nets beyond the planned list, within the

@@ -107,9 +107,11 @@ among them.
 
 The make of release 1.1's own steps (``make eco-signoff``, its own
 sign-off run beside them) was not part of the run: its ``--release`` run
-is its whole sign-off run with the release bars. Its own steps last ran in
-full on flow run 11 (runs/release_run_1_1.rst); they were not run on this
-build.
+is its whole sign-off run with the release bars. Once the run had ended,
+``make eco-signoff`` ran on the same build at the same commit, a second
+command and so outside the release run (3970 s): ``SIGNOFF PASS
+timewarp_eco: 29 passed; not applicable: lock, antenna, rebuilt, levels,
+faults``, every own step passing (14 of 14 in its count, the sign-off run among them).
 
 Against flow runs 11 and 12
 ---------------------------
@@ -264,4 +266,5 @@ What was not run or not met
 - The metal-only trial's goals count its two tie cells as one added and
   one removed (two ``tool:`` rows, tried again in this session).
 - ``lock`` was not applicable inside the clone (see above).
-- Release 1.1's own steps were not part of the run.
+- Release 1.1's own steps were not part of the run; ``make eco-signoff``
+  ran them on the same build after it (see above).

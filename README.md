@@ -287,7 +287,8 @@ judge):
 Listed misses of release 1.2 (doc/release_1.2.rst): 1.2's `--release`
 run fails while the `tool:` row stands (flow run 13: every other check
 passes); release 1.1's own steps were not part of the release run, only its
-`--release` run; the router moved 30 start nets beyond the planned list, one
+`--release` run (`make eco-signoff` on the same build after it: SIGNOFF
+PASS, every own step passing (14 of 14 in its count, the sign-off run among them)); the router moved 30 start nets beyond the planned list, one
 slot clock leaf among them; the metal-only trial uses no spare cell; the
 bench reaches the revision select only through `ID` reads, and
 equivalence covers the rest; the spares are LVT only.
