@@ -5,6 +5,8 @@
 
 The starting utilization is taken from SCAN_ODB, the database after the scan
 swap and before port buffers and repair. Each target prints one line.
+The outline is fixed at RTL freeze, so a later netlist is held to the frozen
+die, and its starting utilization is printed beside it.
 """
 
 import re
@@ -14,11 +16,9 @@ from pathlib import Path
 import odb
 
 # Targets
-UTILIZATION = 0.52
-# The die is snapped to the row height (0.27 um) and its width to the site
-# (0.054 um), which moves the core area by less than 0.25%, so the starting
-# utilization may differ from 52% by a quarter of a point.
-UTILIZATION_TOLERANCE = 0.0025
+# At RTL freeze (commit e8b0087) the die of aspect 1.5 that held the
+# scan-inserted cells and macros at 52% came to 234.900 x 156.600 um.
+FROZEN_DIE_UM = (234.900, 156.600)
 ASPECT = 1.5
 ASPECT_TOLERANCE = 0.005
 MACRO_MASTER = "fakeram7_128x64"
@@ -69,7 +69,7 @@ def bank_of(inst):
     return int(match.group(1)) if match else None
 
 
-def check_utilization(scan_block):
+def check_frozen_outline(scan_block):
     core = scan_block.getCoreArea()
     cells = macros = 0.0
     for inst in scan_block.getInsts():
@@ -80,9 +80,12 @@ def check_utilization(scan_block):
         elif not master.getName().startswith("TAPCELL") and not inst.getName().startswith("scan_tie_lo"):
             cells += area
     utilization = (cells + macros) / area_um2(scan_block, core)
-    check("starting utilization", abs(utilization - UTILIZATION) <= UTILIZATION_TOLERANCE,
-          f"{100 * utilization:.2f}% (cells {cells:.1f} um2 after scan, macros {macros:.1f} um2, "
-          f"target {100 * UTILIZATION:.0f}% +/- {100 * UTILIZATION_TOLERANCE:.2f})")
+    die = scan_block.getDieArea()
+    width, height = um(scan_block, die.dx()), um(scan_block, die.dy())
+    frozen = abs(width - FROZEN_DIE_UM[0]) < 0.001 and abs(height - FROZEN_DIE_UM[1]) < 0.001
+    check("outline fixed at RTL freeze", frozen,
+          f"{width:.3f} x {height:.3f} um against {FROZEN_DIE_UM[0]:.3f} x {FROZEN_DIE_UM[1]:.3f}, starting "
+          f"utilization {100 * utilization:.2f}% (cells {cells:.1f} um2 after scan, macros {macros:.1f} um2)")
 
 
 def check_outline(block):
@@ -427,7 +430,7 @@ def main():
     placed_path, scan_path, platform = Path(sys.argv[1]), Path(sys.argv[2]), Path(sys.argv[3])
     _, block = load(placed_path)
     _, scan_block = load(scan_path)
-    check_utilization(scan_block)
+    check_frozen_outline(scan_block)
     check_outline(block)
     check_macros(block)
     check_pins(block)

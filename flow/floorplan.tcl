@@ -64,22 +64,15 @@ close $report
 puts [read_report $reports/synth_summary.rpt]
 
 # Outline
-# The die has aspect 1.5 and the core, inset by the margin on every side,
-# holds the cells and macros at 52%: the die height h solves
-# (1.5 h - 2 margin)(h - 2 margin) = core area. The margin is a multiple of
-# the site (0.054), the row (0.27) and the M4 pitch (0.048), so rows and
-# macro pins stay on their grids.
-set utilization 0.52
-set aspect 1.5
+# The outline is fixed at RTL freeze. At commit e8b0087 a die of aspect 1.5
+# whose core, inset by the margin on every side, held the scan-inserted
+# cells and macros at 52% came to 234.900 x 156.600 um, and later netlists
+# keep it. The margin is a multiple of the site (0.054), the row (0.27) and
+# the M4 pitch (0.048), so rows and macro pins stay on their grids.
+set die_width 234.900
+set die_height 156.600
 set margin 2.16
 set site_width 0.054
-set row_height 0.27
-set core_target [expr { ($cell_area + $macro_area) / $utilization }]
-set linear [expr { 2.0 * $margin * ($aspect + 1.0) }]
-set constant [expr { 4.0 * $margin * $margin - $core_target }]
-set die_height [expr { ($linear + sqrt($linear * $linear - 4.0 * $aspect * $constant)) / (2.0 * $aspect) }]
-set die_height [snap $die_height $row_height]
-set die_width [snap [expr { $aspect * $die_height }] $site_width]
 set core_width [expr { $die_width - 2 * $margin }]
 set core_height [expr { $die_height - 2 * $margin }]
 initialize_floorplan -site asap7sc7p5t \

@@ -7,7 +7,9 @@
 // pixel as hit in this tile, so by R every splat holds the newest value of
 // its pixel. R makes the same compare against W itself when the older splat
 // is one cycle ahead and selects, which is the one-cycle forward path next
-// to the macro.
+// to the macro. Every splat carries its buffer as the top bit of its word
+// address, so the next tile's splats can follow the last ones of a tile
+// into the same pipe.
 
 module bank_rmw #(
   parameter int BANKS = 1
@@ -17,14 +19,13 @@ module bank_rmw #(
   input  logic                   scan_en,
 
   // Tile settings
-  input  logic                   splat_buffer,
   input  logic [15:0][7:0]       weight,
   input  logic [23:0]            tolerance,
 
   // Splats from the crossbar
   input  logic [BANKS-1:0]       splat_valid,
   input  logic [BANKS-1:0]       splat_lane,
-  input  logic [1:0][5:0]        bus_addr,
+  input  logic [1:0][6:0]        bus_addr,
   input  logic [1:0][29:0]       bus_color,
   input  logic [1:0][23:0]       bus_depth,
   output logic [BANKS-1:0]       splat_credit,
@@ -39,30 +40,28 @@ module bank_rmw #(
   output logic [63:0]            write_data,
   output logic [BANKS-1:0]       write_soon,
 
-  output logic                   busy
+  output logic [1:0]             busy
 );
 
-  // Local reset and buffer
+  // Local reset
   logic reset;
-  logic buffer;
 
   always_ff @(posedge clk) begin
-    reset  <= core_reset;
-    buffer <= splat_buffer;
+    reset <= core_reset;
   end
 
   // Input queues
   // Each bank has two entries, the I stage and a skid, which the crossbar
   // holds as two credits, so an arriving splat always finds a free entry.
   logic [BANKS-1:0][1:0]       queue_valid;
-  logic [BANKS-1:0][1:0][5:0]  queue_addr;
+  logic [BANKS-1:0][1:0][6:0]  queue_addr;
   logic [BANKS-1:0][1:0][29:0] queue_color;
   logic [BANKS-1:0][1:0][23:0] queue_depth;
   logic [BANKS-1:0]            queue_put;
   logic [BANKS-1:0]            queue_get;
 
   logic [BANKS-1:0]            head_valid;
-  logic [BANKS-1:0][5:0]       head_addr;
+  logic [BANKS-1:0][6:0]       head_addr;
   logic [BANKS-1:0][29:0]      head_color;
   logic [BANKS-1:0][23:0]      head_depth;
 
@@ -78,7 +77,7 @@ module bank_rmw #(
   // Read issue
   logic [BANKS-1:0] issue;
   logic             issue_bank;
-  logic [5:0]       issue_addr;
+  logic [6:0]       issue_addr;
   logic [29:0]      issue_color;
   logic [23:0]      issue_depth;
 
@@ -99,7 +98,7 @@ module bank_rmw #(
   end
 
   assign read_valid = issue;
-  assign read_addr  = {buffer, issue_addr};
+  assign read_addr  = issue_addr;
 
   always_ff @(posedge clk) begin
     for (int bank = 0; bank < BANKS; bank++) begin
@@ -134,7 +133,7 @@ module bank_rmw #(
         .gated_clk (slot_clk)
       );
 
-      logic [5:0]  slot_addr;
+      logic [6:0]  slot_addr;
       logic [29:0] slot_color;
       logic [23:0] slot_depth;
 
@@ -180,13 +179,13 @@ module bank_rmw #(
   // Stage registers
   logic             d_valid;
   logic             d_bank;
-  logic [5:0]       d_addr;
+  logic [6:0]       d_addr;
   logic [2:0][9:0]  d_color;
   logic [23:0]      d_depth;
 
   logic             t_valid;
   logic             t_bank;
-  logic [5:0]       t_addr;
+  logic [6:0]       t_addr;
   logic [2:0][9:0]  t_color;
   logic [23:0]      t_depth;
   logic [2:0][9:0]  t_word_color;
@@ -196,7 +195,7 @@ module bank_rmw #(
 
   logic             m_valid;
   logic             m_bank;
-  logic [5:0]       m_addr;
+  logic [6:0]       m_addr;
   logic [2:0][9:0]  m_color;
   logic [23:0]      m_depth;
   logic [2:0][9:0]  m_word_color;
@@ -209,7 +208,7 @@ module bank_rmw #(
 
   logic             r_valid;
   logic             r_bank;
-  logic [5:0]       r_addr;
+  logic [6:0]       r_addr;
   logic [2:0][9:0]  r_color;
   logic [23:0]      r_depth;
   logic [2:0][9:0]  r_word_color;
@@ -223,7 +222,7 @@ module bank_rmw #(
 
   logic             w_valid;
   logic             w_bank;
-  logic [5:0]       w_addr;
+  logic [6:0]       w_addr;
   logic [29:0]      w_color;
   logic [3:0]       w_conf;
   logic [23:0]      w_depth;
@@ -417,15 +416,32 @@ module bank_rmw #(
     end
   end
 
-  assign write_addr = {buffer, w_addr};
+  assign write_addr = w_addr;
   assign write_data = {6'd0, w_depth, w_conf, w_color};
 
-  // Busy for splat done
+  // Busy by buffer, for splat done
+  // A splat counts from the cycle it arrives until it leaves R, and its
+  // write-back in W lands at the same edge at which busy drops.
+  logic [1:0] holds;
+
+  always_comb begin
+    for (int side = 0; side < 2; side++) begin
+      holds[side] = (d_valid & (d_addr[6] == side[0])) | (t_valid & (t_addr[6] == side[0]))
+                  | (m_valid & (m_addr[6] == side[0])) | (r_valid & (r_addr[6] == side[0]));
+      for (int bank = 0; bank < BANKS; bank++) begin
+        for (int slot = 0; slot < 2; slot++) begin
+          holds[side] = holds[side] | (queue_valid[bank][slot] & (queue_addr[bank][slot][6] == side[0]));
+        end
+        holds[side] = holds[side] | (splat_valid[bank] & (bus_addr[splat_lane[bank]][6] == side[0]));
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (reset) begin
-      busy <= 1'b0;
+      busy <= 2'b00;
     end else begin
-      busy <= (|queue_valid) | (|splat_valid) | d_valid | t_valid | m_valid | r_valid;
+      busy <= holds;
     end
   end
 

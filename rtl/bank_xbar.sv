@@ -6,7 +6,9 @@
 // its bank has a credit, lane 0 first when both lanes want one bank, and the
 // lanes advance once both splats of their beat are out. The advance flag is
 // computed one cycle ahead from the lanes' next splats and the credits, so
-// the lane stall is a flop.
+// the lane stall is a flop. For splat done we also flag, by buffer, the
+// splats sent in the last two cycles, which the pipes' busy flags do not
+// show yet.
 
 module bank_xbar (
   input  logic                  clk,
@@ -16,18 +18,18 @@ module bank_xbar (
   // Lanes
   input  logic [1:0]            lane_valid,
   input  logic [1:0][3:0]       lane_bank,
-  input  logic [1:0][5:0]       lane_addr,
+  input  logic [1:0][6:0]       lane_addr,
   input  logic [1:0][29:0]      lane_color,
   input  logic [1:0][23:0]      lane_depth,
   input  logic [1:0]            ahead_valid,
   input  logic [1:0][3:0]       ahead_bank,
   output logic                  advance,
-  output logic                  idle,
+  output logic [1:0]            flight,
 
   // Bank pipes
   output logic [15:0]           splat_valid,
   output logic [15:0]           splat_lane,
-  output logic [1:0][5:0]       bus_addr,
+  output logic [1:0][6:0]       bus_addr,
   output logic [1:0][29:0]      bus_color,
   output logic [1:0][23:0]      bus_depth,
   input  logic [15:0]           splat_credit
@@ -109,7 +111,6 @@ module bank_xbar (
       returned    <= '0;
       sent        <= 2'b00;
       advance     <= 1'b1;
-      idle        <= 1'b1;
       splat_valid <= '0;
       splat_lane  <= '0;
     end else begin
@@ -117,11 +118,34 @@ module bank_xbar (
       returned    <= splat_credit;
       sent        <= sent_next;
       advance     <= (~pending_next[0] | send_next[0]) & (~pending_next[1] | send_next[1]);
-      idle        <= ~(|pending_next) & (credits_next == {16{2'd2}});
       splat_valid <= take;
       splat_lane  <= take_second;
     end
   end
+
+  // Splats in flight by buffer
+  logic [1:0] sent_buffer;
+  logic [1:0] flight_first;
+  logic [1:0] flight_second;
+
+  always_comb begin
+    for (int side = 0; side < 2; side++) begin
+      sent_buffer[side] = (send[0] & (lane_addr[0][6] == side[0]))
+                        | (send[1] & (lane_addr[1][6] == side[0]));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      flight_first  <= 2'b00;
+      flight_second <= 2'b00;
+    end else begin
+      flight_first  <= sent_buffer;
+      flight_second <= flight_first;
+    end
+  end
+
+  assign flight = flight_first | flight_second;
 
   // Checks
   // A flop holds no known value before its first reset, so the checks start

@@ -18,6 +18,7 @@ module resolve (
   input  logic               load_start,
   output logic               resolve_done,
   output logic               load_done,
+  output logic               idle,
 
   // History words from the tile mover
   input  logic               load_valid,
@@ -140,9 +141,8 @@ module resolve (
       resolve_done <= 1'b0;
       load_done    <= 1'b0;
     end else begin
-      // Both dones mark the last request issued, not served. The pair queues
-      // drain within a few cycles, and the next tile's first splat needs
-      // more than ten cycles through the lanes to read this buffer.
+      // Both dones mark the last request issued, not served. Tile control
+      // waits for idle as well before a splat may reach this buffer.
       resolve_done <= issue_read & (read_beat[8:0] == 9'd511);
       load_done    <= issue_write & (write_beat[8:0] == 9'd511);
 
@@ -316,6 +316,11 @@ module resolve (
     .out_marks ({m_hist_tlast, m_hist_tuser}),
     .out_ready (m_hist_tready)
   );
+
+  // Every request served
+  // A credit comes back only after its pair has served the request, so with
+  // every credit home and no job left nothing waits in the pair queues.
+  assign idle = ~reading & ~loading & ~(|credits_out);
 
   // Activity for the clock gate
   assign busy = reading | loading | (|reserved) | (|credits_out)

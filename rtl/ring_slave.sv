@@ -54,7 +54,7 @@ module ring_slave (
   localparam logic [7:0] ADDRESS_SPLAT_DROPS = 8'h05;
   localparam logic [7:0] ADDRESS_TOLERANCE   = 8'h08;
 
-  localparam logic [31:0] ID_VALUE = 32'h5457_0100;
+  localparam logic [31:0] ID_VALUE = 32'h5457_0200;
 
   localparam logic [23:0]      TOLERANCE_RESET = 24'h01_0000;
   localparam logic [127:0] WEIGHT_RESET = {

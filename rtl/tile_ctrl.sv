@@ -1,9 +1,11 @@
-// Tile control runs a frame as a chain of phases. A phase starts up to three
-// jobs in the same cycle (splat of tile N, resolve of tile N-1, history load
-// of tile N+1), and the two buffers swap once every job of the phase has
-// reported done. We also take descriptors from the queue, copy the committed
-// frame set into the working set at each tile start, and keep the halted
-// state and the status flags that software reads.
+// Tile control runs a frame as an alternating chain of splats and side jobs.
+// The splat of tile N starts once the lanes are free and every request of
+// the side job before it (resolve of tile N-2, load of tile N) has been
+// served, and the side job of tile N (resolve of tile N-1, load of tile N+1)
+// starts once tile N-1's splats have all left the pipes. So the two overlap,
+// and a swap costs only the lanes' hand-over. We also take descriptors from
+// the queue, copy the committed frame set into the working set at each tile
+// start, and keep the halted state and the status flags that software reads.
 
 module tile_ctrl (
   input  logic             clk,
@@ -43,7 +45,8 @@ module tile_ctrl (
   output logic [15:0][7:0] weight,
   output logic [23:0]      tolerance,
   output logic             pix_halted,
-  input  logic             splat_done,
+  input  logic             splat_taken,
+  input  logic [1:0]       splat_done,
   input  logic [1:0]       splat_drops,
   input  logic             pix_framing,
 
@@ -54,13 +57,14 @@ module tile_ctrl (
   output logic             hist_halted,
   input  logic             resolve_done,
   input  logic             load_done,
+  input  logic             side_idle,
   input  logic             hist_framing
 );
 
   typedef enum logic [1:0] {
     STEP_PRELOAD,
-    STEP_FIRST,
-    STEP_TILE,
+    STEP_SPLAT,
+    STEP_SIDE,
     STEP_FINAL
   } step_t;
 
@@ -72,31 +76,31 @@ module tile_ctrl (
   end
 
   // Inputs registered on arrival
-  logic       splat_done_q;
   logic [1:0] splat_drops_q;
   logic       pix_framing_q;
   logic       resolve_done_q;
   logic       load_done_q;
+  logic       side_idle_q;
   logic       hist_framing_q;
   logic       restart_q;
   logic       pending_q;
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      splat_done_q   <= 1'b0;
       splat_drops_q  <= 2'd0;
       pix_framing_q  <= 1'b0;
       resolve_done_q <= 1'b0;
       load_done_q    <= 1'b0;
+      side_idle_q    <= 1'b1;
       hist_framing_q <= 1'b0;
       restart_q      <= 1'b0;
       pending_q      <= 1'b0;
     end else begin
-      splat_done_q   <= splat_done;
       splat_drops_q  <= splat_drops;
       pix_framing_q  <= pix_framing;
       resolve_done_q <= resolve_done;
       load_done_q    <= load_done;
+      side_idle_q    <= side_idle;
       hist_framing_q <= hist_framing;
       restart_q      <= restart;
       pending_q      <= frame_pending;
@@ -106,7 +110,10 @@ module tile_ctrl (
   // State
   logic        halted;
   step_t       step;
+  logic        opening;
+  logic        closing;
   logic        splat_busy;
+  logic [1:0]  drain_busy;
   logic        resolve_busy;
   logic        load_busy;
   logic [12:0] expected_tile;
@@ -124,32 +131,61 @@ module tile_ctrl (
   assign head_usable = desc_valid & ~desc_pop;
   assign head_match  = head_tile == expected_tile;
 
-  // Phase end and next start
-  logic phase_over;
-  logic needs_desc;
-  logic go;
-  logic take;
-  logic drop;
-  logic copy_set;
-  logic copy_wait;
-  logic restart_go;
+  // Next start
+  // Issued means the side job's last request has gone out, served that the
+  // pair queues have served every one. splat_taken and splat_done are
+  // registers in lane 0 and are used as they arrive, which takes a cycle off
+  // every swap. The pipes read the working set, so a tile start that copies
+  // a new one waits until the tile before has left the pipes.
+  logic [1:0] drained;
+  logic       copy_due;
+  logic       lanes_free;
+  logic       side_issued;
+  logic       side_served;
+  logic       splat_ready;
+  logic       side_ready;
+  logic       go;
+  logic       take;
+  logic       drop;
+  logic       copy_set;
+  logic       copy_wait;
+  logic       restart_go;
 
-  assign phase_over = ~(splat_busy & ~splat_done_q)
-                    & ~(resolve_busy & ~resolve_done_q)
-                    & ~(load_busy & ~load_done_q);
-  assign needs_desc = (step == STEP_FIRST) | (step == STEP_TILE);
-  assign go         = phase_over & ~halted & (~needs_desc | (head_usable & head_match));
-  assign take       = go & needs_desc;
-  assign drop       = phase_over & ~halted & needs_desc & head_usable & ~head_match;
-  assign copy_set   = pending_q & ~copy_wait & (take | halted);
+  assign drained     = ~(drain_busy & ~splat_done);
+  assign copy_due    = pending_q & ~copy_wait;
+  assign lanes_free  = ~(splat_busy & ~splat_taken);
+  assign side_issued = ~(resolve_busy & ~resolve_done_q) & ~(load_busy & ~load_done_q);
+  assign side_served = side_issued & side_idle_q;
+  assign splat_ready = (step == STEP_SPLAT) & ~halted & lanes_free & side_served & head_usable
+                     & (~copy_due | drained[splat_buffer]);
+
+  always_comb begin
+    case (step)
+      STEP_PRELOAD: side_ready = side_issued;
+      STEP_SIDE:    side_ready = side_issued & drained[~splat_buffer];
+      STEP_FINAL:   side_ready = side_issued & drained[splat_buffer];
+      default:      side_ready = 1'b0;
+    endcase
+  end
+
+  assign take       = splat_ready & head_match;
+  assign drop       = splat_ready & ~head_match;
+  assign go         = take | (side_ready & ~halted);
+  assign copy_set   = copy_due & (take | halted);
   assign restart_go = halted & restart_q;
 
-  // Phase sequence
+  // Job sequence
+  // Tile N splats into one buffer, and its side job reads tile N-1 out of
+  // the other and loads tile N+1 into it, so the splat buffer flips at every
+  // tile start and a side job takes the buffer the splat does not use.
   always_ff @(posedge clk) begin
     if (reset) begin
       halted        <= 1'b1;
       step          <= STEP_PRELOAD;
+      opening       <= 1'b0;
+      closing       <= 1'b0;
       splat_busy    <= 1'b0;
+      drain_busy    <= 2'b00;
       resolve_busy  <= 1'b0;
       load_busy     <= 1'b0;
       splat_start   <= 1'b0;
@@ -163,8 +199,13 @@ module tile_ctrl (
       resolve_start <= 1'b0;
       load_start    <= 1'b0;
 
-      if (splat_done_q) begin
+      if (splat_taken) begin
         splat_busy <= 1'b0;
+      end
+      for (int side = 0; side < 2; side++) begin
+        if (splat_done[side]) begin
+          drain_busy[side] <= 1'b0;
+        end
       end
       if (resolve_done_q) begin
         resolve_busy <= 1'b0;
@@ -178,34 +219,36 @@ module tile_ctrl (
       end
 
       if (go) begin
-        splat_buffer <= ~splat_buffer;
-        side_buffer  <= ~side_buffer;
-
         case (step)
           STEP_PRELOAD: begin
-            load_start <= 1'b1;
-            load_busy  <= 1'b1;
-            step       <= STEP_FIRST;
+            load_start  <= 1'b1;
+            load_busy   <= 1'b1;
+            side_buffer <= ~splat_buffer;
+            opening     <= 1'b1;
+            step        <= STEP_SPLAT;
           end
-          STEP_FIRST,
-          STEP_TILE: begin
-            splat_start   <= 1'b1;
-            splat_busy    <= 1'b1;
-            resolve_start <= step == STEP_TILE;
-            resolve_busy  <= step == STEP_TILE;
-            load_start    <= ~head_last;
-            load_busy     <= ~head_last;
-            if (head_last) begin
-              step          <= STEP_FINAL;
-              expected_tile <= 13'd0;
-            end else begin
-              step          <= STEP_TILE;
-              expected_tile <= expected_tile + 13'd1;
-            end
+          STEP_SPLAT: begin
+            splat_start                <= 1'b1;
+            splat_busy                 <= 1'b1;
+            splat_buffer               <= ~splat_buffer;
+            drain_busy[~splat_buffer]  <= 1'b1;
+            closing                    <= head_last;
+            step                       <= STEP_SIDE;
+            expected_tile              <= head_last ? 13'd0 : expected_tile + 13'd1;
+          end
+          STEP_SIDE: begin
+            resolve_start <= ~opening;
+            resolve_busy  <= ~opening;
+            load_start    <= ~closing;
+            load_busy     <= ~closing;
+            side_buffer   <= ~splat_buffer;
+            opening       <= 1'b0;
+            step          <= closing ? STEP_FINAL : STEP_SPLAT;
           end
           default: begin
             resolve_start <= 1'b1;
             resolve_busy  <= 1'b1;
+            side_buffer   <= splat_buffer;
             step          <= STEP_PRELOAD;
           end
         endcase

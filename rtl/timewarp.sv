@@ -225,7 +225,8 @@ module timewarp #(
   logic [15:0][7:0] weight;
   logic [23:0]      tolerance;
   logic             pix_halted;
-  logic             splat_done;
+  logic             splat_taken;
+  logic [1:0]       splat_done;
   logic [1:0]       splat_drops;
   logic             pix_framing;
   logic             side_buffer;
@@ -234,6 +235,7 @@ module timewarp #(
   logic             hist_halted;
   logic             resolve_done;
   logic             load_done;
+  logic             side_idle;
   logic             hist_framing;
 
   tile_ctrl u_tile_ctrl (
@@ -266,6 +268,7 @@ module timewarp #(
     .weight              (weight),
     .tolerance           (tolerance),
     .pix_halted          (pix_halted),
+    .splat_taken         (splat_taken),
     .splat_done          (splat_done),
     .splat_drops         (splat_drops),
     .pix_framing         (pix_framing),
@@ -275,12 +278,14 @@ module timewarp #(
     .hist_halted         (hist_halted),
     .resolve_done        (resolve_done),
     .load_done           (load_done),
+    .side_idle           (side_idle),
     .hist_framing        (hist_framing)
   );
 
   // Warp lanes
   logic [1:0]       lane_tready;
-  logic [1:0]       lane_splat_done;
+  logic [1:0]       lane_splat_taken;
+  logic [1:0][1:0]  lane_splat_done;
   logic [1:0][1:0]  lane_splat_drops;
   logic [1:0]       lane_pix_framing;
   logic [1:0]       lane_busy;
@@ -290,14 +295,14 @@ module timewarp #(
   logic [1:0]       lane_drop;
   logic [1:0]       lane_splat_valid;
   logic [1:0][3:0]  lane_bank;
-  logic [1:0][5:0]  lane_addr;
+  logic [1:0][6:0]  lane_addr;
   logic [1:0][29:0] lane_color;
   logic [1:0][23:0] lane_depth;
   logic [1:0]       lane_ahead_valid;
   logic [1:0][3:0]  lane_ahead_bank;
   logic             advance;
-  logic             xbar_idle;
-  logic [PIPES-1:0] pipe_busy;
+  logic [1:0]       xbar_flight;
+  logic [PIPES-1:0][1:0] pipe_busy;
 
   for (genvar lane = 0; lane < 2; lane++) begin : gen_lane
     warp_lane #(
@@ -313,6 +318,7 @@ module timewarp #(
       .s_pix_tlast  (s_pix_tlast),
       .s_pix_tready (lane_tready[lane]),
       .splat_start  (splat_start),
+      .splat_buffer (splat_buffer),
       .win_w        (win_w),
       .win_h        (win_h),
       .win_x        (win_x),
@@ -322,6 +328,7 @@ module timewarp #(
       .tx           (tx),
       .ty           (ty),
       .pix_halted   (pix_halted),
+      .splat_taken  (lane_splat_taken[lane]),
       .splat_done   (lane_splat_done[lane]),
       .splat_drops  (lane_splat_drops[lane]),
       .pix_framing  (lane_pix_framing[lane]),
@@ -336,7 +343,7 @@ module timewarp #(
       .drop         (lane_drop[lane]),
       .partner_drop (lane_drop[1 - lane]),
       .advance      (advance),
-      .xbar_idle    (xbar_idle),
+      .xbar_flight  (xbar_flight),
       .pipe_busy    (pipe_busy),
       .splat_valid  (lane_splat_valid[lane]),
       .splat_bank   (lane_bank[lane]),
@@ -350,6 +357,7 @@ module timewarp #(
 
   // Lane 0 runs the handshake, the window and the tile's counts.
   assign s_pix_tready = lane_tready[0];
+  assign splat_taken  = lane_splat_taken[0];
   assign splat_done   = lane_splat_done[0];
   assign splat_drops  = lane_splat_drops[0];
   assign pix_framing  = lane_pix_framing[0];
@@ -357,7 +365,7 @@ module timewarp #(
   // Crossbar
   logic [15:0]       splat_valid;
   logic [15:0]       splat_lane;
-  logic [1:0][5:0]   bus_addr;
+  logic [1:0][6:0]   bus_addr;
   logic [1:0][29:0]  bus_color;
   logic [1:0][23:0]  bus_depth;
   logic [15:0]       splat_credit;
@@ -374,7 +382,7 @@ module timewarp #(
     .ahead_valid  (lane_ahead_valid),
     .ahead_bank   (lane_ahead_bank),
     .advance      (advance),
-    .idle         (xbar_idle),
+    .flight       (xbar_flight),
     .splat_valid  (splat_valid),
     .splat_lane   (splat_lane),
     .bus_addr     (bus_addr),
@@ -415,7 +423,6 @@ module timewarp #(
       .clk          (clk_core),
       .core_reset   (core_reset),
       .scan_en      (scan_en),
-      .splat_buffer (splat_buffer),
       .weight       (weight),
       .tolerance    (tolerance),
       .splat_valid  (pipe_splat_valid),
@@ -556,6 +563,7 @@ module timewarp #(
     .load_start    (load_start),
     .resolve_done  (resolve_done),
     .load_done     (load_done),
+    .idle          (side_idle),
     .load_valid    (load_valid),
     .load_data     (load_data),
     .load_ready    (load_ready),

@@ -3,7 +3,9 @@
 // the splat with its bank and word address to the crossbar. Lane 0 also runs
 // the stream handshake, the window counters, framing checks and splat_done,
 // and lane 1 follows lane 0's beats. Both lanes stall together on the
-// crossbar's advance flag, which closes their clock gates.
+// crossbar's advance flag, which closes their clock gates. Each beat carries
+// its tile's buffer, so the next tile's beats can follow the last ones of a
+// tile without a gap, and splat_done reports each buffer on its own.
 
 module warp_lane #(
   parameter int LANE  = 0,
@@ -22,6 +24,7 @@ module warp_lane #(
 
   // Tile control
   input  logic             splat_start,
+  input  logic             splat_buffer,
   input  logic [5:0]       win_w,
   input  logic [5:0]       win_h,
   input  logic [15:0]      win_x,
@@ -31,7 +34,8 @@ module warp_lane #(
   input  logic [15:0]      tx,
   input  logic [15:0]      ty,
   input  logic             pix_halted,
-  output logic             splat_done,
+  output logic             splat_taken,
+  output logic [1:0]       splat_done,
   output logic [1:0]       splat_drops,
   output logic             pix_framing,
 
@@ -51,11 +55,11 @@ module warp_lane #(
 
   // Crossbar and pipes
   input  logic             advance,
-  input  logic             xbar_idle,
-  input  logic [PIPES-1:0] pipe_busy,
+  input  logic [1:0]       xbar_flight,
+  input  logic [PIPES-1:0][1:0] pipe_busy,
   output logic             splat_valid,
   output logic [3:0]       splat_bank,
-  output logic [5:0]       splat_addr,
+  output logic [6:0]       splat_addr,
   output logic [29:0]      splat_color,
   output logic [23:0]      splat_depth,
   output logic             ahead_valid,
@@ -82,11 +86,13 @@ module warp_lane #(
 
   // Stage registers
   logic        u_valid;
+  logic        u_buffer;
   logic [4:0]  u_column;
   logic [5:0]  u_row;
   logic [53:0] u_pixel;
 
   logic        p_valid;
+  logic        p_buffer;
   logic [4:0]  p_column;
   logic [5:0]  p_row;
   logic [29:0] p_color;
@@ -97,6 +103,7 @@ module warp_lane #(
   logic [15:0] p_y_low;
 
   logic        s_valid;
+  logic        s_buffer;
   logic        s_inside;
   logic [4:0]  s_x;
   logic [4:0]  s_y;
@@ -106,19 +113,29 @@ module warp_lane #(
   if (LANE == 0) begin : gen_lead
 
     // Registered inputs
-    logic halted;
-    logic start;
-    logic pipes_busy;
+    // splat_start is a register in tile control and is used as it arrives,
+    // which takes a cycle off every swap.
+    logic       halted;
+    logic       start;
+    logic [1:0] pipes_now;
+    logic [1:0] pipes_busy;
+
+    assign start = splat_start;
+
+    always_comb begin
+      pipes_now = 2'b00;
+      for (int pipe = 0; pipe < PIPES; pipe++) begin
+        pipes_now = pipes_now | pipe_busy[pipe];
+      end
+    end
 
     always_ff @(posedge clk) begin
       if (reset) begin
         halted     <= 1'b1;
-        start      <= 1'b0;
-        pipes_busy <= 1'b0;
+        pipes_busy <= 2'b00;
       end else begin
         halted     <= pix_halted;
-        start      <= splat_start;
-        pipes_busy <= |pipe_busy;
+        pipes_busy <= pipes_now;
       end
     end
 
@@ -142,10 +159,8 @@ module warp_lane #(
     logic open;
     logic synced;
     logic discard;
-    logic taking;
-    logic draining;
-    logic transfer;
-    logic done;
+    logic       taking;
+    logic       transfer;
 
     assign open         = synced & taking & ~halted;
     assign s_pix_tready = ~reset & (halted | (~synced & discard) | (open & advance));
@@ -163,30 +178,83 @@ module warp_lane #(
     end
 
     // Tile progress
-    // The tile is done when its last beat is in, the lanes and the crossbar
-    // are empty and no pipe has been busy. The pipes' flags arrive a cycle
-    // late, which the crossbar covers, since its credits stay out until a
-    // splat has passed D.
-    assign done = draining & ~u_valid & ~p_valid & ~s_valid & xbar_idle & ~pipes_busy;
+    // The lanes are free for the next tile once the last beat has left P,
+    // since U and P read the tile's factors and window. A buffer is done
+    // when its tile's last beat is in and no splat of it is left in the
+    // lanes, the crossbar or a pipe. The pipes' flags arrive two cycles
+    // after a send, which the crossbar's flight flags cover.
+    logic       tile_buffer;
+    logic       passing;
+    logic       taken;
+    logic       beat_out;
+    logic       beat_buffer;
+    logic [1:0] draining;
+    logic [1:0] holds;
+    logic [1:0] done;
+    logic       tile_end;
+
+    assign taken    = passing & ~u_valid & (~p_valid | advance);
+    assign tile_end = take & last_beat;
+
+    always_comb begin
+      for (int side = 0; side < 2; side++) begin
+        holds[side] = (u_valid & (u_buffer == side[0])) | (p_valid & (p_buffer == side[0]))
+                    | (s_valid & (s_buffer == side[0])) | (beat_out & (beat_buffer == side[0]))
+                    | xbar_flight[side] | pipes_busy[side];
+      end
+    end
+
+    assign done = draining & ~holds;
+
+    // The splat stage of both lanes holds a beat until the lanes advance.
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        beat_out <= 1'b0;
+      end else if (advance) begin
+        beat_out <= s_valid;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (advance) begin
+        beat_buffer <= s_buffer;
+      end
+    end
 
     always_ff @(posedge clk) begin
       if (reset) begin
         taking      <= 1'b0;
-        draining    <= 1'b0;
-        splat_done  <= 1'b0;
+        passing     <= 1'b0;
+        draining    <= 2'b00;
+        splat_taken <= 1'b0;
+        splat_done  <= 2'b00;
         pix_framing <= 1'b0;
       end else begin
         if (start) begin
-          taking   <= ~empty;
-          draining <= empty;
-        end else if (take & last_beat) begin
-          taking   <= 1'b0;
-          draining <= 1'b1;
-        end else if (done) begin
-          draining <= 1'b0;
+          taking  <= ~empty;
+          passing <= empty;
+        end else if (tile_end) begin
+          taking  <= 1'b0;
+          passing <= 1'b1;
+        end else if (taken) begin
+          passing <= 1'b0;
         end
+        for (int side = 0; side < 2; side++) begin
+          if ((start & empty & (splat_buffer == side[0])) | (tile_end & (tile_buffer == side[0]))) begin
+            draining[side] <= 1'b1;
+          end else if (done[side]) begin
+            draining[side] <= 1'b0;
+          end
+        end
+        splat_taken <= taken;
         splat_done  <= done;
         pix_framing <= take & ((s_pix_tuser != first_beat) | (s_pix_tlast != last_beat));
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (start) begin
+        tile_buffer <= splat_buffer;
       end
     end
 
@@ -234,7 +302,8 @@ module warp_lane #(
     assign p_row_here    = lead_row;
 
     assign s_pix_tready = 1'b0;
-    assign splat_done   = 1'b0;
+    assign splat_taken  = 1'b0;
+    assign splat_done   = 2'b00;
     assign splat_drops  = 2'd0;
     assign pix_framing  = 1'b0;
     assign lane_busy    = 1'b0;
@@ -245,7 +314,7 @@ module warp_lane #(
     logic unused_follow;
 
     assign unused_follow = &{1'b0, s_pix_tvalid, s_pix_tuser, s_pix_tlast, splat_start,
-                             win_w, win_h, pix_halted, partner_drop, xbar_idle, pipe_busy,
+                             win_w, win_h, pix_halted, partner_drop, xbar_flight, pipe_busy,
                              u_valid, u_column, u_row, p_valid, p_column, p_row, s_valid};
 
   end
@@ -356,10 +425,12 @@ module warp_lane #(
 
   // Datapath
   always_ff @(posedge lane_clk) begin
+    u_buffer <= splat_buffer;
     u_column <= column;
     u_row    <= row;
     u_pixel  <= pixel;
 
+    p_buffer <= u_buffer;
     p_column <= u_column;
     p_row    <= u_row;
     p_color  <= u_pixel[29:0];
@@ -369,6 +440,7 @@ module warp_lane #(
     p_y_high <= y_high;
     p_y_low  <= y_low[23:8];
 
+    s_buffer <= p_buffer;
     s_inside <= (x_sum[31:19] == 13'd0) & (y_sum[31:19] == 13'd0);
     s_x      <= x_sum[18:14];
     s_y      <= y_sum[18:14];
@@ -376,7 +448,7 @@ module warp_lane #(
     s_depth  <= p_depth;
 
     splat_bank  <= ahead_bank;
-    splat_addr  <= {s_y, s_x[4]};
+    splat_addr  <= {s_buffer, s_y, s_x[4]};
     splat_color <= s_color;
     splat_depth <= s_depth;
   end
