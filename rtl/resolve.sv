@@ -4,7 +4,7 @@
 // eight pair ports: it merges the history words from the tile mover into the
 // same request stream, each one behind the read of its address, and keeps the
 // credits. Read data can return out of order across pairs, so each pair has
-// one reorder slot, reserved at issue and freed when both output skids take
+// two reorder slots, reserved at issue and freed when both output skids take
 // the beat.
 
 module resolve (
@@ -120,14 +120,19 @@ module resolve (
   end
 
   // Reorder slot flags
-  logic [7:0] reserved;
-  logic [7:0] full;
+  // Each pair fills, reserves and frees its two slots in turn, so one
+  // pointer per use names the slot.
+  logic [7:0][1:0] reserved;
+  logic [7:0][1:0] full;
+  logic [7:0]      reserve_slot;
+  logic [7:0]      fill_slot;
+  logic [7:0]      take_slot;
 
   // Issue
   // A history word may go out only once the read of its address has been
   // issued, which the pair port then serves first. While no resolve runs in
   // the phase, read_beat rests at 512 and every word may go.
-  assign read_ok     = reading & ~reserved[read_pair] & credit_ok[read_pair];
+  assign read_ok     = reading & ~reserved[read_pair][reserve_slot[read_pair]] & credit_ok[read_pair];
   assign write_ok    = loading & load_valid & (read_beat[9] | (lead != 10'd0)) & credit_ok[write_pair];
   assign issue_read  = read_ok;
   assign issue_write = write_ok & ~(read_ok & (read_pair == write_pair));
@@ -227,10 +232,11 @@ module resolve (
     end
   end
 
-  // Reorder slots, one per pair
-  // Pair k serves one beat in every eight, so one slot per pair keeps the
-  // reads at full rate as long as a read returns within eight cycles.
-  logic [7:0][127:0] slot_word;
+  // Reorder slots, two per pair
+  // Pair k serves one beat in every eight. A read that its pair serves late,
+  // behind pipe write-backs, holds up the output and with it every pair's
+  // oldest slot, so the second slot lets the other reads go on meanwhile.
+  logic [7:0][1:0][127:0] slot_word;
   logic [8:0]        out_beat;
   logic [2:0]        out_pair;
   logic              out_take;
@@ -238,25 +244,30 @@ module resolve (
   logic              hist_in_ready;
 
   assign out_pair = out_beat[2:0] + {out_beat[5:4], 1'b0};
-  assign out_take = full[out_pair] & warp_in_ready & hist_in_ready;
+  assign out_take = full[out_pair][take_slot[out_pair]] & warp_in_ready & hist_in_ready;
 
   always_ff @(posedge gated_clk) begin
     if (reset) begin
-      reserved <= 8'd0;
-      full     <= 8'd0;
-      out_beat <= 9'd0;
+      reserved     <= '0;
+      full         <= '0;
+      reserve_slot <= 8'd0;
+      fill_slot    <= 8'd0;
+      take_slot    <= 8'd0;
+      out_beat     <= 9'd0;
     end else begin
       for (int pair = 0; pair < 8; pair++) begin
+        if (read_hit[pair]) begin
+          reserved[pair][reserve_slot[pair]] <= 1'b1;
+          reserve_slot[pair]                 <= ~reserve_slot[pair];
+        end
+        if (rs_rvalid[pair]) begin
+          full[pair][fill_slot[pair]] <= 1'b1;
+          fill_slot[pair]             <= ~fill_slot[pair];
+        end
         if (out_take & (out_pair == 3'(pair))) begin
-          reserved[pair] <= 1'b0;
-          full[pair]     <= 1'b0;
-        end else begin
-          if (read_hit[pair]) begin
-            reserved[pair] <= 1'b1;
-          end
-          if (rs_rvalid[pair]) begin
-            full[pair] <= 1'b1;
-          end
+          reserved[pair][take_slot[pair]] <= 1'b0;
+          full[pair][take_slot[pair]]     <= 1'b0;
+          take_slot[pair]                 <= ~take_slot[pair];
         end
       end
       if (out_take) begin
@@ -268,7 +279,7 @@ module resolve (
   always_ff @(posedge gated_clk) begin
     for (int pair = 0; pair < 8; pair++) begin
       if (rs_rvalid[pair]) begin
-        slot_word[pair] <= rs_rdata[pair];
+        slot_word[pair][fill_slot[pair]] <= rs_rdata[pair];
       end
     end
   end
@@ -279,7 +290,7 @@ module resolve (
   logic         out_first;
   logic         out_last;
 
-  assign out_word   = slot_word[out_pair];
+  assign out_word   = slot_word[out_pair][take_slot[out_pair]];
   assign out_first  = out_beat == 9'd0;
   assign out_last   = out_beat == 9'd511;
   assign out_pixels = {1'b0, |out_word[127:122], out_word[93:64],
