@@ -17,11 +17,6 @@ include flow/handoff.mk
 include flow/timing.mk
 -include flow/dft.mk
 include flow/scan_enable.mk
-include eco/eco.mk
-include eco/spares/spares.mk
-include eco/spares/copy.mk
-include eco/spares/check.mk
-include eco/metal/metal.mk
 
 # Reference model
 model-test:

@@ -65,7 +65,7 @@
       "+test=workload",
       "+test=overlap",
       "+test=occlusion",
-      "+test=edge",
+      "+test=edge_sideways",
       "+test=frames",
       "+test=queue",
       "+test=stalls +seed=1",

@@ -6,7 +6,9 @@ the ports. The model is written from the interface specification, and a
 committed generator uses it to write each test case into ``tests/cases/``.
 The self-checking testbench in ``tb/`` drives a case into the RTL (or a
 netlist), compares every output beat with the model's, and ends with
-``BENCH PASS`` or ``BENCH FAIL``.
+``BENCH PASS`` or ``BENCH FAIL``. The model, the cases and the bench follow
+release 2.0, whose ``ID`` reads 0x5457_0200 and which stores history that
+arrives with age 62 or 63 with confidence 0.
 
 Case files
 ----------
@@ -36,7 +38,8 @@ that says it is generated.
      - 40
      - register writes during traffic, the commit included, in order; the
        bench writes them after the first ``s_pix`` beat of tile K - 1 is
-       accepted and before descriptor K (K from line 9 of ``counts.hex``)
+       accepted (K from line 9 of ``counts.hex``) and before descriptor K,
+       or, for ``commit_swap``, with descriptor K already queued
    * - ``desc.hex``
      - 128
      - descriptors in order, byte 0 in [7:0]
@@ -67,6 +70,10 @@ specification says. The bench never needs to feed an output back.
 Runs
 ----
 
+``design.json`` lists twelve runs, the most that sign-off's bench allows, so
+five of them play more than one case, with a core reset and a restart
+between the cases.
+
 .. list-table::
    :header-rows: 1
    :widths: 22 78
@@ -84,23 +91,33 @@ Runs
        beat on one pixel while resolve and the load share the bank ports
    * - ``+test=occlusion``
      - both arrival orders, and a static scene whose history starts with a
-       removed near object, settling over frames (DR-2)
-   * - ``+test=edge``
+       removed near object, settling over frames (DR-2); then the ``stale``
+       case: history arriving with age 60 to 63 and confidence 0, 1 and 15,
+       on pixels that get no splat, one splat inside or outside the
+       tolerance, or two splats
+   * - ``+test=edge_sideways``
      - a near object across a tile edge under steady translation, every
-       output pixel hit (DR-3, window side)
+       output pixel hit (DR-3, window side); then the ``sideways`` case: 64
+       tiles of sideways motion over a floor, every window 34 x 32, no
+       stalls; prints ``FIGURE sideways_pixels_per_clock``, held to 1.8 like
+       the workload
    * - ``+test=frames``
      - continuous frames with a last tile, a one-tile frame, head turn with
-       reprojected history (SR-1 to SR-3); then, each after a core reset and
-       restart, the ``framing`` case (misplaced ``tuser`` and ``tlast`` on
-       both inputs) and the ``fields`` case (empty and odd windows, ignored
-       bits, exact sums at the ends of the field ranges)
+       reprojected history (SR-1 to SR-3); then the ``framing`` case
+       (misplaced ``tuser`` and ``tlast`` on both inputs) and the ``fields``
+       case (empty and odd windows, ignored bits, exact sums at the ends of
+       the field ranges)
    * - ``+test=queue``
-     - a descriptor on a full queue, unexpected tile numbers, recovery (DR-5)
-   * - ``+test=stalls``
+     - register values after reset, ``ID`` among them; a descriptor on a
+       full queue, unexpected tile numbers, recovery (DR-5)
+   * - ``+test=stalls +seed=1``, ``+test=stalls +seed=2``
      - random backpressure and gaps on every stream
    * - ``+test=commit``
      - ring writes in every ``clk_ring`` cycle around a commit, with the
-       tile that first uses the new set (DR-8)
+       tile that first uses the new set (DR-8); then the ``commit_swap``
+       case: a commit copied at the start of a tile while the last splats
+       of the tile before are still in the bank pipes, which must blend
+       with the set that their own tile started with
    * - ``+test=reset_core +ring_period_ns=10.19``
      - core reset alone at beat 200 with two descriptors queued, the first
        access after the reset, restart (DR-6, DR-7, SR-5), with ``clk_ring``
@@ -109,10 +126,28 @@ Runs
    * - ``+test=reset_ring``
      - ring reset alone at beat 200 with two descriptors queued, the first
        packet after the reset (DR-6)
-   * - ``+test=reset_min``
+   * - ``+test=reset_min +seed=3``
      - each reset at its minimum length alone and both together, from
        random traffic, in each cycle of a transfer between the clocks, with
        every stream stalled (DR-7, SR-6)
+
+On the RTL every run passes, also with the buffer hand-over check of
+``tb/run_buffer_order.sh`` bound in (tb/README.rst, section "Buffer
+hand-over check"). The two throughput figures are:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure
+     - run
+     - pixels per clock
+   * - ``sustained_pixels_per_clock``
+     - ``+test=workload``
+     - 1.8532
+   * - ``sideways_pixels_per_clock``
+     - ``+test=edge_sideways``
+     - 1.8408
 
 The bench runs the design at its own ``PIPES`` = 8, which covers DR-4. The
 other end of the legal range is run outside the bench, since the bench keeps
@@ -129,35 +164,13 @@ outside each end. Both it and ``make sim-pipes`` are part of ``make ci``.
 Release 1.1
 -----------
 
-Release 1.1 stores a history word that arrives with age 62 or 63 with
-confidence 0 (interface specification, section "History in"). Its bench,
-model and cases are the release 1.0 ones with the patches of ``eco/patches``
-applied in ``build/eco/src``, where the case generator writes every case
-again from the patched model.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 22 78
-
-   * - change
-     - what it shows
-   * - ``stale`` case, chained into ``+test=occlusion`` after a core reset
-       and restart
-     - history arriving with age 60 to 63 and confidence 0, 1 and 15, on
-       pixels that get no splat, one splat inside or outside the tolerance,
-       or two splats; both output streams against the patched model
-   * - ``overlap`` and ``blend`` cases
-     - history ages drawn below 62 where a pair or a pixel must blend, so
-       that both cases keep what they cover; ``blend`` fails if a counted
-       blend meets confidence 0
-   * - ``fields`` case
-     - unchanged draws, so its random history now holds stale words too
-
-The twelve runs of release 1.0 keep their stimulus, since the new case is
-played inside an existing run. ``make eco-function`` runs sign-off's lock,
-design and bench checks on the copy (in CI), and ``make eco-mutants`` makes
-every mutant of the lines that the RTL patch adds (128) and requires a bench
-run to fail on each, and the release 1.0 RTL to fail on the copy's bench.
+Release 1.1 is an ECO on the database of release 1.0. Its sources are
+checked on a copy in ``build/eco/src``, which ``eco/make_copy.py`` writes
+with the patches of ``eco/patches`` applied and in which the case generator
+writes every case again. ``make eco-function`` runs sign-off's lock, design
+and bench checks on the copy (in CI), and ``make eco-mutants`` makes every
+mutant of the lines that the RTL patch adds (128) and requires a bench run
+to fail on each.
 
 Release 1.2
 -----------

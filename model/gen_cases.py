@@ -19,15 +19,15 @@ sys.path.insert(0, str(Path(__file__).resolve().parent))
 
 from soc_model import (Box, Pose, Scene, SocSide, eye_image, history_beats, ideal_image, render,
                        tile_window, window_beats)
-from timewarp_model import (ADDR_CONTROL, CONTROL_COMMIT, STATUS_DESC_DROPPED, STATUS_HIST_FRAMING,
-                            STATUS_PIX_FRAMING, TILE, TILE_BEATS, TILE_PIXELS, Beat, Descriptor, FrameSet,
-                            RegisterFile, TimewarpModel, frame_set_writes, make_color, pack_history,
-                            pack_pixel, phase_schedule)
+from timewarp_model import (ADDR_CONTROL, AGE_MAX, CONTROL_COMMIT, RESET_TOLERANCE, STATUS_DESC_DROPPED,
+                            STATUS_HIST_FRAMING, STATUS_PIX_FRAMING, TILE, TILE_BEATS, TILE_PIXELS, Beat,
+                            Descriptor, FrameSet, RegisterFile, TimewarpModel, frame_set_writes, make_color,
+                            pack_history, pack_pixel, unpack_history)
 
 REPOSITORY = Path(__file__).resolve().parent.parent
 CASES = REPOSITORY / "tests" / "cases"
-SIZE_LIMIT = 8_000_000
-SWAP_ALLOWANCE = 4
+# All case files together (they take 12.00 MB)
+SIZE_LIMIT = 12_100_000
 THROUGHPUT_GOAL = 1.8
 
 
@@ -151,23 +151,42 @@ def frame_poses(scene, frame, rotation, translation, curve=0, latency=40):
 
 
 # Throughput estimate
+# Hand-overs as the bench measures them with no port stalls: the next splat
+# starts 4 cycles after the last beat of the tile before, and 522 cycles
+# after the side job before it started. A side job starts 16 cycles after the
+# last beat of the tile whose buffer it reads, and the final resolve once the
+# last side job has issued its 512 reads (514 cycles), and its last m_warp
+# beat leaves 519 cycles after its start.
+SPLAT_HANDOVER = 4
+SIDE_DRAIN = 16
+SIDE_SERVED = 522
+SIDE_ISSUED = 514
+FINAL_RESOLVE = 519
 
-def phase_cycles(descriptors):
-    """Cycles of each phase from the first pixel beat on, the preload excluded."""
-    cycles = []
-    for phase in phase_schedule(descriptors):
-        if phase.splat is None and phase.resolve is None:
-            continue
-        splat = descriptors[phase.splat].beats if phase.splat is not None else 0
-        resolve = TILE_BEATS if phase.resolve is not None else 0
-        load = TILE_BEATS if phase.load is not None else 0
-        cycles.append(max(splat, resolve, load) + SWAP_ALLOWANCE)
-    return cycles
+
+def frame_cycles(descriptors):
+    """Cycles of one frame from the first s_pix beat to the last m_warp beat."""
+    if any(descriptor.last for descriptor in descriptors[:-1]) or not descriptors[-1].last:
+        raise ValueError("the estimate takes one frame")
+    splat_start, last_beat, side_start = [], [], []
+    for index, descriptor in enumerate(descriptors):
+        start = 0
+        if index > 0:
+            start = max(last_beat[-1] + SPLAT_HANDOVER, side_start[-1] + SIDE_SERVED)
+        side = start + 1
+        if index > 0:
+            side = max(side, last_beat[-1] + SIDE_DRAIN)
+        splat_start.append(start)
+        last_beat.append(start + descriptor.beats)
+        side_start.append(side)
+    final = max(last_beat[-1] + SIDE_DRAIN, side_start[-1] + SIDE_ISSUED)
+    return final + FINAL_RESOLVE - splat_start[0]
 
 
 def throughput(descriptors):
-    cycles = phase_cycles(descriptors)
-    return sum(cycles) / len(cycles), len(descriptors) * TILE_PIXELS / sum(cycles)
+    """Average cycles a tile and pixels per clock of one frame."""
+    cycles = frame_cycles(descriptors)
+    return (cycles - FINAL_RESOLVE) / len(descriptors), len(descriptors) * TILE_PIXELS / cycles
 
 
 # Workload
@@ -191,12 +210,74 @@ def workload():
     return case, inputs
 
 
+# Sideways motion over a floor
+
+SIDEWAYS_SCENE = Scene(tiles_x=8, tiles_y=8, overscan=48,
+                       floor=tuple((10_000 + 1_400 * (row + 8)) << 8 for row in range(TILE)))
+SIDEWAYS_TURN = 5
+SIDEWAYS_TX = (-110, -130)
+SIDEWAYS_WINDOW = (34, 32)
+
+
+def sideways_poses(scene, frame, latency=40):
+    """Render pose of a frame and the display pose of each of its tiles.
+
+    The head turns slowly and moves sideways, and tx, the move since the
+    render, goes from SIDEWAYS_TX[0] to SIDEWAYS_TX[1] over the frame."""
+    start = 64 * frame
+    render_pose = Pose(rot_x=SIDEWAYS_TURN * start)
+    first, last = SIDEWAYS_TX
+    display = [Pose(SIDEWAYS_TURN * (start + latency + tile), 0, first + (last - first) * tile // (scene.tiles - 1))
+               for tile in range(scene.tiles)]
+    return render_pose, display
+
+
+def sideways():
+    """Every tile widened to 34 x 32 by one to two pixels of parallax in x.
+
+    Each row of the floor has one depth, so the splats of a row keep their
+    spacing: every pixel gets exactly one splat and the two splats of a beat
+    go to neighbouring banks."""
+    case = Case("sideways")
+    scene = SIDEWAYS_SCENE
+    soc = SocSide(scene)
+    warm_up(soc, [sideways_poses(scene, 0)])
+    inputs, result = run_scene_frame(case, soc, *sideways_poses(scene, 1), trace=True)
+
+    for number, (descriptor, tile) in enumerate(zip(inputs.descriptors, result.tiles)):
+        low, high = inputs.depth_ranges[number]
+        spread = ((descriptor.tx * low) >> 16) - ((descriptor.tx * high) >> 16)
+        if not (min(SIDEWAYS_TX) <= descriptor.tx <= max(SIDEWAYS_TX) and descriptor.ty == 0
+                and descriptor.pose_y % 64 == 0 and 64 <= spread < 128):
+            raise AssertionError(f"sideways: tile {number} has tx {descriptor.tx}, ty {descriptor.ty}, "
+                                 f"pose_y {descriptor.pose_y} and a parallax spread of {spread}")
+        if (descriptor.width, descriptor.height) != SIDEWAYS_WINDOW:
+            raise AssertionError(f"sideways: tile {number} has a {descriptor.width} x {descriptor.height} window")
+        if len(tile.trace) != TILE_PIXELS or any(len(splats) != 1 for splats in tile.trace.values()):
+            raise AssertionError(f"sideways: tile {number} does not get exactly one splat on every pixel")
+
+        banks = {}
+        for address, splats in tile.trace.items():
+            x, y = address % TILE, address // TILE
+            banks[splats[0][:2]] = (x + 4 * y) % 16
+        for (column, row), bank in banks.items():
+            if column % 2 == 0 and banks.get((column + 1, row)) == bank:
+                raise AssertionError(f"sideways: tile {number} sends both splats of a beat in row {row} "
+                                     f"to bank {bank}")
+    return case, inputs
+
+
 # Overlap
 
 OVERLAP_TX = 2048
 OVERLAP_TY = 64
 OVERLAP_SPACINGS = range(8)
 OLDER_RESULTS = ("blended", "replaced", "occluded")
+
+# History that arrives with age 62 or 63 is stored with confidence 0 and is
+# replaced by its first splat, so a word that must blend is drawn younger.
+OLDER_AGES = (0, 1, 5, 62, 63)
+BLENDED_AGES = (0, 1, 5, 60, 61)
 
 
 def overlap_depth(pixels, rng):
@@ -257,7 +338,7 @@ def overlap():
                     word_depth = min(max(a_depth + int(rng.integers(-30000, 30000)), 0), 0xFF_FFFF)
                 else:
                     word_depth = (a_depth + 0x30_0000) & 0xFF_FFFF
-                age = int(rng.choice([0, 1, 5, 62, 63]))
+                age = int(rng.choice(BLENDED_AGES if older == "blended" else OLDER_AGES))
                 history[row * TILE + target] = pack_history(int(rng.integers(200, 800)) * 0x100401,
                                                             4 if older == "blended" else 6, word_depth, age)
                 plans.append((tile, row * TILE + target, sources, older, spacing))
@@ -489,6 +570,124 @@ def commit():
     return case
 
 
+# Commit at a tile start
+
+# Every weight for confidence 1 to 15 differs from its reset value, and the
+# tolerance is a quarter of the reset one.
+SWAP_SET = FrameSet(0x00_4000, (255, 96, 64, 48, 40, 32, 28, 24, 21, 19, 17, 15, 14, 13, 12, 11))
+SWAP_TILE = 2
+SWAP_TILES = 4
+SWAP_LONG_ROWS = 40
+SWAP_LEAST_DIFFERENCE = 256
+SWAP_FLIP_SHARE = 0.3
+
+
+def swap_channels(rng):
+    """History and splat color with at least one channel SWAP_LEAST_DIFFERENCE apart."""
+    history = [int(value) for value in rng.integers(0, 1024, 3)]
+    source = [int(value) for value in rng.integers(0, 1024, 3)]
+    wide = int(rng.integers(0, 3))
+    if history[wide] >= 512:
+        source[wide] = int(rng.integers(0, history[wide] - SWAP_LEAST_DIFFERENCE + 1))
+    else:
+        source[wide] = int(rng.integers(history[wide] + SWAP_LEAST_DIFFERENCE, 1024))
+    return make_color(*history), make_color(*source)
+
+
+def swap_tile(rng, tile, rows):
+    """A window of `rows` rows whose last 32 rows land in place on the tile.
+
+    The rows above are dropped. Every pixel of the tile is hit once and
+    blends under the reset set, onto history that lies within the swap
+    tolerance or between it and the reset tolerance."""
+    words = []
+    history = []
+    for row in range(rows - TILE):
+        words += [pack_pixel(random_color(rng), int(rng.integers(0, 1 << 24))) for _ in range(TILE)]
+    for address in range(TILE_PIXELS):
+        old, new = swap_channels(rng)
+        depth = int(rng.integers(0x10_0000, 0xE0_0000))
+        if rng.random() < SWAP_FLIP_SHARE:
+            offset = int(rng.integers(SWAP_SET.tolerance + 1, RESET_TOLERANCE + 1))
+        else:
+            offset = int(rng.integers(0, SWAP_SET.tolerance + 1))
+        word_depth = depth + (offset if rng.random() < 0.5 else -offset)
+        history.append(pack_history(old, int(rng.integers(1, 16)), word_depth, int(rng.integers(0, 62))))
+        words.append(pack_pixel(new, depth, int(rng.integers(0, 1024))))
+    descriptor = Descriptor(tile, tile == SWAP_TILES - 1, TILE, rows, 0, TILE - rows, 0, 0, 0, 0)
+    return descriptor, words, history
+
+
+def commit_swap():
+    """A commit written during tile SWAP_TILE - 1, with descriptor SWAP_TILE
+    already queued, so that tile SWAP_TILE starts right after the last beat
+    of the tile before.
+
+    That tile's window is longer than a resolve, so its last rows are still
+    in the bank pipes when the next tile starts, and each of them would give
+    another word under the committed set."""
+    rng = np.random.default_rng(606)
+    case = Case("commit_swap")
+    descriptors = []
+    pix = []
+    hist = []
+    for tile in range(SWAP_TILES):
+        rows = SWAP_LONG_ROWS if tile == SWAP_TILE - 1 else TILE
+        descriptor, words, history = swap_tile(rng, tile, rows)
+        descriptors.append(descriptor)
+        pix += [Beat(words[2 * k] | (words[2 * k + 1] << 64), k == 0, k == descriptor.beats - 1)
+                for k in range(descriptor.beats)]
+        hist += history_beats(history)
+
+    # The run that plays this case commits another set first, so the case
+    # commits the reset set itself while the engine is halted.
+    case.register_writes = (frame_set_writes(FrameSet()) + [(ADDR_CONTROL, CONTROL_COMMIT)]
+                            + frame_set_writes(SWAP_SET))
+    case.commit_index = SWAP_TILE
+    case.commit_writes = [(ADDR_CONTROL, CONTROL_COMMIT)]
+    registers = RegisterFile()
+    for address, data in case.register_writes:
+        registers.write(address, data)
+    if registers.committed != FrameSet() or registers.staging() != SWAP_SET:
+        raise AssertionError("commit_swap: the register writes do not leave the reset set committed")
+    for address, data in case.commit_writes:
+        registers.write(address, data)
+    if registers.committed != SWAP_SET:
+        raise AssertionError("commit_swap: the commit does not commit the swap set")
+    result = case.run(descriptors, pix, hist, {0: FrameSet(), SWAP_TILE: SWAP_SET}, trace=True)
+
+    # the committed set changes every tile from SWAP_TILE on, and none before
+    model = TimewarpModel()
+    model.restart()
+    plain = model.run(descriptors, pix, hist)
+    for tile in range(SWAP_TILES):
+        same = plain.tiles[tile].words == result.tiles[tile].words
+        if same != (tile < SWAP_TILE):
+            raise AssertionError(f"commit_swap: tile {tile} does not show the set it should use")
+
+    # every pixel of the tile before, its last window row included, blends
+    # once and would change under the committed set
+    model = TimewarpModel()
+    model.restart()
+    early = model.run(descriptors, pix, hist, {0: FrameSet(), SWAP_TILE - 1: SWAP_SET})
+    before = result.tiles[SWAP_TILE - 1]
+    after = early.tiles[SWAP_TILE - 1]
+    rows = set()
+    for address in range(TILE_PIXELS):
+        splats = before.trace.get(address, [])
+        if len(splats) != 1:
+            raise AssertionError(f"commit_swap: pixel {address} of tile {SWAP_TILE - 1} gets {len(splats)} splats")
+        _, confidence, depth, age = before.loaded[address]
+        if confidence == 0 or age == 0 or abs(splats[0][2] - depth) > RESET_TOLERANCE:
+            raise AssertionError(f"commit_swap: pixel {address} of tile {SWAP_TILE - 1} does not blend")
+        if before.words[address] == after.words[address]:
+            raise AssertionError(f"commit_swap: pixel {address} of tile {SWAP_TILE - 1} is the same under both sets")
+        rows.add(splats[0][1])
+    if rows != set(range(SWAP_LONG_ROWS - TILE, SWAP_LONG_ROWS)):
+        raise AssertionError("commit_swap: the last 32 window rows do not land on the tile")
+    return case
+
+
 # Blend codes
 
 # Weight codes for confidence 1 to 15. Between them every radix-4 Booth digit
@@ -499,6 +698,10 @@ BLEND_SET = FrameSet(0x00_3A5C, BLEND_WEIGHTS)
 BLEND_FLAT_TILES = 4
 BLEND_MEET_SIGNS = (1, 1, -1, -1)
 BLEND_BANKS = 16
+
+# Ages below 62, since older history arrives with confidence 0 and is
+# replaced rather than blended.
+BLEND_AGES = 62
 
 
 def booth_digits(weight):
@@ -520,7 +723,7 @@ def blend_channels(rng):
     return history, source
 
 
-def flat_tile(rng, tile, blends):
+def flat_tile(rng, tile, blends, planned):
     """Every pixel hit once, at its own place, mostly within the tolerance."""
     tolerance = BLEND_SET.tolerance
     words = []
@@ -539,9 +742,10 @@ def flat_tile(rng, tile, blends):
             offset = int(rng.integers(0, tolerance + 1))
         word_depth = depth + (offset if rng.random() < 0.5 else -offset)
         history.append(pack_history(make_color(*(pair[0] for pair in pairs)), confidence, word_depth,
-                                    int(rng.integers(0, 64))))
+                                    int(rng.integers(0, BLEND_AGES))))
         words.append(pack_pixel(make_color(*(pair[1] for pair in pairs)), depth, int(rng.integers(0, 1024))))
         if confidence and offset <= tolerance:
+            planned.append((tile, address))
             bank = (x + 4 * y) % BLEND_BANKS
             for channel, (old, new) in enumerate(pairs):
                 if abs(new - old) >= 64:
@@ -578,7 +782,8 @@ def meet_tile(rng, tile, sign):
         target = (address % TILE, address // TILE)
         depth = firsts.get(target, int(rng.integers(0, 1 << 24)))
         depth = min(max(depth + int(rng.integers(-BLEND_SET.tolerance, BLEND_SET.tolerance + 1)), 0), 0xFF_FFFF)
-        history.append(pack_history(random_color(rng), int(rng.integers(1, 16)), depth, int(rng.integers(0, 64))))
+        history.append(pack_history(random_color(rng), int(rng.integers(1, 16)), depth,
+                                    int(rng.integers(0, BLEND_AGES))))
     descriptor = Descriptor(tile, False, TILE, TILE, -16 if sign > 0 else 16, 0, 0, 0, sign * OVERLAP_TX, 0)
     return descriptor, words, history
 
@@ -601,9 +806,10 @@ def blend_codes():
     pix = []
     hist = []
     blends = {}
+    planned = []
     for tile in range(BLEND_FLAT_TILES + len(BLEND_MEET_SIGNS)):
         if tile < BLEND_FLAT_TILES:
-            descriptor, words, history = flat_tile(rng, tile, blends)
+            descriptor, words, history = flat_tile(rng, tile, blends, planned)
         else:
             descriptor, words, history = meet_tile(rng, tile, BLEND_MEET_SIGNS[tile - BLEND_FLAT_TILES])
         descriptors.append(descriptor)
@@ -623,10 +829,124 @@ def blend_codes():
     case.register_writes = frame_set_writes(BLEND_SET) + [(ADDR_CONTROL, CONTROL_COMMIT)]
     result = case.run(descriptors, pix, hist, {0: BLEND_SET}, trace=True)
 
+    # every blend counted above is one in the model
+    for tile, address in planned:
+        if result.tiles[tile].loaded[address][1] == 0:
+            raise AssertionError(f"blend: tile {tile} pixel {address} is counted as a blend on an empty history word")
+
     # in the meeting tiles every splat lands, and on a pixel that its partner also hits
     for tile in result.tiles[BLEND_FLAT_TILES:]:
         if tile.drops or any(len(splats) < 2 for splats in tile.trace.values()):
             raise AssertionError("blend: a meeting tile has a dropped or lone splat")
+    return case
+
+
+# Stale history
+
+STALE_AGES = (60, 61, 62, 63)
+STALE_CONFIDENCES = (0, 1, 15)
+STALE_OUTCOMES = ("none", "inside", "outside", "two")
+STALE_SIGNS = (1, -1)
+STALE_MOVE = 0.25
+STALE_LEAST = 2
+
+
+def stale_tile(rng, tile, sign):
+    """History at the ages around the stale limit, hit in place, not at all,
+    or by its own splat and a neighbour's.
+
+    A splat of parallax 0 lands in place. One with the depth of a 1-pixel
+    parallax lands on the neighbour in the direction of tx, which then gets
+    two splats and leaves its own pixel unreached. No two neighbours move, so
+    every pixel gets zero, one or two splats. The word's depth is set inside
+    or outside the tolerance of the first splat that reaches it."""
+    tolerance = RESET_TOLERANCE
+    depths = np.zeros((TILE, TILE), dtype=np.int64)
+    moved = np.zeros((TILE, TILE), dtype=bool)
+    for y in range(TILE):
+        for x in range(TILE):
+            moved[y, x] = rng.random() < STALE_MOVE and not (x and moved[y, x - 1])
+            depths[y, x] = overlap_depth(1, rng) if moved[y, x] else int(rng.integers(0, 0x4_0000))
+
+    words = []
+    history = []
+    for y in range(TILE):
+        for x in range(TILE):
+            words.append(pack_pixel(random_color(rng), int(depths[y, x]), int(rng.integers(0, 1024))))
+            arrivals = [] if moved[y, x] else [x]
+            source = x - sign
+            if 0 <= source < TILE and moved[y, source]:
+                arrivals.insert(0 if sign > 0 else len(arrivals), source)
+            depth = int(rng.integers(0, 1 << 24))
+            if arrivals:
+                first = int(depths[y, arrivals[0]])
+                if rng.random() < 0.5:
+                    if rng.random() < 0.2:
+                        offset = int(rng.choice([0, tolerance]))
+                    else:
+                        offset = int(rng.integers(0, tolerance))
+                    depth = first + (offset if rng.random() < 0.5 else -offset)
+                else:
+                    offset = tolerance + 1 + int(rng.integers(0, 0x2_0000))
+                    depth = first - offset if first >= offset and rng.random() < 0.5 else first + offset
+                depth = min(max(depth, 0), 0xFF_FFFF)
+            age = int(rng.choice(STALE_AGES)) if rng.random() < 0.9 else int(rng.integers(0, 64))
+            confidence = int(rng.choice(STALE_CONFIDENCES)) if rng.random() < 0.9 else int(rng.integers(0, 16))
+            history.append(pack_history(random_color(rng), confidence, depth, age))
+    descriptor = Descriptor(tile, tile == len(STALE_SIGNS) - 1, TILE, TILE, 0, 0, 0, 0, sign * OVERLAP_TX, 0)
+    return descriptor, words, history
+
+
+def stale():
+    """History that arrives with age 60 to 63 at confidence 0, 1 and 15,
+    under splats inside and outside the tolerance, two splats or none."""
+    rng = np.random.default_rng(505)
+    case = Case("stale")
+    descriptors = []
+    pix = []
+    hist = []
+    arrived = []
+    for tile, sign in enumerate(STALE_SIGNS):
+        descriptor, words, history = stale_tile(rng, tile, sign)
+        descriptors.append(descriptor)
+        pix += [Beat(words[2 * k] | (words[2 * k + 1] << 64), k == 0, k == TILE_BEATS - 1)
+                for k in range(TILE_BEATS)]
+        hist += history_beats(history)
+        arrived.append([unpack_history(word) for word in history])
+    result = case.run(descriptors, pix, hist, trace=True)
+
+    # each age, confidence and outcome in both halves of a beat
+    seen = {}
+    for tile, words in zip(result.tiles, arrived):
+        number = tile.descriptor.tile
+        for address, (_, confidence, depth, age) in enumerate(words):
+            splats = tile.trace.get(address, [])
+            if len(splats) > 2:
+                raise AssertionError(f"stale: tile {number} pixel {address} gets {len(splats)} splats")
+            if not splats:
+                outcome = "none"
+            elif len(splats) == 2:
+                outcome = "two"
+            else:
+                outcome = "inside" if abs(splats[0][2] - depth) <= RESET_TOLERANCE else "outside"
+            key = (age, confidence, outcome, address % 2 == 1)
+            seen[key] = seen.get(key, 0) + 1
+
+            # loaded as empty and replaced by the first splat
+            stored = tile.loaded[address]
+            if age >= 62 and (stored[1] != 0 or stored[3] != AGE_MAX):
+                raise AssertionError(f"stale: tile {number} pixel {address} of age {age} is loaded "
+                                     f"with confidence {stored[1]} and age {stored[3]}")
+            if age >= 62 and splats and tile.words[address][1] != 1:
+                raise AssertionError(f"stale: tile {number} pixel {address} of age {age} leaves "
+                                     f"confidence {tile.words[address][1]} after a splat")
+    for age in STALE_AGES:
+        for confidence in STALE_CONFIDENCES:
+            for outcome in STALE_OUTCOMES:
+                for half in ("left", "right"):
+                    if seen.get((age, confidence, outcome, half == "right"), 0) < STALE_LEAST:
+                        raise AssertionError(f"stale: too few {half} words of age {age} and confidence "
+                                             f"{confidence} with outcome {outcome}")
     return case
 
 
@@ -726,23 +1046,34 @@ BUILDERS = {
     "frames": frames,
     "queue": queue,
     "commit": commit,
+    "commit_swap": commit_swap,
     "reset": reset,
     "stalls": stalls,
     "framing": framing,
     "fields": fields,
     "blend": blend_codes,
+    "stale": stale,
 }
+
+
+def print_estimate(name, descriptors):
+    average, rate = throughput(descriptors)
+    widened = sum(1 for descriptor in descriptors if descriptor.beats > TILE_BEATS)
+    print(f"{name}: {widened} of {len(descriptors)} tiles widened, {average:.1f} cycles a tile, "
+          f"estimated {rate:.3f} pixels per clock (goal {THROUGHPUT_GOAL})")
+    return rate
 
 
 def generate(folder):
     case, inputs = workload()
-    average, rate = throughput(inputs.descriptors)
-    widened = sum(1 for descriptor in inputs.descriptors if descriptor.beats > TILE_BEATS)
-    print(f"workload: {widened} of {len(inputs.descriptors)} tiles widened, average phase {average:.1f} cycles, "
-          f"estimated {rate:.3f} pixels per clock (goal {THROUGHPUT_GOAL})")
-    if rate < THROUGHPUT_GOAL:
+    if print_estimate("workload", inputs.descriptors) < THROUGHPUT_GOAL:
         raise AssertionError("workload estimate is below the throughput goal")
-    cases = [case] + [builder() for builder in BUILDERS.values()]
+
+    # The bench measures this case against the goal, so its estimate is only printed.
+    sideways_case, sideways_inputs = sideways()
+    print_estimate("sideways", sideways_inputs.descriptors)
+
+    cases = [case, sideways_case] + [builder() for builder in BUILDERS.values()]
     for item in cases:
         item.write(folder)
     return cases
@@ -793,7 +1124,7 @@ def main():
     staging.rename(arguments.cases)
     for item in cases:
         size = folder_size(arguments.cases / item.name)
-        print(f"{item.name:10s} {len(item.taken):3d} tiles {len(item.pix):6d} pixel beats {size:9d} bytes")
+        print(f"{item.name:12s} {len(item.taken):3d} tiles {len(item.pix):6d} pixel beats {size:9d} bytes")
     print(f"total {total} bytes")
     return 0
 

@@ -27,7 +27,9 @@ class Scene:
     """A far wall with openings onto the sky (depth 0) and boxes in front of it.
 
     The renderer covers the eye and an overscan border, from which the
-    windows of the edge tiles are taken."""
+    windows of the edge tiles are taken. A scene with a floor has neither
+    wall nor boxes. Its depth is the same along each row and is given for
+    the 32 rows of a tile row, which repeat down the eye."""
 
     tiles_x: int
     tiles_y: int
@@ -35,6 +37,7 @@ class Scene:
     wall_depth: int = 0x10_0000
     openings: tuple = ()
     boxes: tuple = ()
+    floor: tuple = ()
 
     @property
     def width(self):
@@ -101,6 +104,14 @@ def _box_texture(box, ax, ay):
     return _clip(red + 90 * band + ramp % 97), _clip(green + 60 * band), _clip(blue + 40 * band + ramp % 31)
 
 
+def _floor_texture(ax, ay):
+    grout = ((ax % 16) == 0) | ((ay % 16) == 0)
+    tint = ((ax // 16) * 53 + (ay // 16) * 29) % 48
+    return (np.where(grout, 430, 610 + 2 * tint + (ax % 3)),
+            np.where(grout, 420, 540 + tint),
+            np.where(grout, 400, 430 + tint + (ay % 4)))
+
+
 def _scene_pixel(pose, d16, columns, rows):
     shift_x, shift_y = pose.shift(d16)
     return (64 * columns + 32 - shift_x) >> 6, (64 * rows + 32 - shift_y) >> 6
@@ -110,6 +121,12 @@ def render(scene, pose):
     """Rendered image of the eye and its overscan border at one pose."""
     border = scene.overscan
     rows, columns = np.mgrid[-border:scene.height + border, -border:scene.width + border].astype(np.int64)
+
+    if scene.floor:
+        depths = np.array(scene.floor, dtype=np.int64)[rows % TILE]
+        ax, ay = _scene_pixel(pose, depths >> 8, columns, rows)
+        return Rendered(make_color(*_floor_texture(ax, ay)), depths, border)
+
     colors = np.zeros(rows.shape, dtype=np.int64)
     depths = np.zeros(rows.shape, dtype=np.int64)
 

@@ -29,6 +29,17 @@ def test_window_widens_with_the_parallax_spread_and_sits_opposite_the_displaceme
     assert (win_y, height) == (0, TILE)
 
 
+def test_floor_keeps_one_depth_per_row_and_widens_the_window_by_its_spread():
+    floor = tuple((10_000 + 1_400 * (row + 8)) << 8 for row in range(TILE))
+    scene = Scene(2, 2, overscan=24, floor=floor)
+    rendered = render(scene, Pose(rot_x=300))
+    assert (rendered.depths == rendered.depths[:, :1]).all()
+    assert rendered.depths[24 + 33, 0] == floor[1] and rendered.depths[24 - 1, 0] == floor[31]
+    window, (low, high) = tile_window(rendered, scene.origin(3), 200, 0, -120, 0)
+    assert (low, high) == (floor[0] >> 8, floor[31] >> 8)
+    assert window[2:] == (34, 32)
+
+
 def test_window_check_rejects_a_window_that_misses_pixels():
     scene = Scene(2, 1, overscan=24, boxes=(Box(20, -30, 44, 60, 0xA0_0000, (500, 500, 500)),))
     rendered = render(scene, Pose())
@@ -53,9 +64,17 @@ def test_history_reader_displaces_across_tiles():
 
 
 def test_throughput_of_plain_windows():
+    # With 512 beats the side jobs set the pace, two tiles in 512 + 16 + 522.
     tiles = [Descriptor(k, k == 63, 32, 32, 0, 0, 0, 0, 0, 0) for k in range(64)]
     average, rate = throughput(tiles)
-    assert average == 516 and rate == pytest.approx(65536 / (65 * 516))
+    assert average == pytest.approx(525, abs=0.5) and rate == pytest.approx(65536 / 34120)
+
+
+def test_throughput_of_wide_windows():
+    # With 544 beats the splats set the pace, 4 idle cycles at every swap.
+    tiles = [Descriptor(k, k == 63, 34, 32, 0, 0, 0, 0, 0, 0) for k in range(64)]
+    average, rate = throughput(tiles)
+    assert average == pytest.approx(548, abs=0.5) and rate == pytest.approx(1.8407, abs=1e-4)
 
 
 def test_compare_finds_changed_missing_and_extra_files(tmp_path):

@@ -80,7 +80,7 @@ def test_removed_near_object_is_replaced_in_both_orders():
 
 # History load and resolve
 
-@pytest.mark.parametrize("age, loaded", ((0, 1), (1, 2), (62, 63), (63, 63)))
+@pytest.mark.parametrize("age, loaded", ((0, 1), (1, 2), (60, 61), (61, 62)))
 def test_history_load_raises_age(age, loaded):
     word = pack_history(make_color(1, 2, 3), 9, 0xABCDEF, age)
     assert load_word(word) == (make_color(1, 2, 3), 9, 0xABCDEF, loaded)
@@ -223,7 +223,7 @@ def test_restart_discards_beats_until_tuser_and_clears_status():
 
 def test_register_file():
     registers = RegisterFile()
-    assert registers.read(0x00) == 0x5457_0100
+    assert registers.read(0x00) == 0x5457_0200
     assert registers.read(0x03) == 0 and registers.read(0x01) == 0
     registers.write(0x08, 0xFFFF_FFFF)
     registers.write(0x1F, 0x1234)

@@ -25,7 +25,7 @@ ADDR_CORE_STATUS = 0x04
 ADDR_SPLAT_DROPS = 0x05
 ADDR_TOLERANCE = 0x08
 ADDR_WEIGHT = 0x10
-ID_VALUE = 0x5457_0100
+ID_VALUE = 0x5457_0200
 CONTROL_RESTART = 1 << 0
 CONTROL_COMMIT = 1 << 1
 
@@ -172,7 +172,13 @@ def blend(history_color, source_color, weight):
 
 def load_word(word):
     color, confidence, depth, age = unpack_history(word)
-    return color, confidence, depth, min(age + 1, AGE_MAX)
+    age = min(age + 1, AGE_MAX)
+
+    # Stale history still fills the pixel but counts as empty, so the next
+    # splat replaces it rather than blending into it.
+    if age == AGE_MAX:
+        confidence = 0
+    return color, confidence, depth, age
 
 
 def apply_splat(word, color, depth, frame_set):

@@ -20,7 +20,7 @@ module timewarp_tb;
   localparam logic [7:0] TOLERANCE = 8'h08;
   localparam logic [7:0] WEIGHT = 8'h10;
 
-  localparam logic [31:0] ID_VALUE = 32'h5457_0100;
+  localparam logic [31:0] ID_VALUE = 32'h5457_0200;
   localparam logic [31:0] RESTART = 32'h1;
   localparam logic [31:0] COMMIT = 32'h2;
   localparam logic [31:0] OVERFLOW = 32'h100;
@@ -32,6 +32,13 @@ module timewarp_tb;
 
   // Sustained pixels per clock that the workload must reach
   localparam real SUSTAINED_TARGET = 1.8;
+
+  // A descriptor written later than this before its tile's first s_pix beat
+  // may delay the tile, and the rate would then measure the bench.
+  localparam realtime DESCRIPTOR_LEAD_NS = 600.0;
+
+  // A commit whose write ends this long before a tile start is used by that tile
+  localparam realtime COMMIT_LEAD_NS = 40.0;
 
   // Core-side reset window in which every stream port must be quiet
   localparam int RESET_QUIET_FROM = 8;
@@ -192,6 +199,8 @@ module timewarp_tb;
 
   int next_descriptor = 0;
   bit commit_sent = 0;
+  bit queue_before_commit = 0;
+  realtime descriptor_written[MAX_DESCRIPTORS];
 
   // Watchdog
 
@@ -359,34 +368,51 @@ module timewarp_tb;
     u_ring.flush();
   endtask
 
+  // Descriptor before which the commit writes go out. With queue_before_commit
+  // descriptor K is already queued, so tile K starts as soon as tile K - 1
+  // has taken its last beat.
+  function automatic int commit_before();
+    return commit_index + int'(queue_before_commit);
+  endfunction
+
   // The writes around the commit go out back to back, once tile K - 1 has
-  // taken its first beat and before descriptor K is written.
+  // taken its first beat.
   task automatic send_commit_writes();
     logic [31:0] value;
     int tile_before;
     tile_before = commit_index - 1;
     stage = {case_name, ": commit"};
+    do_poll_status(32'd0, COMMIT_PENDING, 1000, "commit_pending clear");
     if (beat_count(tile_before) > 0) begin
       while (u_pix.next_beat <= first_beat(tile_before))
         @(posedge clk_core);
     end else begin
       do_poll_status(32'd4, 32'h7, 1000, "an empty queue");
     end
-    do_poll_status(32'd0, COMMIT_PENDING, 1000, "commit_pending clear");
     for (int i = 0; i < commit_write_count; i++)
       u_ring.queue_write(commit_writes[i][39:32], commit_writes[i][31:0]);
     u_ring.flush();
     commit_sent = 1;
+
+    // Tile K starts only after tile K - 1 has taken its last beat, so a beat
+    // still to come shows that the commit is in time for tile K.
+    if (queue_before_commit) begin
+      #(COMMIT_LEAD_NS);
+      if (u_pix.next_beat >= first_beat(commit_index))
+        fail($sformatf("tile %0d had taken its last beat within %0.0f ns of the commit's end",
+                       descriptor_tile(tile_before), COMMIT_LEAD_NS));
+    end
+
     read_status(value);
     if (!value[9])
-      fail($sformatf("commit_pending clear before descriptor %0d, right after a commit", commit_index));
+      fail($sformatf("commit_pending clear before descriptor %0d, right after a commit", commit_before()));
     u_ring.wait_edges(4);
-    note($sformatf("commit written before descriptor %0d", commit_index));
+    note($sformatf("commit written before descriptor %0d", commit_before()));
     stage = {case_name, ": traffic"};
   endtask
 
   function automatic bit commit_due(int index);
-    return commit_index > 0 && !commit_sent && index % descriptor_count == commit_index;
+    return commit_index > 0 && !commit_sent && index % descriptor_count == commit_before();
   endfunction
 
   // Write descriptors up to, not including, index stop, paced by the free-entry count.
@@ -400,6 +426,8 @@ module timewarp_tb;
       room = int'(status[2:0]);
       while (room > 0 && next_descriptor < stop && !commit_due(next_descriptor)) begin
         u_ring.write_descriptor(descriptor(next_descriptor));
+        if (next_descriptor < MAX_DESCRIPTORS)
+          descriptor_written[next_descriptor] = $realtime;
         next_descriptor++;
         room--;
       end
@@ -449,8 +477,8 @@ module timewarp_tb;
     extend_watchdog(case_time_ns());
     send_writes();
     stop = first_descriptors < descriptor_total() ? first_descriptors : descriptor_total();
-    if (commit_index > 0 && stop > commit_index)
-      stop = commit_index;
+    if (commit_index > 0 && stop > commit_before())
+      stop = commit_before();
     do_send_descriptors(stop);
     do_restart();
     stage = {case_name, ": traffic"};
@@ -606,40 +634,101 @@ module timewarp_tb;
     finish_case();
   endtask
 
-  task automatic run_workload();
+  // Pixels per clock from the first s_pix beat taken to the last m_warp beat
+  task automatic check_rate(string figure);
     realtime span;
     real cycles;
     real rate;
-    run_plain("workload");
     span = u_warp.last_time - u_pix.first_accept_time;
     cycles = span / core_period_ns + 1.0;
     rate = real'(counts[6]) * 1024.0 / cycles;
     note($sformatf("%0d tiles in %0.0f cycles from the first s_pix beat to the last m_warp beat",
                    counts[6], cycles));
-    $display("FIGURE sustained_pixels_per_clock %0.4f", rate);
+    $display("FIGURE %s %0.4f", figure, rate);
     if (rate < SUSTAINED_TARGET)
-      fail($sformatf("sustained rate %0.4f pixels per clock is below the target of %0.1f", rate, SUSTAINED_TARGET));
+      fail($sformatf("%s %0.4f is below the target of %0.1f", figure, rate, SUSTAINED_TARGET));
   endtask
 
-  // Cases one after another, with a core reset and a restart between them
-  // so that each starts from the state its model started from. A core reset
-  // keeps the committed set, so only the last case may commit its own.
+  task automatic run_workload();
+    run_plain("workload");
+    check_rate("sustained_pixels_per_clock");
+  endtask
+
+  // Least time from a descriptor's last byte to its tile's first s_pix beat
+  realtime least_lead = 0;
+
+  task automatic watch_descriptor_lead();
+    realtime lead;
+    least_lead = 1.0e9;
+    for (int k = 0; k < descriptor_count; k++) begin
+      while (u_pix.accepted <= 32'(first_beat(k)))
+        @(posedge clk_core);
+      lead = $realtime - descriptor_written[k];
+      if (lead < least_lead)
+        least_lead = lead;
+    end
+  endtask
+
+  task automatic play_sideways();
+    load_case("sideways");
+    fork
+      watch_descriptor_lead();
+    join_none
+    begin_case();
+    finish_case();
+    note($sformatf("every descriptor written %0.1f ns or more before its tile's first s_pix beat", least_lead));
+    if (least_lead < DESCRIPTOR_LEAD_NS)
+      fail($sformatf("a descriptor came only %0.1f ns before its tile, under %0.1f ns", least_lead,
+                     DESCRIPTOR_LEAD_NS));
+    check_rate("sideways_pixels_per_clock");
+  endtask
+
+  // Edge commits nothing, so sideways runs on the reset set after it, and its
+  // rate counts only its own beats.
+  task automatic run_edge_sideways();
+    run_plain("edge");
+    reset_before("sideways");
+    play_sideways();
+  endtask
+
+  // A core reset between two cases of one run, so that the next case starts
+  // from the state its model started from. A core reset keeps the committed
+  // set, so a case after one that commits must commit its own while halted.
+  task automatic reset_before(string name);
+    stage = {"core reset before case ", name};
+    #0.05;
+    rst_core_n = 0;
+    repeat (20) @(posedge clk_core);
+    #0.05;
+    rst_core_n = 1;
+    u_ring.wait_edges(16);
+    expect_reg(CORE_STATUS, HALTED);
+  endtask
+
+  // The commit case holds descriptor K back until its writes end. The swap
+  // case has it queued before the commit, so tile K starts while the last
+  // splats of tile K - 1 are still in the bank pipes, and they must still
+  // blend with the set that tile K - 1 started with.
+  task automatic run_commit();
+    run_plain("commit");
+    reset_before("commit_swap");
+    load_case("commit_swap");
+    require(commit_index > 0 && commit_index < 4 && commit_index + 1 < descriptor_count,
+            "descriptor K must fit the queue and be followed by another");
+    require(beat_count(commit_index - 1) > TILE_BEATS, "tile K - 1 must splat for longer than a resolve takes");
+    queue_before_commit = 1;
+    begin_case();
+    finish_case();
+  endtask
+
   task automatic run_chain(string first, string second, string third = "");
     string names[3];
     names = '{first, second, third};
     foreach (names[i]) begin
       if (names[i] == "")
         continue;
-      if (i > 0) begin
-        stage = {"core reset before case ", names[i]};
-        #0.05;
-        rst_core_n = 0;
-        repeat (20) @(posedge clk_core);
-        #0.05;
-        rst_core_n = 1;
-        u_ring.wait_edges(16);
-        expect_reg(CORE_STATUS, HALTED);
-      end
+      if (i > 0)
+        reset_before(names[i]);
       run_plain(names[i]);
     end
   endtask
@@ -1069,18 +1158,18 @@ module timewarp_tb;
 
     power_up();
     case (test_name)
-      "workload":   run_workload();
-      "overlap":    run_chain("overlap", "blend");
-      "occlusion":  run_plain("occlusion");
-      "edge":       run_plain("edge");
-      "frames":     run_chain("frames", "framing", "fields");
-      "queue":      run_queue();
-      "stalls":     run_stalls();
-      "commit":     run_plain("commit");
-      "reset_core": run_reset_core();
-      "reset_ring": run_reset_ring();
-      "reset_min":  run_reset_min();
-      default:      fail({"unknown test ", test_name});
+      "workload":      run_workload();
+      "overlap":       run_chain("overlap", "blend");
+      "occlusion":     run_chain("occlusion", "stale");
+      "edge_sideways": run_edge_sideways();
+      "frames":        run_chain("frames", "framing", "fields");
+      "queue":         run_queue();
+      "stalls":        run_stalls();
+      "commit":        run_commit();
+      "reset_core":    run_reset_core();
+      "reset_ring":    run_reset_ring();
+      "reset_min":     run_reset_min();
+      default:         fail({"unknown test ", test_name});
     endcase
     end_run();
   end

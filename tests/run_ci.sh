@@ -7,8 +7,6 @@ steps=(
   "model-test"
   "cases-check"
   "function"
-  "eco-function"
-  "spares-function"
   "bench-order"
   "sim-pipes"
   "sim-ratio"
