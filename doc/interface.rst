@@ -289,7 +289,7 @@ the confidence as it arrives.
    * - age on ``s_hist``
      - stored age
      - stored confidence, release 1.0
-     - stored confidence, release 1.1
+     - stored confidence, release 1.1 on
    * - 0 to 61
      - age + 1
      - as it arrives
@@ -299,8 +299,8 @@ the confidence as it arrives.
      - as it arrives
      - 0
 
-Resolve writes each word out as it stands in the buffer (see Resolve), so in
-release 1.1 the history out of such a word that no splat reaches carries
+Resolve writes each word out as it stands in the buffer (see Resolve), so
+from release 1.1 the history out of such a word that no splat reaches carries
 confidence 0. Apart from that field, and from what the buffer update table
 gives for a splat on a word of confidence 0, no output changes.
 
@@ -318,21 +318,49 @@ engine does not see it, since the history arrives already displaced.
 Tile sequence
 -------------
 
-The engine has two tile buffers. In one *phase* it splats tile N into one
-buffer while it resolves tile N-1 from the other buffer and loads the history
-of tile N+1 into it, each history word being written only after the word
-that it replaces has been read out. A phase ends when the splat, the resolve
-and the load are all complete and no splat of tile N is still in the
-pipeline; the buffers then swap.
+The engine has two tile buffers, which the tiles use in turn. Each tile has
+two jobs: its *splat* into its own buffer, and its *side job* in the other
+buffer, which resolves the tile before and loads the history of the tile
+after. Each history word is written only after the word that it replaces
+has been read out.
 
 A frame is the run of tiles from tile 0 to the tile whose descriptor has the
 ``last`` flag. The engine runs a frame as follows:
 
 1. Preload: the history of tile 0 is loaded alone.
-2. Phase for tile 0: splat tile 0, load the history of tile 1.
-3. Phase for tile N (0 < N < last): splat N, resolve N-1, load N+1.
-4. Phase for the last tile L: splat L and resolve L-1, with no load.
+2. Tile 0: splat tile 0, then its side job loads the history of tile 1.
+3. Tile N (0 < N < last): splat N, then its side job resolves N-1 and loads
+   N+1.
+4. The last tile L: splat L, then its side job resolves L-1, with no load.
 5. Final resolve: resolve L alone.
+
+The two jobs of a tile overlap, and so do a side job and the next tile's
+splat. Their starts follow these rules:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - job
+     - starts once
+   * - splat of tile N (the *tile start*)
+     - descriptor N is at the head of the queue, every beat of tile N-1 has
+       been taken, and every read and write of the side job before it (the
+       preload for tile 0) has been served by the buffer
+   * - side job of tile N
+     - the splat of tile N has started, every splat of tile N-1 has been
+       written into its buffer, and the side job before it has issued its
+       last request
+   * - preload, final resolve
+     - the side job before has issued its last request, and for the final
+       resolve every splat of tile L has been written
+
+A side job starts only after its own tile's splat, so only once the
+descriptor of its tile has been taken (the preload and the final resolve
+need none), and the resolve of tile N-1 and the load of tile N+1 wait for
+descriptor N. A tile start that copies a newly committed frame set also
+waits until every splat of tile N-1 has been written (see Frame registers
+and commit).
 
 The expected tile number becomes 0 when the last tile's descriptor is
 taken, and the next frame then starts at step 1. A frame of
@@ -347,25 +375,27 @@ Each stream takes part only in its own step:
    * - stream
      - beats accepted or sent
    * - ``s_hist``
-     - tile N+1 during the phase for tile N (tile 0 in the preload); 512
+     - tile N+1 during the side job of tile N (tile 0 in the preload); 512
        beats a tile
    * - ``s_pix``
-     - tile N during the phase for tile N, only once descriptor N has been
-       taken; ``win_w / 2 * win_h`` beats
+     - tile N during its splat, only once descriptor N has been taken;
+       ``win_w / 2 * win_h`` beats
    * - ``m_warp``, ``m_hist``
-     - tile N during the phase for tile N+1 or the final resolve; 512 beats
-       each, independent of each other
+     - tile N during the side job of tile N+1 or the final resolve; 512
+       beats each, independent of each other
 
 A source may send on each stream without waiting for another stream, and
 the engine makes progress as long as each source delivers the beats that the
-current phase needs and each sink accepts. A stalled output stream stalls
-resolve, and so the end of the phase.
+current jobs need and each sink accepts. A stalled output stream stalls the
+resolve, and so its side job and the next tile's splat.
 
 The engine counts beats itself. On ``s_pix`` and ``s_hist`` it checks that
 ``tuser`` is high on exactly the first beat of each tile and ``tlast`` on
 exactly the last. A mismatch sets the stream's framing-error flag in
-``CORE_STATUS`` and changes nothing else: the data is used by count. On the
-outputs ``tuser`` marks beat 0 and ``tlast`` beat 511 of each tile.
+``CORE_STATUS`` and changes nothing else: the data is used by count. Beats
+that are discarded (while halted, or before the first ``tuser`` after a
+restart) are not checked. On the outputs ``tuser`` marks beat 0 and
+``tlast`` beat 511 of each tile.
 
 Descriptors
 -----------
@@ -462,8 +492,8 @@ A read is answered with a response packet (header 0x80) sent on
 byte and its bytes are contiguous. The master keeps one read outstanding and
 sends nothing on the ring until the response has passed. If a byte arrives
 while the node is sending a response, it is still parsed, and a packet
-addressed to the node still acts, but the bytes that would have been
-forwarded are dropped.
+addressed to the node still acts, but the bytes whose forwarding cycle
+carries a response byte are dropped.
 
 Registers
 ---------
@@ -482,8 +512,8 @@ as 0 and ignore writes. Bits not listed read as 0.
    * - 0x00
      - ``ID``
      - RO
-     - [31:8] 0x5457_01; [7:0] minor revision, set on metal (values by
-       release below)
+     - [31:16] 0x5457; [15:8] major revision; [7:0] minor revision (values
+       by release below)
    * - 0x01
      - ``CONTROL``
      - WO
@@ -492,8 +522,9 @@ as 0 and ignore writes. Bits not listed read as 0.
    * - 0x02
      - ``STATUS``
      - RO, W1C
-     - [2:0] free queue entries (0 to 4); [8] ``overflow``, sticky, cleared
-       by writing 1; [9] ``commit_pending``
+     - [2:0] free queue entries (0 to 4), 0 while the core's end of the
+       queue is held in reset; [8] ``overflow``, sticky, cleared by writing
+       1 and by a ring reset only; [9] ``commit_pending``
    * - 0x04
      - ``CORE_STATUS``
      - RO
@@ -513,9 +544,11 @@ as 0 and ignore writes. Bits not listed read as 0.
      - [7:0] blend weight code for confidence 0 to 15, staging; reset
        values in the table below
 
-The minor revision in the low byte of ``ID`` is set on metal. In the layout
-each of its bits is wired to one cell of a tie cell pair (a tie-high and a
-tie-low cell), so a change to the metal layers alone can raise it.
+A new layout raises the major revision. In release 1.2 the minor revision
+is set on metal: each of its bits is wired to one cell of a tie cell pair (a
+tie-high and a tie-low cell), so a change to the metal layers alone can
+raise it. Release 2.0 is a new layout without spare cells, and its minor
+revision is a constant.
 
 .. list-table:: ``ID`` by release
    :header-rows: 1
@@ -528,6 +561,8 @@ tie-low cell), so a change to the metal layers alone can raise it.
      - 0x5457_0100
    * - 1.2
      - 0x5457_0102
+   * - 2.0
+     - 0x5457_0200
 
 Release 1.1 reads the same as release 1.0 because its stale history rule
 changes no register, so software cannot read which of the two rules a block
@@ -538,8 +573,8 @@ request and acknowledge handshake. While the core side of that handshake is
 held in reset, a read of either returns 0xFFFF_FFFF. Their sticky flags and
 the count are cleared by a core reset and by a restart that takes effect.
 
-The free-entry count in ``STATUS`` may read low for a few cycles after the
-core takes a descriptor, never high.
+The free-entry count in ``STATUS`` may read low for up to 4 ``clk_ring``
+cycles after the core takes a descriptor, never high.
 
 Reset values of the weight table (a running mean of up to 16 frames):
 
@@ -589,13 +624,18 @@ Frame registers and commit
 ``TOLERANCE`` and ``WEIGHT`` are a staging set. Writing ``commit`` copies the
 staging set into a committed set in the ring domain and raises
 ``commit_pending``. The core copies the committed set into its working set
-at its next tile start (the start of a splat) and acknowledges, which clears
-``commit_pending``. While a commit is pending the committed set never
+at its next tile start (the start of a splat, which comes after the last
+``s_pix`` beat of the tile before and the last ``s_hist`` beat of its own
+history, and before its own first ``s_pix`` beat) and acknowledges, which
+clears ``commit_pending``. ``commit_pending`` reads 0 at most 4 ``clk_ring``
+cycles after the core's copy. While a commit is pending the committed set never
 changes. A second commit written while one is pending waits, and when the
 acknowledge arrives it copies the staging set as it is then, with every
 write made in between.
 
-A tile uses the working set that the core held at its own start. A commit
+A tile uses the working set that the core held at its own start. Since the
+last splats of the tile before may still be in the pipes then, a tile start
+that copies a new set waits until every one of them has been written. A commit
 written while none is pending, whose write ends at least 40 ns before a tile
 start, is used by that tile. One whose write ends after the tile start is
 used by a later tile. Staging
@@ -603,7 +643,8 @@ writes never reach a tile without a commit.
 
 While the engine is halted the core copies a pending committed set at once
 instead of waiting for a tile start, so the settings committed before a
-restart are used from tile 0 on.
+restart are used from tile 0 on. While the engine is halted the copy comes
+at most 40 ns after the commit's write ends.
 
 After either reset the committed set counts as pending. After a core reset
 the halted core copies it at once. After a ring reset alone the set holds the
@@ -657,12 +698,13 @@ While the core is in reset, ``s_pix_tready``, ``s_hist_tready``,
 abandoned, the descriptor queue is emptied, and the expected tile number
 becomes 0. When the reset ends the engine is *halted*: it accepts and
 discards every beat on ``s_pix`` and ``s_hist``, so that sources stopped in
-mid-tile can drain, and it sends nothing. ``CORE_STATUS.halted`` reads 1.
+mid-tile can drain, and it sends nothing. It takes no descriptor from the
+queue. ``CORE_STATUS.halted`` reads 1.
 
 The engine leaves the halted state when software writes ``restart``, which it
 must do only once the pixel source and the history reader are both ready to
-begin again at tile 0 of a frame. The restart takes effect a few cycles
-after the write, and until then beats are still discarded, so the sources
+begin again at tile 0 of a frame. The restart takes effect at most 40 ns
+after the write ends, and until then beats are still discarded, so the sources
 start only once ``CORE_STATUS.halted`` reads 0. After the restart each input stream
 discards beats until one with ``tuser``, which is taken as the first beat of
 tile 0 (of its history, on ``s_hist``). The engine then runs a frame from the
@@ -755,6 +797,21 @@ rule and the registers named below.
        tile
      - 2 Tr + 6 Tc + d <= 40 ns
      - Tr <= 16.5 ns
+   * - while halted, the core copies a committed set at most 40 ns after
+       the commit's write ends
+     - 2 Tr + 6 Tc + d <= 40 ns
+     - Tr <= 16.5 ns
+   * - ``commit_pending`` reads 0 at most 4 ``clk_ring`` cycles after the
+       core's copy
+     - 2 Tc + d + 3 Tr <= 4 Tr
+     - Tr >= 3.0 ns
+   * - the free-entry count in ``STATUS`` reads low for at most 4
+       ``clk_ring`` cycles after the core takes a descriptor
+     - 2 Tc + d + 3 Tr <= 4 Tr
+     - Tr >= 3.0 ns
+   * - a restart takes effect at most 40 ns after its write ends
+     - 2 Tr + 9 Tc + d <= 40 ns
+     - Tr <= 15.0 ns
 
 The core sees its pin rise within 3 cycles, then waits 56 cycles and drops
 its request 3 cycles later (``own_hold``, ``crossing_reset``, request). The
@@ -777,6 +834,16 @@ A commit toggles its request 2 ring cycles after the start of its last
 byte. The core sees the toggle within d + 3 Tc and needs 3 more cycles
 (``frame_pending``, tile control's copy of it, the tile start), for 2 Tr +
 6 Tc + d in all.
+The halted core copies the set at the same point, in place of the tile
+start. A restart toggles its request in the same way. The core sees it
+within d + 3 Tc, and the streams leave the halted state 6 cycles later (the
+restart pulse, tile control's copy of it, ``halted``, and three registers on
+the streams' side), for 2 Tr + 9 Tc + d in all.
+
+The core's copy and its take of a descriptor reach the ring through two core
+registers (the acknowledge, or the pop and the read pointer) and a
+synchronizer, so ``commit_pending`` and the free-entry count follow within
+2 Tc + d + 3 Tr, which fits into 4 ring cycles.
 
 The descriptor queue and the restart request hold at any ratio in this
 range. The Gray pointers change one bit per write or read and d is shorter

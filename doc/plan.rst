@@ -40,7 +40,8 @@ Units
      - wrapper of one ``fakeram7_128x64`` (``u_ram``)
    * - tile control
      - ``tile_ctrl`` (``u_tile_ctrl``)
-     - phases, buffer swap, descriptors, working set, restart, status
+     - splats and side jobs in turn, buffer hand-over, descriptors, working
+       set, restart, status
    * - resolve
      - ``resolve`` (``u_resolve``)
      - buffer read-out, fill flag, ``m_warp`` and ``m_hist`` with output skids
@@ -73,8 +74,12 @@ Signals between units
 ---------------------
 
 Every signal below is driven by a flop at its source, and every control path
-that crosses the floorplan is registered again at its destination. All are in
-``clk_core`` unless the ring is named.
+that crosses the floorplan is registered again at its destination, with
+three exceptions that each take a cycle off every swap: lane 0 uses
+``splat_start`` as it arrives, and tile control so uses ``splat_taken`` and
+``splat_done``. Resolve's ``idle`` is decoded from its credit counters and
+is registered in tile control. All are in ``clk_core`` unless the ring is
+named.
 
 Tile control to the splat path
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -91,27 +96,35 @@ Tile control to the splat path
      - pulse: begin splatting the tile described below
    * - ``splat_buffer``
      - 1
-     - buffer (address bit 6) of the splat, stable until ``splat_done``
+     - buffer of the tile, which each beat takes as it is accepted and
+       carries as address bit 6 to the pipes; changes at ``splat_start``
    * - ``win_w``, ``win_h``
      - 6, 6
-     - window size (``win_w`` bit 0 ignored), stable until ``splat_done``
+     - window size (``win_w`` bit 0 ignored), stable until ``splat_taken``
    * - ``win_x``, ``win_y``, ``pose_x``, ``pose_y``, ``tx``, ``ty``
      - 16 each
-     - descriptor fields, stable until ``splat_done``
+     - descriptor fields, stable until ``splat_taken``
    * - ``weight``
      - 16 x 8
-     - working weight table, stable until ``splat_done``
+     - working weight table, stable until ``splat_done`` of the tile's
+       buffer
    * - ``tolerance``
      - 24
-     - working depth tolerance, stable until ``splat_done``
+     - working depth tolerance, stable until ``splat_done`` of the tile's
+       buffer
    * - ``pix_halted``
      - 1
      - level: lanes accept and discard every ``s_pix`` beat and clear their
        ``tuser`` sync flag
-   * - ``splat_done``
+   * - ``splat_taken``
      - 1
-     - pulse from the splat path: the window's last beat was accepted and
-       every splat of the tile is written back or dropped
+     - pulse from lane 0: the window's last beat has left P, the last stage
+       that reads the descriptor fields
+   * - ``splat_done``
+     - 2
+     - pulse from lane 0, one bit per buffer: the window's last beat was
+       accepted and no splat of that buffer is left in the lanes, the
+       crossbar or a pipe
    * - ``splat_drops``
      - 2
      - count of splats dropped in this cycle (0 to 2), from lane 0 for both
@@ -124,7 +137,46 @@ The lanes own ``s_pix_tready``. Outside ``pix_halted`` they keep a sync flag:
 while it is clear they accept and discard beats without ``tuser``, and a beat
 with ``tuser`` sets it without being accepted. With the flag set they accept
 beats only between ``splat_start`` and the window's last beat. A window of
-size 0 gives ``splat_done`` without taking a beat.
+size 0 gives ``splat_taken`` and ``splat_done`` without taking a beat.
+
+Lane 0 tracks the splats of each buffer from the beat's acceptance to the
+pipes. The lanes' stages and their splat registers carry the beat's buffer,
+the crossbar flags by buffer the splats that it sent in the last two cycles
+(``flight``), and each pipe flags by buffer every splat from its arrival to
+its R stage (``busy``, registered, one cycle behind). Lane 0 registers the
+pipes' flags once more, and the crossbar's two flight cycles cover the gap
+between a send and the pipes' flags reaching lane 0. Because each pipe's
+snoops compare the buffer bit too, splats of two tiles can share a pipe.
+
+Tile control and resolve
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 12 58
+
+   * - signal
+     - width
+     - meaning
+   * - ``resolve_start``, ``load_start``
+     - 1, 1
+     - pulses: begin the resolve of one buffer, or the load of its next
+       history
+   * - ``side_buffer``
+     - 1
+     - the buffer of the side job, stable until its last request is issued
+   * - ``resolve_done``, ``load_done``
+     - 1, 1
+     - pulses from resolve: the last read, or the last history write, has
+       been issued to the pair ports (not yet served)
+   * - ``idle``
+     - 1
+     - level from resolve: no job left and every pair credit home, so the
+       pair queues hold no request of the side job
+
+Tile control starts a tile's splat only with ``idle`` and both done flags
+seen, so no splat reaches a buffer whose resolve reads or history writes
+are still waiting in the pair queues.
 
 Resolve side to the bank ports
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -243,7 +295,9 @@ An older splat to the same address writes while the younger one is between
 D and R, or before the younger one's read, so the younger always ends with
 the newest word, and the same-frame rule then applies because that word has
 age 0. Only writes of splats still in the pipe are watched, so words of an
-earlier tile in the same buffer never match. Because the write-back slot is
+earlier tile in the same buffer never match. The compare includes the
+buffer bit, since the last splats of one tile and the first of the next can
+be in one pipe together. Because the write-back slot is
 fixed, the port arbiter never delays it, and a younger splat that waits at I
 for a free port reads the macro after every older write. The blend's clamp
 can never act (the step never passes the input), so the RTL holds it as an
@@ -276,40 +330,73 @@ Its Liberty has a typical view only, so timing through the macro carries a
 Tile flow and throughput
 ------------------------
 
-One phase lasts as long as the longest of its three jobs: the splat takes
-``win_w / 2 * win_h`` cycles, resolve and the load take 512 cycles each.
-Over 64 tiles the workload runs 64 splat phases and the final resolve, 65
-phases from the first accepted ``s_pix`` beat to the last ``m_warp`` beat.
-With no guard band and no bubble that is 65 x 512 = 33,280 cycles, or 1.97
-pixels per clock. The target of 1.8 allows 36,409 cycles, an average phase
-of 560 cycles.
+Each tile has a splat of ``win_w / 2 * win_h`` cycles into its own buffer
+and a side job in the other buffer, which resolves the tile before and
+loads the history of the tile after, 512 cycles each, side by side (the
+interface specification, section "Tile sequence"). Over 64 tiles the
+workload runs 64 splats and the final resolve from the first accepted
+``s_pix`` beat to the last ``m_warp`` beat. The target of 1.8 allows 36,409
+cycles, 560 cycles a tile on average.
+
+Three hand-overs set the pace, as the bench measures them with no port
+stalls:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20
+
+   * - from, to
+     - cycles
+   * - last beat of a tile, first beat of the next (the lanes' hand-over,
+       4 cycles without a beat)
+     - 5
+   * - last beat of a tile, start of the side job that reads its buffer
+     - 16
+   * - start of a side job, start of the next tile's splat (512 reads,
+       then every request served)
+     - 522
+
+The first keeps the splats in a row, 4 idle cycles apart. The other two
+close a loop over two tiles: tile N-1's splat, its drain through the pipes
+and tile N's side job must fit before tile N+1 can start, since the side job
+must not read a buffer that splats still write, and the next splat must not
+reach a buffer with resolve-side requests still in the pair queues. With
+``W`` beats a window a tile takes the larger of ``W + 4`` and
+``(W + 16 + 522) / 2`` cycles, so the side jobs set the pace below 530
+beats and the splats from there on.
 
 .. list-table::
    :header-rows: 1
    :widths: 50 25 25
 
    * - case
-     - phase (cycles)
+     - cycles a tile
      - pixels per clock
-   * - 32 x 32 windows, no bubble
-     - 512
-     - 1.97
+   * - 32 x 32 windows on every tile
+     - 525
+     - 1.92
    * - 34 x 32 windows on every tile
-     - 544
-     - 1.85
+     - 548
+     - 1.84
    * - 34 x 33 windows on every tile
-     - 561
-     - 1.80
+     - 565
+     - 1.79
    * - 36 x 35 windows on every tile
-     - 630
-     - 1.60
+     - 634
+     - 1.59
 
-Windows are placed by the pose offset and the tile's smallest parallax and
-widened only by the spread of parallax inside the tile, so most tiles of a
-head-motion sequence have 32 x 32 or 34 x 32 windows. The two splats of a
-beat share a bank only where their parallax differs, at depth edges, so
-crossbar stalls are rare, and the bubble at each swap must stay at a few
-cycles. A full eye of 90 x 90 tiles at the target rate takes about 4.6 ms.
+The figures come from the model's estimate (``model/gen_cases.py``), which
+runs the three hand-overs tile by tile and adds 519 cycles from the final
+resolve's start to the last ``m_warp`` beat. Windows are placed by the pose
+offset and the tile's smallest parallax and widened only by the spread of
+parallax inside the tile, so most tiles of a head-motion sequence have 32 x
+32 or 34 x 32 windows. The two splats of a beat share a bank only where
+their parallax differs, at depth edges, so crossbar stalls are rare. A full
+eye of 90 x 90 tiles at the target rate takes about 4.6 ms.
+
+Resolve keeps two reorder slots for each pair, so a read that its pair
+serves late, behind the write-backs of the splat running beside it, holds up
+the in-order output but not the next read of every other pair.
 
 Clocks and resets
 -----------------
@@ -378,9 +465,9 @@ RTL freeze from the measured synthesized area.
 RTL freeze
 ~~~~~~~~~~
 
-The RTL is frozen at commit e8b0087. The routed runs since then called for no
-RTL change: every miss they found was in the clock tree, the power grid or
-the routing. The frozen outline is the die that 52% gives for that netlist.
+The RTL of release 1.0 is frozen at commit e8b0087, and its outline is the
+die that 52% gives for that netlist. Every miss that the routed runs of
+release 1.0 found was in the clock tree, the power grid or the routing.
 
 .. list-table::
    :header-rows: 1
@@ -395,7 +482,12 @@ the routing. The frozen outline is the die that 52% gives for that netlist.
      - 36,785 um2 (core 35,113 um2)
 
 From here an RTL change needs a reason from a report, a review finding or a
-failing test, and the outline stays as it is.
+failing test, and the outline stays as it is. Release 2.0 changes the RTL
+for a failing test, the bench's sideways run (34 x 32 windows on every tile)
+at 1.7994 pixels per clock, and keeps the outline. Its netlist has 12,655.0
+um2 of cells after the scan swap, so its starting utilization on the same
+core is 52.50%. ``flow/floorplan.tcl`` sets the frozen die, and ``make
+check-floorplan`` holds the placed design to it.
 
 The banks form a 4 x 4 array in the middle of the core. Row k holds banks 2k,
 2k + 1, 2k + 8 and 2k + 9, so a resolve pair (2k, 2k + 1) and, below 16 pipes,
