@@ -484,9 +484,9 @@ release 1.0 found was in the clock tree, the power grid or the routing.
 From here an RTL change needs a reason from a report, a review finding or a
 failing test, and the outline stays as it is. Release 2.0 changes the RTL
 for a failing test, the bench's sideways run (34 x 32 windows on every tile)
-at 1.7994 pixels per clock, and keeps the outline. Its netlist has 12,655.0
+at 1.7994 pixels per clock, and keeps the outline. Its netlist has 13,450.9
 um2 of cells after the scan swap, so its starting utilization on the same
-core is 52.50%. ``flow/floorplan.tcl`` sets the frozen die, and ``make
+core is 54.76%. ``flow/floorplan.tcl`` sets the frozen die, and ``make
 check-floorplan`` holds the placed design to it.
 
 The banks form a 4 x 4 array in the middle of the core. Row k holds banks 2k,
@@ -808,11 +808,12 @@ Size by unit
 ~~~~~~~~~~~~
 
 The requirements estimated about 50,000 placed instances. At ``PIPES`` = 8,
-the smallest count that the specification allows, the frozen RTL synthesizes
-to 87,864 cells, so the plan now takes that netlist as its size: about 88,000
-cells through synthesis and placement, and about 104,000 instances in the
-routed block once the clock tree, timing repair and tap cells are in. The
-ceiling of 100,000 synthesized cells still holds, with 12% to spare.
+the smallest count that the specification allows, the RTL of release 1.0
+synthesized to 87,864 cells, and that of release 2.0 (commit 9348904)
+synthesizes to 94,919, about 5,900 of the difference in resolve's second
+reorder slot of each pair. The plan takes the release 2.0 netlist as its
+size: about 95,000 cells through synthesis and placement. The ceiling of
+100,000 synthesized cells still holds, with 5% to spare.
 
 .. list-table::
    :header-rows: 1
@@ -825,27 +826,27 @@ ceiling of 100,000 synthesized cells still holds, with 12% to spare.
      - about 50,000 placed instances
      - the requirements
    * - corrected plan
-     - about 88,000 cells synthesized and placed, about 104,000 routed
-       instances, at most 100,000 synthesized cells
+     - about 95,000 cells synthesized and placed, at most 100,000
+       synthesized cells
      - this section
    * - synthesized cells
-     - 87,864 (87,848 standard cells and 16 macros), 15,118 flops,
-       11,384 um2 of standard cells before the scan swap
-     - ``build/flow/1_synth.v``, commit e8b0087
+     - 94,919 (94,903 standard cells and 16 macros), 16,278 flops,
+       12,264 um2 of standard cells before the scan swap
+     - ``build/flow/1_synth.v``, commit 9348904
    * - placed instances
-     - 88,033
-     - placement of commit e8b0087 (runs table)
-   * - routed instances
-     - 104,338 (100,083 standard cells, 4,239 tap cells, 16 macros)
-     - flow run 5
+     - 96,360
+     - placement of flow run 14
+   * - synthesized cells of release 1.0
+     - 87,864, 15,118 flops, 11,384 um2
+     - commit e8b0087
 
 The estimate was low because the flops set the size, not the arithmetic.
-The bank pipes and the pair queues hold 10,680 of the 15,118 flops and 64%
+The bank pipes and the pair queues hold 10,752 of the 16,278 flops and 60%
 of the cells. Each pipe keeps its input slots and six stages of splat and
-history word (780 flops), and each pair queue holds four 128-bit requests
+history word (789 flops), and each pair queue holds four 128-bit requests
 with their addresses (555 flops). The warp lanes and resolve, where the
-multiplies and the output skids sit, take another 22%. The crossing and
-control units are small.
+multiplies, the reorder slots and the output skids sit, take another 27%.
+The crossing and control units are small.
 
 The breakdown below is written by ``flow/size_by_unit.py`` from the
 synthesized netlist. Synthesis keeps the lanes, pipes, pair queues, resolve,
@@ -860,7 +861,7 @@ footprints, and the 16 macros (5,778 um2) are not in the table.
 
    python3 flow/size_by_unit.py build/flow/1_synth.v \
        build/flow/platform/lef/asap7sc7p5t_28_{L,SL,R}_1x_220121a.lef \
-       build/flow/platform/lef/fakeram7_128x64.lef --expect-cells 87864
+       build/flow/platform/lef/fakeram7_128x64.lef --expect-cells 94919
 
 .. list-table::
    :header-rows: 1
@@ -874,78 +875,78 @@ footprints, and the 16 macros (5,778 um2) are not in the table.
      - cell area (um2)
    * - warp lanes
      - ``warp_lane``
-     - 9,808
-     - 11.2%
-     - 749
+     - 9,942
+     - 10.5%
+     - 764
      - 2
-     - 1,182
+     - 1,200
    * - crossbar
      - ``bank_xbar``
-     - 759
-     - 0.9%
-     - 205
+     - 760
+     - 0.8%
+     - 210
      - 1
-     - 114
+     - 118
    * - bank pipes
      - ``bank_rmw``
-     - 42,176
-     - 48.0%
-     - 6,240
+     - 43,051
+     - 45.4%
+     - 6,312
      - 40
-     - 5,418
+     - 5,530
    * - pair queues
      - ``bank_pair``
      - 14,216
-     - 16.2%
+     - 15.0%
      - 4,440
      - 32
      - 2,114
    * - bank ports and memories
      - ``bank_port``, ``bank_sram``
      - 2,784
-     - 3.2%
+     - 2.9%
      - 0
      - 0
      - 240
    * - tile control
      - ``tile_ctrl``
-     - 1,248
-     - 1.4%
-     - 317
+     - 1,278
+     - 1.3%
+     - 321
      - 0
-     - 170
+     - 174
    * - resolve
      - ``resolve``
-     - 9,486
-     - 10.8%
-     - 1,710
+     - 15,500
+     - 16.3%
+     - 2,774
      - 1
-     - 1,196
+     - 1,940
    * - tile mover
      - ``tile_mover``
      - 926
-     - 1.1%
+     - 1.0%
      - 279
      - 1
      - 138
    * - ring slave
      - ``ring_slave``
-     - 1,588
-     - 1.8%
+     - 1,589
+     - 1.7%
      - 271
      - 0
-     - 195
+     - 194
    * - descriptor queue
      - ``desc_fifo``
      - 3,924
-     - 4.5%
+     - 4.1%
      - 665
      - 0
      - 491
    * - frame crossing
      - ``frame_sync``
      - 659
-     - 0.8%
+     - 0.7%
      - 207
      - 0
      - 100
@@ -965,8 +966,8 @@ footprints, and the 16 macros (5,778 um2) are not in the table.
      - 9
    * - total
      - 
-     - 87,848
+     - 94,903
      - 100%
-     - 15,118
+     - 16,278
      - 77
-     - 11,384
+     - 12,264

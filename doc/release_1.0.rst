@@ -11,6 +11,10 @@ frozen at commit e8b0087, and the layout is that of flow run 10
 (runs/release_run.rst), one ``make signoff`` of commit 693034f from an empty
 build folder.
 
+The main tree now holds release 2.0, a new layout with other RTL, and its
+build no longer includes the ECO targets. This release is rebuilt from a
+checkout of commit dde49b7 with ``make signoff``.
+
 Sign-off state
 --------------
 

@@ -9,6 +9,10 @@ specification, section "History in"). Everything else stays as in release
 frozen RTL, model, tests and flow scripts are not edited, so ``make
 signoff`` still rebuilds and signs off release 1.0.
 
+The main tree now holds release 2.0, a new layout with other RTL, and its
+build no longer includes the ECO targets. This release is rebuilt from a
+checkout of commit dde49b7 with ``make eco-signoff``.
+
 Sources
 -------
 

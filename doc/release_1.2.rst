@@ -10,6 +10,10 @@ release 1.1 before fill, in the same form as release 1.1, so ``make
 signoff`` still rebuilds and signs off release 1.0 and ``make
 eco-signoff`` release 1.1.
 
+The main tree now holds release 2.0, a new layout with other RTL, and its
+build no longer includes the ECO targets. This release is rebuilt from a
+checkout of commit dde49b7 with ``make spares-signoff`` (or ``make release-1.2`` for the whole chain).
+
 Sources
 -------
 

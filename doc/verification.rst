@@ -106,7 +106,8 @@ between the cases.
        reprojected history (SR-1 to SR-3); then the ``framing`` case
        (misplaced ``tuser`` and ``tlast`` on both inputs) and the ``fields``
        case (empty and odd windows, ignored bits, exact sums at the ends of
-       the field ranges)
+       the field ranges; an empty tile 0, after which tile 1 must wait for
+       the load of its history)
    * - ``+test=queue``
      - register values after reset, ``ID`` among them; a descriptor on a
        full queue, unexpected tile numbers, recovery (DR-5)
@@ -117,7 +118,9 @@ between the cases.
        tile that first uses the new set (DR-8); then the ``commit_swap``
        case: a commit copied at the start of a tile while the last splats
        of the tile before are still in the bank pipes, which must blend
-       with the set that their own tile started with
+       with the set that their own tile started with; the last beat of
+       that tile is held back on ``s_pix``, so its splats reach the pipes
+       alone
    * - ``+test=reset_core +ring_period_ns=10.19``
      - core reset alone at beat 200 with two descriptors queued, the first
        access after the reset, restart (DR-6, DR-7, SR-5), with ``clk_ring``

@@ -1034,6 +1034,16 @@ def fields():
         raise AssertionError("fields: window sizes not applied as specified")
     if not 0 < result.tiles[3].splats - result.tiles[3].drops < 32 * 32:
         raise AssertionError("fields: the exact-sum tile must keep some splats and drop others")
+
+    # Tile 0 takes no beat, so tile 1 is ready to start a few cycles after the
+    # load of its history has begun. Every word of tile 1 must come out
+    # otherwise when that load brings another tile's history.
+    wrong = hist[:TILE_BEATS] + hist[2 * TILE_BEATS:3 * TILE_BEATS] + hist[2 * TILE_BEATS:]
+    model = TimewarpModel()
+    model.restart()
+    other = model.run(descriptors, pix, wrong)
+    if descriptors[0].beats or any(old == new for old, new in zip(result.tiles[1].words, other.tiles[1].words)):
+        raise AssertionError("fields: tile 1 does not show its own history in every word")
     return case
 
 

@@ -40,6 +40,10 @@ module timewarp_tb;
   // A commit whose write ends this long before a tile start is used by that tile
   localparam realtime COMMIT_LEAD_NS = 40.0;
 
+  // Cycles that s_pix holds back the last beat of tile K - 1 in commit_swap,
+  // longer than a splat takes from the crossbar to the end of its pipe
+  localparam int SWAP_HOLD_CYCLES = 20;
+
   // Core-side reset window in which every stream port must be quiet
   localparam int RESET_QUIET_FROM = 8;
   localparam int RESET_QUIET_TO = 16;
@@ -705,6 +709,20 @@ module timewarp_tb;
     expect_reg(CORE_STATUS, HALTED);
   endtask
 
+  // Hold s_pix before the last beat of a tile until the pipes have emptied.
+  // The splats of that beat are then the only ones of their buffer left, and
+  // for their first cycles after the crossbar only its flight flags show them.
+  task automatic hold_last_beat(int index, int cycles);
+    int last;
+    last = first_beat(index) + beat_count(index) - 1;
+    wait (u_pix.running && u_pix.next_beat > first_beat(index));
+    u_pix.stop_at = last;
+    while (u_pix.next_beat < last || s_pix_tvalid)
+      @(posedge clk_core);
+    repeat (cycles) @(posedge clk_core);
+    u_pix.resume();
+  endtask
+
   // The commit case holds descriptor K back until its writes end. The swap
   // case has it queued before the commit, so tile K starts while the last
   // splats of tile K - 1 are still in the bank pipes, and they must still
@@ -717,6 +735,9 @@ module timewarp_tb;
             "descriptor K must fit the queue and be followed by another");
     require(beat_count(commit_index - 1) > TILE_BEATS, "tile K - 1 must splat for longer than a resolve takes");
     queue_before_commit = 1;
+    fork
+      hold_last_beat(commit_index - 1, SWAP_HOLD_CYCLES);
+    join_none
     begin_case();
     finish_case();
   endtask
