@@ -9,10 +9,14 @@ the register ring use the north edge, and the core clock, core reset and scan
 ports use the south edge. Power comes in on M9 straps over the whole block,
 and every fourth M7 track is left open for the SoC's own routes.
 
-Every figure below comes from flow run 10 (commit 693034f, RTL of commit
-e8b0087), the release 1.0 layout of the README, unless its row says
-otherwise. That block is signed off. Figures that rest on the typical-only
-model of the bank macro are marked as estimates.
+These notes are for releases 1.0 to 1.2, which are built from a checkout
+of commit dde49b7. Every figure below comes from flow run 10 (commit
+693034f, RTL of commit e8b0087), the release 1.0 layout, unless its row
+says otherwise. That block is signed off. Figures that rest on the
+typical-only model of the bank macro are marked as estimates. Release 2.0,
+the main tree's new layout (doc/release_2.0.rst), has the same outline,
+pins and port budgets, but it is not signed off, so its figures are not
+taken into these notes.
 
 Release 1.1
 -----------

@@ -177,6 +177,16 @@ that figure.
      - 0
      - 0
      - 14,353 um2 (104,937), layouts equal to runs 11 and 12
+   * - flow run 14: release 2.0, ``make gds`` from an empty build folder,
+       then ``make signoff``
+     - 9348904 (flow), ed2638f (sign-off)
+     - GDS, sign-off (FAIL on routing, electrical, record)
+     - +10.5
+     - 0
+     - +5.7
+     - 0
+     - 9
+     - 15,349 um2 (112,808)
 
 Setup and hold of flow runs 2 to 10 are sign-off's, in both modes at every
 corner; the hold misses of runs 3 to 5 are scan inputs. The overflow is the global
@@ -259,3 +269,7 @@ Records
      - flow run 13: the release run from an empty build folder; 1.0 and
        1.1 signed off again, 1.2 open on the same item, layouts and figures
        equal to runs 11 and 12
+   * - release_run_2_0.rst
+     - flow run 14: release 2.0 on the frozen outline; timing, clocks, DRC,
+       LVS and IR pass, sign-off fails on 83 slew pins on one resolve net
+       and 9 M5 end-of-line markers between slot clock trunks
