@@ -34,7 +34,8 @@ timewarp: 26 passed; failed: routing, electrical, record`. Routing has 9
 end-of-line keep-out markers on M5 between clock trunk nets, electrical 83
 pins over the slew limit on one resolve net and a few others, and record
 fails because runs/signoff.csv holds release 1.0's figures until a passing
-run records 2.0's.
+run records 2.0's. The three rows were added to `signoff/pending` after the
+run, which has not been repeated with them.
 
 Releases 1.0 and 1.1 are signed off (flow runs 10 and 11), and release 1.2
 (spare cells and a metal-set revision field, flow runs 12 and 13) was built
