@@ -85,8 +85,13 @@ Sign-off state
 
 Release 2.0 is not signed off. ``make signoff`` on flow run 14 ended with
 ``SIGNOFF FAIL timewarp (not signed off): 26 passed; failed: routing,
-electrical, record``, and every own step before the hand-off passed, the
+electrical, record``. Every own step before the hand-off passed, the
 manufacturability rule check at zero and ``make check-clock`` among them.
+``make handoff`` passed, and ``make check-views`` failed on its count of
+the registers that the shift hand-off SDC leaves unconstrained (14,396
+flops behind gates and 22,970 endpoints against release 1.0's 13,250 and
+21,784, which the integration notes state), with its 73 view checks
+passing.
 
 .. list-table::
    :header-rows: 1
@@ -139,6 +144,9 @@ Each has a row in ``signoff/pending``.
   places, between two clock trunk nets of one pair port's slot clocks
   (``gen_pair[1]``, ``gen_pair[4]`` and ``gen_pair[6]``). The detailed
   router ended with no marker, and the kit's DRC deck passes.
+- ``make check-views``: the unconstrained register counts are compared
+  with release 1.0's figures; the integration notes are not yet written
+  for release 2.0.
 - ``record``: runs/signoff.csv holds release 1.0's figures until a passing
   run records release 2.0's.
 - No spare cells and no metal-set revision field (release 1.2's).

@@ -182,7 +182,16 @@ its bad input, check-clock (329.4 ps at SS, leads 43.7 to 59.0 ps, SLVT
 13.5%) and its bad input, check-scan-enable (+4,355.7 ps, hold +117.4 ps
 at SS and +98.8 ps at FF) and its bad input, check-floorplan, scan-sim and
 scan-sim-cut, fourstate and fourstate-cut, the two pictures and
-clock-corners.
+clock-corners. After the sign-off run, ``make handoff`` passed and ``make
+check-views`` failed: its 73 view checks passed, but the count of
+registers that the shift hand-off SDC leaves unconstrained is compared with
+release 1.0's figures.
+
+::
+
+    Failed: flops_behind_gates 14396 where 13250 is stated, unconstrained_endpoints 22970 where 21784 is stated
+
+``check-views-bad`` passed.
 
 What is left
 ------------

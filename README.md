@@ -29,13 +29,17 @@ GDS and runs the whole `signoff run` and the project's own scripts. Flow
 run 14 (runs/release_run_2_0.rst) built it from an empty build folder with
 `make gds` at commit 9348904 and ran `make signoff` on that build at a
 later commit with the same flow inputs: setup +10.5 ps and hold +5.7 ps,
-DRC, LVS, IR, clocks and every own step passing, and `SIGNOFF FAIL
+DRC, LVS, IR and clocks passing, every own step but one passing, and `SIGNOFF FAIL
 timewarp: 26 passed; failed: routing, electrical, record`. Routing has 9
 end-of-line keep-out markers on M5 between clock trunk nets, electrical 83
 pins over the slew limit on one resolve net and a few others, and record
 fails because runs/signoff.csv holds release 1.0's figures until a passing
 run records 2.0's. The three rows were added to `signoff/pending` after the
-run, which has not been repeated with them.
+run, which has not been repeated with them. Of the own steps, `make
+check-views` fails: its 73 view checks pass, but its count of the
+registers that the shift hand-off SDC leaves unconstrained is compared with
+release 1.0's figures, which doc/integration.rst states and which release
+2.0's are not yet written into.
 
 Releases 1.0 and 1.1 are signed off (flow runs 10 and 11), and release 1.2
 (spare cells and a metal-set revision field, flow runs 12 and 13) was built
@@ -78,16 +82,16 @@ doc/release_1.2.rst say otherwise.
 | SLVT share of cells | at most 28% | 13.5% | 12.9% | `make check-clock` |
 | scan enable settling at the shift period, SS, and its hold against the last shift edge, SS and FF | slack at least 0 | +4,355.7 ps, 16,355 of 16,355 SE pins; hold +117.4 ps at SS, +98.8 ps at FF | +4,358.7 ps, 15,195 of 15,195 SE pins; hold +108.0 ps at FF | `make check-scan-enable` |
 | port budgets, drivers, loads, derates, exceptions | as the limits file | pass | pass | sign-off sdc, constrained, exceptions |
-| flow timing against sign-off's, worst paths of each mode | within 2 ps | TBD | 0 of 60 paths apart | `make compare-timing` |
+| flow timing against sign-off's, worst paths of each mode | within 2 ps | running when these figures were written | 0 of 60 paths apart | `make compare-timing` |
 | outline | 1.5:1, wide side east-west, 52% starting utilization, fixed at RTL freeze, at most 36,786 um2 | 234.900 x 156.600 um, 36,785 um2, the outline fixed at RTL freeze; 54.76% starting utilization | 234.900 x 156.600 um, 36,785 um2, 52.02% | `make check-floorplan`, sign-off goals |
 | pin edges and counts | 132 W, 68 E, 284 N, 35 S | met | met | `make check-floorplan` |
 | size | about 50,000 placed instances (plan corrected to about 95,000 cells), synthesized ceiling 100,000 | 94,903 synthesized; 112,808 routed instances | 87,848 synthesized; 103,730 routed instances | sign-off size, doc/plan.rst "Size by unit" |
 | signal layers | M1 to M7, M8 and M9 for power | met | met | sign-off routing, `make check-floorplan` |
 | static IR drop, 2.0 mW per macro | at most 2% per rail | 1.24% (VDD), 1.20% (VSS) | 1.18% (VDD), 1.23% (VSS) | sign-off ir |
 | power, workload at TT | none | 112.2 mW, 77.5 mW of it in the macros (estimate) | 108.9 mW, 77.5 mW of it in the macros (estimate) | sign-off power |
-| power, workload at SS | none | TBD | 106.0 mW, 77.5 mW of it in the macros (estimate) | `make power-ss` |
+| power, workload at SS | none | running when these figures were written | 106.0 mW, 77.5 mW of it in the macros (estimate) | `make power-ss` |
 | DRC, LVS | no class beyond a stock block's | drc and lvs pass; **routing fails on 9 M5 end-of-line keep-out markers** between clock trunk nets of three pair ports (open, signoff/pending) | drc, lvs and routing pass, 0 violations of the router's checker | sign-off drc, lvs, routing |
-| hand-off views read back | every view | TBD | 73 checks pass; the bad views fail | `make handoff check-views` |
+| hand-off views read back | every view | 73 checks pass and the bad views fail; the count of registers that the shift hand-off SDC leaves unconstrained (14,396 flops behind gates, 22,970 endpoints) differs from release 1.0's figures, which the step compares and the integration notes state (open) | 73 checks pass; the bad views fail | `make handoff check-views` |
 | manufacturability rules | zero violations | zero | 0 clock trunk shapes below M6, 0 padding, 0 on reserved M7 tracks | `make check-rules` |
 | scan shift, 16 chains in both domains | every bit | pass on the final netlist | pass on the final netlist | `make scan-sim` |
 | four-state simulation after reset | no unknown control output | pass | pass | `make fourstate` |
@@ -183,6 +187,10 @@ Open, each with its row in `signoff/pending`:
   three places between clock trunk nets of the pair ports' slot clocks.
   The ECO stage repairs only by swaps, so neither is fixed yet. `record`
   passes only once a passing run records release 2.0's figures.
+- `make check-views` on release 2.0 counts 14,396 flops behind held clock
+  gates and 22,970 unconstrained endpoints in the shift hand-off SDC
+  against release 1.0's 13,250 and 21,784, which the step compares and the
+  integration notes state; the notes are not yet written for release 2.0.
 - Release 2.0 carries no spare cells and no metal-set revision field, which
   release 1.2 added by an ECO on release 1.1's routed block.
 - With 32 x 32 windows the side jobs, not the splats, set the pace, at
