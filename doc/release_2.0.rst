@@ -91,7 +91,7 @@ manufacturability rule check at zero and ``make check-clock`` among them.
 the registers that the shift hand-off SDC leaves unconstrained (14,396
 flops behind gates and 22,970 endpoints against release 1.0's 13,250 and
 21,784, which the integration notes state), with its 73 view checks
-passing.
+passing, and ``make compare-timing`` failed on 2 of 61 paths.
 
 .. list-table::
    :header-rows: 1
@@ -147,6 +147,8 @@ Each has a row in ``signoff/pending``.
 - ``make check-views``: the unconstrained register counts are compared
   with release 1.0's figures; the integration notes are not yet written
   for release 2.0.
+- ``make compare-timing``: 2 of 61 paths 2.5 ps apart from sign-off, both
+  from the ``s_hist_tvalid`` port into the tile mover.
 - ``record``: runs/signoff.csv holds release 1.0's figures until a passing
   run records release 2.0's.
 - No spare cells and no metal-set revision field (release 1.2's).

@@ -191,7 +191,17 @@ release 1.0's figures.
 
     Failed: flops_behind_gates 14396 where 13250 is stated, unconstrained_endpoints 22970 where 21784 is stated
 
-``check-views-bad`` passed.
+``check-views-bad`` passed. ``make compare-timing`` failed on two paths
+from the ``s_hist_tvalid`` port, which the flow times 2.5 ps later than
+sign-off:
+
+::
+
+    15.5     13.0     13.0      2.5  u_mover.beat_count[8]$_SDFFE_PP0P_/D from s_hist_tvalid  MISS
+    16.6     14.1     14.1      2.5  u_mover.fill[1]$_SDFF_PP0_/D from s_hist_tvalid  MISS
+    61 paths compared, 2 differ from sign-off by more than 2.0 ps or are timed in one view only
+
+``make power-ss`` was still running when this record was written.
 
 What is left
 ------------

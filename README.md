@@ -29,7 +29,7 @@ GDS and runs the whole `signoff run` and the project's own scripts. Flow
 run 14 (runs/release_run_2_0.rst) built it from an empty build folder with
 `make gds` at commit 9348904 and ran `make signoff` on that build at a
 later commit with the same flow inputs: setup +10.5 ps and hold +5.7 ps,
-DRC, LVS, IR and clocks passing, every own step but one passing, and `SIGNOFF FAIL
+DRC, LVS, IR and clocks passing, every own step but two passing, and `SIGNOFF FAIL
 timewarp: 26 passed; failed: routing, electrical, record`. Routing has 9
 end-of-line keep-out markers on M5 between clock trunk nets, electrical 83
 pins over the slew limit on one resolve net and a few others, and record
@@ -39,7 +39,8 @@ run, which has not been repeated with them. Of the own steps, `make
 check-views` fails: its 73 view checks pass, but its count of the
 registers that the shift hand-off SDC leaves unconstrained is compared with
 release 1.0's figures, which doc/integration.rst states and which release
-2.0's are not yet written into.
+2.0's are not yet written into. `make compare-timing` fails on 2 of 61
+paths, which the flow times 2.5 ps apart from sign-off.
 
 Releases 1.0 and 1.1 are signed off (flow runs 10 and 11), and release 1.2
 (spare cells and a metal-set revision field, flow runs 12 and 13) was built
@@ -82,7 +83,7 @@ doc/release_1.2.rst say otherwise.
 | SLVT share of cells | at most 28% | 13.5% | 12.9% | `make check-clock` |
 | scan enable settling at the shift period, SS, and its hold against the last shift edge, SS and FF | slack at least 0 | +4,355.7 ps, 16,355 of 16,355 SE pins; hold +117.4 ps at SS, +98.8 ps at FF | +4,358.7 ps, 15,195 of 15,195 SE pins; hold +108.0 ps at FF | `make check-scan-enable` |
 | port budgets, drivers, loads, derates, exceptions | as the limits file | pass | pass | sign-off sdc, constrained, exceptions |
-| flow timing against sign-off's, worst paths of each mode | within 2 ps | running when these figures were written | 0 of 60 paths apart | `make compare-timing` |
+| flow timing against sign-off's, worst paths of each mode | within 2 ps | **2 of 61 paths apart**, by 2.5 ps: two tile mover inputs from the `s_hist_tvalid` port, which the flow times 2.5 ps later than sign-off (open) | 0 of 60 paths apart | `make compare-timing` |
 | outline | 1.5:1, wide side east-west, 52% starting utilization, fixed at RTL freeze, at most 36,786 um2 | 234.900 x 156.600 um, 36,785 um2, the outline fixed at RTL freeze; 54.76% starting utilization | 234.900 x 156.600 um, 36,785 um2, 52.02% | `make check-floorplan`, sign-off goals |
 | pin edges and counts | 132 W, 68 E, 284 N, 35 S | met | met | `make check-floorplan` |
 | size | about 50,000 placed instances (plan corrected to about 95,000 cells), synthesized ceiling 100,000 | 94,903 synthesized; 112,808 routed instances | 87,848 synthesized; 103,730 routed instances | sign-off size, doc/plan.rst "Size by unit" |
@@ -191,6 +192,9 @@ Open, each with its row in `signoff/pending`:
   gates and 22,970 unconstrained endpoints in the shift hand-off SDC
   against release 1.0's 13,250 and 21,784, which the step compares and the
   integration notes state; the notes are not yet written for release 2.0.
+- `make compare-timing` on release 2.0: 2 of 61 worst paths are 2.5 ps
+  apart from sign-off, both into the tile mover from the `s_hist_tvalid`
+  port (flow 15.5 and 16.6 ps of setup slack, sign-off 13.0 and 14.1 ps).
 - Release 2.0 carries no spare cells and no metal-set revision field, which
   release 1.2 added by an ECO on release 1.1's routed block.
 - With 32 x 32 windows the side jobs, not the splats, set the pace, at
