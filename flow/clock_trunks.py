@@ -37,10 +37,13 @@ HORIZONTAL = {"M2": True, "M3": False, "M4": True, "M5": False, "M6": True, "M7"
 MIN_LENGTH = {"M2": 37, "M3": 37, "M4": 84, "M5": 84, "M6": 69, "M7": 69}
 
 # Clearance kept from shapes of other nets, by layer. It covers the spacing,
-# end-of-line and corner rules of the technology LEF with some room. On cut
-# layers it is the LEF's cut spacing (18 nm on V1 and V2, 34 nm above) with
-# a few nm of room, and it holds between vias of one net as well.
-CLEARANCE = {"M1": 20, "M2": 40, "M3": 40, "M4": 45, "M5": 45, "M6": 55, "M7": 55,
+# end-of-line and corner rules of the technology LEF with some room. On M4
+# and M5 the end-of-line keep-out reaches 48 nm ahead of a line end narrower
+# than 25 nm and takes any corner of another shape in it, so the clearance
+# there is 50. On cut layers it is the LEF's cut spacing (18 nm on V1 and
+# V2, 34 nm above) with a few nm of room, and it holds between vias of one
+# net as well.
+CLEARANCE = {"M1": 20, "M2": 40, "M3": 40, "M4": 50, "M5": 50, "M6": 55, "M7": 55,
              "V1": 22, "V2": 22, "V3": 38, "V4": 38, "V5": 38, "V6": 38}
 CUT_LAYERS = ("V1", "V2", "V3", "V4", "V5", "V6")
 
