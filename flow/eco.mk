@@ -7,6 +7,6 @@ eco_default_goal := $(.DEFAULT_GOAL)
 
 eco: $(FLOW_BUILD)/11_eco.odb
 
-$(eval $(call stage,eco,$(FLOW_BUILD)/10_detail_route.odb flow/eco_apply.tcl,11_eco.odb))
+$(eval $(call stage,eco,$(FLOW_BUILD)/10_1_slew_repair.odb flow/eco_apply.tcl,11_eco.odb))
 
 .DEFAULT_GOAL := $(eco_default_goal)

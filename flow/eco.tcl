@@ -3,7 +3,7 @@
 
 source flow/load.tcl
 source $platform/rules.tcl
-read_design $build/10_detail_route.odb
+read_design $build/10_1_slew_repair.odb
 set ::clock_tree_built 1
 read_constraints eco
 set_parasitics
@@ -19,7 +19,7 @@ set block [ord::get_db_block]
 # routed database, and this session only reads the SPEF.
 set extract_script $build/eco_extract.tcl
 set stream [open $extract_script w]
-puts $stream "read_db $build/10_detail_route.odb
+puts $stream "read_db $build/10_1_slew_repair.odb
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $build/eco_before.spef"
@@ -280,7 +280,9 @@ foreach inst [$block getInsts] {
 # incremental run on the routed block broke down in its first iteration on
 # flow run 3 and again on the trial of flow run 7 (over two million
 # violations, runs/eco_stage.rst). So the stage gives none, and what is
-# left over is counted here and in the summary.
+# left over is counted here and in the summary. Nets over the slew limit
+# get their buffers ahead of this stage, in the slew repair stage
+# (flow/slew_repair.tcl), which routes its changes in a session of its own.
 set remaining [expr { [sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] }]
 puts "pins over their slew or capacitance limit after sizing: $remaining"
 set hold_misses 0

@@ -6,7 +6,7 @@
 # swaps in the ECO session did not.
 
 set build $::env(FLOW_BUILD)
-read_db $build/10_detail_route.odb
+read_db $build/10_1_slew_repair.odb
 set block [ord::get_db_block]
 set db [ord::get_db]
 set stream [open $build/eco_swaps.txt]

@@ -3,12 +3,13 @@
 
 route_default_goal := $(.DEFAULT_GOAL)
 
-.PHONY: cts global_route clock_trunks detail_route finish gds route-image trunk-image
+.PHONY: cts global_route clock_trunks detail_route slew_repair finish gds route-image trunk-image
 
 cts: $(FLOW_BUILD)/8_cts.odb
 global_route: $(FLOW_BUILD)/9_global_route.odb
 clock_trunks: $(FLOW_BUILD)/9_1_clock_trunks.odb
 detail_route: $(FLOW_BUILD)/10_detail_route.odb
+slew_repair: $(FLOW_BUILD)/10_1_slew_repair.odb
 finish: $(FLOW_BUILD)/final.odb
 gds: $(FLOW_BUILD)/final.gds
 route-image: $(FLOW_BUILD)/final.png
@@ -26,6 +27,9 @@ $(FLOW_BUILD)/9_1_clock_trunks.odb: $(STAMPS)/clock_trunks.sha
 	cat $(FLOW_BUILD)/reports/clock_trunks.rpt
 
 $(eval $(call stage,detail_route,$(FLOW_BUILD)/9_1_clock_trunks.odb flow/clock_trunks.tcl,10_detail_route.odb))
+# Slew repair on the routed block, with its listing and routing sessions
+$(eval $(call stage,slew_repair,$(FLOW_BUILD)/10_detail_route.odb flow/slew_list.tcl flow/slew_route.tcl \
+	flow/clock_trunks.tcl,10_1_slew_repair.odb))
 # The finish stage reads the database of the ECO stage (flow/eco.mk).
 $(eval $(call stage,finish,$(FLOW_BUILD)/11_eco.odb,final.odb))
 
