@@ -9,87 +9,21 @@ the register ring use the north edge, and the core clock, core reset and scan
 ports use the south edge. Power comes in on M9 straps over the whole block,
 and every fourth M7 track is left open for the SoC's own routes.
 
-These notes are for releases 1.0 to 1.2, which are built from a checkout
-of commit dde49b7. Every figure below comes from flow run 10 (commit
-693034f, RTL of commit e8b0087), the release 1.0 layout, unless its row
-says otherwise. That block is signed off. Figures that rest on the
-typical-only model of the bank macro are marked as estimates. Release 2.0,
-the main tree's new layout (doc/release_2.0.rst), has the same outline,
-pins and port budgets, but it is not signed off, so its figures are not
-taken into these notes.
+These notes are for release 2.0, the layout of the main tree, whose ``ID``
+register reads 0x5457_0200. Its RTL changes are listed in the release 2.0
+notes (doc/release_2.0.rst, section "What changed"). The outline and the
+pins are those of release 1.0, and so are the port budgets and the resets.
+Every figure measured on the layout comes from flow run 14
+(runs/release_run_2_0.rst), the latest complete layout of release 2.0, and
+the text or the table title names that run.
+Figures that rest on the typical-only model of the bank macro are marked as
+estimates. Release 2.0 is not signed off, and its open items are listed in
+section "What was not checked".
 
-Release 1.1
------------
-
-Release 1.1 differs from release 1.0 in one rule: history that arrives with
-age 62 or 63 is stored with confidence 0 (interface specification, section
-"History in"). It was made as an ECO that adds 18 cells near the tile mover
-and resolve and routes 38 nets. Ports, pins, pin order, the outline, the
-clock tree and the place of every release 1.0 cell are unchanged, and its
-clocks, port budgets, timing, power and IR figures equal release 1.0's
-below (flow run 11, runs/release_run_1_1.rst). ``make eco-handoff`` writes
-its views into ``build/eco/flow/handoff`` in the same form. The
-identification register reads 0x5457_0100 in both releases.
-
-Release 1.2
------------
-
-Release 1.2 keeps the engine of release 1.1 and prepares the block for
-fixes on metal and via layers alone. ``ID`` reads 0x5457_0102. It was made
-as an ECO on the routed database of release 1.1: ports, pins, pin order, the
-outline, the clock tree and the place of every release 1.1 cell are
-unchanged (doc/release_1.2.rst gives the plan and the sign-off figures).
-Its clock, port budget, timing, power and IR figures equal release 1.1's
-to a tenth of a picosecond or better (flow run 12,
-runs/release_run_1_2.rst), so the tables below hold for it. Release 1.2 is
-not signed off: sign-off's ``frozen`` check counts the spare registers as
-members of the clock tree, and that item is open. ``make spares-handoff``
-writes its views into
-``build/spares/flow/handoff`` in the same form as the other releases.
-
-Spare cells
-~~~~~~~~~~~
-
-Forty clusters lie on an 8 by 5 grid over the core, with the centres of the
-columns about 28.8 um apart and of the rows about 30.5 um apart. Centres
-that would fall on or next to an SRAM sit just outside it, in the channels
-between the macro rows. Each cluster holds 26 spares, all LVT: INVx1, INVx2
-and INVx4, BUFx2 and BUFx4, two each of NAND2x1, NOR2x1, AND2x2, OR2x2,
-AOI21x1, OAI21x1, AOI22x1 and AO22x1, one XOR2x2 and one XNOR2x2, and three
-SDFHx1 registers. The library has no 2:1 multiplexer, so an AO22 with a
-spare inverter on its select stands for one. Two TIELO cells tie every
-spare input of the cluster, and one TIEHI with an open output gives a fix
-a constant 1. Every spare output is open. The cells of a cluster sit in
-free sites within 16 um of its centre, where little signal wiring runs
-over them on M2 and no clock wiring on M2 or M3 (a spare register may
-have displaced the M2 wiring of up to eight signal nets). The picture runs/timewarp_spares.png shows them.
-
-A metal-only fix finds a spare by query, never by an instance name or a
-place taken from one build: take the cells named ``spare_*`` with the
-master it needs, whose inputs all sit on a tie net, and use the nearest to
-the logic it changes. It cuts the wire from the tie net to each input it
-uses, and connects the inputs and the output to the nets of the fix on
-metal and via layers. The spare registers have every input tied, the
-clock too, so they are off the clock tree and outside the scan chains. A
-fix that uses one connects its clock pin to a nearby leaf of the same clock
-and enable as the registers it joins, takes its reset through spare logic
-on D, and splices it into its domain's scan chain. The clock leaf then
-carries one more pin and up to about 30 um of wire, which the fix's sign-off
-must judge against the 60 ps clock-pin slew limit at TT.
-
-Revision field
-~~~~~~~~~~~~~~
-
-The low byte of ``ID`` is the minor revision. In the layout each of its
-eight bits is taken from one cell of a TIEHI and TIELO pair beside the ring
-slave (``revision_high_B`` and ``revision_low_B``), through an AO21 gate
-(``revision_or_B``) into the D input of the response register bit 8 + B. A
-metal-only change sets a bit by moving the AO21's A2 pin to the other cell
-of the pair: one net changes its driver, and no cell is added or moved.
-Release 1.2 drives bit 1 from its TIEHI and the others from their TIELO
-cells, for 0x02. A trial change on the final 1.2 database set bit 0 this
-way, for 0x03: one net rerouted, no cell touched, the base layers kept and
-timing unchanged on its extracted parasitics (runs/release_run_1_2.rst).
+Releases 1.0 to 1.2 are built from a checkout of commit dde49b7, and the
+copy of these notes in that checkout covers them, with the ECO views, spare
+cells and revision field of releases 1.1 and 1.2. Release 2.0 has no spare
+cells and no metal-set revision field.
 
 Hand-off views
 --------------
@@ -98,9 +32,12 @@ Hand-off views
 netlists (with and without the physical-only cells), the SPEF, the abstract
 LEF (``timewarp.lef``), the slow, typical and fast Liberty views, the
 constraints written out for each mode and corner, the rule check report and
-a manifest. The DEF of the routed block is ``build/flow/final.def``. The
-Liberty views carry no OCV derate or clock uncertainty, so the SoC applies
-its own.
+a manifest. The DEF of the routed block is ``build/flow/final.def``. The kit
+has no layout for the bank macro, so its cell is empty in the GDS and the
+SoC must fill its 16 instances with the macro's own layout. The Liberty
+views and the hand-off SDC carry no OCV derate or clock uncertainty, so the
+SoC applies its own. ``make check-views`` reads every view back, and on
+flow run 14 all 73 of its view checks pass.
 
 Pins
 ----
@@ -110,7 +47,7 @@ track), in one group for each interface. The abstract LEF and the DEF
 (section ``PINS``) give the exact coordinates. The table gives the span of
 each group along its edge, measured from the south-west corner of the die.
 
-.. list-table::
+.. list-table:: Pin groups, DEF of flow run 14
    :header-rows: 1
    :widths: 34 10 9 9 38
 
@@ -188,7 +125,7 @@ latest figures are late arrivals with the 5% late derate. The port budgets
 count from the mean arrival that sign-off computes in its own session, given
 here as the port reference.
 
-.. list-table::
+.. list-table:: Register clock arrivals, flow run 14
    :header-rows: 1
 
    * - clock
@@ -200,77 +137,77 @@ here as the port reference.
      - port reference (ps)
    * - ``clk_core``
      - SS
-     - 14,142
-     - 210.1
-     - 287.9
-     - 332.8
-     - 267.1
+     - 15,302
+     - 225.0
+     - 291.5
+     - 329.4
+     - 270.1
    * - ``clk_core``
      - TT
-     - 14,142
-     - 165.8
-     - 224.1
-     - 258.6
-     - 208.4
+     - 15,302
+     - 180.9
+     - 230.9
+     - 273.0
+     - 214.5
    * - ``clk_core``
      - FF
-     - 14,142
-     - 142.9
-     - 191.7
-     - 221.2
-     - 178.5
+     - 15,302
+     - 157.4
+     - 200.4
+     - 246.8
+     - 186.5
    * - ``clk_ring``
      - SS
      - 976
      - 84.5
-     - 107.9
-     - 113.0
-     - 98.9
+     - 106.6
+     - 115.7
+     - 97.7
    * - ``clk_ring``
      - TT
      - 976
-     - 63.8
-     - 81.8
-     - 86.7
-     - 75.2
+     - 64.1
+     - 81.1
+     - 90.3
+     - 74.7
    * - ``clk_ring``
      - FF
      - 976
-     - 53.3
-     - 68.9
-     - 74.0
-     - 63.5
+     - 54.0
+     - 68.5
+     - 78.4
+     - 63.2
 
 The bank macros are clocked earlier than the registers on purpose. Their
 inputs need 50 ps of hold, and the read path has slack to give, so their
-clock pins hang on earlier taps of the tree. The offset is the macro mean
-minus the register mean, and the macro figures are late arrivals. The plan
-asks for a lead of 50 +/- 10 ps at SS on every macro, and the 16 macros
-have 41.5 to 58.0 ps.
+clock pins hang on earlier taps of the tree. The lead is the register mean
+minus the macro mean, and the macro figures are late arrivals. The plan
+asks for a lead of 50 +/- 10 ps at SS on every macro, and on flow run 14
+the 16 macros have 43.7 to 59.0 ps (``make check-clock``).
 
-.. list-table::
+.. list-table:: Bank macro clock arrivals, flow run 14
    :header-rows: 1
 
    * - corner
      - earliest macro (ps)
      - mean (ps)
      - latest macro (ps)
-     - offset from the registers (ps)
+     - lead over the registers (ps)
    * - SS
-     - 229.9
-     - 238.3
-     - 246.4
-     - -49.6
+     - 232.4
+     - 240.9
+     - 247.7
+     - 50.5
    * - TT
-     - 179.6
-     - 185.9
-     - 193.4
-     - -38.3
+     - 185.8
+     - 191.3
+     - 197.8
+     - 39.5
    * - FF
-     - 152.8
-     - 158.9
-     - 166.6
-     - -32.8
+     - 160.3
+     - 166.2
+     - 172.5
+     - 34.3
 
 The two clocks are asynchronous. ``clk_core`` runs at 1.0 GHz and
 ``clk_ring`` at 100 MHz, and both run at 100 MHz in scan shift. The nominal
@@ -281,14 +218,14 @@ to 10.2 ns. Both clocks must keep running while either reset is asserted,
 because each domain leaves reset only after the other domain has
 acknowledged (see Resets).
 
-``make sim-ratio`` runs the two reset controllers alone, with 1 ns on each
-handshake wire and every synchronizer at its slowest, through double resets
-at every offset and 16 phases of the other clock. The handshake holds at
-7.03 and 10.19 ns, just inside both ends. The same testbench fails, as it
-must, at 0.53 and 20.03 ns, where a leftover acknowledge is taken. It
-measures the real limits at about 0.6 and 18.4 ns, so the derived range is
-a safe one, not a tight one (tb/README.rst, section "Reset handshake over
-the clock ratio").
+``make sim-ratio``, which CI runs on every landing, drives the two reset
+controllers alone, with 1 ns on each handshake wire and every synchronizer
+at its slowest, through double resets at every offset and 16 phases of the
+other clock. The handshake holds at 7.03 and 10.19 ns, just inside both
+ends. The same testbench fails, as it must, at 0.53 and 20.03 ns, where a
+leftover acknowledge is taken. It measures the real limits at about 0.6 and
+18.4 ns, so the derived range is a safe one, not a tight one (tb/README.rst,
+section "Reset handshake over the clock ratio").
 
 Port budgets
 ------------
@@ -357,9 +294,9 @@ never change before it.
 The budget applies in both directions of an interface, to inputs as input
 delay and to outputs as output delay. Every input, clocks and resets
 included, is timed as driven by a ``BUFx4_ASAP7_75t_R``, and every output
-drives 5 fF. The registers on port paths sit within 31.0 ps of the mean
-clock arrival at SS (sign-off's port skew), and sign-off times each of them
-at its own arrival.
+drives 5 fF. On flow run 14 the registers on port paths sit within 33.8 ps
+of the mean clock arrival at SS and within 41.9 ps at FF (sign-off's port
+skew), and sign-off times each of them at its own arrival.
 
 Resets
 ------
@@ -434,21 +371,21 @@ the ``clk_ring`` flops, so no chain mixes domains. In shift mode
 ``scan_en`` must be held low. Every clock gate takes ``scan_en`` as its test
 enable, so the gates are open during shift.
 
-.. list-table::
+.. list-table:: Scan chains, flow run 14
    :header-rows: 1
 
    * - chains
      - clock
      - flops per chain
      - ``scan_out`` in shift cycle n
-   * - 0, 2, 3, 5 to 10, 12 to 14
+   * - 0 to 5, 7 to 11, 13, 14
      - ``clk_core``
-     - 943
-     - ``scan_in`` of cycle n - 943, inverted
-   * - 1, 4, 11
+     - 1,020
+     - ``scan_in`` of cycle n - 1,020
+   * - 6, 12
      - ``clk_core``
-     - 942
-     - ``scan_in`` of cycle n - 942
+     - 1,021
+     - ``scan_in`` of cycle n - 1,021, inverted
    * - 15
      - ``clk_ring``
      - 976
@@ -456,7 +393,9 @@ enable, so the gates are open during shift.
 
 Each scan flop feeds the next one's ``SI`` from its inverted output, so a
 chain of odd length inverts as a whole. The flow writes the chain order to
-``scan_chains.txt`` in its build folder. ATPG patterns were not generated.
+``scan_chains.txt`` in its build folder, and ``make scan-sim`` shifts
+patterns through every chain of the final netlist. ATPG patterns were not
+generated.
 
 Scan enable timing
 ~~~~~~~~~~~~~~~~~~
@@ -471,74 +410,71 @@ edges of the two clocks aligned at their pins. Its rise before the next
 shift follows a capture edge in the same way.
 
 ``scan_en`` has the shift budget of every port, counted from the
-``clk_core`` reference edge (section "Port budgets"). At SS the reference
-is the register ``gen_pipe[6].u_rmw/t_word_depth[2]``, at 288.5 ps late and
-245.7 ps early arrival, and at FF it is ``gen_pipe[6].u_rmw/w_color[19]``,
-at 191.9 ps and 165.1 ps. The maximum of 50% of the period lets
-``scan_en`` arrive 5,000 ps after that edge, and the step times this for
-setup against the capture edge. The minimum of 0 lets it change at the
-reference edge itself, and the step times this for hold against the last
-shift edge. A change leaves the port at the reference register's early
-clock arrival plus the minimum input delay, and reaches each SE pin of a
-scan flop or clock gate after the shortest path through the tree. It must
-not arrive before the pin's hold requirement, which is the late clock
-arrival at that flop or gate plus its library hold time and the 8 ps hold
-uncertainty. The hold slack is the difference and moves one for one with
-the minimum input delay, so ``scan_en`` may change at the port as early as
-the worst hold slack before the reference edge (the step reports this as
-``hold_earliest_change_ps``).
+``clk_core`` reference edge (section "Port budgets"). On flow run 14 the
+reference at SS is the register
+``gen_pipe[2].u_rmw/gen_queue[0].gen_slot[1].slot_depth[7]``, at 291.4 ps
+late and 248.8 ps early arrival, and at FF it is
+``gen_lane[0].u_lane/splat_depth[5]``, at 200.6 ps and 172.4 ps. The
+maximum of 50% of the period lets ``scan_en`` arrive 5,000 ps after that
+edge, and the step times this for setup against the capture edge. The
+minimum of 0 lets it change at the reference edge itself, and the step
+times this for hold against the last shift edge. A change leaves the port
+at the reference register's early clock arrival plus the minimum input
+delay, and reaches each SE pin of a scan flop or clock gate after the
+shortest path through the tree. It must not arrive before the pin's hold
+requirement, which is the late clock arrival at that flop or gate plus its
+library hold time and the 8 ps hold uncertainty. The hold slack is the
+difference and moves one for one with the minimum input delay, so
+``scan_en`` may change at the port as early as the worst hold slack before
+the reference edge (the step reports this as ``hold_earliest_change_ps``).
 
 The port is driven by a ``BUFx4_ASAP7_75t_R``, and the paths carry the
 30 ps setup and 8 ps hold uncertainty and the 5% OCV derate of sign-off.
 The step fails on a negative setup or hold slack, and also when the number
 of SE pins that it times for setup or for hold differs from the number in
 the netlist. ``make check-scan-enable-bad`` must fail on three copies, and
-it does: limits with a maximum of 95% (setup slack -141.3 ps), limits with
-a minimum of -10%, so that ``scan_en`` may change 1,000 ps before the
-reference edge (hold slack -821.9 ps, setup still passing), and a database
-with one SE pin cut from the tree.
+on flow run 14 it does: limits with a maximum of 95% (setup slack
+-144.3 ps), limits with a minimum of -10%, so that ``scan_en`` may change
+1,000 ps before the reference edge (hold slack -882.6 ps, setup still
+passing), and a database with one SE pin cut from the tree.
 
-Both releases give the same figures on flow run 11, release 1.0 on its
-final database and release 1.1 on the ECO's final database with its own
-SPEF.
-
-.. list-table::
+.. list-table:: Scan enable timing, flow run 14
    :header-rows: 1
    :widths: 34 66
 
    * - item
-     - releases 1.0 and 1.1, flow run 11
+     - figure
    * - SE pins timed for setup and for hold
-     - 15,195 of 15,195 (14,142 scan flops on ``clk_core``, 976 on
+     - 16,355 of 16,355 (15,302 scan flops on ``clk_core``, 976 on
        ``clk_ring`` and the 77 clock gates)
    * - ``scan_en`` tree
-     - 511 buffers, every net extracted
+     - 550 buffers, every net extracted
    * - latest arrival at an SE pin, SS
-     - 5,664.5 ps after the edge, which is 376.0 ps after the budget
-       (``gen_pair[5].u_pair/gen_slot[3].slot_data[24]``)
+     - 5,655.1 ps after the edge, which is 363.7 ps after the budget
+       (``gen_pair[7].u_pair/gen_slot[1].slot_data[101]``)
    * - worst setup slack, SS
-     - +4,358.7 ps (``u_desc_fifo/entry[190]``, on ``clk_ring``)
+     - +4,355.7 ps (``u_desc_fifo/entry[64]``, on ``clk_ring``)
    * - worst setup slack at a clock gate, SS
-     - +4,366.0 ps (``u_resolve/u_clock_gate.u_icg``)
+     - +4,378.4 ps (``u_resolve/u_clock_gate.u_icg``)
    * - earliest arrival at an SE pin, FF
-     - 323.7 ps after the edge (``gen_pair[2].u_pair/gen_slot[0].slot_data[2]``)
+     - 307.2 ps after the edge (``gen_pipe[7].u_rmw/r_step[15]``)
    * - worst hold slack, SS
-     - +178.1 ps (``gen_pipe[5].u_rmw/d_addr[4]``, on ``clk_core``)
+     - +117.4 ps (``gen_pipe[7].u_rmw/r_step[16]``, on ``clk_core``)
    * - worst hold slack, FF
-     - +108.0 ps (``gen_pipe[4].u_rmw/t_word_depth[14]``, on ``clk_core``)
+     - +98.8 ps (``gen_pipe[7].u_rmw/r_step[16]``, on ``clk_core``)
    * - worst hold slack at a clock gate, FF
-     - +170.8 ps (``gen_pipe[4].u_rmw/gen_queue[1].gen_slot[0].u_clock_gate.u_icg``)
+     - +180.1 ps (``gen_pipe[1].u_rmw/gen_queue[1].gen_slot[0].u_clock_gate.u_icg``)
 
 For setup the ``clk_ring`` flops are the tightest, because their clock
-arrives about 180 ps before that of ``clk_core``, from whose reference the
-budget counts. With this clocking, ``scan_en`` may reach its pin as late as
-9,358 ps after the reference edge. For hold the ``clk_core`` flops are the
-tightest, and FF is the worst corner. There a change at the reference edge
-leaves the port at 165.1 ps and reaches
-``gen_pipe[4].u_rmw/t_word_depth[14]`` through four buffers at 324.6 ps.
-That flop's clock arrives at 210.2 ps, and with the 8 ps uncertainty and
-its hold time of -1.6 ps the pin needs the change no earlier than 216.6 ps.
-``scan_en`` may therefore change as early as 108.0 ps before the reference
+arrives about 205 ps before that of the ``clk_core`` reference, from which
+the budget counts. With this clocking, ``scan_en`` may reach its pin as
+late as 9,355 ps after the reference edge. For hold the ``clk_core`` flops
+are the tightest, and FF is the worst corner. There a change at the
+reference edge leaves the port at 172.4 ps and reaches
+``gen_pipe[7].u_rmw/r_step[16]`` through three buffers at 307.3 ps. That
+flop's clock arrives at 201.7 ps, and with the 8 ps uncertainty and its
+hold time of -1.2 ps the pin needs the change no earlier than 208.5 ps.
+``scan_en`` may therefore change as early as 98.8 ps before the reference
 edge, so the SoC's minimum of 0 keeps that much margin.
 
 Clock gates in shift mode
@@ -551,8 +487,9 @@ so every gate passes the clock. The kit's Liberty model of
 through a gate whose SE is held at 1. A timer that reads the hand-off
 netlist, SPEF and shift-mode SDC with the kit's Liberty therefore gives the
 registers behind the 77 gates no rising edge, so they are neither launched
-nor captured, and ``check_setup`` reports 21,784 unconstrained endpoints at
-every corner (``make check-views`` prints that count for each shift SDC).
+nor captured, and ``check_setup`` reports 22,970 unconstrained endpoints at
+every corner on flow run 14 (``make check-views`` prints that count for
+each shift SDC).
 
 ``make check-views`` also counts them, in a step of its own that runs
 alone as ``make check-unconstrained``. In an OpenSTA session at SS on the
@@ -563,11 +500,10 @@ clock buffers to the flops that it clocks, and sorts every endpoint that
 gate explains, and when the number of held gates, of flops behind them or
 of unconstrained endpoints differs from the figures here. ``make
 check-unconstrained-bad`` states no unconstrained endpoint, and the step
-fails on that count, as it must. On flow run 11 the step gives the same
-figures for release 1.0 and release 1.1 and explains every endpoint. The
-gates clock 13,250 of the 15,118 flops.
+fails on that count, as it must. On flow run 14 the step explains every
+endpoint, and the gates clock 14,396 of the 16,278 flops.
 
-.. list-table::
+.. list-table:: Flops behind the held clock gates, flow run 14
    :header-rows: 1
    :widths: 40 8 14 12 12 14
 
@@ -579,40 +515,40 @@ gates clock 13,250 of the 15,118 flops.
      - SI pins
    * - warp lanes (``gen_lane[1:0].u_lane``)
      - 2
-     - 343, 318
-     - 661
-     - 355
-     - 630
+     - 322 and 347
+     - 669
+     - 361
+     - 611
    * - crossbar (``u_xbar``)
      - 1
-     - 120
-     - 120
-     - 120
-     - 115
+     - 122
+     - 122
+     - 122
+     - 116
    * - bank pair slots (``gen_pair[7:0].u_pair``, ``gen_slot[3:0]``)
      - 32
      - 136
      - 4,352
      - 4,352
-     - 4,293
+     - 4,285
    * - RMW pipelines (``gen_pipe[7:0].u_rmw``)
      - 8
-     - 527
-     - 4,216
-     - 3,144
-     - 4,163
+     - 532
+     - 4,256
+     - 3,176
+     - 4,200
    * - RMW queue slots (``gen_pipe[7:0].u_rmw``, ``gen_queue[1:0].gen_slot[1:0]``)
      - 32
-     - 60
-     - 1,920
+     - 61
+     - 1,952
      - 0
-     - 1,888
+     - 1,923
    * - resolve (``u_resolve``)
      - 1
-     - 1,705
-     - 1,705
+     - 2,769
+     - 2,769
      - 366
-     - 1,681
+     - 2,745
    * - tile mover (``u_mover``)
      - 1
      - 276
@@ -622,36 +558,39 @@ gates clock 13,250 of the 15,118 flops.
    * - behind gates
      - 77
      -
-     - 13,250
-     - 8,337
-     - 13,045
+     - 14,396
+     - 8,377
+     - 14,155
 
-The remaining 402 endpoints have the same cause, since every register in
-their fanin is gated. They are 190 SI pins of ungated flops whose
-predecessor in the chain is gated, and 212 outputs driven by gated flops
-(the ``m_hist`` and ``m_warp`` data and framing,
-``s_hist_tready`` and ``scan_out[14:0]``).
+The remaining 438 endpoints have the same cause, since every register in
+their fanin is gated. They are 226 SI pins of ungated flops whose
+predecessor in the chain is gated, and 212 outputs driven by gated flops:
+every ``m_hist`` output, ``m_warp_tvalid``, ``tuser`` and ``tlast`` with
+62 of the 64 ``m_warp_tdata`` bits, ``s_hist_tready`` and
+``scan_out[14:0]``.
 
 Sign-off times all of them. It reads its own copy of the sequential
 libraries with that condition taken off the clock gate's arc, as the
-block's flow also does, so the clock passes every gate in shift. In flow
-run 10 its shift mode clocks all 15,134 register and macro clock pins,
-finds no unconstrained endpoint, and times each of the 21,784 endpoints for
-setup and hold at SS, TT and FF. Among them the worst hold slack at SS is
-+32.7 ps, into the SI pin of ``gen_pipe[2].u_rmw/w_color[24]``, and that is
-the worst hold slack of the whole shift mode at SS. At FF it is +12.1 ps.
-Their worst setup slack is +4,680.3 ps (``scan_out[14]`` at SS).
+block's flow also does, so the clock passes every gate in shift.
+On flow run 14 its shift mode clocks all 16,294 register and macro clock
+pins, finds no unconstrained endpoint, and times each of the 22,970
+endpoints for setup and hold at SS, TT and FF. Among them the worst hold slack at SS is
++17.1 ps, into the SI pin of ``gen_pipe[3].u_rmw/r_word_color[21]``, and
+that is the worst hold slack of the whole shift mode at SS. At FF their
+worst is +8.5 ps, into the SI pin of ``gen_pair[5].u_pair/queue_get[1]``
+(``make compare-timing``). Their setup slack is at least the worst of the
+shift mode, +525.9 ps at SS.
 
 The SoC's timer must therefore let a clock gate pass the clock in shift
 mode, and must not set these registers aside as false paths, since the
-shift hold margin is tightest among them. With OpenSTA, read the ASAP7
-sequential libraries with the ``when`` line taken out of the falling CLK to
-GCLK arc of each ICG cell (ten per library). With such copies, the hand-off
-views and the shift SDC at SS leave no endpoint unconstrained in our
-session, and every one of the 15,134 clock pins sees a rising edge. A timer
-with its own model of an integrated clock gate may keep the kit's view, but
-its ``check_timing`` in shift mode should then also find no unclocked
-register and no unconstrained endpoint.
+shift hold margin at SS is tightest among them. With OpenSTA, read the
+ASAP7 sequential libraries with the ``when`` line taken out of the falling
+CLK to GCLK arc of each ICG cell (ten per library). With such copies, the
+hand-off views and the shift SDC of flow run 14 at SS leave no endpoint
+unconstrained in our session, and every one of the 16,294 clock pins sees a
+rising edge. A timer with its own model of an integrated clock gate may
+keep the kit's view, but its ``check_timing`` in shift mode should then
+also find no unclocked register and no unconstrained endpoint.
 
 Port budgets of the shift hand-off SDC
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -660,13 +599,14 @@ The shift hand-off SDC was also written with the kit's gate model. The
 registers behind the gates had no clock arrival in that session, so its
 ``clk_core`` port budgets count from a reference register chosen among the
 ungated ones. Sign-off's shift mode counts them from the functional
-reference, the register of the clock table above, and so does every
+reference, the register of the port reference above, and so does every
 functional hand-off SDC. The header of each hand-off SDC names its
 reference register and gives its arrivals. The ``clk_ring`` reference is
 the same register in both, so only the ``clk_core`` budgets move. The
-arrivals are the same for release 1.0 and release 1.1 on flow run 11.
+table gives the arrivals with the three decimals of the SDC files, from
+which the offsets are computed.
 
-.. list-table::
+.. list-table:: Shift hand-off SDC references, flow run 14
    :header-rows: 1
    :widths: 8 32 20 20 20
 
@@ -676,20 +616,20 @@ arrivals are the same for release 1.0 and release 1.1 on flow run 11.
      - sign-off's reference, late and early (ps)
      - offset, late and early (ps)
    * - SS
-     - ``gen_pair[2].u_pair/queue_get[0]``
-     - 295.0, 255.4
-     - 288.5, 245.7
-     - 6.5, 9.7
+     - ``gen_lane[1].u_lane/ty_held[4]``
+     - 293.225, 251.359
+     - 291.434, 248.815
+     - 1.8, 2.5
    * - TT
-     - ``gen_pipe[6].u_rmw/queue_get[1]``
-     - 232.2, 201.6
-     - 224.5, 192.3
-     - 7.7, 9.3
+     - ``gen_pair[6].u_pair/queue_get[1]``
+     - 235.929, 205.096
+     - 230.424, 198.520
+     - 5.5, 6.6
    * - FF
-     - ``u_tile_ctrl.tx[7]``
-     - 201.1, 174.3
-     - 191.9, 165.1
-     - 9.2, 9.2
+     - ``gen_lane[1].u_lane/ty_held[12]``
+     - 209.816, 180.804
+     - 200.584, 172.362
+     - 9.2, 8.4
 
 Each input delay of the hand-off SDC is the budget plus the reference
 arrival, and each output delay is the budget less it, with the late arrival
@@ -707,24 +647,24 @@ section "Port budgets" (pixels, history, warped pixels and scan chains 0 to
      - shift hand-off SDC against sign-off
      - effect for the SoC
    * - input maximum (5,000 ps)
-     - the inputs may arrive 6.5 to 9.2 ps later
+     - the inputs may arrive 1.8 to 9.2 ps later
      - optimistic: the SoC may deliver up to 9.2 ps later than sign-off
-       timed. Sign-off's worst shift setup slack on flow run 11, +557.0 ps
+       timed. Sign-off's worst shift setup slack on flow run 14, +525.9 ps
        at SS, covers it.
    * - input minimum (0 ps)
-     - the inputs must hold 9.2 to 9.7 ps longer
-     - pessimistic: the SoC holds its inputs up to 9.7 ps longer than the
+     - the inputs must hold 2.5 to 8.4 ps longer
+     - pessimistic: the SoC holds its inputs up to 8.4 ps longer than the
        block needs.
    * - output maximum (5,000 ps)
-     - the outputs may arrive 6.5 to 9.2 ps later, and the SoC's part of
+     - the outputs may arrive 1.8 to 9.2 ps later, and the SoC's part of
        the path is that much shorter
      - pessimistic: the SoC times the block's outputs up to 9.2 ps later
        than sign-off guarantees.
    * - output minimum (0 ps)
-     - the outputs must hold 9.2 to 9.7 ps longer
-     - optimistic: the SoC may count on the outputs holding up to 9.7 ps
+     - the outputs must hold 2.5 to 8.4 ps longer
+     - optimistic: the SoC may count on the outputs holding up to 8.4 ps
        longer than sign-off checked. Sign-off's shift hold slack on the
-       outputs, +34.3 ps at FF on flow run 10, covers it.
+       outputs, +43.1 ps at FF on flow run 14, covers it.
 
 The block's own slack covers both optimistic cases, so the SoC may use the
 shift SDC as it is. To get sign-off's budgets exactly, subtract the offset
@@ -747,9 +687,10 @@ which is 14 mV at the typical corner's 0.7 V. Sign-off measures the block
 alone, with ideal supplies on its M9 straps, the workload's power at TT and
 2.0 mW for each macro. Drops at the two levels add, so if the SoC holds the
 same 2% from its own supply to the block's cells, its grid may drop only the
-remainder up to the M9 straps.
+remainder up to the M9 straps. The drop rests on the macro power, so it is
+an estimate.
 
-.. list-table::
+.. list-table:: Static IR drop, flow run 14 (estimate)
    :header-rows: 1
 
    * - rail
@@ -758,20 +699,20 @@ remainder up to the M9 straps.
      - left to the SoC (mV)
    * - VDD
      - 14.0
-     - 8.28 (at bank 15)
-     - 5.72
+     - 8.67 (at bank 13)
+     - 5.33
    * - VSS
      - 14.0
-     - 8.60 (at bank 3)
-     - 5.40
+     - 8.37 (at bank 4)
+     - 5.63
 
-Power comes from the 64-tile workload of the testbench at 1.0 GHz. Both
-rows are sign-off's power check on flow run 10, the TT row from the sign-off
-run itself and the SS row from the same check with only its corner moved
-(``make power-ss``). The bank macro has no SS view, so its row repeats the
-TT figure. Both macro figures are estimates.
+Power comes from the 64-tile workload of the testbench at 1.0 GHz, in
+sign-off's power check on flow run 14. The macro figure is an estimate.
+``make power-ss``, the same check with only its corner moved to SS, did not
+finish on flow run 14, so release 2.0 has no power figure at SS. The bank
+macro has no SS view in any case, so its share would repeat the TT figure.
 
-.. list-table::
+.. list-table:: Power on the workload, flow run 14
    :header-rows: 1
 
    * - corner
@@ -781,23 +722,16 @@ TT figure. Both macro figures are estimates.
      - macros (mW)
      - total (mW)
    * - TT, 0.7 V, 25 C
+     - 13.2
      - 12.0
-     - 11.0
-     - 8.4
-     - 77.5
-     - 108.9
-   * - SS, 0.63 V, 100 C
-     - 10.2
-     - 10.4
-     - 8.0
-     - 77.5
-     - 106.0
+     - 9.4
+     - 77.5 (estimate)
+     - 112.2
 
-The macro figure depends on how the macro's view is read. Sign-off reads
-its own copy of it, while a plain read of the kit's view in our session on
-flow run 5 gave 45.3 mW for the 16 macros with the same activity, and the logic rows
-agree to within 0.1 mW. The activity comes from a simulation without cell
-delays, so glitch power is left out.
+Sign-off reads its own copy of the macro's view, so a plain read of the
+kit's view can give another macro figure for the same activity. The
+activity comes from a simulation without cell delays, so glitch power is
+left out.
 
 Reserved M7 tracks and keep-outs
 --------------------------------
@@ -814,15 +748,27 @@ mesh as drawn. The SoC's signals may therefore cross the block only on the
 reserved M7 tracks, and its own M8 and M9 power must stay clear of the
 block's mesh except where it joins the M9 straps. The pins are reached from
 outside the outline only, on M4 at the west and east edges and on M5 at the
-north and south edges.
+north and south edges. The pin shapes of ``clk_core`` and ``rst_core_n``
+reach 0.240 um past the south edge of the die.
 
 What was not checked
 --------------------
 
-Hold is met by 10.3 ps at FF inside the block, on a path from a pair queue
-into the write data of bank 1. A top timed flat with its own clock tree and parasitics can read a few ps
-worse, so the SoC should time the block flat rather than from the Liberty
-views alone.
+Release 2.0 is not signed off. On flow run 14 sign-off's electrical check
+finds 83 pins over the 320 ps slew limit at SS (worst 376.8 ps), most of
+them loads of one resolve net that a single buffer drives. Its routing
+check finds 9 M5 end-of-line keep-out markers between clock trunk nets of
+three bank pair ports, although the kit's DRC deck passes.
+``make compare-timing`` finds 2 of 61 worst paths that the flow times
+2.5 ps later than sign-off, both from the ``s_hist_tvalid`` port into the
+tile mover. Each of these items is open, and the release 2.0 notes (section
+"Listed misses") give their causes.
+
+On flow run 14 hold is met by 5.7 ps at FF inside the block, on a path
+from a slot's write flag into the read-valid flag of bank pair 5. A top
+timed flat with its own clock tree and parasitics can read a few ps worse,
+so the SoC should time the block flat rather than from the Liberty views
+alone.
 
 These figures rest on the typical-only model of the bank macro, and are
 estimates:
@@ -830,7 +776,7 @@ estimates:
 - every setup and hold path into and out of a macro, at every corner, and
   the macro arcs of the three Liberty views;
 - the macro power in the power table, and through it the IR drop;
-- the 50 ps macro hold that the clock offset is built for.
+- the 50 ps macro hold that the clock lead is built for.
 
 These were not checked:
 
@@ -838,6 +784,7 @@ These were not checked:
   flow's parasitics, with the block's derates, not from the SoC's timer;
 - the IR drop is static, with ideal supplies at the M9 straps, and neither
   the SoC's grid, dynamic drop nor electromigration was analysed;
+- the power at SS, since ``make power-ss`` did not finish;
 - the kit has no LVS deck, so LVS traces metal to the pins only;
 - the full testbench runs the resets with ``clk_ring`` at 9.97 ns and, in
   the core reset run, at 10.19 ns; only the two reset controllers alone were

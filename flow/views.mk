@@ -72,7 +72,7 @@ check_views = mkdir -p $(2); failed=0; \
 # explains, and compares the counts with those of the integration notes.
 UNCONSTRAINED_CORNER ?= slow
 UNCONSTRAINED_REPORT ?= $(CHECK_VIEWS_LOGS)/unconstrained_shift_$(UNCONSTRAINED_CORNER).rpt
-UNCONSTRAINED_EXPECTED ?= gates_held 77 flops_behind_gates 13250 unconstrained_endpoints 21784
+UNCONSTRAINED_EXPECTED ?= gates_held 77 flops_behind_gates 14396 unconstrained_endpoints 22970
 unconstrained_sections := clock_gates gates_held flops flops_behind_gates other_gate_loads unconstrained_endpoints \
 	endpoints_on_gated_flops endpoints_after_gated_flops endpoints_at_outputs unexplained_endpoints
 
