@@ -187,6 +187,16 @@ that figure.
      - 0
      - 9
      - 15,349 um2 (112,808)
+   * - flow run 15: release 2.0 from the clock trunks on, on run 14's build
+       folder, with the slew repair stage, then ``make signoff``
+     - 85965c5 and 39852e6 (flow), 5a2b27e (sign-off)
+     - GDS, sign-off (PASS, recorded)
+     - +7.3
+     - 0
+     - +5.9
+     - 0
+     - 0
+     - 15,353 um2 (112,833)
 
 Setup and hold of flow runs 2 to 10 are sign-off's, in both modes at every
 corner; the hold misses of runs 3 to 5 are scan inputs. The overflow is the global
@@ -273,3 +283,8 @@ Records
      - flow run 14: release 2.0 on the frozen outline; timing, clocks, DRC,
        LVS and IR pass, sign-off fails on 83 slew pins on one resolve net
        and 9 M5 end-of-line markers between slot clock trunks
+   * - release_run_2_0_slew.rst
+     - flow run 15: trunk clearance on M4 and M5 at 50 nm, a slew repair
+       stage that splits and buffers the nets over the limit and routes the
+       block again (an incremental route stopped on DRT-1231); SIGNOFF PASS
+       for release 2.0

@@ -11,36 +11,32 @@ ASAP7 at 1.0 GHz.
 
 ![routed block](runs/timewarp_routed_2_0.png)
 
-The picture is the routed block of flow run 14, the release 2.0 run (signal
+The picture is the routed block of flow run 15, the release 2.0 run (signal
 and clock wiring, supply nets and the M8 and M9 mesh hidden), and
 runs/timewarp_trunks_2_0.png shows its clock trunk nets by layer.
 runs/timewarp_routed.png and runs/timewarp_trunks.png are the same of flow
 run 10, release 1.0.
 
-**Status: release 2.0 built and checked but not signed off**
-(`SIGNOFF FAIL` on two open items, below). Release 2.0 is a new layout of
-changed RTL on the outline fixed at RTL freeze (234.900 x 156.600 um,
-36,785 um2). The next tile's splat now follows the last beat of the tile
-before after 4 idle cycles instead of 17, so the engine holds 1.8 pixels
-per clock with a 34 x 32 window on every tile, and release 1.1's stale
-history rule is part of the RTL. `ID` reads 0x5457_0200.
-doc/release_2.0.rst is its release note. `make signoff` builds the block to
-GDS and runs the whole `signoff run` and the project's own scripts. Flow
-run 14 (runs/release_run_2_0.rst) built it from an empty build folder with
-`make gds` at commit 9348904 and ran `make signoff` on that build at a
-later commit with the same flow inputs: setup +10.5 ps and hold +5.7 ps,
-DRC, LVS, IR and clocks passing, every own step but two passing, and `SIGNOFF FAIL
-timewarp: 26 passed; failed: routing, electrical, record`. Routing has 9
-end-of-line keep-out markers on M5 between clock trunk nets, electrical 83
-pins over the slew limit on one resolve net and a few others, and record
-fails because runs/signoff.csv holds release 1.0's figures until a passing
-run records 2.0's. The three rows were added to `signoff/pending` after the
-run, which has not been repeated with them. Of the own steps, `make
-check-views` fails: its 73 view checks pass, but its count of the
-registers that the shift hand-off SDC leaves unconstrained is compared with
-release 1.0's figures, which doc/integration.rst states and which release
-2.0's are not yet written into. `make compare-timing` fails on 2 of 61
-paths, which the flow times 2.5 ps apart from sign-off.
+**Status: release 2.0 signed off** (`SIGNOFF PASS timewarp: 28 passed`,
+flow run 15). Release 2.0 is a new layout of changed RTL on the outline
+fixed at RTL freeze (234.900 x 156.600 um, 36,785 um2). The next tile's
+splat now follows the last beat of the tile before after 4 idle cycles
+instead of 17, so the engine holds 1.8 pixels per clock with a 34 x 32
+window on every tile, and release 1.1's stale history rule is part of the
+RTL. `ID` reads 0x5457_0200. doc/release_2.0.rst is its release note and
+doc/integration.rst its integration notes. `make signoff` builds the block
+to GDS and runs the whole `signoff run` and the project's own scripts.
+
+Flow run 14 (runs/release_run_2_0.rst) built release 2.0 from an empty
+build folder at commit 9348904 and failed sign-off on 83 slew pins and 9
+M5 end-of-line markers between clock trunk nets. Flow run 15
+(runs/release_run_2_0_slew.rst) mended both on run 14's build folder: the
+trunk stage of commit 85965c5 and detailed routing ran again, then the new
+slew repair stage, the ECO, finish and GDS of commit 39852e6, and `make
+signoff SIGNOFF_RECORD=--record` at commit 5a2b27e, which recorded release
+2.0's figures in runs/signoff.csv. Synthesis to global routing are run 14's
+(their inputs are unchanged since 9348904), so release 2.0 has not yet been
+built in one run from an empty folder at one commit.
 
 Releases 1.0 and 1.1 are signed off (flow runs 10 and 11), and release 1.2
 (spare cells and a metal-set revision field, flow runs 12 and 13) was built
@@ -54,9 +50,9 @@ metal-set revision field.
 
 ## Targets and results
 
-Release 2.0 figures are from flow run 14 (runs/release_run_2_0.rst), the
-layout of commit 9348904's RTL and flow scripts, and the bench figures from
-the sources of the last commit. Release 1.0 figures are from flow run 10 at
+Release 2.0 figures are from flow run 15 (runs/release_run_2_0_slew.rst),
+the layout of commit 9348904's RTL with the flow scripts of commit 39852e6,
+and the bench figures from the sources of the last commit. Release 1.0 figures are from flow run 10 at
 commit 693034f (RTL of e8b0087), repeated by flow runs 11 and 13; releases
 1.1 and 1.2 match them except where doc/release_1.1.rst and
 doc/release_1.2.rst say otherwise.
@@ -72,27 +68,27 @@ doc/release_1.2.rst say otherwise.
 | line and branch coverage | 90% | 99.8% of lines, 99.5% of branches | 99.8%, 99.4% | sign-off coverage |
 | mutants | 85% of all, 70% of control | 29 of 30, 17 of 20; the survivors' reasons in tb/README.rst, section "What the bench cannot see" | 28 of 30, 17 of 20 | sign-off mutants |
 | equivalence, RTL match, crossings, structure | pass | pass | pass | sign-off |
-| setup at SS, 5% OCV, 30 ps uncertainty | slack at least 0 | +10.5 ps, into a bank pipe's R stage (func) | +6.7 ps, into bank 11's address (func) | sign-off slack |
-| hold at SS, TT and FF | slack at least 0 | +5.7 ps at FF, into a pair port's read flag (both modes) | +10.3 ps at FF, into bank 1's write data (both modes) | sign-off slack |
-| extracted parasitics on every loaded net | all | 0 of 109,167 nets short | 0 of 100,254 nets short | sign-off parasitics |
-| clock insertion delay at SS | at most 350 ps | 329.4 ps (clk_core), 115.7 ps (clk_ring) | 332.8 ps (clk_core), 113.0 ps (clk_ring) | `make check-clock` |
-| bank macro clock lead over the register mean | 50 +/- 10 ps (doc/plan.rst) | 43.7 to 59.0 ps, all 16 inside | 41.5 to 58.0 ps, all 16 inside | `make check-clock` |
-| clock-pin slew at TT | at most 60 ps | 43.2 ps | 54.6 ps | sign-off clocks |
-| port register skew at SS | at most 50 ps | 33.8 ps | 31.0 ps | sign-off clocks |
-| signal slew, capacitance | Liberty limits | **83 pins over the slew limit at SS**, worst 376.8 ps against 320 ps, most on one resolve net of 112 loads (open, signoff/pending) | 0 pins over, worst 314.2 ps against 320 ps | sign-off electrical |
+| setup at SS, 5% OCV, 30 ps uncertainty | slack at least 0 | +7.3 ps, into bank 2's address (func) | +6.7 ps, into bank 11's address (func) | sign-off slack |
+| hold at SS, TT and FF | slack at least 0 | +5.9 ps at FF, into a pair port's read flag (both modes) | +10.3 ps at FF, into bank 1's write data (both modes) | sign-off slack |
+| extracted parasitics on every loaded net | all | 0 of 109,192 nets short | 0 of 100,254 nets short | sign-off parasitics |
+| clock insertion delay at SS | at most 350 ps | 329.7 ps (clk_core), 115.7 ps (clk_ring) | 332.8 ps (clk_core), 113.0 ps (clk_ring) | `make check-clock` |
+| bank macro clock lead over the register mean | 50 +/- 10 ps (doc/plan.rst) | 43.9 to 59.2 ps, all 16 inside | 41.5 to 58.0 ps, all 16 inside | `make check-clock` |
+| clock-pin slew at TT | at most 60 ps | 43.1 ps | 54.6 ps | sign-off clocks |
+| port register skew at SS | at most 50 ps | 34.1 ps | 31.0 ps | sign-off clocks |
+| signal slew, capacitance | Liberty limits | 0 pins over, worst 319.5 ps against 320 ps at SS (a fanout tree buffer's input) | 0 pins over, worst 314.2 ps against 320 ps | sign-off electrical |
 | SLVT share of cells | at most 28% | 13.5% | 12.9% | `make check-clock` |
-| scan enable settling at the shift period, SS, and its hold against the last shift edge, SS and FF | slack at least 0 | +4,355.7 ps, 16,355 of 16,355 SE pins; hold +117.4 ps at SS, +98.8 ps at FF | +4,358.7 ps, 15,195 of 15,195 SE pins; hold +108.0 ps at FF | `make check-scan-enable` |
+| scan enable settling at the shift period, SS, and its hold against the last shift edge, SS and FF | slack at least 0 | +4,352.3 ps, 16,355 of 16,355 SE pins; hold +117.2 ps at SS, +99.5 ps at FF | +4,358.7 ps, 15,195 of 15,195 SE pins; hold +108.0 ps at FF | `make check-scan-enable` |
 | port budgets, drivers, loads, derates, exceptions | as the limits file | pass | pass | sign-off sdc, constrained, exceptions |
-| flow timing against sign-off's, worst paths of each mode | within 2 ps | **2 of 61 paths apart**, by 2.5 ps: two tile mover inputs from the `s_hist_tvalid` port, which the flow times 2.5 ps later than sign-off (open) | 0 of 60 paths apart | `make compare-timing` |
+| flow timing against sign-off's, worst paths of each mode | within 2 ps | running on flow run 15 when these figures were written; on flow run 14, 2 of 61 paths 2.5 ps apart (port paths, signoff/pending) | 0 of 60 paths apart | `make compare-timing` |
 | outline | 1.5:1, wide side east-west, 52% starting utilization, fixed at RTL freeze, at most 36,786 um2 | 234.900 x 156.600 um, 36,785 um2, the outline fixed at RTL freeze; 54.76% starting utilization | 234.900 x 156.600 um, 36,785 um2, 52.02% | `make check-floorplan`, sign-off goals |
 | pin edges and counts | 132 W, 68 E, 284 N, 35 S | met | met | `make check-floorplan` |
-| size | about 50,000 placed instances (plan corrected to about 95,000 cells), synthesized ceiling 100,000 | 94,903 synthesized; 112,808 routed instances | 87,848 synthesized; 103,730 routed instances | sign-off size, doc/plan.rst "Size by unit" |
+| size | about 50,000 placed instances (plan corrected to about 95,000 cells), synthesized ceiling 100,000 | 94,903 synthesized; 112,833 routed instances | 87,848 synthesized; 103,730 routed instances | sign-off size, doc/plan.rst "Size by unit" |
 | signal layers | M1 to M7, M8 and M9 for power | met | met | sign-off routing, `make check-floorplan` |
 | static IR drop, 2.0 mW per macro | at most 2% per rail | 1.24% (VDD), 1.20% (VSS) | 1.18% (VDD), 1.23% (VSS) | sign-off ir |
 | power, workload at TT | none | 112.2 mW, 77.5 mW of it in the macros (estimate) | 108.9 mW, 77.5 mW of it in the macros (estimate) | sign-off power |
 | power, workload at SS | none | running when these figures were written | 106.0 mW, 77.5 mW of it in the macros (estimate) | `make power-ss` |
-| DRC, LVS | no class beyond a stock block's | drc and lvs pass; **routing fails on 9 M5 end-of-line keep-out markers** between clock trunk nets of three pair ports (open, signoff/pending) | drc, lvs and routing pass, 0 violations of the router's checker | sign-off drc, lvs, routing |
-| hand-off views read back | every view | 73 checks pass and the bad views fail; the count of registers that the shift hand-off SDC leaves unconstrained (14,396 flops behind gates, 22,970 endpoints) differs from release 1.0's figures, which the step compares and the integration notes state (open) | 73 checks pass; the bad views fail | `make handoff check-views` |
+| DRC, LVS | no class beyond a stock block's | drc, lvs and routing pass, 0 violations of the router's checker | drc, lvs and routing pass, 0 violations of the router's checker | sign-off drc, lvs, routing |
+| hand-off views read back | every view | 73 checks pass, the unconstrained counts equal the integration notes' (77 gates, 14,396 flops, 22,970 endpoints), and the bad views fail | 73 checks pass; the bad views fail | `make handoff check-views` |
 | manufacturability rules | zero violations | zero | 0 clock trunk shapes below M6, 0 padding, 0 on reserved M7 tracks | `make check-rules` |
 | scan shift, 16 chains in both domains | every bit | pass on the final netlist | pass on the final netlist | `make scan-sim` |
 | four-state simulation after reset | no unknown control output | pass | pass | `make fourstate` |
@@ -141,15 +137,16 @@ pytest runs its unit tests (`.ci/run` installs it).
 | command | what it does |
 |---|---|
 | `make ci` | the test command: model tests and case check, `signoff run --only lock,design,bench,mutants,coverage`, the buffer hand-over check on every bench run, the workload at `PIPES` = 16, the reset handshake testbench at both ends of the clock ratio range, the flow through global placement, the floorplan check on the placed design, and `signoff run --early` on it |
-| `make signoff` | release 2.0: the flow to GDS, then the whole `signoff run` and every own script below, with a count of passed and failed steps (about three hours on 8 threads, two and a half of them to GDS); `SIGNOFF_RECORD=--record` makes the sign-off run write runs/signoff.csv |
-| `make gds` | synthesis, floorplan, taps, power grid, scan, placement with high-fanout trees, clock tree, global routing, clock trunk routing, detailed routing, ECO, fill, final views and GDS |
+| `make signoff` | release 2.0: the flow to GDS, then the whole `signoff run` and every own script below, with a count of passed and failed steps (about five and a half hours on 8 threads, four and a half of them to GDS); `SIGNOFF_RECORD=--record` makes the sign-off run write runs/signoff.csv |
+| `make gds` | synthesis, floorplan, taps, power grid, scan, placement with high-fanout trees, clock tree, global routing, clock trunk routing, detailed routing, slew repair, ECO, fill, final views and GDS |
 | `make check-rules` | the manufacturability rule check on the routed database (`check-rules-bad` plants one violation of each rule and must see all three) |
 | `make check-clock` | clock insertion delay at SS to every sink and the SLVT share (`check-clock-bad` must fail on a weakened root and extra SLVT) |
 | `make handoff check-views` | every hand-off view in `build/flow/handoff` and their check (`check-views-bad` must fail on planted faults) |
 | `make compare-timing` | the worst paths of each mode timed as the flow does and as sign-off does, against a sign-off run's figures, failing beyond 2 ps (`compare-timing-bad` must fail on a changed budget) |
 | `make bench-order` | every bench run with the buffer hand-over check bound in (no pipe access to a buffer with resolve reads or history loads unserved); in CI |
 | `make clock_trunks` | the clock trunk nets routed on M6 and M7 ahead of the signals |
-| `make eco` | the ECO stage on the routed database, in the chain to GDS: threshold voltage and drive swaps that keep every cell's layout (runs/eco_stage.rst) |
+| `make slew_repair` | the slew repair stage on the routed database, in the chain to GDS: nets over a slew or capacitance limit on extracted parasitics get buffers (a split by location for more than 24 loads), and the block is routed again (runs/release_run_2_0_slew.rst) |
+| `make eco` | the ECO stage after the slew repair, in the chain to GDS: threshold voltage and drive swaps that keep every cell's layout (runs/eco_stage.rst) |
 | `make clock-corners` | register and bank macro clock arrivals at SS, TT and FF, one corner a session, for doc/integration.rst |
 | `make power-ss` | sign-off's power check on the routed block with the corner moved to SS (signoff/timewarp_ss.toml), for doc/integration.rst |
 | `make sim-ratio` | the two reset controllers alone at both ends of the clock ratio range and past each end, where the handshake check must fail; in CI |
@@ -167,40 +164,42 @@ clock-slew script; sign-off's clocks check measures clock-pin slew at TT.
 
 ## Closed and open items
 
-Closed on flow run 14 (release 2.0): a swap costs 4 idle cycles with 34 x
-32 windows (1.8408 pixels per clock on the bench's sideways case, 1.8532 on
-the workload), with the hand-over rules held by logic: a splat starts only
-once every resolve read and history write of the side job before it has
-been served, the side job only once the tile before has left the pipes, and
-a tile start that copies a new frame set waits for that too (bench
-`commit`). The buffer hand-over check passes on every bench run. The plan's
-throughput table, the model's estimate and the interface specification's
-tile sequence agree with the bench. Setup and hold in both modes at every
-corner, extraction, clocks, DRC, LVS, IR and the manufacturability rules at
-zero pass on the new layout, on the outline fixed at RTL freeze.
+Closed on flow runs 14 and 15 (release 2.0): a swap costs 4 idle cycles
+with 34 x 32 windows (1.8408 pixels per clock on the bench's sideways case,
+1.8532 on the workload), with the hand-over rules held by logic: a splat
+starts only once every resolve read and history write of the side job
+before it has been served, the side job only once the tile before has left
+the pipes, and a tile start that copies a new frame set waits for that too
+(bench `commit`). The buffer hand-over check passes on every bench run.
+The plan's throughput table, the model's estimate and the interface
+specification's tile sequence agree with the bench. Release 2.0 is signed
+off on flow run 15, on the outline fixed at RTL freeze: the slew repair
+stage cleared run 14's 83 slew pins, the trunk stage's wider spacing on M4
+and M5 its 9 end-of-line markers, and the integration notes and the
+hand-off check's unconstrained counts are written for release 2.0.
 
-Open, each with its row in `signoff/pending`:
+Open, each with its row in `signoff/pending` where the project keeps one:
 
-- Release 2.0 is not signed off. Sign-off's electrical check finds 83 pins
-  over the 320 ps slew limit at SS (worst 376.8 ps), most of them the loads
-  of one resolve net of 112 loads that placement's repair left behind one
-  buffer, and the routing check finds 9 M5 end-of-line keep-out markers at
-  three places between clock trunk nets of the pair ports' slot clocks.
-  The ECO stage repairs only by swaps, so neither is fixed yet. `record`
-  passes only once a passing run records release 2.0's figures.
-- `make check-views` on release 2.0 counts 14,396 flops behind held clock
-  gates and 22,970 unconstrained endpoints in the shift hand-off SDC
-  against release 1.0's 13,250 and 21,784, which the step compares and the
-  integration notes state; the notes are not yet written for release 2.0.
-- `make compare-timing` on release 2.0: 2 of 61 worst paths are 2.5 ps
-  apart from sign-off, both into the tile mover from the `s_hist_tvalid`
-  port (flow 15.5 and 16.6 ps of setup slack, sign-off 13.0 and 14.1 ps).
+- Release 2.0's synthesis to global routing come from flow run 14 and the
+  later stages from flow run 15 on the same build folder, so it has not
+  been built from an empty folder in one run (about four and a half hours
+  to GDS on 8 threads with the slew repair stage).
+- The worst signal slew is 319.5 ps against the 320 ps limit at SS, at the
+  input of a fanout tree buffer.
+- `make compare-timing` and `make power-ss` were still running on flow run
+  15 when this README was written. On flow run 14, compare-timing found 2
+  of 61 worst paths 2.5 ps apart from sign-off, both from the
+  `s_hist_tvalid` port: the flow's sessions load both corners and count
+  every port budget from one reference register chosen for both, while
+  sign-off picks one per corner.
 - Release 2.0 carries no spare cells and no metal-set revision field, which
   release 1.2 added by an ECO on release 1.1's routed block.
 - With 32 x 32 windows the side jobs, not the splats, set the pace, at
   about 525 cycles a tile (doc/plan.rst, section "Tile flow and
   throughput"). The target holds with room in every case the bench plays.
-- The ECO stage repairs only by swaps that keep a cell's layout.
+- The ECO stage repairs only by swaps that keep a cell's layout, so a hold
+  miss after routing has no repair in the flow; slew misses get their
+  buffers in the slew repair stage, which routes the whole block again.
 - The size is 1.9 times the first estimate; the plan carries the breakdown
   by unit.
 - Four mutants survive, one adding stall cycles only and three equivalent
