@@ -150,6 +150,10 @@ Each has a row in ``signoff/pending`` where it is open.
   miss left after routing has no repair in the flow.
 - The worst signal slew is 319.5 ps against the 320 ps limit, at the input
   of a fanout tree buffer, so the margin is small.
+- ``make compare-timing``: 1 of 61 worst paths is 3.1 ps apart from
+  sign-off, from the ``s_hist_tvalid`` port into the tile mover, because
+  the flow's sessions count the port budgets from one reference register
+  for both corners.
 - No spare cells and no metal-set revision field (release 1.2's).
 - With 32 x 32 windows the side jobs set the pace at about 525 cycles a
   tile, so the swaps there cost more than 4 cycles. The target holds.

@@ -150,3 +150,18 @@ scan-sim and scan-sim-cut, fourstate and fourstate-cut, the two pictures
 and clock-corners. ``make handoff`` and ``make check-views`` passed, the
 latter with the unconstrained counts that the integration notes now give
 for release 2.0 (77 gates, 14,396 flops, 22,970 endpoints).
+``check-views-bad`` passed. ``make compare-timing`` failed on one path
+from the ``s_hist_tvalid`` port, which the flow times 3.1 ps better than
+sign-off:
+
+::
+
+    13.9     10.8     10.8      3.1  u_mover.fill[1]$_SDFF_PP0_/D from s_hist_tvalid  MISS
+    61 paths compared, 1 differ from sign-off by more than 2.0 ps or are timed in one view only
+
+The step's one-corner sessions (the ``mode`` column) equal sign-off on all
+61 paths. The flow's session loads both corners, as the stages do, and the
+constraints then count every port budget from one reference register
+chosen for both corners (a ``gen_pipe[6]`` register here), while each
+one-corner session picks its own. Run 14 showed the same on two paths of
+the same port (2.5 ps). The row stays open in ``signoff/pending``.

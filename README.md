@@ -79,7 +79,7 @@ doc/release_1.2.rst say otherwise.
 | SLVT share of cells | at most 28% | 13.5% | 12.9% | `make check-clock` |
 | scan enable settling at the shift period, SS, and its hold against the last shift edge, SS and FF | slack at least 0 | +4,352.3 ps, 16,355 of 16,355 SE pins; hold +117.2 ps at SS, +99.5 ps at FF | +4,358.7 ps, 15,195 of 15,195 SE pins; hold +108.0 ps at FF | `make check-scan-enable` |
 | port budgets, drivers, loads, derates, exceptions | as the limits file | pass | pass | sign-off sdc, constrained, exceptions |
-| flow timing against sign-off's, worst paths of each mode | within 2 ps | running on flow run 15 when these figures were written; on flow run 14, 2 of 61 paths 2.5 ps apart (port paths, signoff/pending) | 0 of 60 paths apart | `make compare-timing` |
+| flow timing against sign-off's, worst paths of each mode | within 2 ps | **1 of 61 paths apart**, by 3.1 ps: a tile mover input from the `s_hist_tvalid` port, which the flow times 3.1 ps better than sign-off (open, signoff/pending) | 0 of 60 paths apart | `make compare-timing` |
 | outline | 1.5:1, wide side east-west, 52% starting utilization, fixed at RTL freeze, at most 36,786 um2 | 234.900 x 156.600 um, 36,785 um2, the outline fixed at RTL freeze; 54.76% starting utilization | 234.900 x 156.600 um, 36,785 um2, 52.02% | `make check-floorplan`, sign-off goals |
 | pin edges and counts | 132 W, 68 E, 284 N, 35 S | met | met | `make check-floorplan` |
 | size | about 50,000 placed instances (plan corrected to about 95,000 cells), synthesized ceiling 100,000 | 94,903 synthesized; 112,833 routed instances | 87,848 synthesized; 103,730 routed instances | sign-off size, doc/plan.rst "Size by unit" |
@@ -186,12 +186,15 @@ Open, each with its row in `signoff/pending` where the project keeps one:
   to GDS on 8 threads with the slew repair stage).
 - The worst signal slew is 319.5 ps against the 320 ps limit at SS, at the
   input of a fanout tree buffer.
-- `make compare-timing` and `make power-ss` were still running on flow run
-  15 when this README was written. On flow run 14, compare-timing found 2
-  of 61 worst paths 2.5 ps apart from sign-off, both from the
-  `s_hist_tvalid` port: the flow's sessions load both corners and count
-  every port budget from one reference register chosen for both, while
-  sign-off picks one per corner.
+- `make compare-timing` on flow run 15: 1 of 61 worst paths is 3.1 ps
+  apart from sign-off, into the tile mover from the `s_hist_tvalid` port
+  (flow 13.9 ps of setup slack, sign-off 10.8 ps). The step's one-corner
+  sessions equal sign-off on all 61 paths. The flow's sessions load both
+  corners and count every port budget from one reference register chosen
+  for both, while sign-off picks one per corner, so the stages read port
+  paths up to about 3 ps better than sign-off does.
+- `make power-ss` was still running on flow run 15 when this README was
+  written, so release 2.0 has no power figure at SS.
 - Release 2.0 carries no spare cells and no metal-set revision field, which
   release 1.2 added by an ECO on release 1.1's routed block.
 - With 32 x 32 windows the side jobs, not the splats, set the pace, at
