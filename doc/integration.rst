@@ -13,12 +13,12 @@ These notes are for release 2.0, the layout of the main tree, whose ``ID``
 register reads 0x5457_0200. Its RTL changes are listed in the release 2.0
 notes (doc/release_2.0.rst, section "What changed"). The outline and the
 pins are those of release 1.0, and so are the port budgets and the resets.
-Every figure measured on the layout comes from flow run 14
-(runs/release_run_2_0.rst), the latest complete layout of release 2.0, and
-the text or the table title names that run.
+Every figure measured on the layout comes from flow run 15
+(runs/release_run_2_0_slew.rst), the latest complete layout of release 2.0,
+and the text or the table title names that run.
 Figures that rest on the typical-only model of the bank macro are marked as
-estimates. Release 2.0 is not signed off, and its open items are listed in
-section "What was not checked".
+estimates. Release 2.0 is signed off, and what sign-off leaves unchecked is
+listed in section "What was not checked".
 
 Releases 1.0 to 1.2 are built from a checkout of commit dde49b7, and the
 copy of these notes in that checkout covers them, with the ECO views, spare
@@ -37,7 +37,7 @@ has no layout for the bank macro, so its cell is empty in the GDS and the
 SoC must fill its 16 instances with the macro's own layout. The Liberty
 views and the hand-off SDC carry no OCV derate or clock uncertainty, so the
 SoC applies its own. ``make check-views`` reads every view back, and on
-flow run 14 all 73 of its view checks pass.
+flow run 15 all 73 of its view checks pass.
 
 Pins
 ----
@@ -47,7 +47,7 @@ track), in one group for each interface. The abstract LEF and the DEF
 (section ``PINS``) give the exact coordinates. The table gives the span of
 each group along its edge, measured from the south-west corner of the die.
 
-.. list-table:: Pin groups, DEF of flow run 14
+.. list-table:: Pin groups, DEF of flow run 15
    :header-rows: 1
    :widths: 34 10 9 9 38
 
@@ -125,7 +125,7 @@ latest figures are late arrivals with the 5% late derate. The port budgets
 count from the mean arrival that sign-off computes in its own session, given
 here as the port reference.
 
-.. list-table:: Register clock arrivals, flow run 14
+.. list-table:: Register clock arrivals, flow run 15
    :header-rows: 1
 
    * - clock
@@ -138,54 +138,54 @@ here as the port reference.
    * - ``clk_core``
      - SS
      - 15,302
-     - 225.0
-     - 291.5
-     - 329.4
+     - 225.9
+     - 291.4
+     - 329.7
      - 270.1
    * - ``clk_core``
      - TT
      - 15,302
-     - 180.9
-     - 230.9
-     - 273.0
-     - 214.5
+     - 180.2
+     - 230.8
+     - 273.1
+     - 214.4
    * - ``clk_core``
      - FF
      - 15,302
-     - 157.4
-     - 200.4
-     - 246.8
-     - 186.5
+     - 156.6
+     - 200.3
+     - 246.7
+     - 186.4
    * - ``clk_ring``
      - SS
      - 976
-     - 84.5
+     - 84.6
      - 106.6
      - 115.7
-     - 97.7
+     - 97.8
    * - ``clk_ring``
      - TT
      - 976
-     - 64.1
-     - 81.1
+     - 64.3
+     - 81.2
      - 90.3
      - 74.7
    * - ``clk_ring``
      - FF
      - 976
-     - 54.0
+     - 54.1
      - 68.5
      - 78.4
-     - 63.2
+     - 63.3
 
 The bank macros are clocked earlier than the registers on purpose. Their
 inputs need 50 ps of hold, and the read path has slack to give, so their
 clock pins hang on earlier taps of the tree. The lead is the register mean
 minus the macro mean, and the macro figures are late arrivals. The plan
-asks for a lead of 50 +/- 10 ps at SS on every macro, and on flow run 14
-the 16 macros have 43.7 to 59.0 ps (``make check-clock``).
+asks for a lead of 50 +/- 10 ps at SS on every macro, and on flow run 15
+the 16 macros have 43.9 to 59.2 ps (``make check-clock``).
 
-.. list-table:: Bank macro clock arrivals, flow run 14
+.. list-table:: Bank macro clock arrivals, flow run 15
    :header-rows: 1
 
    * - corner
@@ -194,20 +194,20 @@ the 16 macros have 43.7 to 59.0 ps (``make check-clock``).
      - latest macro (ps)
      - lead over the registers (ps)
    * - SS
-     - 232.4
-     - 240.9
-     - 247.7
-     - 50.5
+     - 232.3
+     - 240.5
+     - 247.5
+     - 51.0
    * - TT
-     - 185.8
-     - 191.3
-     - 197.8
-     - 39.5
+     - 185.7
+     - 190.9
+     - 197.6
+     - 39.8
    * - FF
-     - 160.3
-     - 166.2
-     - 172.5
-     - 34.3
+     - 160.1
+     - 165.9
+     - 172.3
+     - 34.4
 
 The two clocks are asynchronous. ``clk_core`` runs at 1.0 GHz and
 ``clk_ring`` at 100 MHz, and both run at 100 MHz in scan shift. The nominal
@@ -294,7 +294,7 @@ never change before it.
 The budget applies in both directions of an interface, to inputs as input
 delay and to outputs as output delay. Every input, clocks and resets
 included, is timed as driven by a ``BUFx4_ASAP7_75t_R``, and every output
-drives 5 fF. On flow run 14 the registers on port paths sit within 33.8 ps
+drives 5 fF. On flow run 15 the registers on port paths sit within 34.1 ps
 of the mean clock arrival at SS and within 41.9 ps at FF (sign-off's port
 skew), and sign-off times each of them at its own arrival.
 
@@ -371,7 +371,7 @@ the ``clk_ring`` flops, so no chain mixes domains. In shift mode
 ``scan_en`` must be held low. Every clock gate takes ``scan_en`` as its test
 enable, so the gates are open during shift.
 
-.. list-table:: Scan chains, flow run 14
+.. list-table:: Scan chains, flow run 15
    :header-rows: 1
 
    * - chains
@@ -410,12 +410,11 @@ edges of the two clocks aligned at their pins. Its rise before the next
 shift follows a capture edge in the same way.
 
 ``scan_en`` has the shift budget of every port, counted from the
-``clk_core`` reference edge (section "Port budgets"). On flow run 14 the
-reference at SS is the register
-``gen_pipe[2].u_rmw/gen_queue[0].gen_slot[1].slot_depth[7]``, at 291.4 ps
-late and 248.8 ps early arrival, and at FF it is
-``gen_lane[0].u_lane/splat_depth[5]``, at 200.6 ps and 172.4 ps. The
-maximum of 50% of the period lets ``scan_en`` arrive 5,000 ps after that
+``clk_core`` reference edge (section "Port budgets"). On flow run 15 the
+reference at SS is the register ``u_resolve/slot_word[1014]``, at 292.2 ps
+late and 247.9 ps early arrival, and at FF it is
+``gen_pair[1].u_pair/gen_slot[3].slot_data[36]``, at 200.2 ps and 172.6 ps.
+The maximum of 50% of the period lets ``scan_en`` arrive 5,000 ps after that
 edge, and the step times this for setup against the capture edge. The
 minimum of 0 lets it change at the reference edge itself, and the step
 times this for hold against the last shift edge. A change leaves the port
@@ -433,12 +432,12 @@ The port is driven by a ``BUFx4_ASAP7_75t_R``, and the paths carry the
 The step fails on a negative setup or hold slack, and also when the number
 of SE pins that it times for setup or for hold differs from the number in
 the netlist. ``make check-scan-enable-bad`` must fail on three copies, and
-on flow run 14 it does: limits with a maximum of 95% (setup slack
--144.3 ps), limits with a minimum of -10%, so that ``scan_en`` may change
-1,000 ps before the reference edge (hold slack -882.6 ps, setup still
+on flow run 15 it does: limits with a maximum of 95% (setup slack
+-147.7 ps), limits with a minimum of -10%, so that ``scan_en`` may change
+1,000 ps before the reference edge (hold slack -882.8 ps, setup still
 passing), and a database with one SE pin cut from the tree.
 
-.. list-table:: Scan enable timing, flow run 14
+.. list-table:: Scan enable timing, flow run 15
    :header-rows: 1
    :widths: 34 66
 
@@ -450,31 +449,31 @@ passing), and a database with one SE pin cut from the tree.
    * - ``scan_en`` tree
      - 550 buffers, every net extracted
    * - latest arrival at an SE pin, SS
-     - 5,655.1 ps after the edge, which is 363.7 ps after the budget
-       (``gen_pair[7].u_pair/gen_slot[1].slot_data[101]``)
+     - 5,659.0 ps after the edge, which is 366.7 ps after the budget
+       (``gen_pipe[7].u_rmw/w_depth[1]``)
    * - worst setup slack, SS
-     - +4,355.7 ps (``u_desc_fifo/entry[64]``, on ``clk_ring``)
+     - +4,352.3 ps (``u_desc_fifo/entry[68]``, on ``clk_ring``)
    * - worst setup slack at a clock gate, SS
-     - +4,378.4 ps (``u_resolve/u_clock_gate.u_icg``)
+     - +4,377.1 ps (``u_resolve/u_clock_gate.u_icg``)
    * - earliest arrival at an SE pin, FF
-     - 307.2 ps after the edge (``gen_pipe[7].u_rmw/r_step[15]``)
+     - 307.7 ps after the edge (``gen_pipe[7].u_rmw/r_step[15]``)
    * - worst hold slack, SS
-     - +117.4 ps (``gen_pipe[7].u_rmw/r_step[16]``, on ``clk_core``)
+     - +117.2 ps (``gen_pipe[7].u_rmw/r_step[16]``, on ``clk_core``)
    * - worst hold slack, FF
-     - +98.8 ps (``gen_pipe[7].u_rmw/r_step[16]``, on ``clk_core``)
+     - +99.5 ps (``gen_pipe[7].u_rmw/r_step[16]``, on ``clk_core``)
    * - worst hold slack at a clock gate, FF
-     - +180.1 ps (``gen_pipe[1].u_rmw/gen_queue[1].gen_slot[0].u_clock_gate.u_icg``)
+     - +182.9 ps (``gen_pipe[1].u_rmw/gen_queue[0].gen_slot[0].u_clock_gate.u_icg``)
 
 For setup the ``clk_ring`` flops are the tightest, because their clock
-arrives about 205 ps before that of the ``clk_core`` reference, from which
+arrives about 204 ps before that of the ``clk_core`` reference, from which
 the budget counts. With this clocking, ``scan_en`` may reach its pin as
-late as 9,355 ps after the reference edge. For hold the ``clk_core`` flops
+late as 9,352 ps after the reference edge. For hold the ``clk_core`` flops
 are the tightest, and FF is the worst corner. There a change at the
-reference edge leaves the port at 172.4 ps and reaches
-``gen_pipe[7].u_rmw/r_step[16]`` through three buffers at 307.3 ps. That
-flop's clock arrives at 201.7 ps, and with the 8 ps uncertainty and its
-hold time of -1.2 ps the pin needs the change no earlier than 208.5 ps.
-``scan_en`` may therefore change as early as 98.8 ps before the reference
+reference edge leaves the port at 172.6 ps and reaches
+``gen_pipe[7].u_rmw/r_step[16]`` through three buffers at 307.7 ps. That
+flop's clock arrives at 201.4 ps, and with the 8 ps uncertainty and its
+hold time of -1.1 ps the pin needs the change no earlier than 208.2 ps.
+``scan_en`` may therefore change as early as 99.5 ps before the reference
 edge, so the SoC's minimum of 0 keeps that much margin.
 
 Clock gates in shift mode
@@ -488,7 +487,7 @@ through a gate whose SE is held at 1. A timer that reads the hand-off
 netlist, SPEF and shift-mode SDC with the kit's Liberty therefore gives the
 registers behind the 77 gates no rising edge, so they are neither launched
 nor captured, and ``check_setup`` reports 22,970 unconstrained endpoints at
-every corner on flow run 14 (``make check-views`` prints that count for
+every corner on flow run 15 (``make check-views`` prints that count for
 each shift SDC).
 
 ``make check-views`` also counts them, in a step of its own that runs
@@ -500,10 +499,10 @@ clock buffers to the flops that it clocks, and sorts every endpoint that
 gate explains, and when the number of held gates, of flops behind them or
 of unconstrained endpoints differs from the figures here. ``make
 check-unconstrained-bad`` states no unconstrained endpoint, and the step
-fails on that count, as it must. On flow run 14 the step explains every
+fails on that count, as it must. On flow run 15 the step explains every
 endpoint, and the gates clock 14,396 of the 16,278 flops.
 
-.. list-table:: Flops behind the held clock gates, flow run 14
+.. list-table:: Flops behind the held clock gates, flow run 15
    :header-rows: 1
    :widths: 40 8 14 12 12 14
 
@@ -572,21 +571,21 @@ every ``m_hist`` output, ``m_warp_tvalid``, ``tuser`` and ``tlast`` with
 Sign-off times all of them. It reads its own copy of the sequential
 libraries with that condition taken off the clock gate's arc, as the
 block's flow also does, so the clock passes every gate in shift.
-On flow run 14 its shift mode clocks all 16,294 register and macro clock
+On flow run 15 its shift mode clocks all 16,294 register and macro clock
 pins, finds no unconstrained endpoint, and times each of the 22,970
 endpoints for setup and hold at SS, TT and FF. Among them the worst hold slack at SS is
-+17.1 ps, into the SI pin of ``gen_pipe[3].u_rmw/r_word_color[21]``, and
++18.2 ps, into the SI pin of ``gen_pipe[3].u_rmw/r_word_color[21]``, and
 that is the worst hold slack of the whole shift mode at SS. At FF their
-worst is +8.5 ps, into the SI pin of ``gen_pair[5].u_pair/queue_get[1]``
+worst is +8.6 ps, into the SI pin of ``gen_pair[5].u_pair/queue_get[1]``
 (``make compare-timing``). Their setup slack is at least the worst of the
-shift mode, +525.9 ps at SS.
+shift mode, +526.0 ps at SS.
 
 The SoC's timer must therefore let a clock gate pass the clock in shift
 mode, and must not set these registers aside as false paths, since the
 shift hold margin at SS is tightest among them. With OpenSTA, read the
 ASAP7 sequential libraries with the ``when`` line taken out of the falling
 CLK to GCLK arc of each ICG cell (ten per library). With such copies, the
-hand-off views and the shift SDC of flow run 14 at SS leave no endpoint
+hand-off views and the shift SDC of flow run 15 at SS leave no endpoint
 unconstrained in our session, and every one of the 16,294 clock pins sees a
 rising edge. A timer with its own model of an integrated clock gate may
 keep the kit's view, but its ``check_timing`` in shift mode should then
@@ -606,7 +605,7 @@ the same register in both, so only the ``clk_core`` budgets move. The
 table gives the arrivals with the three decimals of the SDC files, from
 which the offsets are computed.
 
-.. list-table:: Shift hand-off SDC references, flow run 14
+.. list-table:: Shift hand-off SDC references, flow run 15
    :header-rows: 1
    :widths: 8 32 20 20 20
 
@@ -616,20 +615,20 @@ which the offsets are computed.
      - sign-off's reference, late and early (ps)
      - offset, late and early (ps)
    * - SS
-     - ``gen_lane[1].u_lane/ty_held[4]``
-     - 293.225, 251.359
-     - 291.434, 248.815
-     - 1.8, 2.5
+     - ``gen_lane[1].u_lane/ty_held[3]``
+     - 293.071, 251.177
+     - 292.236, 247.932
+     - 0.8, 3.2
    * - TT
-     - ``gen_pair[6].u_pair/queue_get[1]``
-     - 235.929, 205.096
-     - 230.424, 198.520
-     - 5.5, 6.6
+     - ``gen_lane[0].u_lane/tx_held[2]``
+     - 236.840, 203.742
+     - 230.428, 198.331
+     - 6.4, 5.4
    * - FF
-     - ``gen_lane[1].u_lane/ty_held[12]``
-     - 209.816, 180.804
-     - 200.584, 172.362
-     - 9.2, 8.4
+     - ``u_tile_ctrl.tx[13]``
+     - 209.779, 180.617
+     - 200.156, 172.577
+     - 9.6, 8.0
 
 Each input delay of the hand-off SDC is the budget plus the reference
 arrival, and each output delay is the budget less it, with the late arrival
@@ -647,24 +646,24 @@ section "Port budgets" (pixels, history, warped pixels and scan chains 0 to
      - shift hand-off SDC against sign-off
      - effect for the SoC
    * - input maximum (5,000 ps)
-     - the inputs may arrive 1.8 to 9.2 ps later
-     - optimistic: the SoC may deliver up to 9.2 ps later than sign-off
-       timed. Sign-off's worst shift setup slack on flow run 14, +525.9 ps
+     - the inputs may arrive 0.8 to 9.6 ps later
+     - optimistic: the SoC may deliver up to 9.6 ps later than sign-off
+       timed. Sign-off's worst shift setup slack on flow run 15, +526.0 ps
        at SS, covers it.
    * - input minimum (0 ps)
-     - the inputs must hold 2.5 to 8.4 ps longer
-     - pessimistic: the SoC holds its inputs up to 8.4 ps longer than the
+     - the inputs must hold 3.2 to 8.0 ps longer
+     - pessimistic: the SoC holds its inputs up to 8.0 ps longer than the
        block needs.
    * - output maximum (5,000 ps)
-     - the outputs may arrive 1.8 to 9.2 ps later, and the SoC's part of
+     - the outputs may arrive 0.8 to 9.6 ps later, and the SoC's part of
        the path is that much shorter
-     - pessimistic: the SoC times the block's outputs up to 9.2 ps later
+     - pessimistic: the SoC times the block's outputs up to 9.6 ps later
        than sign-off guarantees.
    * - output minimum (0 ps)
-     - the outputs must hold 2.5 to 8.4 ps longer
-     - optimistic: the SoC may count on the outputs holding up to 8.4 ps
+     - the outputs must hold 3.2 to 8.0 ps longer
+     - optimistic: the SoC may count on the outputs holding up to 8.0 ps
        longer than sign-off checked. Sign-off's shift hold slack on the
-       outputs, +43.1 ps at FF on flow run 14, covers it.
+       outputs, +42.8 ps at FF on flow run 15, covers it.
 
 The block's own slack covers both optimistic cases, so the SoC may use the
 shift SDC as it is. To get sign-off's budgets exactly, subtract the offset
@@ -690,7 +689,7 @@ same 2% from its own supply to the block's cells, its grid may drop only the
 remainder up to the M9 straps. The drop rests on the macro power, so it is
 an estimate.
 
-.. list-table:: Static IR drop, flow run 14 (estimate)
+.. list-table:: Static IR drop, flow run 15 (estimate)
    :header-rows: 1
 
    * - rail
@@ -707,12 +706,12 @@ an estimate.
      - 5.63
 
 Power comes from the 64-tile workload of the testbench at 1.0 GHz, in
-sign-off's power check on flow run 14. The macro figure is an estimate.
+sign-off's power check on flow run 15. The macro figure is an estimate.
 ``make power-ss``, the same check with only its corner moved to SS, did not
-finish on flow run 14, so release 2.0 has no power figure at SS. The bank
+finish on flow run 15, so release 2.0 has no power figure at SS. The bank
 macro has no SS view in any case, so its share would repeat the TT figure.
 
-.. list-table:: Power on the workload, flow run 14
+.. list-table:: Power on the workload, flow run 15
    :header-rows: 1
 
    * - corner
@@ -754,17 +753,20 @@ reach 0.240 um past the south edge of the die.
 What was not checked
 --------------------
 
-Release 2.0 is not signed off. On flow run 14 sign-off's electrical check
-finds 83 pins over the 320 ps slew limit at SS (worst 376.8 ps), most of
-them loads of one resolve net that a single buffer drives. Its routing
-check finds 9 M5 end-of-line keep-out markers between clock trunk nets of
-three bank pair ports, although the kit's DRC deck passes.
-``make compare-timing`` finds 2 of 61 worst paths that the flow times
-2.5 ps later than sign-off, both from the ``s_hist_tvalid`` port into the
-tile mover. Each of these items is open, and the release 2.0 notes (section
-"Listed misses") give their causes.
+Release 2.0 is signed off on flow run 15. Sign-off's electrical check
+finds no pin over the 320 ps slew limit, but the worst pin at SS
+(``fanout_buffer_308/A``, 319.5 ps) is within 0.5 ps of it. Its routing
+check finds no marker.
 
-On flow run 14 hold is met by 5.7 ps at FF inside the block, on a path
+``make compare-timing`` fails on flow run 15. It finds 1 of 61 worst paths
+more than 2 ps apart, from the ``s_hist_tvalid`` port into the tile mover
+(``u_mover.fill[1]``), where the flow reads 13.9 ps of setup slack at SS and
+sign-off 10.8 ps. The mode view, which times one corner in each session as
+sign-off does, agrees with sign-off on all 61 paths. The difference lies
+in the flow's view, which counts the port budgets from one reference
+register for both corners, and sign-off's figure is the one that holds.
+
+On flow run 15 hold is met by 5.9 ps at FF inside the block, on a path
 from a slot's write flag into the read-valid flag of bank pair 5. A top
 timed flat with its own clock tree and parasitics can read a few ps worse,
 so the SoC should time the block flat rather than from the Liberty views
