@@ -36,7 +36,10 @@ slew repair stage, the ECO, finish and GDS of commit 39852e6, and `make
 signoff SIGNOFF_RECORD=--record` at commit 5a2b27e, which recorded release
 2.0's figures in runs/signoff.csv. Synthesis to global routing are run 14's
 (their inputs are unchanged since 9348904), so release 2.0 has not yet been
-built in one run from an empty folder at one commit.
+built in one run from an empty folder at one commit. Every own step of
+that `make signoff` passed but two: `make compare-timing` fails on one port
+path that the flow times 3.1 ps better than sign-off (open, below), and
+`make power-ss` had not finished when these figures were written.
 
 Releases 1.0 and 1.1 are signed off (flow runs 10 and 11), and release 1.2
 (spare cells and a metal-set revision field, flow runs 12 and 13) was built
