@@ -707,9 +707,9 @@ an estimate.
 
 Power comes from the 64-tile workload of the testbench at 1.0 GHz, in
 sign-off's power check on flow run 15. The macro figure is an estimate.
-``make power-ss``, the same check with only its corner moved to SS, did not
-finish on flow run 15, so release 2.0 has no power figure at SS. The bank
-macro has no SS view in any case, so its share would repeat the TT figure.
+The SS row comes from the same check with only its corner moved to SS
+(``make power-ss``). The bank macro has no SS view, so its share repeats
+the TT figure.
 
 .. list-table:: Power on the workload, flow run 15
    :header-rows: 1
@@ -726,6 +726,12 @@ macro has no SS view in any case, so its share would repeat the TT figure.
      - 9.4
      - 77.5 (estimate)
      - 112.2
+   * - SS, 0.63 V, 100 C
+     - 11.2
+     - 11.4
+     - 8.8
+     - 77.5 (estimate)
+     - 108.9
 
 Sign-off reads its own copy of the macro's view, so a plain read of the
 kit's view can give another macro figure for the same activity. The
@@ -786,7 +792,6 @@ These were not checked:
   flow's parasitics, with the block's derates, not from the SoC's timer;
 - the IR drop is static, with ideal supplies at the M9 straps, and neither
   the SoC's grid, dynamic drop nor electromigration was analysed;
-- the power at SS, since ``make power-ss`` did not finish;
 - the kit has no LVS deck, so LVS traces metal to the pins only;
 - the full testbench runs the resets with ``clk_ring`` at 9.97 ns and, in
   the core reset run, at 10.19 ns; only the two reset controllers alone were

@@ -87,8 +87,9 @@ Sign-off state
 
 Release 2.0 is signed off: ``make signoff SIGNOFF_RECORD=--record`` on
 flow run 15 ended with ``SIGNOFF PASS timewarp: 28 passed``, and runs/signoff.csv
-holds its figures. Every own step before the hand-off passed, the
-manufacturability rule check at zero and ``make check-clock`` among them.
+holds its figures. Every own step passed but ``make compare-timing``
+(below), the manufacturability rule check at zero, ``make check-clock``
+and ``make check-views`` among them.
 
 .. list-table::
    :header-rows: 1
@@ -123,6 +124,9 @@ manufacturability rule check at zero and ``make check-clock`` among them.
    * - power, workload at TT
      - none
      - 112.2 mW (77.5 mW of it in the macros, an estimate)
+   * - power, workload at SS
+     - none
+     - 108.9 mW (77.5 mW of it in the macros, an estimate)
    * - manufacturability rules
      - zero violations
      - zero

@@ -165,3 +165,7 @@ constraints then count every port budget from one reference register
 chosen for both corners (a ``gen_pipe[6]`` register here), while each
 one-corner session picks its own. Run 14 showed the same on two paths of
 the same port (2.5 ps). The row stays open in ``signoff/pending``.
+
+``make power-ss`` passed: 108.9 mW on the workload at SS, 77.5 mW of it in
+the macros (an estimate). The run ended with ``signoff steps: 21 passed, 1
+failed``, the failure being compare-timing.

@@ -36,10 +36,10 @@ slew repair stage, the ECO, finish and GDS of commit 39852e6, and `make
 signoff SIGNOFF_RECORD=--record` at commit 5a2b27e, which recorded release
 2.0's figures in runs/signoff.csv. Synthesis to global routing are run 14's
 (their inputs are unchanged since 9348904), so release 2.0 has not yet been
-built in one run from an empty folder at one commit. Every own step of
-that `make signoff` passed but two: `make compare-timing` fails on one port
-path that the flow times 3.1 ps better than sign-off (open, below), and
-`make power-ss` had not finished when these figures were written.
+built in one run from an empty folder at one commit. That `make
+signoff` ended with `signoff steps: 21 passed, 1 failed`: `make
+compare-timing` fails on one port path that the flow times 3.1 ps better
+than sign-off (open, below).
 
 Releases 1.0 and 1.1 are signed off (flow runs 10 and 11), and release 1.2
 (spare cells and a metal-set revision field, flow runs 12 and 13) was built
@@ -89,7 +89,7 @@ doc/release_1.2.rst say otherwise.
 | signal layers | M1 to M7, M8 and M9 for power | met | met | sign-off routing, `make check-floorplan` |
 | static IR drop, 2.0 mW per macro | at most 2% per rail | 1.24% (VDD), 1.20% (VSS) | 1.18% (VDD), 1.23% (VSS) | sign-off ir |
 | power, workload at TT | none | 112.2 mW, 77.5 mW of it in the macros (estimate) | 108.9 mW, 77.5 mW of it in the macros (estimate) | sign-off power |
-| power, workload at SS | none | running when these figures were written | 106.0 mW, 77.5 mW of it in the macros (estimate) | `make power-ss` |
+| power, workload at SS | none | 108.9 mW, 77.5 mW of it in the macros (estimate) | 106.0 mW, 77.5 mW of it in the macros (estimate) | `make power-ss` |
 | DRC, LVS | no class beyond a stock block's | drc, lvs and routing pass, 0 violations of the router's checker | drc, lvs and routing pass, 0 violations of the router's checker | sign-off drc, lvs, routing |
 | hand-off views read back | every view | 73 checks pass, the unconstrained counts equal the integration notes' (77 gates, 14,396 flops, 22,970 endpoints), and the bad views fail | 73 checks pass; the bad views fail | `make handoff check-views` |
 | manufacturability rules | zero violations | zero | 0 clock trunk shapes below M6, 0 padding, 0 on reserved M7 tracks | `make check-rules` |
@@ -196,8 +196,6 @@ Open, each with its row in `signoff/pending` where the project keeps one:
   corners and count every port budget from one reference register chosen
   for both, while sign-off picks one per corner, so the stages read port
   paths up to about 3 ps better than sign-off does.
-- `make power-ss` was still running on flow run 15 when this README was
-  written, so release 2.0 has no power figure at SS.
 - Release 2.0 carries no spare cells and no metal-set revision field, which
   release 1.2 added by an ECO on release 1.1's routed block.
 - With 32 x 32 windows the side jobs, not the splats, set the pace, at
