@@ -41,8 +41,13 @@ if { $step == "flow" } {
   source flow/load.tcl
   read_design $database
   set ::clock_tree_built 1
+  if { [info exists ::env(COMPARE_REFERENCE_LIMIT)] } {
+    namespace eval ::port_reference [list variable limit $::env(COMPARE_REFERENCE_LIMIT)]
+  }
   read_constraints compare
-  puts "reference registers: [lsort [array names ::clock_arrival::chosen]]"
+  foreach clock [lsort [array names ::port_reference::chosen]] {
+    puts "reference of $clock: $::port_reference::chosen($clock)"
+  }
   set_parasitics
   foreach corner [dict keys $corner_process] {
     read_spef -corner $corner $parasitics

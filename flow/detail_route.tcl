@@ -16,6 +16,7 @@ set held [hold_clock_trunks]
 puts "clock trunk nets held: $held"
 
 set_routing_layers -signal M2-M7 -clock [join $clock_trunk_layers -]
+set_thread_count $::env(ROUTE_THREADS)
 detailed_route \
   -output_drc $reports/detail_route_drc.rpt \
   -drc_report_iter_step 5 \

@@ -9,6 +9,10 @@ flow_default_goal := $(.DEFAULT_GOAL)
 FLOW_HOME ?= /opt/orfs/flow
 FLOW_BUILD ?= build/flow
 NUM_CORES := 8
+# Detailed routing runs alone and scales with threads, so it takes all but
+# one core of the machine; every other stage keeps NUM_CORES. Both are
+# fixed, so that a run repeats exactly.
+ROUTE_THREADS := 14
 OPENROAD ?= openroad
 PYTHON ?= python3
 PYTHON_EXE ?= python3
@@ -28,7 +32,8 @@ FLOW_SDC ?= $(shell $(PYTHON) -c 'import json; print(json.load(open("$(DESIGN_JS
 # line. DFFHQx4 has no scan twin.
 SYNTH_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
 
-STAGE_ENV = FLOW_PLATFORM=$(PLATFORM_COPY) FLOW_BUILD=$(FLOW_BUILD) FLOW_SDC=$(FLOW_SDC) NUM_CORES=$(NUM_CORES)
+STAGE_ENV = FLOW_PLATFORM=$(PLATFORM_COPY) FLOW_BUILD=$(FLOW_BUILD) FLOW_SDC=$(FLOW_SDC) NUM_CORES=$(NUM_CORES) \
+	ROUTE_THREADS=$(ROUTE_THREADS)
 run_stage = mkdir -p $(LOGS) && $(STAGE_ENV) $(OPENROAD) -exit -no_init -no_splash -threads $(NUM_CORES) \
 	-log $(LOGS)/$(1).log flow/$(1).tcl
 stamp = flow/stamp.sh $(1) $(2)

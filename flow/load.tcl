@@ -26,7 +26,8 @@ set stream [open $macro_lib(fast) w]
 puts -nonewline $stream [regsub {library\s*\(\s*fakeram7_128x64\s*\)} $typical {library(fakeram7_128x64_fast)}]
 close $stream
 # A session may load one corner (FLOW_CORNERS), as sign-off does. With both
-# loaded, the port budgets count from one register chosen for both corners.
+# loaded, the constraints count each port budget from the register that
+# sign-off picks at each corner (constraints/timewarp.tcl, port_reference).
 set corner_process {slow SS fast FF}
 if { [info exists ::env(FLOW_CORNERS)] } {
   set corner_process [dict filter $corner_process key {*}$::env(FLOW_CORNERS)]
