@@ -17,7 +17,11 @@ Every figure measured on the layout comes from flow run 15
 (runs/release_run_2_0_slew.rst), the latest complete layout of release 2.0,
 and the text or the table title names that run.
 Figures that rest on the typical-only model of the bank macro are marked as
-estimates. Release 2.0 is signed off, and what sign-off leaves unchecked is
+estimates. Release 2.0 is not signed off: no ``make signoff`` from an
+empty build folder at one commit has run with the flow as it stands, whose
+port budget handling (section "What was not checked") changes every stage
+from the clock tree on, so the signed-off layout will differ from flow run
+15's and these figures will be replaced. What sign-off leaves unchecked is
 listed in section "What was not checked".
 
 Releases 1.0 to 1.2 are built from a checkout of commit dde49b7, and the
@@ -759,18 +763,21 @@ reach 0.240 um past the south edge of the die.
 What was not checked
 --------------------
 
-Release 2.0 is signed off on flow run 15. Sign-off's electrical check
-finds no pin over the 320 ps slew limit, but the worst pin at SS
-(``fanout_buffer_308/A``, 319.5 ps) is within 0.5 ps of it. Its routing
-check finds no marker.
+Release 2.0 is not signed off. Flow run 15's ``make signoff`` gave
+``SIGNOFF PASS timewarp: 28 passed`` on a build folder that runs at three
+commits had made, and ``make compare-timing`` failed on it: the flow's
+sessions, which load SS and FF together, counted every port budget from
+one reference register for both corners and read the ``s_hist_tvalid``
+path into the tile mover 3.1 ps better than sign-off. The flow's
+constraints now count each port from the reference that sign-off uses at
+each corner (exact at SS for setup and at FF for hold, at most 2 ps off at
+the other corner), and ``make compare-timing`` on flow run 15's layout
+with them finds 0 of 60 worst paths more than 2 ps apart. The hand-off
+SDCs are written one corner a session and were never affected.
 
-``make compare-timing`` fails on flow run 15. It finds 1 of 61 worst paths
-more than 2 ps apart, from the ``s_hist_tvalid`` port into the tile mover
-(``u_mover.fill[1]``), where the flow reads 13.9 ps of setup slack at SS and
-sign-off 10.8 ps. The mode view, which times one corner in each session as
-sign-off does, agrees with sign-off on all 61 paths. The difference lies
-in the flow's view, which counts the port budgets from one reference
-register for both corners, and sign-off's figure is the one that holds.
+On flow run 15 sign-off's electrical check finds no pin over the 320 ps
+slew limit, but the worst pin at SS (``fanout_buffer_308/A``, 319.5 ps) is
+within 0.5 ps of it. Its routing check finds no marker.
 
 On flow run 15 hold is met by 5.9 ps at FF inside the block, on a path
 from a slot's write flag into the read-valid flag of bank pair 5. A top

@@ -85,11 +85,20 @@ section "Tile flow and throughput").
 Sign-off state
 --------------
 
-Release 2.0 is signed off: ``make signoff SIGNOFF_RECORD=--record`` on
-flow run 15 ended with ``SIGNOFF PASS timewarp: 28 passed``, and runs/signoff.csv
-holds its figures. Every own step passed but ``make compare-timing``
-(below), the manufacturability rule check at zero, ``make check-clock``
-and ``make check-views`` among them.
+Release 2.0 is not signed off. It is signed off once one ``make signoff
+SIGNOFF_RECORD=--record`` from a clean checkout with an empty build folder,
+at one commit, gives ``SIGNOFF PASS`` and every own step passes, and no such
+run has been made with the flow as it stands. Since commit c84dcee the
+flow's two-corner sessions count each port budget from the reference that
+sign-off uses at each corner (below), which changes every stage from the
+clock tree on, so the layout below is not the one that will be signed off.
+
+The figures are those of flow run 15 (runs/release_run_2_0_slew.rst), the
+latest complete layout. Its ``make signoff SIGNOFF_RECORD=--record`` ended
+with ``SIGNOFF PASS timewarp: 28 passed`` and wrote runs/signoff.csv, and
+with ``signoff steps: 21 passed, 1 failed``: ``make compare-timing`` found
+1 of 61 worst paths 3.1 ps apart from sign-off. Its build folder was made
+by runs at three commits.
 
 .. list-table::
    :header-rows: 1
@@ -141,23 +150,32 @@ the loads of such a net by location and buffers the rest, and routes the
 block again. The clock trunk stage kept 45 nm from other nets on M4 and
 M5, 3 nm short of the end-of-line keep-out, and now keeps 50 nm.
 
+Port budgets in the flow: sign-off times one corner a session and counts
+each port budget from the register nearest the mean clock arrival at that
+corner, while the flow's stages load SS and FF together. They used to
+count from one register chosen for both corners, and read port paths up
+to 3.1 ps better than sign-off (flow run 15: ``s_hist_tvalid`` into the
+tile mover). The constraints now find the registers that sign-off picks at
+SS and at FF, and count each port from one register with shifts that meet
+SS's reference on ``-max`` and FF's on ``-min``, since OpenSTA keeps one
+reference pin for each port and clock edge. Setup at FF and hold at SS are
+then off by at most 2 ps, or the session stops; on flow run 15's layout
+the register chosen is 0.8 ps off. ``make compare-timing`` on that layout
+with these constraints finds 0 of 60 worst paths more than 2 ps apart
+(worst 0.6 ps).
+
 Listed misses
 -------------
 
 Each has a row in ``signoff/pending`` where it is open.
 
-- Synthesis to global routing of flow run 15 are flow run 14's, built at
-  commit 9348904 from an empty build folder; the stages from the clock
-  trunks on ran again on that build folder. Release 2.0 has not been
-  built from an empty folder in one run.
+- Release 2.0 is not signed off: no ``make signoff`` from an empty build
+  folder at one commit has run with the flow as it stands (row
+  ``release_run``).
 - The ECO stage after the slew repair still swaps cells only, so a hold
   miss left after routing has no repair in the flow.
 - The worst signal slew is 319.5 ps against the 320 ps limit, at the input
   of a fanout tree buffer, so the margin is small.
-- ``make compare-timing``: 1 of 61 worst paths is 3.1 ps apart from
-  sign-off, from the ``s_hist_tvalid`` port into the tile mover, because
-  the flow's sessions count the port budgets from one reference register
-  for both corners.
 - No spare cells and no metal-set revision field (release 1.2's).
 - With 32 x 32 windows the side jobs set the pace at about 525 cycles a
   tile, so the swaps there cost more than 4 cycles. The target holds.

@@ -17,29 +17,37 @@ runs/timewarp_trunks_2_0.png shows its clock trunk nets by layer.
 runs/timewarp_routed.png and runs/timewarp_trunks.png are the same of flow
 run 10, release 1.0.
 
-**Status: release 2.0 signed off** (`SIGNOFF PASS timewarp: 28 passed`,
-flow run 15). Release 2.0 is a new layout of changed RTL on the outline
-fixed at RTL freeze (234.900 x 156.600 um, 36,785 um2). The next tile's
-splat now follows the last beat of the tile before after 4 idle cycles
-instead of 17, so the engine holds 1.8 pixels per clock with a 34 x 32
-window on every tile, and release 1.1's stale history rule is part of the
-RTL. `ID` reads 0x5457_0200. doc/release_2.0.rst is its release note and
-doc/integration.rst its integration notes. `make signoff` builds the block
-to GDS and runs the whole `signoff run` and the project's own scripts.
+**Status: release 2.0 not signed off.** It is signed off once one `make
+signoff SIGNOFF_RECORD=--record` from a clean checkout with an empty build
+folder, at one commit, gives `SIGNOFF PASS` and every own step passes. No
+such run has been made with the flow as it stands: the port budget mend
+below changes every stage from the clock tree on, so release 2.0 has no
+signed-off layout yet. The latest complete layout is flow run 15's
+(runs/release_run_2_0_slew.rst), whose `make signoff` gave `SIGNOFF PASS
+timewarp: 28 passed` and `signoff steps: 21 passed, 1 failed` (`make
+compare-timing`), on a build folder that runs at three commits had made.
 
-Flow run 14 (runs/release_run_2_0.rst) built release 2.0 from an empty
-build folder at commit 9348904 and failed sign-off on 83 slew pins and 9
-M5 end-of-line markers between clock trunk nets. Flow run 15
-(runs/release_run_2_0_slew.rst) mended both on run 14's build folder: the
-trunk stage of commit 85965c5 and detailed routing ran again, then the new
-slew repair stage, the ECO, finish and GDS of commit 39852e6, and `make
-signoff SIGNOFF_RECORD=--record` at commit 5a2b27e, which recorded release
-2.0's figures in runs/signoff.csv. Synthesis to global routing are run 14's
-(their inputs are unchanged since 9348904), so release 2.0 has not yet been
-built in one run from an empty folder at one commit. That `make
-signoff` ended with `signoff steps: 21 passed, 1 failed`: `make
-compare-timing` fails on one port path that the flow times 3.1 ps better
-than sign-off (open, below).
+Release 2.0 is a new layout of changed RTL on the outline fixed at RTL
+freeze (234.900 x 156.600 um, 36,785 um2). The next tile's splat follows
+the last beat of the tile before after 4 idle cycles, so the engine holds
+1.8 pixels per clock with a 34 x 32 window on every tile, and release 1.1's
+stale history rule is part of the RTL. `ID` reads 0x5457_0200.
+doc/release_2.0.rst is its release note and doc/integration.rst its
+integration notes. `make signoff` builds the block to GDS and runs the
+whole `signoff run` and the project's own scripts.
+
+Port budgets in the flow: the stages load the slow and fast corners in one
+session, while sign-off times one corner a session and counts each port
+budget from the register nearest the mean clock arrival at that corner.
+The constraints (constraints/timewarp.tcl, `port_reference`) give a
+two-corner session the registers that sign-off picks at SS and at FF, and
+count each port from one register with shifts that meet SS's reference on
+`-max` and FF's on `-min`; setup at FF and hold at SS are then off by at
+most 2 ps, or the session stops. A one-corner session, sign-off's among
+them, reads the constraints as before. `make compare-timing` on flow run
+15's layout with the constraints of commit c84dcee finds 0 of 60 worst
+paths more than 2 ps apart (worst 0.6 ps), against 1 of 61 at 3.1 ps with
+the one reference of before.
 
 Releases 1.0 and 1.1 are signed off (flow runs 10 and 11), and release 1.2
 (spare cells and a metal-set revision field, flow runs 12 and 13) was built
@@ -55,7 +63,8 @@ metal-set revision field.
 
 Release 2.0 figures are from flow run 15 (runs/release_run_2_0_slew.rst),
 the layout of commit 9348904's RTL with the flow scripts of commit 39852e6,
-and the bench figures from the sources of the last commit. Release 1.0 figures are from flow run 10 at
+which is not a signed-off layout (status above), and the bench figures from
+the sources of the last commit. Release 1.0 figures are from flow run 10 at
 commit 693034f (RTL of e8b0087), repeated by flow runs 11 and 13; releases
 1.1 and 1.2 match them except where doc/release_1.1.rst and
 doc/release_1.2.rst say otherwise.
@@ -82,7 +91,7 @@ doc/release_1.2.rst say otherwise.
 | SLVT share of cells | at most 28% | 13.5% | 12.9% | `make check-clock` |
 | scan enable settling at the shift period, SS, and its hold against the last shift edge, SS and FF | slack at least 0 | +4,352.3 ps, 16,355 of 16,355 SE pins; hold +117.2 ps at SS, +99.5 ps at FF | +4,358.7 ps, 15,195 of 15,195 SE pins; hold +108.0 ps at FF | `make check-scan-enable` |
 | port budgets, drivers, loads, derates, exceptions | as the limits file | pass | pass | sign-off sdc, constrained, exceptions |
-| flow timing against sign-off's, worst paths of each mode | within 2 ps | **1 of 61 paths apart**, by 3.1 ps: a tile mover input from the `s_hist_tvalid` port, which the flow times 3.1 ps better than sign-off (open, signoff/pending) | 0 of 60 paths apart | `make compare-timing` |
+| flow timing against sign-off's, worst paths of each mode | within 2 ps | 0 of 60 paths apart, worst 0.6 ps, with the constraints of commit c84dcee on flow run 15's layout; **1 of 61 apart** (3.1 ps, from the `s_hist_tvalid` port) in flow run 15's own `make signoff`, with the one reference register of before | 0 of 60 paths apart | `make compare-timing` |
 | outline | 1.5:1, wide side east-west, 52% starting utilization, fixed at RTL freeze, at most 36,786 um2 | 234.900 x 156.600 um, 36,785 um2, the outline fixed at RTL freeze; 54.76% starting utilization | 234.900 x 156.600 um, 36,785 um2, 52.02% | `make check-floorplan`, sign-off goals |
 | pin edges and counts | 132 W, 68 E, 284 N, 35 S | met | met | `make check-floorplan` |
 | size | about 50,000 placed instances (plan corrected to about 95,000 cells), synthesized ceiling 100,000 | 94,903 synthesized; 112,833 routed instances | 87,848 synthesized; 103,730 routed instances | sign-off size, doc/plan.rst "Size by unit" |
@@ -140,7 +149,7 @@ pytest runs its unit tests (`.ci/run` installs it).
 | command | what it does |
 |---|---|
 | `make ci` | the test command: model tests and case check, `signoff run --only lock,design,bench,mutants,coverage`, the buffer hand-over check on every bench run, the workload at `PIPES` = 16, the reset handshake testbench at both ends of the clock ratio range, the flow through global placement, the floorplan check on the placed design, and `signoff run --early` on it |
-| `make signoff` | release 2.0: the flow to GDS, then the whole `signoff run` and every own script below, with a count of passed and failed steps (about five and a half hours on 8 threads, four and a half of them to GDS); `SIGNOFF_RECORD=--record` makes the sign-off run write runs/signoff.csv |
+| `make signoff` | release 2.0: the flow to GDS, then the whole `signoff run` and every own script below, with a count of passed and failed steps (about five hours: the stages on 8 threads and detailed routing on 14, about four hours to GDS, then the sign-off run beside the own steps, and the hand-off, comparison and SS power chains side by side); `SIGNOFF_RECORD=--record` makes the sign-off run write runs/signoff.csv |
 | `make gds` | synthesis, floorplan, taps, power grid, scan, placement with high-fanout trees, clock tree, global routing, clock trunk routing, detailed routing, slew repair, ECO, fill, final views and GDS |
 | `make check-rules` | the manufacturability rule check on the routed database (`check-rules-bad` plants one violation of each rule and must see all three) |
 | `make check-clock` | clock insertion delay at SS to every sink and the SLVT share (`check-clock-bad` must fail on a weakened root and extra SLVT) |
@@ -167,35 +176,25 @@ clock-slew script; sign-off's clocks check measures clock-pin slew at TT.
 
 ## Closed and open items
 
-Closed on flow runs 14 and 15 (release 2.0): a swap costs 4 idle cycles
-with 34 x 32 windows (1.8408 pixels per clock on the bench's sideways case,
-1.8532 on the workload), with the hand-over rules held by logic: a splat
-starts only once every resolve read and history write of the side job
-before it has been served, the side job only once the tile before has left
-the pipes, and a tile start that copies a new frame set waits for that too
-(bench `commit`). The buffer hand-over check passes on every bench run.
-The plan's throughput table, the model's estimate and the interface
-specification's tile sequence agree with the bench. Release 2.0 is signed
-off on flow run 15, on the outline fixed at RTL freeze: the slew repair
-stage cleared run 14's 83 slew pins, the trunk stage's wider spacing on M4
-and M5 its 9 end-of-line markers, and the integration notes and the
-hand-off check's unconstrained counts are written for release 2.0.
+Closed (release 2.0): a swap costs 4 idle cycles with 34 x 32 windows
+(1.8408 pixels per clock on the bench's sideways case, 1.8532 on the
+workload), with the hand-over rules held by logic: a splat starts only once
+every resolve read and history write of the side job before it has been
+served, the side job only once the tile before has left the pipes, and a
+tile start that copies a new frame set waits for that too (bench
+`commit`). The buffer hand-over check passes on every bench run. The plan's
+throughput table, the model's estimate and the interface specification's
+tile sequence agree with the bench. The flow's sessions count the port
+budgets from sign-off's reference at each corner (status above).
 
 Open, each with its row in `signoff/pending` where the project keeps one:
 
-- Release 2.0's synthesis to global routing come from flow run 14 and the
-  later stages from flow run 15 on the same build folder, so it has not
-  been built from an empty folder in one run (about four and a half hours
-  to GDS on 8 threads with the slew repair stage).
-- The worst signal slew is 319.5 ps against the 320 ps limit at SS, at the
-  input of a fanout tree buffer.
-- `make compare-timing` on flow run 15: 1 of 61 worst paths is 3.1 ps
-  apart from sign-off, into the tile mover from the `s_hist_tvalid` port
-  (flow 13.9 ps of setup slack, sign-off 10.8 ps). The step's one-corner
-  sessions equal sign-off on all 61 paths. The flow's sessions load both
-  corners and count every port budget from one reference register chosen
-  for both, while sign-off picks one per corner, so the stages read port
-  paths up to about 3 ps better than sign-off does.
+- Release 2.0 is not signed off: no `make signoff` from an empty build
+  folder at one commit has run with the flow as it stands (row
+  `release_run`). Such a run takes about five hours on this machine, four
+  of them to GDS.
+- On flow run 15 the worst signal slew is 319.5 ps against the 320 ps limit
+  at SS, at the input of a fanout tree buffer.
 - Release 2.0 carries no spare cells and no metal-set revision field, which
   release 1.2 added by an ECO on release 1.1's routed block.
 - With 32 x 32 windows the side jobs, not the splats, set the pace, at
