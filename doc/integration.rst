@@ -13,15 +13,14 @@ These notes are for release 2.0, the layout of the main tree, whose ``ID``
 register reads 0x5457_0200. Its RTL changes are listed in the release 2.0
 notes (doc/release_2.0.rst, section "What changed"). The outline and the
 pins are those of release 1.0, and so are the port budgets and the resets.
-Every figure measured on the layout comes from flow run 15
-(runs/release_run_2_0_slew.rst), the latest complete layout of release 2.0,
+Every figure measured on the layout comes from flow run 16
+(runs/release_run_2_0_clean.rst), the latest complete layout of release 2.0,
 and the text or the table title names that run.
 Figures that rest on the typical-only model of the bank macro are marked as
-estimates. Release 2.0 is not signed off: no ``make signoff`` from an
-empty build folder at one commit has run with the flow as it stands, whose
-port budget handling (section "What was not checked") changes every stage
-from the clock tree on, so the signed-off layout will differ from flow run
-15's and these figures will be replaced. What sign-off leaves unchecked is
+estimates. Release 2.0 is not signed off: flow run 16, the one ``make
+signoff`` from an empty build folder at one commit, failed sign-off's
+routing check on one marker (section "What was not checked"), so a layout
+handed over from it carries that marker. What sign-off leaves unchecked is
 listed in section "What was not checked".
 
 Releases 1.0 to 1.2 are built from a checkout of commit dde49b7, and the
@@ -41,7 +40,7 @@ has no layout for the bank macro, so its cell is empty in the GDS and the
 SoC must fill its 16 instances with the macro's own layout. The Liberty
 views and the hand-off SDC carry no OCV derate or clock uncertainty, so the
 SoC applies its own. ``make check-views`` reads every view back, and on
-flow run 15 all 73 of its view checks pass.
+flow run 16 all 73 of its view checks pass.
 
 Pins
 ----
@@ -51,7 +50,7 @@ track), in one group for each interface. The abstract LEF and the DEF
 (section ``PINS``) give the exact coordinates. The table gives the span of
 each group along its edge, measured from the south-west corner of the die.
 
-.. list-table:: Pin groups, DEF of flow run 15
+.. list-table:: Pin groups, DEF of flow run 16
    :header-rows: 1
    :widths: 34 10 9 9 38
 
@@ -129,7 +128,7 @@ latest figures are late arrivals with the 5% late derate. The port budgets
 count from the mean arrival that sign-off computes in its own session, given
 here as the port reference.
 
-.. list-table:: Register clock arrivals, flow run 15
+.. list-table:: Register clock arrivals, flow run 16
    :header-rows: 1
 
    * - clock
@@ -142,54 +141,54 @@ here as the port reference.
    * - ``clk_core``
      - SS
      - 15,302
-     - 225.9
-     - 291.4
+     - 225.6
+     - 291.7
      - 329.7
-     - 270.1
+     - 270.4
    * - ``clk_core``
      - TT
      - 15,302
-     - 180.2
-     - 230.8
+     - 180.8
+     - 231.0
      - 273.1
-     - 214.4
+     - 214.6
    * - ``clk_core``
      - FF
      - 15,302
-     - 156.6
-     - 200.3
+     - 157.1
+     - 200.5
      - 246.7
-     - 186.4
+     - 186.5
    * - ``clk_ring``
      - SS
      - 976
-     - 84.6
-     - 106.6
-     - 115.7
-     - 97.8
+     - 84.5
+     - 106.5
+     - 113.9
+     - 97.7
    * - ``clk_ring``
      - TT
      - 976
-     - 64.3
-     - 81.2
-     - 90.3
-     - 74.7
+     - 64.1
+     - 81.1
+     - 87.8
+     - 74.6
    * - ``clk_ring``
      - FF
      - 976
-     - 54.1
-     - 68.5
-     - 78.4
-     - 63.3
+     - 54.0
+     - 68.4
+     - 75.2
+     - 63.2
 
 The bank macros are clocked earlier than the registers on purpose. Their
 inputs need 50 ps of hold, and the read path has slack to give, so their
 clock pins hang on earlier taps of the tree. The lead is the register mean
 minus the macro mean, and the macro figures are late arrivals. The plan
-asks for a lead of 50 +/- 10 ps at SS on every macro, and on flow run 15
-the 16 macros have 43.9 to 59.2 ps (``make check-clock``).
+asks for a lead of 50 +/- 10 ps at SS on every macro, and on flow run 16
+the 16 macros have 44.2 to 60.0 ps (``make check-clock``).
 
-.. list-table:: Bank macro clock arrivals, flow run 15
+.. list-table:: Bank macro clock arrivals, flow run 16
    :header-rows: 1
 
    * - corner
@@ -198,20 +197,20 @@ the 16 macros have 43.9 to 59.2 ps (``make check-clock``).
      - latest macro (ps)
      - lead over the registers (ps)
    * - SS
-     - 232.3
-     - 240.5
+     - 231.8
+     - 240.7
      - 247.5
      - 51.0
    * - TT
-     - 185.7
-     - 190.9
+     - 185.4
+     - 191.1
      - 197.6
-     - 39.8
+     - 39.9
    * - FF
-     - 160.1
-     - 165.9
+     - 159.8
+     - 166.0
      - 172.3
-     - 34.4
+     - 34.5
 
 The two clocks are asynchronous. ``clk_core`` runs at 1.0 GHz and
 ``clk_ring`` at 100 MHz, and both run at 100 MHz in scan shift. The nominal
@@ -298,8 +297,8 @@ never change before it.
 The budget applies in both directions of an interface, to inputs as input
 delay and to outputs as output delay. Every input, clocks and resets
 included, is timed as driven by a ``BUFx4_ASAP7_75t_R``, and every output
-drives 5 fF. On flow run 15 the registers on port paths sit within 34.1 ps
-of the mean clock arrival at SS and within 41.9 ps at FF (sign-off's port
+drives 5 fF. On flow run 16 the registers on port paths sit within 33.8 ps
+of the mean clock arrival at SS and within 41.8 ps at FF (sign-off's port
 skew), and sign-off times each of them at its own arrival.
 
 Resets
@@ -375,7 +374,7 @@ the ``clk_ring`` flops, so no chain mixes domains. In shift mode
 ``scan_en`` must be held low. Every clock gate takes ``scan_en`` as its test
 enable, so the gates are open during shift.
 
-.. list-table:: Scan chains, flow run 15
+.. list-table:: Scan chains, flow run 16
    :header-rows: 1
 
    * - chains
@@ -414,10 +413,11 @@ edges of the two clocks aligned at their pins. Its rise before the next
 shift follows a capture edge in the same way.
 
 ``scan_en`` has the shift budget of every port, counted from the
-``clk_core`` reference edge (section "Port budgets"). On flow run 15 the
-reference at SS is the register ``u_resolve/slot_word[1014]``, at 292.2 ps
-late and 247.9 ps early arrival, and at FF it is
-``gen_pair[1].u_pair/gen_slot[3].slot_data[36]``, at 200.2 ps and 172.6 ps.
+``clk_core`` reference edge (section "Port budgets"). On flow run 16 the
+reference at SS is the register
+``gen_pair[0].u_pair/gen_slot[1].slot_data[27]``, at 291.7 ps late and
+249.1 ps early arrival, and at FF it is
+``gen_pipe[2].u_rmw/t_word_color[14]``, at 200.4 ps and 172.7 ps.
 The maximum of 50% of the period lets ``scan_en`` arrive 5,000 ps after that
 edge, and the step times this for setup against the capture edge. The
 minimum of 0 lets it change at the reference edge itself, and the step
@@ -436,12 +436,12 @@ The port is driven by a ``BUFx4_ASAP7_75t_R``, and the paths carry the
 The step fails on a negative setup or hold slack, and also when the number
 of SE pins that it times for setup or for hold differs from the number in
 the netlist. ``make check-scan-enable-bad`` must fail on three copies, and
-on flow run 15 it does: limits with a maximum of 95% (setup slack
--147.7 ps), limits with a minimum of -10%, so that ``scan_en`` may change
-1,000 ps before the reference edge (hold slack -882.8 ps, setup still
+on flow run 16 it does: limits with a maximum of 95% (setup slack
+-143.4 ps), limits with a minimum of -10%, so that ``scan_en`` may change
+1,000 ps before the reference edge (hold slack -880.3 ps, setup still
 passing), and a database with one SE pin cut from the tree.
 
-.. list-table:: Scan enable timing, flow run 15
+.. list-table:: Scan enable timing, flow run 16
    :header-rows: 1
    :widths: 34 66
 
@@ -453,31 +453,31 @@ passing), and a database with one SE pin cut from the tree.
    * - ``scan_en`` tree
      - 550 buffers, every net extracted
    * - latest arrival at an SE pin, SS
-     - 5,659.0 ps after the edge, which is 366.7 ps after the budget
-       (``gen_pipe[7].u_rmw/w_depth[1]``)
+     - 5,660.0 ps after the edge, which is 368.3 ps after the budget
+       (``gen_pair[7].u_pair/gen_slot[1].slot_data[123]``)
    * - worst setup slack, SS
-     - +4,352.3 ps (``u_desc_fifo/entry[68]``, on ``clk_ring``)
+     - +4,356.6 ps (``u_ring/desc_write_byte[4]``, on ``clk_ring``)
    * - worst setup slack at a clock gate, SS
-     - +4,377.1 ps (``u_resolve/u_clock_gate.u_icg``)
+     - +4,376.1 ps (``u_resolve/u_clock_gate.u_icg``)
    * - earliest arrival at an SE pin, FF
-     - 307.7 ps after the edge (``gen_pipe[7].u_rmw/r_step[15]``)
+     - 308.5 ps after the edge (``gen_pipe[7].u_rmw/r_step[15]``)
    * - worst hold slack, SS
-     - +117.2 ps (``gen_pipe[7].u_rmw/r_step[16]``, on ``clk_core``)
+     - +119.7 ps (``gen_pipe[7].u_rmw/r_step[16]``, on ``clk_core``)
    * - worst hold slack, FF
-     - +99.5 ps (``gen_pipe[7].u_rmw/r_step[16]``, on ``clk_core``)
+     - +100.6 ps (``gen_pipe[7].u_rmw/r_step[16]``, on ``clk_core``)
    * - worst hold slack at a clock gate, FF
-     - +182.9 ps (``gen_pipe[1].u_rmw/gen_queue[0].gen_slot[0].u_clock_gate.u_icg``)
+     - +181.1 ps (``gen_pipe[1].u_rmw/gen_queue[0].gen_slot[0].u_clock_gate.u_icg``)
 
 For setup the ``clk_ring`` flops are the tightest, because their clock
 arrives about 204 ps before that of the ``clk_core`` reference, from which
 the budget counts. With this clocking, ``scan_en`` may reach its pin as
-late as 9,352 ps after the reference edge. For hold the ``clk_core`` flops
+late as 9,357 ps after the reference edge. For hold the ``clk_core`` flops
 are the tightest, and FF is the worst corner. There a change at the
-reference edge leaves the port at 172.6 ps and reaches
-``gen_pipe[7].u_rmw/r_step[16]`` through three buffers at 307.7 ps. That
-flop's clock arrives at 201.4 ps, and with the 8 ps uncertainty and its
-hold time of -1.1 ps the pin needs the change no earlier than 208.2 ps.
-``scan_en`` may therefore change as early as 99.5 ps before the reference
+reference edge leaves the port at 172.7 ps and reaches
+``gen_pipe[7].u_rmw/r_step[16]`` through three buffers at 308.5 ps. That
+flop's clock arrives at 201.0 ps, and with the 8 ps uncertainty and its
+hold time of -1.1 ps the pin needs the change no earlier than 207.9 ps.
+``scan_en`` may therefore change as early as 100.6 ps before the reference
 edge, so the SoC's minimum of 0 keeps that much margin.
 
 Clock gates in shift mode
@@ -491,7 +491,7 @@ through a gate whose SE is held at 1. A timer that reads the hand-off
 netlist, SPEF and shift-mode SDC with the kit's Liberty therefore gives the
 registers behind the 77 gates no rising edge, so they are neither launched
 nor captured, and ``check_setup`` reports 22,970 unconstrained endpoints at
-every corner on flow run 15 (``make check-views`` prints that count for
+every corner on flow run 16 (``make check-views`` prints that count for
 each shift SDC).
 
 ``make check-views`` also counts them, in a step of its own that runs
@@ -503,10 +503,10 @@ clock buffers to the flops that it clocks, and sorts every endpoint that
 gate explains, and when the number of held gates, of flops behind them or
 of unconstrained endpoints differs from the figures here. ``make
 check-unconstrained-bad`` states no unconstrained endpoint, and the step
-fails on that count, as it must. On flow run 15 the step explains every
+fails on that count, as it must. On flow run 16 the step explains every
 endpoint, and the gates clock 14,396 of the 16,278 flops.
 
-.. list-table:: Flops behind the held clock gates, flow run 15
+.. list-table:: Flops behind the held clock gates, flow run 16
    :header-rows: 1
    :widths: 40 8 14 12 12 14
 
@@ -575,14 +575,14 @@ every ``m_hist`` output, ``m_warp_tvalid``, ``tuser`` and ``tlast`` with
 Sign-off times all of them. It reads its own copy of the sequential
 libraries with that condition taken off the clock gate's arc, as the
 block's flow also does, so the clock passes every gate in shift.
-On flow run 15 its shift mode clocks all 16,294 register and macro clock
+On flow run 16 its shift mode clocks all 16,294 register and macro clock
 pins, finds no unconstrained endpoint, and times each of the 22,970
 endpoints for setup and hold at SS, TT and FF. Among them the worst hold slack at SS is
-+18.2 ps, into the SI pin of ``gen_pipe[3].u_rmw/r_word_color[21]``, and
++19.2 ps, into the SI pin of ``gen_pipe[5].u_rmw/d_color[15]``, and
 that is the worst hold slack of the whole shift mode at SS. At FF their
-worst is +8.6 ps, into the SI pin of ``gen_pair[5].u_pair/queue_get[1]``
+worst is +8.0 ps, into the SI pin of ``gen_pair[5].u_pair/queue_get[1]``
 (``make compare-timing``). Their setup slack is at least the worst of the
-shift mode, +526.0 ps at SS.
+shift mode, +524.1 ps at SS.
 
 The SoC's timer must therefore let a clock gate pass the clock in shift
 mode, and must not set these registers aside as false paths, since the
@@ -609,7 +609,7 @@ the same register in both, so only the ``clk_core`` budgets move. The
 table gives the arrivals with the three decimals of the SDC files, from
 which the offsets are computed.
 
-.. list-table:: Shift hand-off SDC references, flow run 15
+.. list-table:: Shift hand-off SDC references, flow run 16
    :header-rows: 1
    :widths: 8 32 20 20 20
 
@@ -619,20 +619,20 @@ which the offsets are computed.
      - sign-off's reference, late and early (ps)
      - offset, late and early (ps)
    * - SS
-     - ``gen_lane[1].u_lane/ty_held[3]``
-     - 293.071, 251.177
-     - 292.236, 247.932
-     - 0.8, 3.2
+     - ``gen_pipe[6].u_rmw/queue_valid[0]``
+     - 291.547, 252.624
+     - 291.718, 249.053
+     - -0.2, 3.6
    * - TT
-     - ``gen_lane[0].u_lane/tx_held[2]``
-     - 236.840, 203.742
-     - 230.428, 198.331
-     - 6.4, 5.4
+     - ``u_xbar.splat_valid[7]``
+     - 235.798, 204.917
+     - 231.199, 198.039
+     - 4.6, 6.9
    * - FF
-     - ``u_tile_ctrl.tx[13]``
-     - 209.779, 180.617
-     - 200.156, 172.577
-     - 9.6, 8.0
+     - ``u_desc_fifo/desc_data[100]``
+     - 209.884, 180.677
+     - 200.428, 172.666
+     - 9.5, 8.0
 
 Each input delay of the hand-off SDC is the budget plus the reference
 arrival, and each output delay is the budget less it, with the late arrival
@@ -650,26 +650,29 @@ section "Port budgets" (pixels, history, warped pixels and scan chains 0 to
      - shift hand-off SDC against sign-off
      - effect for the SoC
    * - input maximum (5,000 ps)
-     - the inputs may arrive 0.8 to 9.6 ps later
-     - optimistic: the SoC may deliver up to 9.6 ps later than sign-off
-       timed. Sign-off's worst shift setup slack on flow run 15, +526.0 ps
-       at SS, covers it.
+     - the inputs may arrive up to 9.5 ps later at TT and FF, and must
+       arrive 0.2 ps earlier at SS
+     - optimistic at TT and FF: the SoC may deliver up to 9.5 ps later than
+       sign-off timed. Sign-off's worst shift setup slack on flow run 16,
+       +524.1 ps at SS, covers it. At SS the SDC is 0.2 ps pessimistic.
    * - input minimum (0 ps)
-     - the inputs must hold 3.2 to 8.0 ps longer
+     - the inputs must hold 3.6 to 8.0 ps longer
      - pessimistic: the SoC holds its inputs up to 8.0 ps longer than the
        block needs.
    * - output maximum (5,000 ps)
-     - the outputs may arrive 0.8 to 9.6 ps later, and the SoC's part of
-       the path is that much shorter
-     - pessimistic: the SoC times the block's outputs up to 9.6 ps later
-       than sign-off guarantees.
+     - the outputs may arrive up to 9.5 ps later at TT and FF, and the
+       SoC's part of the path is that much shorter. At SS they must arrive
+       0.2 ps earlier, and the SoC's part is that much longer.
+     - pessimistic at TT and FF: the SoC times the block's outputs up to
+       9.5 ps later than sign-off guarantees. At SS it times them 0.2 ps
+       earlier, and the same +524.1 ps of setup slack covers that.
    * - output minimum (0 ps)
-     - the outputs must hold 3.2 to 8.0 ps longer
+     - the outputs must hold 3.6 to 8.0 ps longer
      - optimistic: the SoC may count on the outputs holding up to 8.0 ps
        longer than sign-off checked. Sign-off's shift hold slack on the
-       outputs, +42.8 ps at FF on flow run 15, covers it.
+       outputs, +42.8 ps at FF on flow run 16, covers it.
 
-The block's own slack covers both optimistic cases, so the SoC may use the
+The block's own slack covers every optimistic case, so the SoC may use the
 shift SDC as it is. To get sign-off's budgets exactly, subtract the offset
 of the corner from every ``clk_core`` input delay of the shift SDC and add
 it to every ``clk_core`` output delay, the late offset for the maximum
@@ -693,7 +696,7 @@ same 2% from its own supply to the block's cells, its grid may drop only the
 remainder up to the M9 straps. The drop rests on the macro power, so it is
 an estimate.
 
-.. list-table:: Static IR drop, flow run 15 (estimate)
+.. list-table:: Static IR drop, flow run 16 (estimate)
    :header-rows: 1
 
    * - rail
@@ -710,12 +713,12 @@ an estimate.
      - 5.63
 
 Power comes from the 64-tile workload of the testbench at 1.0 GHz, in
-sign-off's power check on flow run 15. The macro figure is an estimate.
+sign-off's power check on flow run 16. The macro figure is an estimate.
 The SS row comes from the same check with only its corner moved to SS
 (``make power-ss``). The bank macro has no SS view, so its share repeats
 the TT figure.
 
-.. list-table:: Power on the workload, flow run 15
+.. list-table:: Power on the workload, flow run 16
    :header-rows: 1
 
    * - corner
@@ -732,10 +735,10 @@ the TT figure.
      - 112.2
    * - SS, 0.63 V, 100 C
      - 11.2
-     - 11.4
+     - 11.3
      - 8.8
      - 77.5 (estimate)
-     - 108.9
+     - 108.8
 
 Sign-off reads its own copy of the macro's view, so a plain read of the
 kit's view can give another macro figure for the same activity. The
@@ -763,23 +766,21 @@ reach 0.240 um past the south edge of the die.
 What was not checked
 --------------------
 
-Release 2.0 is not signed off. Flow run 15's ``make signoff`` gave
-``SIGNOFF PASS timewarp: 28 passed`` on a build folder that runs at three
-commits had made, and ``make compare-timing`` failed on it: the flow's
-sessions, which load SS and FF together, counted every port budget from
-one reference register for both corners and read the ``s_hist_tvalid``
-path into the tile mover 3.1 ps better than sign-off. The flow's
-constraints now count each port from the reference that sign-off uses at
-each corner (exact at SS for setup and at FF for hold, at most 2 ps off at
-the other corner), and ``make compare-timing`` on flow run 15's layout
-with them finds 0 of 60 worst paths more than 2 ps apart. The hand-off
-SDCs are written one corner a session and were never affected.
+Release 2.0 is not signed off. Flow run 16 ended with ``SIGNOFF FAIL
+timewarp (not signed off): 27 passed; failed: routing``. Every other
+sign-off check passed. The flow's sessions count each port budget from
+the reference that sign-off uses at each corner, and ``make
+compare-timing`` finds every one of the 60 worst paths within 0.05 ps of
+sign-off on flow run 16. The hand-off SDCs are written one corner a
+session.
 
-On flow run 15 sign-off's electrical check finds no pin over the 320 ps
-slew limit, but the worst pin at SS (``fanout_buffer_308/A``, 319.5 ps) is
-within 0.5 ps of it. Its routing check finds no marker.
+On flow run 16 sign-off's electrical check finds no pin over the 320 ps
+slew limit, but the worst pin at SS (``place9689/A``, 316.3 ps) is within
+3.7 ps of it. Its routing check fails on one marker, a corner spacing
+violation on M6 between ``clknet_0_gen_pair[6].u_pair/gen_slot[0].slot_clk``
+and ``gen_bank[13].u_port.write_data[41]`` at (179.437, 95.472) um.
 
-On flow run 15 hold is met by 5.9 ps at FF inside the block, on a path
+On flow run 16 hold is met by 5.2 ps at FF inside the block, on a path
 from a slot's write flag into the read-valid flag of bank pair 5. A top
 timed flat with its own clock tree and parasitics can read a few ps worse,
 so the SoC should time the block flat rather than from the Liberty views

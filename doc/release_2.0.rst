@@ -87,18 +87,17 @@ Sign-off state
 
 Release 2.0 is not signed off. It is signed off once one ``make signoff
 SIGNOFF_RECORD=--record`` from a clean checkout with an empty build folder,
-at one commit, gives ``SIGNOFF PASS`` and every own step passes, and no such
-run has been made with the flow as it stands. Since commit c84dcee the
-flow's two-corner sessions count each port budget from the reference that
-sign-off uses at each corner (below), which changes every stage from the
-clock tree on, so the layout below is not the one that will be signed off.
-
-The figures are those of flow run 15 (runs/release_run_2_0_slew.rst), the
-latest complete layout. Its ``make signoff SIGNOFF_RECORD=--record`` ended
-with ``SIGNOFF PASS timewarp: 28 passed`` and wrote runs/signoff.csv, and
-with ``signoff steps: 21 passed, 1 failed``: ``make compare-timing`` found
-1 of 61 worst paths 3.1 ps apart from sign-off. Its build folder was made
-by runs at three commits.
+at one commit, gives ``SIGNOFF PASS`` and every own step passes. Flow run
+16 (runs/release_run_2_0_clean.rst) is that run at commit c84dcee. It
+ended with ``SIGNOFF FAIL timewarp (not signed off): 27 passed; failed:
+routing``, on one M6 corner spacing marker between the clock trunk net
+``clknet_0_gen_pair[6].u_pair/gen_slot[0].slot_clk`` and the signal wire
+of ``gen_bank[13].u_port.write_data[41]``, which the detailed router's own
+check does not report. Of the own steps, ``make compare-timing-bad`` failed as well: its second bad
+input stopped the flow view on ``clk_ring`` and the step looked for
+``clk_core`` alone (mended in the step after the run). Every other own step
+passed. The figures below are flow run
+16's.
 
 .. list-table::
    :header-rows: 1
@@ -108,25 +107,28 @@ by runs at three commits.
      - release 2.0
    * - setup at SS
      - at least 0
-     - +7.3 ps (func, into bank 2's address)
+     - +9.5 ps (func, into ``u_resolve`` ``full[3]``)
    * - hold at SS, TT and FF
      - at least 0
-     - +5.9 ps at FF (both modes)
+     - +5.2 ps at FF (both modes)
    * - clock insertion delay at SS
      - at most 350 ps
      - 329.7 ps
    * - bank macro clock lead
      - 50 +/- 10 ps
-     - 43.9 to 59.2 ps
+     - 44.2 to 60.0 ps
    * - clock-pin slew at TT
      - at most 60 ps
-     - 43.1 ps
+     - 43.6 ps
    * - signal slew at SS
      - at most 320 ps
-     - 319.5 ps, no pin over
+     - 316.3 ps, no pin over
    * - router's checker on the final layout
      - no marker
      - no marker
+   * - sign-off routing check
+     - no marker
+     - 1 M6 corner spacing marker (open)
    * - static IR drop
      - at most 2%
      - 1.24%
@@ -135,7 +137,7 @@ by runs at three commits.
      - 112.2 mW (77.5 mW of it in the macros, an estimate)
    * - power, workload at SS
      - none
-     - 108.9 mW (77.5 mW of it in the macros, an estimate)
+     - 108.8 mW (77.5 mW of it in the macros, an estimate)
    * - manufacturability rules
      - zero violations
      - zero
@@ -159,23 +161,22 @@ tile mover). The constraints now find the registers that sign-off picks at
 SS and at FF, and count each port from one register with shifts that meet
 SS's reference on ``-max`` and FF's on ``-min``, since OpenSTA keeps one
 reference pin for each port and clock edge. Setup at FF and hold at SS are
-then off by at most 2 ps, or the session stops; on flow run 15's layout
-the register chosen is 0.8 ps off. ``make compare-timing`` on that layout
-with these constraints finds 0 of 60 worst paths more than 2 ps apart
-(worst 0.6 ps).
+then off by at most 2 ps, or the session stops. On flow run 16 the
+register chosen is 0.005 ps off, and ``make compare-timing`` finds every
+one of the 60 worst paths within 0.05 ps of sign-off.
 
 Listed misses
 -------------
 
 Each has a row in ``signoff/pending`` where it is open.
 
-- Release 2.0 is not signed off: no ``make signoff`` from an empty build
-  folder at one commit has run with the flow as it stands (row
-  ``release_run``).
+- Release 2.0 is not signed off: flow run 16 failed sign-off's routing
+  check on one M6 corner spacing marker between a clock trunk and a signal
+  wire (rows ``release_run`` and ``timewarp:routing``). The trunk stage
+  keeps the router 20 nm off the held trunk shapes only below M6.
+- Bank 6's clock lead is 60.0 ps, at the upper edge of the plan's band.
 - The ECO stage after the slew repair still swaps cells only, so a hold
   miss left after routing has no repair in the flow.
-- The worst signal slew is 319.5 ps against the 320 ps limit, at the input
-  of a fanout tree buffer, so the margin is small.
 - No spare cells and no metal-set revision field (release 1.2's).
 - With 32 x 32 windows the side jobs set the pace at about 525 cycles a
   tile, so the swaps there cost more than 4 cycles. The target holds.

@@ -88,7 +88,8 @@ $(COMPARE_BAD)/flow.done: $(COMPARE_BAD)/flow.sdc
 # It reuses the mode views of the last compare-timing run.
 # A second bad input asks the flow's two-corner reference for 0.01 ps at
 # the corner that its shift does not meet (against 2 ps), which no register
-# of the layout gives, so the flow view must stop while it reads the SDC.
+# of the layout gives for at least one clock, so the flow view must stop
+# while it reads the SDC.
 COMPARE_BAD_LIMIT := $(COMPARE_OUT)/bad_limit
 compare-timing-bad: $(COMPARE_BAD)/flow.done
 	if $(call compare_step,$(COMPARE_BAD),$(COMPARE_BAD)/flow.sdc,compare,$(COMPARE_BAD)/compare.rpt); then \
@@ -99,7 +100,7 @@ compare-timing-bad: $(COMPARE_BAD)/flow.done
 	@echo "compare-timing-bad: the rendered pixel paths fail on the bad input"
 	if (export COMPARE_REFERENCE_LIMIT=1e-14; $(call compare_step,$(COMPARE_BAD_LIMIT),$(FLOW_SDC),flow,$(COMPARE_BAD_LIMIT)/flow.log)); then \
 		echo "compare-timing-bad: the flow view read the SDC with a reference limit of 0.01 ps"; exit 1; fi
-	grep 'port_reference: no clk_core register within 0.01 ps' $(COMPARE_BAD_LIMIT)/flow.log
+	grep -E 'port_reference: no clk_(core|ring) register within 0.01 ps' $(COMPARE_BAD_LIMIT)/flow.log
 	@echo "compare-timing-bad: the flow view stops on the reference limit"
 
 .DEFAULT_GOAL := $(timing_default_goal)

@@ -197,6 +197,17 @@ that figure.
      - 0
      - 0
      - 15,353 um2 (112,833)
+   * - flow run 16: release 2.0, ``make signoff`` from an empty build
+       folder in one run, port budgets from sign-off's reference at each
+       corner
+     - c84dcee
+     - GDS, sign-off (FAIL on routing)
+     - +9.5
+     - 0
+     - +5.2
+     - 0
+     - 1 (M6 corner spacing)
+     - 15,341 um2 (112,720)
 
 Setup and hold of flow runs 2 to 10 are sign-off's, in both modes at every
 corner; the hold misses of runs 3 to 5 are scan inputs. The overflow is the global
@@ -288,3 +299,8 @@ Records
        stage that splits and buffers the nets over the limit and routes the
        block again (an incremental route stopped on DRT-1231); SIGNOFF PASS
        for release 2.0
+   * - release_run_2_0_clean.rst
+     - flow run 16: the flow's two-corner sessions count the port budgets
+       from sign-off's reference at each corner (compare-timing within
+       2 ps); one run from an empty build folder fails sign-off on one M6
+       corner spacing marker between a clock trunk and a signal wire

@@ -11,7 +11,7 @@ ASAP7 at 1.0 GHz.
 
 ![routed block](runs/timewarp_routed_2_0.png)
 
-The picture is the routed block of flow run 15, the release 2.0 run (signal
+The picture is the routed block of flow run 16, the latest release 2.0 run (signal
 and clock wiring, supply nets and the M8 and M9 mesh hidden), and
 runs/timewarp_trunks_2_0.png shows its clock trunk nets by layer.
 runs/timewarp_routed.png and runs/timewarp_trunks.png are the same of flow
@@ -19,13 +19,19 @@ run 10, release 1.0.
 
 **Status: release 2.0 not signed off.** It is signed off once one `make
 signoff SIGNOFF_RECORD=--record` from a clean checkout with an empty build
-folder, at one commit, gives `SIGNOFF PASS` and every own step passes. No
-such run has been made with the flow as it stands: the port budget mend
-below changes every stage from the clock tree on, so release 2.0 has no
-signed-off layout yet. The latest complete layout is flow run 15's
-(runs/release_run_2_0_slew.rst), whose `make signoff` gave `SIGNOFF PASS
-timewarp: 28 passed` and `signoff steps: 21 passed, 1 failed` (`make
-compare-timing`), on a build folder that runs at three commits had made.
+folder, at one commit, gives `SIGNOFF PASS` and every own step passes.
+Flow run 16 (runs/release_run_2_0_clean.rst) is that run at commit
+c84dcee, and it ended with `SIGNOFF FAIL timewarp (not signed off): 27
+passed; failed: routing`: one M6 corner spacing marker between the clock
+trunk net `clknet_0_gen_pair[6].u_pair/gen_slot[0].slot_clk` and the
+signal net `gen_bank[13].u_port.write_data[41]`, at (179.437, 95.472) um,
+which the detailed router's own check does not report (open, below).
+The run ended with `signoff steps: 20 passed, 2 failed`: the sign-off run,
+and `make compare-timing-bad`, whose second bad input (a 0.01 ps limit on
+the two-corner reference register) stopped the flow view as it must, but
+on `clk_ring`, while the step looked for `clk_core` alone, whose register
+is 0.005 ps off on this layout. The step now accepts either clock.
+Every other own step passed.
 
 Release 2.0 is a new layout of changed RTL on the outline fixed at RTL
 freeze (234.900 x 156.600 um, 36,785 um2). The next tile's splat follows
@@ -44,10 +50,9 @@ two-corner session the registers that sign-off picks at SS and at FF, and
 count each port from one register with shifts that meet SS's reference on
 `-max` and FF's on `-min`; setup at FF and hold at SS are then off by at
 most 2 ps, or the session stops. A one-corner session, sign-off's among
-them, reads the constraints as before. `make compare-timing` on flow run
-15's layout with the constraints of commit c84dcee finds 0 of 60 worst
-paths more than 2 ps apart (worst 0.6 ps), against 1 of 61 at 3.1 ps with
-the one reference of before.
+them, reads the constraints as before. On flow run 16 the register chosen
+is 0.005 ps off, and `make compare-timing` finds every one of the 60 worst
+paths within 0.05 ps of sign-off.
 
 Releases 1.0 and 1.1 are signed off (flow runs 10 and 11), and release 1.2
 (spare cells and a metal-set revision field, flow runs 12 and 13) was built
@@ -61,10 +66,9 @@ metal-set revision field.
 
 ## Targets and results
 
-Release 2.0 figures are from flow run 15 (runs/release_run_2_0_slew.rst),
-the layout of commit 9348904's RTL with the flow scripts of commit 39852e6,
-which is not a signed-off layout (status above), and the bench figures from
-the sources of the last commit. Release 1.0 figures are from flow run 10 at
+Release 2.0 figures are from flow run 16 (runs/release_run_2_0_clean.rst),
+`make signoff` at commit c84dcee from an empty build folder, which is not a
+signed-off layout (status above); the bench figures are from the same run. Release 1.0 figures are from flow run 10 at
 commit 693034f (RTL of e8b0087), repeated by flow runs 11 and 13; releases
 1.1 and 1.2 match them except where doc/release_1.1.rst and
 doc/release_1.2.rst say otherwise.
@@ -80,26 +84,26 @@ doc/release_1.2.rst say otherwise.
 | line and branch coverage | 90% | 99.8% of lines, 99.5% of branches | 99.8%, 99.4% | sign-off coverage |
 | mutants | 85% of all, 70% of control | 29 of 30, 17 of 20; the survivors' reasons in tb/README.rst, section "What the bench cannot see" | 28 of 30, 17 of 20 | sign-off mutants |
 | equivalence, RTL match, crossings, structure | pass | pass | pass | sign-off |
-| setup at SS, 5% OCV, 30 ps uncertainty | slack at least 0 | +7.3 ps, into bank 2's address (func) | +6.7 ps, into bank 11's address (func) | sign-off slack |
-| hold at SS, TT and FF | slack at least 0 | +5.9 ps at FF, into a pair port's read flag (both modes) | +10.3 ps at FF, into bank 1's write data (both modes) | sign-off slack |
-| extracted parasitics on every loaded net | all | 0 of 109,192 nets short | 0 of 100,254 nets short | sign-off parasitics |
-| clock insertion delay at SS | at most 350 ps | 329.7 ps (clk_core), 115.7 ps (clk_ring) | 332.8 ps (clk_core), 113.0 ps (clk_ring) | `make check-clock` |
-| bank macro clock lead over the register mean | 50 +/- 10 ps (doc/plan.rst) | 43.9 to 59.2 ps, all 16 inside | 41.5 to 58.0 ps, all 16 inside | `make check-clock` |
-| clock-pin slew at TT | at most 60 ps | 43.1 ps | 54.6 ps | sign-off clocks |
-| port register skew at SS | at most 50 ps | 34.1 ps | 31.0 ps | sign-off clocks |
-| signal slew, capacitance | Liberty limits | 0 pins over, worst 319.5 ps against 320 ps at SS (a fanout tree buffer's input) | 0 pins over, worst 314.2 ps against 320 ps | sign-off electrical |
+| setup at SS, 5% OCV, 30 ps uncertainty | slack at least 0 | +9.5 ps, into `u_resolve` `full[3]` (func) | +6.7 ps, into bank 11's address (func) | sign-off slack |
+| hold at SS, TT and FF | slack at least 0 | +5.2 ps at FF, into a pair port's read flag (both modes) | +10.3 ps at FF, into bank 1's write data (both modes) | sign-off slack |
+| extracted parasitics on every loaded net | all | 0 of 109,079 nets short | 0 of 100,254 nets short | sign-off parasitics |
+| clock insertion delay at SS | at most 350 ps | 329.7 ps (clk_core), 113.9 ps (clk_ring) | 332.8 ps (clk_core), 113.0 ps (clk_ring) | `make check-clock` |
+| bank macro clock lead over the register mean | 50 +/- 10 ps (doc/plan.rst) | 44.2 to 60.0 ps, all 16 inside (bank 6 at the upper edge) | 41.5 to 58.0 ps, all 16 inside | `make check-clock` |
+| clock-pin slew at TT | at most 60 ps | 43.6 ps | 54.6 ps | sign-off clocks |
+| port register skew at SS | at most 50 ps | 33.8 ps | 31.0 ps | sign-off clocks |
+| signal slew, capacitance | Liberty limits | 0 pins over, worst 316.3 ps against 320 ps at SS (a placement buffer's input) | 0 pins over, worst 314.2 ps against 320 ps | sign-off electrical |
 | SLVT share of cells | at most 28% | 13.5% | 12.9% | `make check-clock` |
-| scan enable settling at the shift period, SS, and its hold against the last shift edge, SS and FF | slack at least 0 | +4,352.3 ps, 16,355 of 16,355 SE pins; hold +117.2 ps at SS, +99.5 ps at FF | +4,358.7 ps, 15,195 of 15,195 SE pins; hold +108.0 ps at FF | `make check-scan-enable` |
+| scan enable settling at the shift period, SS, and its hold against the last shift edge, SS and FF | slack at least 0 | +4,356.6 ps, 16,355 of 16,355 SE pins; hold +119.7 ps at SS, +100.6 ps at FF | +4,358.7 ps, 15,195 of 15,195 SE pins; hold +108.0 ps at FF | `make check-scan-enable` |
 | port budgets, drivers, loads, derates, exceptions | as the limits file | pass | pass | sign-off sdc, constrained, exceptions |
-| flow timing against sign-off's, worst paths of each mode | within 2 ps | 0 of 60 paths apart, worst 0.6 ps, with the constraints of commit c84dcee on flow run 15's layout; **1 of 61 apart** (3.1 ps, from the `s_hist_tvalid` port) in flow run 15's own `make signoff`, with the one reference register of before | 0 of 60 paths apart | `make compare-timing` |
+| flow timing against sign-off's, worst paths of each mode | within 2 ps | 0 of 60 paths apart, every one within 0.05 ps (the two-corner reference register 0.005 ps off) | 0 of 60 paths apart | `make compare-timing` |
 | outline | 1.5:1, wide side east-west, 52% starting utilization, fixed at RTL freeze, at most 36,786 um2 | 234.900 x 156.600 um, 36,785 um2, the outline fixed at RTL freeze; 54.76% starting utilization | 234.900 x 156.600 um, 36,785 um2, 52.02% | `make check-floorplan`, sign-off goals |
 | pin edges and counts | 132 W, 68 E, 284 N, 35 S | met | met | `make check-floorplan` |
-| size | about 50,000 placed instances (plan corrected to about 95,000 cells), synthesized ceiling 100,000 | 94,903 synthesized; 112,833 routed instances | 87,848 synthesized; 103,730 routed instances | sign-off size, doc/plan.rst "Size by unit" |
+| size | about 50,000 placed instances (plan corrected to about 95,000 cells), synthesized ceiling 100,000 | 94,903 synthesized; 112,720 routed instances | 87,848 synthesized; 103,730 routed instances | sign-off size, doc/plan.rst "Size by unit" |
 | signal layers | M1 to M7, M8 and M9 for power | met | met | sign-off routing, `make check-floorplan` |
 | static IR drop, 2.0 mW per macro | at most 2% per rail | 1.24% (VDD), 1.20% (VSS) | 1.18% (VDD), 1.23% (VSS) | sign-off ir |
 | power, workload at TT | none | 112.2 mW, 77.5 mW of it in the macros (estimate) | 108.9 mW, 77.5 mW of it in the macros (estimate) | sign-off power |
-| power, workload at SS | none | 108.9 mW, 77.5 mW of it in the macros (estimate) | 106.0 mW, 77.5 mW of it in the macros (estimate) | `make power-ss` |
-| DRC, LVS | no class beyond a stock block's | drc, lvs and routing pass, 0 violations of the router's checker | drc, lvs and routing pass, 0 violations of the router's checker | sign-off drc, lvs, routing |
+| power, workload at SS | none | 108.8 mW, 77.5 mW of it in the macros (estimate) | 106.0 mW, 77.5 mW of it in the macros (estimate) | `make power-ss` |
+| DRC, LVS | no class beyond a stock block's | drc and lvs pass; **routing fails on 1 M6 corner spacing marker** between a clock trunk and a signal wire (open), which the router's checker does not report | drc, lvs and routing pass, 0 violations of the router's checker | sign-off drc, lvs, routing |
 | hand-off views read back | every view | 73 checks pass, the unconstrained counts equal the integration notes' (77 gates, 14,396 flops, 22,970 endpoints), and the bad views fail | 73 checks pass; the bad views fail | `make handoff check-views` |
 | manufacturability rules | zero violations | zero | 0 clock trunk shapes below M6, 0 padding, 0 on reserved M7 tracks | `make check-rules` |
 | scan shift, 16 chains in both domains | every bit | pass on the final netlist | pass on the final netlist | `make scan-sim` |
@@ -149,7 +153,7 @@ pytest runs its unit tests (`.ci/run` installs it).
 | command | what it does |
 |---|---|
 | `make ci` | the test command: model tests and case check, `signoff run --only lock,design,bench,mutants,coverage`, the buffer hand-over check on every bench run, the workload at `PIPES` = 16, the reset handshake testbench at both ends of the clock ratio range, the flow through global placement, the floorplan check on the placed design, and `signoff run --early` on it |
-| `make signoff` | release 2.0: the flow to GDS, then the whole `signoff run` and every own script below, with a count of passed and failed steps (about five hours: the stages on 8 threads and detailed routing on 14, about four hours to GDS, then the sign-off run beside the own steps, and the hand-off, comparison and SS power chains side by side); `SIGNOFF_RECORD=--record` makes the sign-off run write runs/signoff.csv |
+| `make signoff` | release 2.0: the flow to GDS, then the whole `signoff run` and every own script below, with a count of passed and failed steps (5 hours 16 minutes on flow run 16: 4 hours 12 minutes to GDS with the stages on 8 threads and detailed routing on 14, then the sign-off run beside the own steps, and the hand-off, comparison and SS power chains side by side); `SIGNOFF_RECORD=--record` makes the sign-off run write runs/signoff.csv |
 | `make gds` | synthesis, floorplan, taps, power grid, scan, placement with high-fanout trees, clock tree, global routing, clock trunk routing, detailed routing, slew repair, ECO, fill, final views and GDS |
 | `make check-rules` | the manufacturability rule check on the routed database (`check-rules-bad` plants one violation of each rule and must see all three) |
 | `make check-clock` | clock insertion delay at SS to every sink and the SLVT share (`check-clock-bad` must fail on a weakened root and extra SLVT) |
@@ -189,12 +193,17 @@ budgets from sign-off's reference at each corner (status above).
 
 Open, each with its row in `signoff/pending` where the project keeps one:
 
-- Release 2.0 is not signed off: no `make signoff` from an empty build
-  folder at one commit has run with the flow as it stands (row
-  `release_run`). Such a run takes about five hours on this machine, four
-  of them to GDS.
-- On flow run 15 the worst signal slew is 319.5 ps against the 320 ps limit
-  at SS, at the input of a fanout tree buffer.
+- Release 2.0 is not signed off (row `release_run`). Flow run 16, the one
+  `make signoff` from an empty build folder at one commit (c84dcee), failed
+  sign-off's routing check on one M6 `Corner_Spacing` marker between the
+  clock trunk net `clknet_0_gen_pair[6].u_pair/gen_slot[0].slot_clk` and
+  the signal wire of `gen_bank[13].u_port.write_data[41]` (row
+  `timewarp:routing`). The trunk stage holds its shapes around the router
+  with a 20 nm keep-out only below M6, and the router's own check finds
+  no marker at that place on M6. A mend in the
+  flow needs another such run (5 hours 16 minutes on flow run 16).
+- On flow run 16 bank 6's clock lead is 60.0 ps, at the upper edge of the
+  plan's 50 +/- 10 ps.
 - Release 2.0 carries no spare cells and no metal-set revision field, which
   release 1.2 added by an ECO on release 1.1's routed block.
 - With 32 x 32 windows the side jobs, not the splats, set the pace, at
