@@ -7,9 +7,10 @@ follows the last beat of the tile before after 4 idle cycles instead of
 17, so the engine holds 1.8 pixels per clock with a 34 x 32 window on every
 tile (1.8408 on the bench's ``sideways`` case, 1.7994 before). It also
 carries release 1.1's stale history rule, and ``ID`` reads 0x5457_0200.
-The layout is that of flow run 15 (runs/release_run_2_0_slew.rst), which
-redid flow run 14's layout (runs/release_run_2_0.rst) from the clock trunk
-stage on, with a new slew repair stage after detailed routing.
+The layout is that of flow run 16 (runs/release_run_2_0_clean.rst), built
+from an empty build folder in one run at commit c84dcee, with the slew
+repair stage after detailed routing that flow run 15
+(runs/release_run_2_0_slew.rst) added.
 
 Releases 1.0 to 1.2 stay as released. Their ECO scripts and patches are
 kept in ``eco/``, outside the build and CI, and run from a checkout of

@@ -166,7 +166,8 @@ input (900 ps pixel budgets) failed the comparison on 20 of 80 paths, as it
 must. Its second, a 0.01 ps limit on the two-corner reference register,
 stopped the flow view, but on ``clk_ring`` (nearest 0.23 ps), while the
 step looked for ``clk_core`` alone, whose register is 0.005 ps off on this
-layout. The step now accepts either clock. The run ended with
+layout. The step now accepts either clock, and ``make compare-timing-bad``
+with that change, run on this build after the run, passes. The run ended with
 ``signoff steps: 20 passed, 2 failed``. ``make compare-timing`` found every
 one of the 60 paths within 0.05 ps of sign-off, ``make check-views`` passed
 with the unconstrained counts of the integration notes (77 gates, 14,396

@@ -30,8 +30,8 @@ The run ended with `signoff steps: 20 passed, 2 failed`: the sign-off run,
 and `make compare-timing-bad`, whose second bad input (a 0.01 ps limit on
 the two-corner reference register) stopped the flow view as it must, but
 on `clk_ring`, while the step looked for `clk_core` alone, whose register
-is 0.005 ps off on this layout. The step now accepts either clock.
-Every other own step passed.
+is 0.005 ps off on this layout. The step now accepts either clock, and
+`make compare-timing-bad` with that change, run on flow run 16's build after the run, passes. Every other own step passed.
 
 Release 2.0 is a new layout of changed RTL on the outline fixed at RTL
 freeze (234.900 x 156.600 um, 36,785 um2). The next tile's splat follows
