@@ -217,10 +217,29 @@ set_io_pin_constraint -pin_names [ports scan_out*] -region [span bottom 0.53 0.7
 foreach group {s_pix_tdata* m_warp_tdata* s_hist_tdata* m_hist_tdata* scan_in* scan_out* ring_in_data* ring_out_data*} {
   set_io_pin_constraint -group -order -pin_names [ports $group]
 }
-set pin_size {0.048 0.48}
-place_pin -pin_name clk_core -layer M5 -location [list [snap [expr { $die_width / 2 }] 0.048] 0] -pin_size $pin_size
-place_pin -pin_name rst_core_n -layer M5 -location [list [snap [expr { $die_width / 2 + 1.0 }] 0.048] 0] \
+# The two south pins get M5's minimum width (24 nm) and sit on an M5 track,
+# so that their vertical edges lie on the 24 nm grid: the kit's rules forbid
+# an M5 width that is an even multiple of the minimum (M5.W.3), so a 48 nm
+# pin breaks them. The pins that place_pins sets have the same width.
+proc m5_track { x } {
+  set m5 [[ord::get_db_tech] findLayer M5]
+  set grid [[ord::get_db_block] findTrackGrid $m5]
+  set best {}
+  foreach track [$grid getGridX] {
+    if { $best eq {} || abs([um $track] - $x) < abs([um $best] - $x) } {
+      set best $track
+    }
+  }
+  return [um $best]
+}
+set pin_size [list [um [[[ord::get_db_tech] findLayer M5] getWidth]] 0.48]
+place_pin -pin_name clk_core -layer M5 -location [list [m5_track [expr { $die_width / 2 }]] 0] -pin_size $pin_size
+place_pin -pin_name rst_core_n -layer M5 -location [list [m5_track [expr { $die_width / 2 + 1.0 }]] 0] \
   -pin_size $pin_size
+foreach name {clk_core rst_core_n} {
+  set box [[[ord::get_db_block] findBTerm $name] getBBox]
+  puts [format "pin %s: M5 %.3f-%.3f x %.3f-%.3f um" $name [um [$box xMin]] [um [$box xMax]] [um [$box yMin]] [um [$box yMax]]]
+}
 place_pins -hor_layers M4 -ver_layers M5 -min_distance 2 -min_distance_in_tracks
 
 # Legal macros
