@@ -11,6 +11,7 @@ include flow/flow.mk
 include flow/route.mk
 include flow/eco.mk
 include flow/rules.mk
+include flow/deck.mk
 include flow/clock.mk
 include flow/views.mk
 include flow/handoff.mk

@@ -274,6 +274,30 @@ def check_pins(block):
     layers = {box.getTechLayer().getName() for b in bterms for pin in b.getBPins() for box in pin.getBoxes()}
     check("signal pin layers", layers <= set(SIGNAL_LAYERS), ", ".join(sorted(layers)))
 
+    # The kit's rules forbid a width across the routing direction that is an
+    # even multiple of the layer's minimum width (W.3 of M4 to M7), and no
+    # pin may reach beyond the die.
+    wide = []
+    outside = []
+    for bterm in bterms:
+        for pin in bterm.getBPins():
+            for box in pin.getBoxes():
+                layer = box.getTechLayer()
+                least = layer.getWidth()
+                horizontal = layer.getDirection() == "HORIZONTAL"
+                across = box.yMax() - box.yMin() if horizontal else box.xMax() - box.xMin()
+                low, high = (box.yMin(), box.yMax()) if horizontal else (box.xMin(), box.xMax())
+                if not (die.xMin() <= box.xMin() and box.xMax() <= die.xMax() and
+                        die.yMin() <= box.yMin() and box.yMax() <= die.yMax()):
+                    outside.append(f"{bterm.getName()} {layer.getName()} at {um(block, box.xMin()):.3f}, "
+                                   f"{um(block, box.yMin()):.3f} to {um(block, box.xMax()):.3f}, {um(block, box.yMax()):.3f} um")
+                if across % (2 * least) == 0:
+                    wide.append(f"{bterm.getName()} {layer.getName()} {um(block, across) * 1000:.0f} nm "
+                                f"at {um(block, low):.3f}-{um(block, high):.3f} um")
+    check("pin widths", not wide, "; ".join(wide[:5]) or
+          f"{len(bterms)} pins, each an odd multiple of its layer's minimum width across")
+    check("pins inside the die", not outside, "; ".join(outside[:5]) or f"{len(bterms)} pins")
+
 
 def wire_layers(wire):
     layers = set()

@@ -221,6 +221,8 @@ foreach group {s_pix_tdata* m_warp_tdata* s_hist_tdata* m_hist_tdata* scan_in* s
 # so that their vertical edges lie on the 24 nm grid: the kit's rules forbid
 # an M5 width that is an even multiple of the minimum (M5.W.3), so a 48 nm
 # pin breaks them. The pins that place_pins sets have the same width.
+# place_pin takes the pin's centre, so the centre lies half the pin's
+# length above the die's edge, and the pin runs from the edge into the die.
 proc m5_track { x } {
   set m5 [[ord::get_db_tech] findLayer M5]
   set grid [[ord::get_db_block] findTrackGrid $m5]
@@ -232,9 +234,11 @@ proc m5_track { x } {
   }
   return [um $best]
 }
-set pin_size [list [um [[[ord::get_db_tech] findLayer M5] getWidth]] 0.48]
-place_pin -pin_name clk_core -layer M5 -location [list [m5_track [expr { $die_width / 2 }]] 0] -pin_size $pin_size
-place_pin -pin_name rst_core_n -layer M5 -location [list [m5_track [expr { $die_width / 2 + 1.0 }]] 0] \
+set pin_length 0.48
+set pin_size [list [um [[[ord::get_db_tech] findLayer M5] getWidth]] $pin_length]
+place_pin -pin_name clk_core -layer M5 -location [list [m5_track [expr { $die_width / 2 }]] [expr { $pin_length / 2 }]] \
+  -pin_size $pin_size
+place_pin -pin_name rst_core_n -layer M5 -location [list [m5_track [expr { $die_width / 2 + 1.0 }]] [expr { $pin_length / 2 }]] \
   -pin_size $pin_size
 foreach name {clk_core rst_core_n} {
   set box [[[ord::get_db_block] findBTerm $name] getBBox]

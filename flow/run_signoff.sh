@@ -27,6 +27,9 @@ layout_steps=(
   "trunk-image"
   "clock-corners"
 )
+# The kit's rules over the whole die: the flow's deck (on eight threads of
+# its own) and the metal rule measurement, beside the sign-off run.
+deck_steps=("metal-rules-cases" "check-metal-rules" "drc-full" "drc-full-bad")
 handoff_steps=("handoff" "check-views" "check-views-bad")
 compare_steps=("compare-timing" "compare-timing-bad")
 power_steps=("power-ss")
@@ -68,6 +71,8 @@ make --no-print-directory signoff-run >"$logs/signoff-run.log" 2>&1 &
 signoff_pid=$!
 run_chain "${layout_steps[@]}" &
 layout_pid=$!
+run_chain "${deck_steps[@]}" &
+deck_pid=$!
 
 if wait "$signoff_pid"; then
   echo PASS >"$logs/signoff-run.verdict"
@@ -82,12 +87,12 @@ run_chain "${compare_steps[@]}" &
 compare_pid=$!
 run_chain "${power_steps[@]}" &
 power_pid=$!
-wait "$layout_pid" "$handoff_pid" "$compare_pid" "$power_pid"
+wait "$layout_pid" "$deck_pid" "$handoff_pid" "$compare_pid" "$power_pid"
 
 # The count: a step without a verdict file did not finish, and fails.
 passed=1
 failed=0
-for step in "${layout_steps[@]}" signoff-run "${handoff_steps[@]}" "${compare_steps[@]}" "${power_steps[@]}"; do
+for step in "${layout_steps[@]}" "${deck_steps[@]}" signoff-run "${handoff_steps[@]}" "${compare_steps[@]}" "${power_steps[@]}"; do
   verdict=$(cat "$logs/$step.verdict" 2>/dev/null || echo MISSING)
   if [ "$verdict" = PASS ]; then
     passed=$((passed + 1))

@@ -10,8 +10,10 @@ steps=(
   "bench-order"
   "sim-pipes"
   "sim-ratio"
+  "metal-rules-cases"
   "global_place"
   "check-floorplan"
+  "check-floorplan-bad"
   "signoff-early"
 )
 
