@@ -30,7 +30,9 @@ Facing edges are measured square to them (projection); S.6 takes the
 corner-to-corner distance of edges that do not overlap in projection.
 Pairs whose two edges both lie inside one standard cell instance and
 touch no shape of the top cell are the kit's cell layout and are counted
-apart, not judged. Not measured: the width-dependent spacings of M8 and M9
+apart, not judged. Every other gap is listed with what drew its two edges:
+supply, clock or signal wiring (by the net that the GDS gives the wire or
+the wires at a via) or a cell. Not measured: the width-dependent spacings of M8 and M9
 (S.4 to S.8), which concern wide lines, and the side spacing and parallel
 run of M4 to M7 (S.1, S.5), which are no short-edge gaps.
 
@@ -64,6 +66,7 @@ LAYERS = {
 WIDTHS = {"M4": (24, 480), "M5": (24, 480), "M6": (32, 640), "M7": (32, 640)}
 TIP_GAP_NM = 40
 VIA_PREFIX = "VIA_"
+SUPPLY_NETS = {"VDD", "VSS"}
 # An upper bound for length filters. Each filter call names all three
 # arguments: with two, the binding takes the (length, inverse) form.
 BIG = 2 ** 30
@@ -87,7 +90,6 @@ class Check:
         self.lines = []
         self.judged = defaultdict(list)   # rule -> [(gap nm, place text, origin)]
         self.in_cells = defaultdict(int)  # rule -> count inside one cell
-        self.instances = None
         self.seen = set()
 
     def nm(self, value):
@@ -133,47 +135,52 @@ class Check:
             placed.insert(shapes.transformed(index))
         return placed
 
-    def instance_index(self):
-        """Cell instances of the top cell other than vias, in a coarse grid of boxes."""
-        if self.instances is None:
-            grid = self.nm(2000)
-            self.instances = defaultdict(list)
-            for inst in self.top.each_inst():
-                if inst.cell.name.startswith(VIA_PREFIX):
-                    continue
-                box = inst.bbox()
-                for gx in range(box.left // grid, box.right // grid + 1):
-                    for gy in range(box.bottom // grid, box.top // grid + 1):
-                        self.instances[(gx, gy)].append((box, inst.cell.name, id(inst), inst))
-            self.grid = grid
-        return self.instances
-
-    def owner(self, edge):
-        """The instance whose box holds the whole edge, or None."""
-        index = self.instance_index()
+    def edge_kind(self, edge):
+        """What drew an edge: ('supply' | 'clock' | 'signal' | 'wiring', None) for
+        wiring of the top cell or its vias, named by the net that the GDS
+        gives the shapes; ('cell', instance) for a cell's own layout."""
         mid = kdb.Point((edge.p1.x + edge.p2.x) // 2, (edge.p1.y + edge.p2.y) // 2)
-        for box, name, key, inst in index.get((mid.x // self.grid, mid.y // self.grid), []):
-            if box.contains(edge.p1) and box.contains(edge.p2):
-                return (key, f"{name} at ({box.left * self.dbu:.3f}, {box.bottom * self.dbu:.3f})")
-        return None
+        probe = kdb.Box(mid.x - 1, mid.y - 1, mid.x + 1, mid.y + 1)
+        nets = set()
+        touched = False
+        for index in self.indices:
+            for shape in self.top.shapes(index).each_touching(probe):
+                touched = True
+                net = shape.property(1)
+                if net is not None:
+                    nets.add(str(net))
+        cell = None
+        for inst in self.top.each_touching_inst(probe):
+            if inst.cell.name.startswith(VIA_PREFIX):
+                touched = True
+                if not nets:
+                    # A via carries no net: take the wires that it joins,
+                    # on any metal.
+                    for index in self.metal_indices:
+                        for shape in self.top.shapes(index).each_touching(inst.bbox()):
+                            net = shape.property(1)
+                            if net is not None:
+                                nets.add(str(net))
+            elif cell is None and not inst.cell.name.startswith(VIA_PREFIX):
+                cell = inst
+        if touched:
+            if nets & SUPPLY_NETS:
+                return "supply", None
+            if any("clk" in net.lower() for net in nets):
+                return "clock", None
+            return ("signal" if nets else "wiring"), None
+        if cell is not None:
+            return "cell", (cell.cell.name, cell.bbox().left, cell.bbox().bottom)
+        return "other", None
 
     def origin(self, first, second, top_region):
-        """Where the two edges come from.
-
-        'wiring' when the middle of either edge lies on a shape of the top
-        cell or of a via, 'cell' when both lie in one cell instance (the
-        kit's layout), 'between cells' when they lie in two.
-        """
-        def on_wiring(edge):
-            mid = kdb.Point((edge.p1.x + edge.p2.x) // 2, (edge.p1.y + edge.p2.y) // 2)
-            probe = kdb.Region(kdb.Box(mid.x - 1, mid.y - 1, mid.x + 1, mid.y + 1))
-            return not probe.interacting(top_region).is_empty()
-        if on_wiring(first) or on_wiring(second):
-            return "wiring"
-        a, b = self.owner(first), self.owner(second)
-        if a is not None and b is not None and a[0] == b[0]:
+        """Where the two edges come from: the kinds of both, joined, such as
+        'supply/signal'; 'cell' when both lie in one cell instance (the kit's
+        layout), 'cell/cell' when they lie in two."""
+        (a, where_a), (b, where_b) = self.edge_kind(first), self.edge_kind(second)
+        if a == b == "cell" and where_a == where_b:
             return "cell"
-        return "between cells" if a is not None and b is not None else "other"
+        return "/".join(sorted((a, b)))
 
     def place(self, first, second):
         box = kdb.Box(first.p1, first.p2) + kdb.Box(second.p1, second.p2)
@@ -289,10 +296,14 @@ class Check:
 
     def run(self):
         started = time.time()
+        self.metal_indices = [index for gds_layer, *_ in LAYERS.values() for d in (DRAWING, PIN)
+                              for index in [self.layout.find_layer(gds_layer, d)] if index is not None]
         self.say("Gaps at short edges on M1 to M9 and widths on M4 to M7, whole die")
         self.say(f"top cell: {self.top.name}, database unit {self.dbu * 1e3:g} nm")
         for name, (gds_layer, kind, direction, pitch) in LAYERS.items():
             merged, found = self.region(gds_layer)
+            self.indices = [index for index in (self.layout.find_layer(gds_layer, d) for d in (DRAWING, PIN))
+                            if index is not None]
             if not found:
                 raise CannotRun(f"no {name} layer ({gds_layer}/{DRAWING} or {gds_layer}/{PIN}) in the GDS")
             merged.merge()
