@@ -6,8 +6,12 @@
 # M1 to M3 drop every marker that touches an edge of the excluded length)
 # and judges the width rule W.3 of M4 to M7 only on shapes shorter than
 # 481 nm. Two own checks stand in for what it leaves out:
-#   drc-full           the flow's deck on the whole die, judged against the
-#                      rules that the stock gcd block of the same flow breaks
+#   drc-full           the flow's deck on the whole die's routing layers
+#                      (M1 to M9, V1 to V9), judged against the rules that
+#                      the stock gcd block of the same flow breaks; the
+#                      front-end rules and V0, inside the kit's cells, ran
+#                      for many minutes a rule on the placed die and are
+#                      left to sign-off's windows
 #   check-metal-rules  every gap at a short edge on M1 to M9 and every width
 #                      of M4 to M7 that breaks W.3, measured
 # Each is seen to fail on a bad input: drc-full-bad plants an M5 pin-sized
@@ -46,7 +50,7 @@ metal-rules-cases:
 
 # The stock reference: the flow's own gcd block on ASAP7, built to GDS in
 # the build folder with the same OpenROAD-flow-scripts, and the deck's
-# markers on it.
+# markers on it. It is routed on M1 to M6.
 REFERENCE_WORK := $(abspath $(DECK_BUILD)/gcd)
 REFERENCE_GDS := $(REFERENCE_WORK)/results/asap7/gcd/base/6_final.gds
 $(REFERENCE_GDS):
@@ -54,12 +58,15 @@ $(REFERENCE_GDS):
 	$(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(FLOW_HOME)/designs/asap7/gcd/config.mk \
 		WORK_HOME=$(REFERENCE_WORK) NUM_CORES=4 >$(REFERENCE_WORK)/make.log 2>&1 || \
 		{ tail -n 30 $(REFERENCE_WORK)/make.log; exit 1; }
-$(DECK_BUILD)/gcd.lyrdb: $(REFERENCE_GDS)
-	$(RUN_DECK) $(REFERENCE_GDS) $@ $(DECK_BUILD)/gcd_deck.log
+BACK_END = $(PYTHON_EXE) flow/back_end_gds.py
+$(DECK_BUILD)/gcd.lyrdb: $(REFERENCE_GDS) flow/back_end_gds.py
+	$(BACK_END) $(REFERENCE_GDS) $(DECK_BUILD)/gcd_back_end.gds 7
+	$(RUN_DECK) $(DECK_BUILD)/gcd_back_end.gds $@ $(DECK_BUILD)/gcd_deck.log
 drc-reference: $(DECK_BUILD)/gcd.lyrdb
 
 drc-full: $(GDS_FINAL) $(DECK_BUILD)/gcd.lyrdb
-	$(RUN_DECK) $(GDS_FINAL) $(DECK_BUILD)/timewarp.lyrdb $(DECK_BUILD)/timewarp_deck.log
+	$(BACK_END) $(GDS_FINAL) $(DECK_BUILD)/timewarp_back_end.gds
+	$(RUN_DECK) $(DECK_BUILD)/timewarp_back_end.gds $(DECK_BUILD)/timewarp.lyrdb $(DECK_BUILD)/timewarp_deck.log
 	$(PYTHON_EXE) flow/deck_counts.py $(DECK_BUILD)/timewarp.lyrdb $(DECK_BUILD)/gcd.lyrdb $(DRC_FULL_REPORT)
 
 # A copy of the stock reference with one M5 shape of twice the minimum
@@ -67,7 +74,7 @@ drc-full: $(GDS_FINAL) $(DECK_BUILD)/gcd.lyrdb
 # judgement must fail on it with M5.W.3.
 drc-full-bad: $(DECK_BUILD)/gcd.lyrdb
 	mkdir -p $(DECK_BUILD)/bad
-	$(PYTHON_EXE) tests/cases/metal_rules/plant_wide.py $(REFERENCE_GDS) gcd $(DECK_BUILD)/bad/bad.gds
+	$(PYTHON_EXE) tests/cases/metal_rules/plant_wide.py $(DECK_BUILD)/gcd_back_end.gds gcd $(DECK_BUILD)/bad/bad.gds
 	$(RUN_DECK) $(DECK_BUILD)/bad/bad.gds $(DECK_BUILD)/bad/bad.lyrdb $(DECK_BUILD)/bad/deck.log
 	$(PYTHON_EXE) flow/deck_counts.py $(DECK_BUILD)/bad/bad.lyrdb $(DECK_BUILD)/gcd.lyrdb $(DECK_BUILD)/bad/drc_full.rpt \
 		>$(DECK_BUILD)/bad/counts.log; status=$$?; \

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Count the flow deck's markers on a whole die and judge them against a stock block.
+"""Count the flow deck's markers on a whole die's routing layers and judge them against a stock block.
 
     deck_counts.py DESIGN.lyrdb REFERENCE.lyrdb REPORT
 
@@ -43,7 +43,7 @@ def main():
     except SystemExit as error:
         print(error)
         return 2
-    lines = [f"Flow deck on the whole die: {design_path}",
+    lines = [f"Flow deck on the whole die, routing layers M1 to M9 and V1 to V9: {design_path}",
              f"reference (stock gcd block): {reference_path}",
              f"{len(design)} rules run",
              "",
