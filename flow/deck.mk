@@ -20,8 +20,19 @@
 
 deck_default_goal := $(.DEFAULT_GOAL)
 
-DECK := $(STOCK_PLATFORM)/drc/asap7.lydrc
+STOCK_DECK := $(STOCK_PLATFORM)/drc/asap7.lydrc
 DECK_BUILD ?= build/deck
+# A run-time copy of the deck that runs flat in 50 um tiles on DECK_THREADS
+# threads, in place of one hierarchical pass on 8: the rules are the same.
+# Hierarchical, one rule of the placed die (V1's enclosure by M1) ran for
+# seven minutes in a twelfth of it.
+DECK_THREADS := 12
+DECK := $(DECK_BUILD)/asap7_tiled.lydrc
+$(DECK): $(STOCK_DECK)
+	mkdir -p $(@D)
+	sed -e 's/^deep\r$$/# deep: run-time copy, flat in tiles\r/' -e 's/^tiles(1000.um)\r$$/tiles(50.um)\r/' \
+		-e 's/^threads(8)\r$$/threads($(DECK_THREADS))\r/' $< >$@
+	test $$(diff $< $@ | grep -c '^>') -eq 3 || { echo "the deck's run settings were not found"; exit 1; }
 GDS_FINAL ?= $(FLOW_BUILD)/final.gds
 METAL_RULES_REPORT ?= $(FLOW_BUILD)/reports/check_metal_rules.rpt
 DRC_FULL_REPORT ?= $(FLOW_BUILD)/reports/drc_full.rpt
@@ -40,10 +51,10 @@ check-metal-rules: $(GDS_FINAL)
 # bad layout and pass the good one.
 metal-rules-cases:
 	mkdir -p $(DECK_BUILD)/cases
-	$(PYTHON_EXE) tests/cases/metal_rules/make_cases.py $(DECK_BUILD)/cases
+	$(PYTHON_EXE) tests/metal_rules/make_cases.py $(DECK_BUILD)/cases
 	$(CHECK_METAL_RULES) $(DECK_BUILD)/cases/bad.gds cases $(DECK_BUILD)/cases/bad.rpt >$(DECK_BUILD)/cases/bad.log; \
 		status=$$?; test $$status -eq 1 || { cat $(DECK_BUILD)/cases/bad.log; echo "metal-rules-cases: exit status $$status on the bad layout, not 1"; exit 1; }
-	$(PYTHON_EXE) tests/cases/metal_rules/make_cases.py --check $(DECK_BUILD)/cases/expected.txt $(DECK_BUILD)/cases/bad.rpt
+	$(PYTHON_EXE) tests/metal_rules/make_cases.py --check $(DECK_BUILD)/cases/expected.txt $(DECK_BUILD)/cases/bad.rpt
 	$(CHECK_METAL_RULES) $(DECK_BUILD)/cases/good.gds cases $(DECK_BUILD)/cases/good.rpt >$(DECK_BUILD)/cases/good.log || \
 		{ cat $(DECK_BUILD)/cases/good.log; echo "metal-rules-cases: the good layout fails"; exit 1; }
 	@echo "metal-rules-cases: every planted fault found, the good layout passes"
@@ -59,12 +70,12 @@ $(REFERENCE_GDS):
 		WORK_HOME=$(REFERENCE_WORK) NUM_CORES=4 >$(REFERENCE_WORK)/make.log 2>&1 || \
 		{ tail -n 30 $(REFERENCE_WORK)/make.log; exit 1; }
 BACK_END = $(PYTHON_EXE) flow/back_end_gds.py
-$(DECK_BUILD)/gcd.lyrdb: $(REFERENCE_GDS) flow/back_end_gds.py
+$(DECK_BUILD)/gcd.lyrdb: $(REFERENCE_GDS) flow/back_end_gds.py $(DECK)
 	$(BACK_END) $(REFERENCE_GDS) $(DECK_BUILD)/gcd_back_end.gds 7
 	$(RUN_DECK) $(DECK_BUILD)/gcd_back_end.gds $@ $(DECK_BUILD)/gcd_deck.log
 drc-reference: $(DECK_BUILD)/gcd.lyrdb
 
-drc-full: $(GDS_FINAL) $(DECK_BUILD)/gcd.lyrdb
+drc-full: $(GDS_FINAL) $(DECK_BUILD)/gcd.lyrdb $(DECK)
 	$(BACK_END) $(GDS_FINAL) $(DECK_BUILD)/timewarp_back_end.gds
 	$(RUN_DECK) $(DECK_BUILD)/timewarp_back_end.gds $(DECK_BUILD)/timewarp.lyrdb $(DECK_BUILD)/timewarp_deck.log
 	$(PYTHON_EXE) flow/deck_counts.py $(DECK_BUILD)/timewarp.lyrdb $(DECK_BUILD)/gcd.lyrdb $(DRC_FULL_REPORT)
@@ -72,9 +83,9 @@ drc-full: $(GDS_FINAL) $(DECK_BUILD)/gcd.lyrdb
 # A copy of the stock reference with one M5 shape of twice the minimum
 # width (48 nm) and 480 nm long, as the south pins were, beside it: the
 # judgement must fail on it with M5.W.3.
-drc-full-bad: $(DECK_BUILD)/gcd.lyrdb
+drc-full-bad: $(DECK_BUILD)/gcd.lyrdb $(DECK)
 	mkdir -p $(DECK_BUILD)/bad
-	$(PYTHON_EXE) tests/cases/metal_rules/plant_wide.py $(DECK_BUILD)/gcd_back_end.gds gcd $(DECK_BUILD)/bad/bad.gds
+	$(PYTHON_EXE) tests/metal_rules/plant_wide.py $(DECK_BUILD)/gcd_back_end.gds gcd $(DECK_BUILD)/bad/bad.gds
 	$(RUN_DECK) $(DECK_BUILD)/bad/bad.gds $(DECK_BUILD)/bad/bad.lyrdb $(DECK_BUILD)/bad/deck.log
 	$(PYTHON_EXE) flow/deck_counts.py $(DECK_BUILD)/bad/bad.lyrdb $(DECK_BUILD)/gcd.lyrdb $(DECK_BUILD)/bad/drc_full.rpt \
 		>$(DECK_BUILD)/bad/counts.log; status=$$?; \
@@ -87,7 +98,7 @@ drc-full-bad: $(DECK_BUILD)/gcd.lyrdb
 # fail on it.
 check-floorplan-bad: $(FLOW_BUILD)/7_place.odb $(FLOW_BUILD)/5_scan.odb
 	mkdir -p $(DECK_BUILD)/floorplan_bad
-	$(OPENROAD) -exit -no_init -no_splash -python tests/cases/metal_rules/widen_pin.py \
+	$(OPENROAD) -exit -no_init -no_splash -python tests/metal_rules/widen_pin.py \
 		$(FLOW_BUILD)/7_place.odb $(DECK_BUILD)/floorplan_bad/7_place.odb
 	$(OPENROAD) -exit -no_init -no_splash -python flow/check_floorplan.py $(DECK_BUILD)/floorplan_bad/7_place.odb \
 		$(FLOW_BUILD)/5_scan.odb $(PLATFORM_COPY) >$(DECK_BUILD)/floorplan_bad/check.log 2>&1; status=$$?; \

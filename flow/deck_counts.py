@@ -3,6 +3,7 @@
 
     deck_counts.py DESIGN.lyrdb REFERENCE.lyrdb REPORT
 
+Markers are counted by place (one written twice at one place counts once).
 A rule with markers on the design and none on the reference (the stock gcd
 block, built by the same flow) fails; a rule that both break is listed with
 both counts and not judged. Exit status: 0 when no rule fails, 1 when one
@@ -12,6 +13,7 @@ does, 2 when a report cannot be read.
 import sys
 from pathlib import Path
 
+import klayout.db  # noqa: F401  (binds the shape types that rdb values return)
 import klayout.rdb as rdb
 
 
@@ -27,10 +29,27 @@ def counts(path):
             # The deck writes one rule (the M1 tip-to-side spacing) under a
             # blank name: it is named by the first word of its description.
             name = category.description.split(":")[0].strip() or "(blank)"
-        found[name] = found.get(name, 0) + category.num_items()
+        # A marker that the deck writes twice at one place counts once.
+        places = found.setdefault(name, set())
+        for item in database.each_item_per_category(category.rdb_id()):
+            boxes = [place(value) for value in item.each_value()]
+            boxes = [b for b in boxes if b is not None]
+            if not boxes:
+                raise SystemExit(f"deck_counts: a marker of {name} in {path} has no shape")
+            places.add(boxes[0])
     if not found:
         raise SystemExit(f"deck_counts: {path} holds no rule")
-    return found
+    return {name: len(places) for name, places in found.items()}
+
+
+def place(value):
+    """The bounding box of a marker's shape, rounded to 0.1 nm, or None."""
+    for test, get in (("is_box", "box"), ("is_polygon", "polygon"), ("is_edge_pair", "edge_pair"),
+                      ("is_edge", "edge"), ("is_path", "path")):
+        if getattr(value, test)():
+            box = getattr(value, get)().bbox()
+            return tuple(round(v, 4) for v in (box.left, box.bottom, box.right, box.top))
+    return None
 
 
 def main():
