@@ -28,9 +28,9 @@ design rule manual, sections "M1-M3 Design Rules", "M4-M5 Design Rules",
 
 Facing edges are measured square to them (projection); S.6 takes the
 corner-to-corner distance of edges that do not overlap in projection.
-Pairs whose two edges both lie inside one standard cell instance and
-touch no shape of the top cell are the kit's cell layout and are counted
-apart, not judged. Every other gap is listed with what drew its two edges:
+Pairs whose two edges both lie on the layout of one standard cell instance
+and on no wiring (a cell rail under the supply rails counts as the cell's)
+are the kit's cell layout and are counted apart, not judged. Every other gap is listed with what drew its two edges:
 supply, clock or signal wiring (by the net that the GDS gives the wire or
 the wires at a via) or a cell. Not measured: the width-dependent spacings of M8 and M9
 (S.4 to S.8), which concern wide lines, and the side spacing and parallel
@@ -136,9 +136,15 @@ class Check:
         return placed
 
     def edge_kind(self, edge):
-        """What drew an edge: ('supply' | 'clock' | 'signal' | 'wiring', None) for
-        wiring of the top cell or its vias, named by the net that the GDS
-        gives the shapes; ('cell', instance) for a cell's own layout."""
+        """What drew an edge, as (kind, cell).
+
+        kind is 'supply', 'clock' or 'signal' for wiring of the top cell or
+        its vias, named by the net that the GDS gives the shapes (a via
+        carries none, so the wires that it joins name it), 'wiring' for
+        wiring without a net, and 'cell' for a cell's own layout, with cell
+        the instance. An edge that wiring and a cell share is the wiring's,
+        except where the supply rails lie over the cell's own rail.
+        """
         mid = kdb.Point((edge.p1.x + edge.p2.x) // 2, (edge.p1.y + edge.p2.y) // 2)
         probe = kdb.Box(mid.x - 1, mid.y - 1, mid.x + 1, mid.y + 1)
         nets = set()
@@ -151,34 +157,41 @@ class Check:
                     nets.add(str(net))
         cell = None
         for inst in self.top.each_touching_inst(probe):
+            local = probe.transformed(inst.trans.inverted())
+            if not any(True for index in self.indices for _ in inst.cell.shapes(index).each_touching(local)):
+                # The instance has no shape of this metal at the edge.
+                continue
             if inst.cell.name.startswith(VIA_PREFIX):
                 touched = True
                 if not nets:
-                    # A via carries no net: take the wires that it joins,
-                    # on any metal.
+                    # A via carries no net: the wires on its own metals
+                    # that touch it name it.
                     for index in self.metal_indices:
+                        if inst.cell.shapes(index).is_empty():
+                            continue
                         for shape in self.top.shapes(index).each_touching(inst.bbox()):
                             net = shape.property(1)
                             if net is not None:
                                 nets.add(str(net))
-            elif cell is None and not inst.cell.name.startswith(VIA_PREFIX):
-                cell = inst
+            elif cell is None:
+                cell = (inst.cell.name, inst.bbox().left, inst.bbox().bottom)
         if touched:
+            if cell is not None and nets and nets <= SUPPLY_NETS:
+                # The supply rails lie over the cells' own rails.
+                return "cell", cell
             if nets & SUPPLY_NETS:
                 return "supply", None
             if any("clk" in net.lower() for net in nets):
                 return "clock", None
             return ("signal" if nets else "wiring"), None
-        if cell is not None:
-            return "cell", (cell.cell.name, cell.bbox().left, cell.bbox().bottom)
-        return "other", None
+        return ("cell" if cell is not None else "other"), cell
 
     def origin(self, first, second, top_region):
         """Where the two edges come from: the kinds of both, joined, such as
-        'supply/signal'; 'cell' when both lie in one cell instance (the kit's
-        layout), 'cell/cell' when they lie in two."""
-        (a, where_a), (b, where_b) = self.edge_kind(first), self.edge_kind(second)
-        if a == b == "cell" and where_a == where_b:
+        'cell/signal'; 'cell' when the layout of one cell instance holds both
+        (the kit's layout, not judged)."""
+        (a, cell_a), (b, cell_b) = self.edge_kind(first), self.edge_kind(second)
+        if cell_a is not None and cell_a == cell_b:
             return "cell"
         return "/".join(sorted((a, b)))
 
