@@ -7,10 +7,11 @@ follows the last beat of the tile before after 4 idle cycles instead of
 17, so the engine holds 1.8 pixels per clock with a 34 x 32 window on every
 tile (1.8408 on the bench's ``sideways`` case, 1.7994 before). It also
 carries release 1.1's stale history rule, and ``ID`` reads 0x5457_0200.
-The layout is that of flow run 16 (runs/release_run_2_0_clean.rst), built
-from an empty build folder in one run at commit c84dcee, with the slew
+The layout is that of flow run 17 (runs/release_run_2_0_pins.rst), built
+from an empty build folder in one run at commit 24622a8, with the slew
 repair stage after detailed routing that flow run 15
-(runs/release_run_2_0_slew.rst) added.
+(runs/release_run_2_0_slew.rst) added and the south pins that flow run 17
+mends.
 
 Releases 1.0 to 1.2 stay as released. Their ECO scripts and patches are
 kept in ``eco/``, outside the build and CI, and run from a checkout of
@@ -89,16 +90,17 @@ Sign-off state
 Release 2.0 is not signed off. It is signed off once one ``make signoff
 SIGNOFF_RECORD=--record`` from a clean checkout with an empty build folder,
 at one commit, gives ``SIGNOFF PASS`` and every own step passes. Flow run
-16 (runs/release_run_2_0_clean.rst) is that run at commit c84dcee. It
-ended with ``SIGNOFF FAIL timewarp (not signed off): 27 passed; failed:
-routing``, on one M6 corner spacing marker between the clock trunk net
-``clknet_0_gen_pair[6].u_pair/gen_slot[0].slot_clk`` and the signal wire
-of ``gen_bank[13].u_port.write_data[41]``, which the detailed router's own
-check does not report. Of the own steps, ``make compare-timing-bad`` failed as well: its second bad
-input stopped the flow view on ``clk_ring`` and the step looked for
-``clk_core`` alone (mended in the step after the run). Every other own step
-passed. The figures below are flow run
-16's.
+17 (runs/release_run_2_0_pins.rst) is that run at commit 24622a8. It ended
+with ``SIGNOFF FAIL timewarp (not signed off): 26 passed; failed: routing,
+slack``. Setup at SS misses by 73.6 ps on 9 endpoints behind the
+``s_hist_tuser`` port, whose paths carry three hold cells each from global
+routing's hold repair. The routing check found no marker and failed only
+on the pending row of flow run 16's M6 marker, which this layout no longer
+has. Of the own steps, ``make check-rules`` fails on 92 shapes of two clock
+trunk nets that the detailed router moved below M6, ``make
+check-metal-rules`` on 42,957 gaps at short edges under the kit's design
+rule manual, and ``make drc-full`` did not end within the run. Every other
+own step passed. The figures below are flow run 17's.
 
 .. list-table::
    :header-rows: 1
@@ -108,28 +110,28 @@ passed. The figures below are flow run
      - release 2.0
    * - setup at SS
      - at least 0
-     - +9.5 ps (func, into ``u_resolve`` ``full[3]``)
+     - -73.6 ps (func, ``s_hist_tuser`` into ``u_mover``, open)
    * - hold at SS, TT and FF
      - at least 0
-     - +5.2 ps at FF (both modes)
+     - +6.4 ps at FF (both modes)
    * - clock insertion delay at SS
      - at most 350 ps
-     - 329.7 ps
+     - 327.4 ps
    * - bank macro clock lead
      - 50 +/- 10 ps
-     - 44.2 to 60.0 ps
+     - 44.4 to 59.8 ps
    * - clock-pin slew at TT
      - at most 60 ps
-     - 43.6 ps
+     - 54.1 ps
    * - signal slew at SS
      - at most 320 ps
-     - 316.3 ps, no pin over
+     - 319.7 ps, no pin over
    * - router's checker on the final layout
      - no marker
      - no marker
    * - sign-off routing check
      - no marker
-     - 1 M6 corner spacing marker (open)
+     - no marker
    * - static IR drop
      - at most 2%
      - 1.24%
@@ -141,7 +143,23 @@ passed. The figures below are flow run
      - 108.8 mW (77.5 mW of it in the macros, an estimate)
    * - manufacturability rules
      - zero violations
-     - zero
+     - 92 clock trunk shapes below M6 on 2 nets (open)
+   * - kit's W.3 widths over the whole die
+     - none
+     - none
+   * - kit's gaps at short edges over the whole die
+     - none
+     - 42,957 (open)
+
+Flow run 16's layout broke the kit's width rule M5.W.3 at the ``clk_core``
+and ``rst_core_n`` pins, which were 48 nm wide, and both pins reached
+0.24 um below the die. Sign-off's drc passed, since it reads a draw of 77
+of the die's 384 windows and its deck marks W.3 only on shapes under
+481 nm long. Both pins are now 24 nm wide on M5 tracks and run 0.48 um
+into the die, and ``make check-floorplan`` holds every pin to both rules.
+``make check-metal-rules`` measures every gap at a short edge and every
+W.3 width over the whole GDS, and ``make drc-full`` runs the deck on the
+routing layers of the whole die.
 
 Flow run 14 had failed sign-off on two layout items, which flow run 15
 mends. The AND2 loads of one resolve select net, ``u_resolve/net8544``,
@@ -162,20 +180,23 @@ tile mover). The constraints now find the registers that sign-off picks at
 SS and at FF, and count each port from one register with shifts that meet
 SS's reference on ``-max`` and FF's on ``-min``, since OpenSTA keeps one
 reference pin for each port and clock edge. Setup at FF and hold at SS are
-then off by at most 2 ps, or the session stops. On flow run 16 the
-register chosen is 0.005 ps off, and ``make compare-timing`` finds every
-one of the 60 worst paths within 0.05 ps of sign-off.
+then off by at most 2 ps, or the session stops. COMPARE_RELEASE
 
 Listed misses
 -------------
 
 Each has a row in ``signoff/pending`` where it is open.
 
-- Release 2.0 is not signed off: flow run 16 failed sign-off's routing
-  check on one M6 corner spacing marker between a clock trunk and a signal
-  wire (rows ``release_run`` and ``timewarp:routing``). The trunk stage
-  keeps the router 20 nm off the held trunk shapes only below M6.
-- Bank 6's clock lead is 60.0 ps, at the upper edge of the plan's band.
+- Release 2.0 is not signed off: flow run 17 fails sign-off's slack
+  check by 73.6 ps at SS behind ``s_hist_tuser`` (rows ``release_run`` and
+  ``timewarp:slack``).
+- Two clock trunk nets run partly below M6 on flow run 17 (row
+  ``clock_trunk_rule``).
+- 42,957 gaps at short edges lie under the kit's design rule manual, most
+  between the router's via pads and the cells' M1 (row ``metal_rules``).
+- Sign-off's drc reads only a draw of the die's windows, and its deck
+  misses gaps at short edges (row ``drc_windows``, a ``tool:`` row).
+- Bank 7's clock lead is 59.8 ps, near the upper edge of the plan's band.
 - The ECO stage after the slew repair still swaps cells only, so a hold
   miss left after routing has no repair in the flow.
 - No spare cells and no metal-set revision field (release 1.2's).

@@ -208,6 +208,16 @@ that figure.
      - 0
      - 1 (M6 corner spacing)
      - 15,341 um2 (112,720)
+   * - flow run 17: release 2.0, ``make signoff`` from an empty build
+       folder in one run, south pins of M5's minimum width inside the die
+     - 24622a8
+     - GDS, sign-off (FAIL on slack, and on routing's stale pending row)
+     - -73.6
+     - -225.6
+     - +6.4
+     - 0
+     - 0
+     - 15,341 um2 (112,692)
 
 Setup and hold of flow runs 2 to 10 are sign-off's, in both modes at every
 corner; the hold misses of runs 3 to 5 are scan inputs. The overflow is the global
@@ -304,3 +314,8 @@ Records
        from sign-off's reference at each corner (compare-timing within
        2 ps); one run from an empty build folder fails sign-off on one M6
        corner spacing marker between a clock trunk and a signal wire
+   * - release_run_2_0_pins.rst
+     - flow run 17: the south pins mended (M5.W.3, half out of the die);
+       setup misses by 73.6 ps behind ``s_hist_tuser``, two trunk nets
+       partly below M6, and the kit's rules measured over the whole die
+       (42,957 gaps at short edges, no W.3 width)

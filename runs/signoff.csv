@@ -1,19 +1,19 @@
 name,figure,value
 timewarp,bench_sideways_pixels_per_clock,1.8408
 timewarp,bench_sustained_pixels_per_clock,1.8532
-timewarp,cell_area_um2,15341.1
+timewarp,cell_area_um2,15341.4
 timewarp,core_area_um2,35112.7
 timewarp,die_area_um2,36785.3
 timewarp,excepted_endpoints,1268
 timewarp,exceptions,7
-timewarp,hold_slack_ns,0.005198
+timewarp,hold_slack_ns,0.006375
 timewarp,max_delays_ns,1
 timewarp,period_ns,1
-timewarp,power_mw,112.168
-timewarp,setup_slack_ns,0.009458
+timewarp,power_mw,112.153
+timewarp,setup_slack_ns,-0.073582
 timewarp,synth_cells,94903
 timewarp,timed_endpoints,68048
-timewarp,wire_length_um,718977
+timewarp,wire_length_um,723203
 timewarp_eco,bench_sustained_pixels_per_clock,1.8346
 timewarp_eco,cell_area_um2,14205.7
 timewarp_eco,core_area_um2,35112.7
