@@ -13,15 +13,16 @@ These notes are for release 2.0, the layout of the main tree, whose ``ID``
 register reads 0x5457_0200. Its RTL changes are listed in the release 2.0
 notes (doc/release_2.0.rst, section "What changed"). The outline and the
 pins are those of release 1.0, and so are the port budgets and the resets.
-Every figure measured on the layout comes from flow run 16
-(runs/release_run_2_0_clean.rst), the latest complete layout of release 2.0,
+Every figure measured on the layout comes from flow run 17
+(runs/release_run_2_0_pins.rst), the latest complete layout of release 2.0,
 and the text or the table title names that run.
 Figures that rest on the typical-only model of the bank macro are marked as
-estimates. Release 2.0 is not signed off: flow run 16, the one ``make
-signoff`` from an empty build folder at one commit, failed sign-off's
-routing check on one marker (section "What was not checked"), so a layout
-handed over from it carries that marker. What sign-off leaves unchecked is
-listed in section "What was not checked".
+estimates. Release 2.0 is not signed off: flow run 17, the one ``make
+signoff`` from an empty build folder at one commit, misses setup at SS by
+73.6 ps behind ``s_hist_tuser``, and two of its clock trunk nets run
+partly below M6, so a layout handed over from it carries both faults
+(section "What was not checked"). What sign-off leaves unchecked is listed
+there too.
 
 Releases 1.0 to 1.2 are built from a checkout of commit dde49b7, and the
 copy of these notes in that checkout covers them, with the ECO views, spare
@@ -40,7 +41,7 @@ has no layout for the bank macro, so its cell is empty in the GDS and the
 SoC must fill its 16 instances with the macro's own layout. The Liberty
 views and the hand-off SDC carry no OCV derate or clock uncertainty, so the
 SoC applies its own. ``make check-views`` reads every view back, and on
-flow run 16 all 73 of its view checks pass.
+flow run 17 all 73 of its view checks pass.
 
 Pins
 ----
@@ -50,7 +51,7 @@ track), in one group for each interface. The abstract LEF and the DEF
 (section ``PINS``) give the exact coordinates. The table gives the span of
 each group along its edge, measured from the south-west corner of the die.
 
-.. list-table:: Pin groups, DEF of flow run 16
+.. list-table:: Pin groups, DEF of flow run 17
    :header-rows: 1
    :widths: 34 10 9 9 38
 
@@ -98,7 +99,7 @@ each group along its edge, measured from the south-west corner of the die.
      - south
      - M5
      - 2
-     - x 117.46 and 118.46
+     - x 117.47 and 118.43
    * - ``scan_out[15:0]``
      - south
      - M5
@@ -111,8 +112,11 @@ each group along its edge, measured from the south-west corner of the die.
      - x 3.36 to 230.24, each strap from y 2.151 to 154.449
 
 The signal pins are 0.084 um deep and 0.024 um wide, except ``clk_core`` and
-``rst_core_n``, which are 0.048 um wide and 0.48 um deep. Bit 0 of each bus
-is at the low end of its span.
+``rst_core_n``, which are 0.024 um wide and 0.48 um deep, on M5 tracks at x
+= 117.456 to 117.480 um and 118.416 to 118.440 um. Every pin lies inside
+the die and is an odd multiple of its layer's minimum width across
+(``make check-floorplan``). Bit 0 of each bus is at the low end of its
+span.
 
 Clocks
 ------
@@ -128,7 +132,7 @@ latest figures are late arrivals with the 5% late derate. The port budgets
 count from the mean arrival that sign-off computes in its own session, given
 here as the port reference.
 
-.. list-table:: Register clock arrivals, flow run 16
+.. list-table:: Register clock arrivals, flow run 17
    :header-rows: 1
 
    * - clock
@@ -141,54 +145,54 @@ here as the port reference.
    * - ``clk_core``
      - SS
      - 15,302
-     - 225.6
-     - 291.7
-     - 329.7
-     - 270.4
+     - 218.0
+     - 292.3
+     - 327.4
+     - 271.2
    * - ``clk_core``
      - TT
      - 15,302
-     - 180.8
-     - 231.0
-     - 273.1
-     - 214.6
+     - 172.7
+     - 232.0
+     - 268.1
+     - 215.7
    * - ``clk_core``
      - FF
      - 15,302
-     - 157.1
-     - 200.5
-     - 246.7
-     - 186.5
+     - 149.1
+     - 201.5
+     - 239.8
+     - 187.6
    * - ``clk_ring``
      - SS
      - 976
-     - 84.5
-     - 106.5
-     - 113.9
-     - 97.7
+     - 84.8
+     - 107.2
+     - 114.9
+     - 98.2
    * - ``clk_ring``
      - TT
      - 976
-     - 64.1
-     - 81.1
-     - 87.8
-     - 74.6
+     - 64.4
+     - 81.7
+     - 89.2
+     - 75.1
    * - ``clk_ring``
      - FF
      - 976
-     - 54.0
-     - 68.4
-     - 75.2
-     - 63.2
+     - 54.1
+     - 69.1
+     - 76.9
+     - 63.6
 
 The bank macros are clocked earlier than the registers on purpose. Their
 inputs need 50 ps of hold, and the read path has slack to give, so their
 clock pins hang on earlier taps of the tree. The lead is the register mean
 minus the macro mean, and the macro figures are late arrivals. The plan
-asks for a lead of 50 +/- 10 ps at SS on every macro, and on flow run 16
-the 16 macros have 44.2 to 60.0 ps (``make check-clock``).
+asks for a lead of 50 +/- 10 ps at SS on every macro, and on flow run 17
+the 16 macros have 44.4 to 59.8 ps (``make check-clock``).
 
-.. list-table:: Bank macro clock arrivals, flow run 16
+.. list-table:: Bank macro clock arrivals, flow run 17
    :header-rows: 1
 
    * - corner
@@ -197,20 +201,20 @@ the 16 macros have 44.2 to 60.0 ps (``make check-clock``).
      - latest macro (ps)
      - lead over the registers (ps)
    * - SS
-     - 231.8
-     - 240.7
-     - 247.5
-     - 51.0
+     - 232.5
+     - 240.4
+     - 248.0
+     - 52.0
    * - TT
-     - 185.4
-     - 191.1
-     - 197.6
-     - 39.9
+     - 183.6
+     - 191.5
+     - 197.1
+     - 40.5
    * - FF
-     - 159.8
-     - 166.0
-     - 172.3
-     - 34.5
+     - 157.8
+     - 166.6
+     - 172.9
+     - 34.9
 
 The two clocks are asynchronous. ``clk_core`` runs at 1.0 GHz and
 ``clk_ring`` at 100 MHz, and both run at 100 MHz in scan shift. The nominal
@@ -297,8 +301,8 @@ never change before it.
 The budget applies in both directions of an interface, to inputs as input
 delay and to outputs as output delay. Every input, clocks and resets
 included, is timed as driven by a ``BUFx4_ASAP7_75t_R``, and every output
-drives 5 fF. On flow run 16 the registers on port paths sit within 33.8 ps
-of the mean clock arrival at SS and within 41.8 ps at FF (sign-off's port
+drives 5 fF. On flow run 17 the registers on port paths sit within 32.4 ps
+of the mean clock arrival at SS and within 34.6 ps at FF (sign-off's port
 skew), and sign-off times each of them at its own arrival.
 
 Resets
@@ -374,18 +378,18 @@ the ``clk_ring`` flops, so no chain mixes domains. In shift mode
 ``scan_en`` must be held low. Every clock gate takes ``scan_en`` as its test
 enable, so the gates are open during shift.
 
-.. list-table:: Scan chains, flow run 16
+.. list-table:: Scan chains, flow run 17
    :header-rows: 1
 
    * - chains
      - clock
      - flops per chain
      - ``scan_out`` in shift cycle n
-   * - 0 to 5, 7 to 11, 13, 14
+   * - 0 to 6, 8 to 11, 13, 14
      - ``clk_core``
      - 1,020
      - ``scan_in`` of cycle n - 1,020
-   * - 6, 12
+   * - 7, 12
      - ``clk_core``
      - 1,021
      - ``scan_in`` of cycle n - 1,021, inverted
@@ -413,11 +417,11 @@ edges of the two clocks aligned at their pins. Its rise before the next
 shift follows a capture edge in the same way.
 
 ``scan_en`` has the shift budget of every port, counted from the
-``clk_core`` reference edge (section "Port budgets"). On flow run 16 the
+``clk_core`` reference edge (section "Port budgets"). On flow run 17 the
 reference at SS is the register
-``gen_pair[0].u_pair/gen_slot[1].slot_data[27]``, at 291.7 ps late and
-249.1 ps early arrival, and at FF it is
-``gen_pipe[2].u_rmw/t_word_color[14]``, at 200.4 ps and 172.7 ps.
+``gen_pair[6].u_pair/gen_slot[2].slot_data[51]``, at 292.2 ps late and
+250.3 ps early arrival, and at FF it is
+``gen_pair[2].u_pair/gen_slot[3].slot_write``, at 201.4 ps and 173.7 ps.
 The maximum of 50% of the period lets ``scan_en`` arrive 5,000 ps after that
 edge, and the step times this for setup against the capture edge. The
 minimum of 0 lets it change at the reference edge itself, and the step
@@ -436,12 +440,12 @@ The port is driven by a ``BUFx4_ASAP7_75t_R``, and the paths carry the
 The step fails on a negative setup or hold slack, and also when the number
 of SE pins that it times for setup or for hold differs from the number in
 the netlist. ``make check-scan-enable-bad`` must fail on three copies, and
-on flow run 16 it does: limits with a maximum of 95% (setup slack
--143.4 ps), limits with a minimum of -10%, so that ``scan_en`` may change
-1,000 ps before the reference edge (hold slack -880.3 ps, setup still
+on flow run 17 it does: limits with a maximum of 95% (setup slack
+-189.1 ps), limits with a minimum of -10%, so that ``scan_en`` may change
+1,000 ps before the reference edge (hold slack -840.1 ps, setup still
 passing), and a database with one SE pin cut from the tree.
 
-.. list-table:: Scan enable timing, flow run 16
+.. list-table:: Scan enable timing, flow run 17
    :header-rows: 1
    :widths: 34 66
 
@@ -453,31 +457,31 @@ passing), and a database with one SE pin cut from the tree.
    * - ``scan_en`` tree
      - 550 buffers, every net extracted
    * - latest arrival at an SE pin, SS
-     - 5,660.0 ps after the edge, which is 368.3 ps after the budget
-       (``gen_pair[7].u_pair/gen_slot[1].slot_data[123]``)
+     - 5,685.3 ps after the edge, which is 393.2 ps after the budget
+       (``gen_pipe[5].u_rmw/d_color[7]``)
    * - worst setup slack, SS
-     - +4,356.6 ps (``u_ring/desc_write_byte[4]``, on ``clk_ring``)
+     - +4,310.9 ps (``u_ring/byte_index[0]``, on ``clk_ring``)
    * - worst setup slack at a clock gate, SS
-     - +4,376.1 ps (``u_resolve/u_clock_gate.u_icg``)
+     - +4,369.9 ps (``u_resolve/u_clock_gate.u_icg``)
    * - earliest arrival at an SE pin, FF
-     - 308.5 ps after the edge (``gen_pipe[7].u_rmw/r_step[15]``)
+     - 306.4 ps after the edge (``gen_pipe[7].u_rmw/r_step[15]``)
    * - worst hold slack, SS
-     - +119.7 ps (``gen_pipe[7].u_rmw/r_step[16]``, on ``clk_core``)
+     - +159.9 ps (``gen_pipe[7].u_rmw/r_step[13]``, on ``clk_core``)
    * - worst hold slack, FF
-     - +100.6 ps (``gen_pipe[7].u_rmw/r_step[16]``, on ``clk_core``)
+     - +116.4 ps (``u_resolve/slot_word[841]``, on ``clk_core``)
    * - worst hold slack at a clock gate, FF
-     - +181.1 ps (``gen_pipe[1].u_rmw/gen_queue[0].gen_slot[0].u_clock_gate.u_icg``)
+     - +200.7 ps (``gen_pipe[0].u_rmw/gen_queue[1].gen_slot[1].u_clock_gate.u_icg``)
 
 For setup the ``clk_ring`` flops are the tightest, because their clock
-arrives about 204 ps before that of the ``clk_core`` reference, from which
+arrives about 205 ps before that of the ``clk_core`` reference, from which
 the budget counts. With this clocking, ``scan_en`` may reach its pin as
-late as 9,357 ps after the reference edge. For hold the ``clk_core`` flops
+late as 9,311 ps after the reference edge. For hold the ``clk_core`` flops
 are the tightest, and FF is the worst corner. There a change at the
-reference edge leaves the port at 172.7 ps and reaches
-``gen_pipe[7].u_rmw/r_step[16]`` through three buffers at 308.5 ps. That
-flop's clock arrives at 201.0 ps, and with the 8 ps uncertainty and its
-hold time of -1.1 ps the pin needs the change no earlier than 207.9 ps.
-``scan_en`` may therefore change as early as 100.6 ps before the reference
+reference edge leaves the port at 173.7 ps and reaches
+``u_resolve/slot_word[841]`` through five buffers at 358.1 ps. That
+flop's clock arrives at 235.0 ps, and with the 8 ps uncertainty and its
+hold time of -1.3 ps the pin needs the change no earlier than 241.7 ps.
+``scan_en`` may therefore change as early as 116.4 ps before the reference
 edge, so the SoC's minimum of 0 keeps that much margin.
 
 Clock gates in shift mode
@@ -491,7 +495,7 @@ through a gate whose SE is held at 1. A timer that reads the hand-off
 netlist, SPEF and shift-mode SDC with the kit's Liberty therefore gives the
 registers behind the 77 gates no rising edge, so they are neither launched
 nor captured, and ``check_setup`` reports 22,970 unconstrained endpoints at
-every corner on flow run 16 (``make check-views`` prints that count for
+every corner on flow run 17 (``make check-views`` prints that count for
 each shift SDC).
 
 ``make check-views`` also counts them, in a step of its own that runs
@@ -503,10 +507,10 @@ clock buffers to the flops that it clocks, and sorts every endpoint that
 gate explains, and when the number of held gates, of flops behind them or
 of unconstrained endpoints differs from the figures here. ``make
 check-unconstrained-bad`` states no unconstrained endpoint, and the step
-fails on that count, as it must. On flow run 16 the step explains every
+fails on that count, as it must. On flow run 17 the step explains every
 endpoint, and the gates clock 14,396 of the 16,278 flops.
 
-.. list-table:: Flops behind the held clock gates, flow run 16
+.. list-table:: Flops behind the held clock gates, flow run 17
    :header-rows: 1
    :widths: 40 8 14 12 12 14
 
@@ -521,68 +525,68 @@ endpoint, and the gates clock 14,396 of the 16,278 flops.
      - 322 and 347
      - 669
      - 361
-     - 611
+     - 626
    * - crossbar (``u_xbar``)
      - 1
      - 122
      - 122
      - 122
-     - 116
+     - 113
    * - bank pair slots (``gen_pair[7:0].u_pair``, ``gen_slot[3:0]``)
      - 32
      - 136
      - 4,352
      - 4,352
-     - 4,285
+     - 4,296
    * - RMW pipelines (``gen_pipe[7:0].u_rmw``)
      - 8
      - 532
      - 4,256
      - 3,176
-     - 4,200
+     - 4,217
    * - RMW queue slots (``gen_pipe[7:0].u_rmw``, ``gen_queue[1:0].gen_slot[1:0]``)
      - 32
      - 61
      - 1,952
      - 0
-     - 1,923
+     - 1,924
    * - resolve (``u_resolve``)
      - 1
      - 2,769
      - 2,769
      - 366
-     - 2,745
+     - 2,733
    * - tile mover (``u_mover``)
      - 1
      - 276
      - 276
      - 0
-     - 275
+     - 274
    * - behind gates
      - 77
      -
      - 14,396
      - 8,377
-     - 14,155
+     - 14,183
 
-The remaining 438 endpoints have the same cause, since every register in
-their fanin is gated. They are 226 SI pins of ungated flops whose
-predecessor in the chain is gated, and 212 outputs driven by gated flops:
+The remaining 410 endpoints have the same cause, since every register in
+their fanin is gated. They are 199 SI pins of ungated flops whose
+predecessor in the chain is gated, and 211 outputs driven by gated flops:
 every ``m_hist`` output, ``m_warp_tvalid``, ``tuser`` and ``tlast`` with
 62 of the 64 ``m_warp_tdata`` bits, ``s_hist_tready`` and
-``scan_out[14:0]``.
+``scan_out[14:0]`` except ``scan_out[9]``.
 
 Sign-off times all of them. It reads its own copy of the sequential
 libraries with that condition taken off the clock gate's arc, as the
 block's flow also does, so the clock passes every gate in shift.
-On flow run 16 its shift mode clocks all 16,294 register and macro clock
+On flow run 17 its shift mode clocks all 16,294 register and macro clock
 pins, finds no unconstrained endpoint, and times each of the 22,970
 endpoints for setup and hold at SS, TT and FF. Among them the worst hold slack at SS is
-+19.2 ps, into the SI pin of ``gen_pipe[5].u_rmw/d_color[15]``, and
++19.1 ps, into the SI pin of ``u_resolve/write_data[127]``, and
 that is the worst hold slack of the whole shift mode at SS. At FF their
-worst is +8.0 ps, into the SI pin of ``gen_pair[5].u_pair/queue_get[1]``
+worst is +6.4 ps, into the SI pin of ``u_resolve/write_data[127]``
 (``make compare-timing``). Their setup slack is at least the worst of the
-shift mode, +524.1 ps at SS.
+shift mode, +522.7 ps at SS.
 
 The SoC's timer must therefore let a clock gate pass the clock in shift
 mode, and must not set these registers aside as false paths, since the
@@ -609,7 +613,7 @@ the same register in both, so only the ``clk_core`` budgets move. The
 table gives the arrivals with the three decimals of the SDC files, from
 which the offsets are computed.
 
-.. list-table:: Shift hand-off SDC references, flow run 16
+.. list-table:: Shift hand-off SDC references, flow run 17
    :header-rows: 1
    :widths: 8 32 20 20 20
 
@@ -619,20 +623,20 @@ which the offsets are computed.
      - sign-off's reference, late and early (ps)
      - offset, late and early (ps)
    * - SS
-     - ``gen_pipe[6].u_rmw/queue_valid[0]``
-     - 291.547, 252.624
-     - 291.718, 249.053
-     - -0.2, 3.6
+     - ``u_desc_fifo/desc_data[32]``
+     - 305.686, 263.853
+     - 292.152, 250.316
+     - 13.5, 13.5
    * - TT
-     - ``u_xbar.splat_valid[7]``
-     - 235.798, 204.917
-     - 231.199, 198.039
-     - 4.6, 6.9
+     - ``gen_pair[2].u_pair/queue_count[2]``
+     - 243.470, 211.420
+     - 231.768, 199.620
+     - 11.7, 11.8
    * - FF
-     - ``u_desc_fifo/desc_data[100]``
-     - 209.884, 180.677
-     - 200.428, 172.666
-     - 9.5, 8.0
+     - ``u_desc_fifo/desc_data[10]``
+     - 213.519, 185.268
+     - 201.438, 173.745
+     - 12.1, 11.5
 
 Each input delay of the hand-off SDC is the budget plus the reference
 arrival, and each output delay is the budget less it, with the late arrival
@@ -650,27 +654,24 @@ section "Port budgets" (pixels, history, warped pixels and scan chains 0 to
      - shift hand-off SDC against sign-off
      - effect for the SoC
    * - input maximum (5,000 ps)
-     - the inputs may arrive up to 9.5 ps later at TT and FF, and must
-       arrive 0.2 ps earlier at SS
-     - optimistic at TT and FF: the SoC may deliver up to 9.5 ps later than
-       sign-off timed. Sign-off's worst shift setup slack on flow run 16,
-       +524.1 ps at SS, covers it. At SS the SDC is 0.2 ps pessimistic.
+     - the inputs may arrive up to 13.5 ps later
+     - optimistic: the SoC may deliver up to 13.5 ps later than sign-off
+       timed. Sign-off's worst shift setup slack on flow run 17,
+       +522.7 ps at SS, covers it.
    * - input minimum (0 ps)
-     - the inputs must hold 3.6 to 8.0 ps longer
-     - pessimistic: the SoC holds its inputs up to 8.0 ps longer than the
+     - the inputs must hold 11.5 to 13.5 ps longer
+     - pessimistic: the SoC holds its inputs up to 13.5 ps longer than the
        block needs.
    * - output maximum (5,000 ps)
-     - the outputs may arrive up to 9.5 ps later at TT and FF, and the
-       SoC's part of the path is that much shorter. At SS they must arrive
-       0.2 ps earlier, and the SoC's part is that much longer.
-     - pessimistic at TT and FF: the SoC times the block's outputs up to
-       9.5 ps later than sign-off guarantees. At SS it times them 0.2 ps
-       earlier, and the same +524.1 ps of setup slack covers that.
+     - the outputs may arrive up to 13.5 ps later, and the SoC's part of
+       the path is that much shorter.
+     - pessimistic: the SoC times the block's outputs up to 13.5 ps later
+       than sign-off guarantees.
    * - output minimum (0 ps)
-     - the outputs must hold 3.6 to 8.0 ps longer
-     - optimistic: the SoC may count on the outputs holding up to 8.0 ps
+     - the outputs must hold 11.5 to 13.5 ps longer
+     - optimistic: the SoC may count on the outputs holding up to 13.5 ps
        longer than sign-off checked. Sign-off's shift hold slack on the
-       outputs, +42.8 ps at FF on flow run 16, covers it.
+       outputs, +43.0 ps at FF on flow run 17, covers it.
 
 The block's own slack covers every optimistic case, so the SoC may use the
 shift SDC as it is. To get sign-off's budgets exactly, subtract the offset
@@ -696,7 +697,7 @@ same 2% from its own supply to the block's cells, its grid may drop only the
 remainder up to the M9 straps. The drop rests on the macro power, so it is
 an estimate.
 
-.. list-table:: Static IR drop, flow run 16 (estimate)
+.. list-table:: Static IR drop, flow run 17 (estimate)
    :header-rows: 1
 
    * - rail
@@ -705,7 +706,7 @@ an estimate.
      - left to the SoC (mV)
    * - VDD
      - 14.0
-     - 8.67 (at bank 13)
+     - 8.67 (at bank 11)
      - 5.33
    * - VSS
      - 14.0
@@ -713,12 +714,12 @@ an estimate.
      - 5.63
 
 Power comes from the 64-tile workload of the testbench at 1.0 GHz, in
-sign-off's power check on flow run 16. The macro figure is an estimate.
+sign-off's power check on flow run 17. The macro figure is an estimate.
 The SS row comes from the same check with only its corner moved to SS
 (``make power-ss``). The bank macro has no SS view, so its share repeats
 the TT figure.
 
-.. list-table:: Power on the workload, flow run 16
+.. list-table:: Power on the workload, flow run 17
    :header-rows: 1
 
    * - corner
@@ -728,15 +729,15 @@ the TT figure.
      - macros (mW)
      - total (mW)
    * - TT, 0.7 V, 25 C
-     - 13.2
+     - 13.3
      - 12.0
      - 9.4
      - 77.5 (estimate)
      - 112.2
    * - SS, 0.63 V, 100 C
      - 11.2
-     - 11.3
-     - 8.8
+     - 11.4
+     - 8.7
      - 77.5 (estimate)
      - 108.8
 
@@ -761,30 +762,69 @@ reserved M7 tracks, and its own M8 and M9 power must stay clear of the
 block's mesh except where it joins the M9 straps. The pins are reached from
 outside the outline only, on M4 at the west and east edges and on M5 at the
 north and south edges. The pin shapes of ``clk_core`` and ``rst_core_n``
-reach 0.240 um past the south edge of the die.
+stay inside the die and reach 0.480 um into it from the south edge.
 
 What was not checked
 --------------------
 
-Release 2.0 is not signed off. Flow run 16 ended with ``SIGNOFF FAIL
-timewarp (not signed off): 27 passed; failed: routing``. Every other
-sign-off check passed. The flow's sessions count each port budget from
-the reference that sign-off uses at each corner, and ``make
-compare-timing`` finds every one of the 60 worst paths within 0.05 ps of
-sign-off on flow run 16. The hand-off SDCs are written one corner a
-session.
+Release 2.0 is not signed off. Flow run 17 ended with ``SIGNOFF FAIL
+timewarp (not signed off): 26 passed; failed: routing, slack``. Setup at SS
+in the functional mode misses by 73.6 ps on 9 endpoints, from the
+``s_hist_tuser`` port into ``u_mover`` (``hist_framing`` the worst), since
+each of these paths carries three hold cells that the flow added for FF.
+With the block as it is, ``s_hist_tuser`` must arrive 73.6 ps earlier than
+its 550 ps budget allows, or the SoC must time those 9 endpoints as a
+known miss. The routing check found no marker, and failed only on a
+pending row of flow run 16 that no longer applies. Every other sign-off
+check passed. The flow's sessions count each port budget from the
+reference that sign-off uses at each corner, and ``make compare-timing``
+finds every one of the 60 worst paths within 0.12 ps of sign-off on flow
+run 17. The hand-off SDCs are written one corner a session.
 
-On flow run 16 sign-off's electrical check finds no pin over the 320 ps
-slew limit, but the worst pin at SS (``place9689/A``, 316.3 ps) is within
-3.7 ps of it. Its routing check fails on one marker, a corner spacing
-violation on M6 between ``clknet_0_gen_pair[6].u_pair/gen_slot[0].slot_clk``
-and ``gen_bank[13].u_port.write_data[41]`` at (179.437, 95.472) um.
+On flow run 17 two clock trunk nets run partly below M6, against the
+SoC's first manufacturability rule: 92 shapes with 36.3 um of wire on M2
+to M5, on ``clknet_0_gen_pair[2].u_pair/gen_slot[2].slot_clk`` and
+``gen_pair[6].u_pair/gen_slot[0].slot_clk``. The hand-off's rule check
+report lists them, and ``make check-rules`` fails.
 
-On flow run 16 hold is met by 5.2 ps at FF inside the block, on a path
-from a slot's write flag into the read-valid flag of bank pair 5. A top
-timed flat with its own clock tree and parasitics can read a few ps worse,
-so the SoC should time the block flat rather than from the Liberty views
-alone.
+On flow run 17 sign-off's electrical check finds no pin over the 320 ps
+slew limit, but the worst pin at SS (``gen_pipe[6].u_rmw/_8423_/B``,
+319.7 ps) is within 0.3 ps of it.
+
+Sign-off's drc runs the kit's deck on 77 of the die's 384 windows of
+10 um, and that deck misses gaps at short edges. We measured the whole die
+of flow run 17 against the kit's design rule manual (``make
+check-metal-rules``). No width of M4 to M7 is an even multiple of the
+minimum, and 42,957 gaps at short edges lie under the manual's values:
+
+.. list-table:: Gaps at short edges, flow run 17
+   :header-rows: 1
+
+   * - where
+     - gaps
+     - worst against limit (nm)
+   * - M1, between the router's via pads and the cells' own M1
+     - 39,507
+     - 18 against 25 (tip to side), 18 against 31 (tip to tip), 19.2 against 20 (corner)
+   * - M3, between the supply via stacks' pads and wires
+     - 1,633
+     - 19 against 25
+   * - M4 to M6, line ends on adjacent tracks
+     - 1,817
+     - offset of 1 against 40
+
+The flow's deck over the routing layers of the whole die (``make
+drc-full``) finds no width marker, and its other markers lie in rules
+that sign-off also finds in its windows and does not judge, but for one
+M1 marker of the same kind as the via pad gaps above. The hand-off folder
+does not carry these two reports (``build/flow/reports/check_metal_rules.rpt``
+and ``build/flow/reports/drc_full.rpt``).
+
+On flow run 17 hold is met by 6.4 ps at FF inside the block, on a path
+from ``u_tile_ctrl.tolerance[19]`` into the SI pin of
+``u_resolve/write_data[127]``. A top timed flat with its own clock tree
+and parasitics can read a few ps worse, so the SoC should time the block
+flat rather than from the Liberty views alone.
 
 These figures rest on the typical-only model of the bank macro, and are
 estimates:
@@ -801,6 +841,9 @@ These were not checked:
 - the IR drop is static, with ideal supplies at the M9 straps, and neither
   the SoC's grid, dynamic drop nor electromigration was analysed;
 - the kit has no LVS deck, so LVS traces metal to the pins only;
+- the front-end rules of the kit's deck (wells, fins, gates, local
+  interconnect and V0) ran only on sign-off's 77 windows, not over the
+  whole die;
 - the full testbench runs the resets with ``clk_ring`` at 9.97 ns and, in
   the core reset run, at 10.19 ns; only the two reset controllers alone were
   run at the fast end of the range (``make sim-ratio``);

@@ -180,7 +180,10 @@ tile mover). The constraints now find the registers that sign-off picks at
 SS and at FF, and count each port from one register with shifts that meet
 SS's reference on ``-max`` and FF's on ``-min``, since OpenSTA keeps one
 reference pin for each port and clock edge. Setup at FF and hold at SS are
-then off by at most 2 ps, or the session stops. COMPARE_RELEASE
+then off by at most 2 ps, or the session stops. On flow run 17 the
+register chosen is 0.11 ps off for ``clk_core``, and ``make
+compare-timing`` finds every one of the 60 worst paths within 0.12 ps of
+sign-off.
 
 Listed misses
 -------------

@@ -1,5 +1,5 @@
 Flow run 17: south pins of the kit's minimum width, and the kit's rules over the whole die
-========================================================================================
+==========================================================================================
 
 Flow run 17 is ``make signoff SIGNOFF_RECORD=--record`` in a fresh clone
 of commit 24622a8 with an empty build folder, in one run. The RTL is that of
@@ -207,10 +207,38 @@ has no tip-to-side rule on M1 to M3 and keeps line ends on adjacent tracks
 apart only at corners. The mend is a rule set for the router that carries
 these spacings, and another run; none was tried here.
 
-DRC_FULL_RESULT
+``make drc-full`` (commit eaf65fe, after the run) ran the deck on the
+routing layers of the whole die in 42 minutes on 12 threads. It found no
+M5.W.3 or other W.3 marker, and it fails on 7 rules that the stock gcd
+block does not break:
 
-What was not run
-----------------
+::
 
-``make compare-timing``, ``make handoff check-views`` and ``make power-ss``
-ran after the sign-off run, with the results in the integration notes.
+    rule             design  reference  verdict
+    M1.S.4-5              1          0  FAIL
+    M1.S.6              310          0  FAIL
+    M4.S.3               78          0  FAIL
+    M4.S.4               36          0  FAIL
+    M4.S.5             4568          0  FAIL
+    M5.S.5              486          0  FAIL
+    V7.M8.AUX.2       10800          0  FAIL
+
+All but M1.S.4-5 also lie in sign-off's own 77 windows (its
+violations.txt), where sign-off counts them among the rules that stock
+blocks break and does not judge them: gcd is routed on M1 to M6 only and
+is too small to break them. The one M1.S.4-5 marker, at (97.264, 86.540)
+um, lies between a VIA12 pad and the M1 of an AO31x2 cell, the kind of gap
+that ``make check-metal-rules`` lists. ``signoff run --only drc --seed 1``
+on the same GDS, whose windows hold flow run 16's first M5.W.3 place,
+passes (34,069 markers in 15 stock rules, not judged).
+
+After the sign-off run
+----------------------
+
+``make compare-timing`` found every one of the 60 worst paths within
+0.12 ps of sign-off (reference register 0.11 ps off for ``clk_core``),
+``make power-ss`` gave 108.8 mW at SS, ``make handoff`` passed, and
+``make check-views`` passed its 73 checks with the unconstrained counts of
+the integration notes (77 gates, 14,396 flops, 22,970 endpoints). The run
+ended with ``signoff steps: 22 passed, 4 failed`` (the sign-off run,
+``check-rules``, ``check-metal-rules`` and ``drc-full``).

@@ -45,7 +45,12 @@ M7, and 42,957 gaps at short edges under the kit's design rule manual
 (row `metal_rules`): 39,507 on M1 between the router's via pads and the
 cells' M1, 1,633 on M3 between supply via stacks and wires, and 1,817 line
 ends on adjacent tracks of M4 to M6. `make drc-full` runs the deck on the
-routing layers of the whole die (DRC_FULL_README).
+routing layers of the whole die (42 minutes on 12 threads after the run)
+and finds no W.3 marker. It fails on 7 rules that its small stock
+reference (gcd, routed on M1 to M6) does not break. Six of them also lie in
+sign-off's own windows, which counts them among the rules that stock
+blocks break, and the seventh (M1.S.4-5) is one via pad on a cell's M1, of
+the kind that `check-metal-rules` lists.
 
 Release 2.0 is a new layout of changed RTL on the outline fixed at RTL
 freeze (234.900 x 156.600 um, 36,785 um2). The next tile's splat follows
@@ -64,9 +69,10 @@ two-corner session the registers that sign-off picks at SS and at FF, and
 count each port from one register with shifts that meet SS's reference on
 `-max` and FF's on `-min`; setup at FF and hold at SS are then off by at
 most 2 ps, or the session stops. A one-corner session, sign-off's among
-them, reads the constraints as before. On flow run 16 the register chosen
-is 0.005 ps off, and `make compare-timing` finds every one of the 60 worst
-paths within 0.05 ps of sign-off.
+them, reads the constraints as before. On flow run 17 the register chosen
+is 0.11 ps off for `clk_core` and 0.35 ps for `clk_ring`, and `make
+compare-timing` finds every one of the 60 worst paths within 0.12 ps of
+sign-off.
 
 Releases 1.0 and 1.1 are signed off (flow runs 10 and 11), and release 1.2
 (spare cells and a metal-set revision field, flow runs 12 and 13) was built
@@ -111,7 +117,7 @@ doc/release_1.2.rst say otherwise.
 | SLVT share of cells | at most 28% | 13.4% | 12.9% | `make check-clock` |
 | scan enable settling at the shift period, SS, and its hold against the last shift edge, SS and FF | slack at least 0 | +4,310.9 ps, 16,355 of 16,355 SE pins; hold +159.9 ps at SS, +116.4 ps at FF | +4,358.7 ps, 15,195 of 15,195 SE pins; hold +108.0 ps at FF | `make check-scan-enable` |
 | port budgets, drivers, loads, derates, exceptions | as the limits file | pass | pass | sign-off sdc, constrained, exceptions |
-| flow timing against sign-off's, worst paths of each mode | within 2 ps | 0 of 60 paths apart, every one within 0.05 ps (the two-corner reference register 0.005 ps off) | 0 of 60 paths apart | `make compare-timing` |
+| flow timing against sign-off's, worst paths of each mode | within 2 ps | 0 of 60 paths apart, every one within 0.12 ps (the two-corner reference register 0.11 ps off for clk_core) | 0 of 60 paths apart | `make compare-timing` |
 | outline | 1.5:1, wide side east-west, 52% starting utilization, fixed at RTL freeze, at most 36,786 um2 | 234.900 x 156.600 um, 36,785 um2, the outline fixed at RTL freeze; 54.76% starting utilization | 234.900 x 156.600 um, 36,785 um2, 52.02% | `make check-floorplan`, sign-off goals |
 | pin edges and counts | 132 W, 68 E, 284 N, 35 S | met | met | `make check-floorplan` |
 | size | about 50,000 placed instances (plan corrected to about 95,000 cells), synthesized ceiling 100,000 | 94,903 synthesized; 112,692 routed instances | 87,848 synthesized; 103,730 routed instances | sign-off size, doc/plan.rst "Size by unit" |
@@ -123,7 +129,7 @@ doc/release_1.2.rst say otherwise.
 | hand-off views read back | every view | 73 checks pass, the unconstrained counts equal the integration notes' (77 gates, 14,396 flops, 22,970 endpoints), and the bad views fail | 73 checks pass; the bad views fail | `make handoff check-views` |
 | manufacturability rules | zero violations | **92 clock trunk shapes below M6 on 2 nets** (open); 0 padding, 0 on reserved M7 tracks | 0 clock trunk shapes below M6, 0 padding, 0 on reserved M7 tracks | `make check-rules` |
 | kit's rules over the whole die: W.3 widths and gaps at short edges (design rule manual) | none | 0 W.3 widths; **42,957 gaps** under their rule (open, row `metal_rules`) | not measured | `make check-metal-rules` |
-| kit's deck over the whole die, routing layers | no rule beyond the stock gcd block's | DRC_FULL_TABLE | not run | `make drc-full` |
+| kit's deck over the whole die, routing layers | no rule beyond the stock gcd block's | **7 rules beyond gcd's** (M4.S.5 4,568, V7.M8.AUX.2 10,800, M5.S.5 486, M1.S.6 310, M4.S.3 78, M4.S.4 36, M1.S.4-5 1); all but M1.S.4-5 also in sign-off's windows, where they are not judged; no W.3 marker | not run | `make drc-full` |
 | scan shift, 16 chains in both domains | every bit | pass on the final netlist | pass on the final netlist | `make scan-sim` |
 | four-state simulation after reset | no unknown control output | pass | pass | `make fourstate` |
 
@@ -171,10 +177,10 @@ pytest runs its unit tests (`.ci/run` installs it).
 | command | what it does |
 |---|---|
 | `make ci` | the test command: model tests and case check, `signoff run --only lock,design,bench,mutants,coverage`, the buffer hand-over check on every bench run, the workload at `PIPES` = 16, the reset handshake testbench at both ends of the clock ratio range, the metal rule check on its planted cases, the flow through global placement, the floorplan check on the placed design and on a copy with a widened pin, and `signoff run --early` on it |
-| `make signoff` | release 2.0: the flow to GDS, then the whole `signoff run` and every own script below, with a count of passed and failed steps (5 hours 16 minutes on flow run 16: 4 hours 12 minutes to GDS with the stages on 8 threads and detailed routing on 14, then the sign-off run beside the own steps, and the hand-off, comparison and SS power chains side by side); `SIGNOFF_RECORD=--record` makes the sign-off run write runs/signoff.csv |
+| `make signoff` | release 2.0: the flow to GDS, then the whole `signoff run` and every own script below, with a count of passed and failed steps (3 hours 14 minutes to GDS on flow run 17, with the stages on 8 threads and detailed routing on 14, then the sign-off run beside the own layout steps and the kit rule chain, and the hand-off, comparison and SS power chains side by side); `SIGNOFF_RECORD=--record` makes the sign-off run write runs/signoff.csv |
 | `make gds` | synthesis, floorplan, taps, power grid, scan, placement with high-fanout trees, clock tree, global routing, clock trunk routing, detailed routing, slew repair, ECO, fill, final views and GDS |
 | `make check-rules` | the manufacturability rule check on the routed database (`check-rules-bad` plants one violation of each rule and must see all three) |
-| `make drc-full` | the flow's KLayout deck on the routing layers (M1 to M9, V1 to V9) of the whole die, failing each rule that the stock gcd block of the same flow, built in `build/deck`, does not break; sign-off's drc reads only a draw of the die's 10 um windows (`drc-full-bad` must fail M5.W.3 on a 48 nm M5 shape planted beside gcd) |
+| `make drc-full` | the flow's KLayout deck on the routing layers (M1 to M9, V1 to V9) of the whole die, flat in 50 um tiles on 12 threads (a run-time copy with those settings changed), failing each rule that the stock gcd block of the same flow, built in `build/deck`, does not break; sign-off's drc reads only a draw of the die's 10 um windows (`drc-full-bad` must fail M5.W.3 on a 48 nm M5 shape planted beside gcd) |
 | `make check-metal-rules` | measures every gap at a short edge on M1 to M9 and every width of M4 to M7 that breaks W.3 over the whole GDS against the kit's design rule manual, which the deck misses, and names what drew each gap (`metal-rules-cases` must find one planted fault under each of 16 rules and pass the legal layout) |
 | `make check-clock` | clock insertion delay at SS to every sink and the SLVT share (`check-clock-bad` must fail on a weakened root and extra SLVT) |
 | `make handoff check-views` | every hand-off view in `build/flow/handoff` and their check (`check-views-bad` must fail on planted faults) |
