@@ -12,7 +12,8 @@ and every fourth M7 track is left open for the SoC's own routes.
 These notes are for release 2.0, the layout of the main tree, whose ``ID``
 register reads 0x5457_0200. Its RTL changes are listed in the release 2.0
 notes (doc/release_2.0.rst, section "What changed"). The outline and the
-pins are those of release 1.0, and so are the port budgets and the resets.
+pins are those of release 1.0, except the ``clk_core`` and ``rst_core_n``
+pins (section "Pins"), and so are the port budgets and the resets.
 Every figure measured on the layout comes from flow run 17
 (runs/release_run_2_0_pins.rst), the latest complete layout of release 2.0,
 and the text or the table title names that run.
@@ -113,10 +114,17 @@ each group along its edge, measured from the south-west corner of the die.
 
 The signal pins are 0.084 um deep and 0.024 um wide, except ``clk_core`` and
 ``rst_core_n``, which are 0.024 um wide and 0.48 um deep, on M5 tracks at x
-= 117.456 to 117.480 um and 118.416 to 118.440 um. Every pin lies inside
-the die and is an odd multiple of its layer's minimum width across
-(``make check-floorplan``). Bit 0 of each bus is at the low end of its
-span.
+= 117.456 to 117.480 um and 118.416 to 118.440 um, each from y = 0 to
+0.48 um. Every pin lies inside the die and is an odd multiple of its
+layer's minimum width across (``make check-floorplan``). Bit 0 of each bus
+is at the low end of its span.
+
+These two pins are not those of releases 1.0 to 1.2, whose ``clk_core``
+and ``rst_core_n`` are 0.048 um wide on M5, centred at x = 117.456 um and
+x = 118.464 um, from y = -0.24 to 0.24 um. The centre of ``clk_core`` has
+moved 0.012 um east and that of ``rst_core_n`` 0.036 um west, more than
+its new width, so a connection made to release 1.0's pins must be made
+again.
 
 Clocks
 ------

@@ -125,7 +125,7 @@ doc/release_1.2.rst say otherwise.
 | static IR drop, 2.0 mW per macro | at most 2% per rail | 1.24% (VDD), 1.20% (VSS) | 1.18% (VDD), 1.23% (VSS) | sign-off ir |
 | power, workload at TT | none | 112.2 mW, 77.5 mW of it in the macros (estimate) | 108.9 mW, 77.5 mW of it in the macros (estimate) | sign-off power |
 | power, workload at SS | none | 108.8 mW, 77.5 mW of it in the macros (estimate) | 106.0 mW, 77.5 mW of it in the macros (estimate) | `make power-ss` |
-| DRC, LVS | no class beyond a stock block's | drc, lvs and the routing rules pass (0 router markers) on sign-off's 77 of 384 windows | drc, lvs and routing pass, 0 violations of the router's checker | sign-off drc, lvs, routing |
+| DRC, LVS | no class beyond a stock block's | drc, lvs and the routing rules pass (0 router markers) on sign-off's 77 of 384 windows | drc, lvs and routing pass on sign-off's windows, 0 violations of the router's checker; the `clk_core` and `rst_core_n` pins break M5.W.3 (48 nm wide) and reach 0.24 um below the die | sign-off drc, lvs, routing |
 | hand-off views read back | every view | 73 checks pass, the unconstrained counts equal the integration notes' (77 gates, 14,396 flops, 22,970 endpoints), and the bad views fail | 73 checks pass; the bad views fail | `make handoff check-views` |
 | manufacturability rules | zero violations | **92 clock trunk shapes below M6 on 2 nets** (open); 0 padding, 0 on reserved M7 tracks | 0 clock trunk shapes below M6, 0 padding, 0 on reserved M7 tracks | `make check-rules` |
 | kit's rules over the whole die: W.3 widths and gaps at short edges (design rule manual) | none | 0 W.3 widths; **42,957 gaps** under their rule (open, row `metal_rules`) | not measured | `make check-metal-rules` |
